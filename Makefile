@@ -77,6 +77,12 @@ fourstate:
 scan-sim: tile-place
 	$(PYTHON) tests/scan/run.py
 
+# The same on the databases as they are, nothing rebuilt: 6_final when present, else
+# 3_place, or as FLOW_STAGE, TILE_FLOW, TOP_FLOW, TILE_ODB and TOP_ODB choose
+.PHONY: fourstate-netlist
+fourstate-netlist:
+	tests/fourstate/run.sh --netlist-only
+
 # Each check is seen to fail on a bad input: these runs plant one and pass when the
 # check fails.
 self-tests:
