@@ -14,7 +14,7 @@ from cgra_model import (  # noqa: E402
     ModelError, SpineSlot, field_mask, lane_hop, run_kernel)
 from random_kernel import DenseKernel, RandomKernel  # noqa: E402
 from reference import (  # noqa: E402
-    ref_add, ref_cmul, ref_mul, ref_shift, ref_sub, ref_swap, ref_word)
+    ref_add, ref_cmul, ref_iq, ref_mul, ref_shift, ref_sub, ref_swap, ref_word)
 
 GENERATOR = 'model/cases.py'
 
@@ -551,8 +551,9 @@ def case_workload():
 
 def case_stages():
     script = Script('stages', 'Kernel of four stages at II = 3 with pops in stages 1, 2 and 3,\n'
-                    'run with N = 1, 2, 3 and 9, and dense random kernels of eight stages\n'
-                    'with writes that a stage acting out of turn would make.', 103)
+                    'run with N = 1, 2, 3 and 9, dense random kernels of eight stages\n'
+                    'with writes that a stage acting out of turn would make, and probes of\n'
+                    'all eight stages in every tile.', 103)
     rng = script.rng
     kernel = stages_kernel()
     for count in (1, 2, 3, 9):
@@ -580,7 +581,67 @@ def case_stages():
         generated = DenseKernel(ii, 8, kernel_rng, SUITE_COVERAGE, 'pipeline%d' % index, pops,
                                 tiles=tiles, nops=1, exits=ii // 2)
         run_dense(script, generated, count)
+
+    # stage probes of every tile, with none made at N = 2 and all made at N = 10
+    kernel = stage_probe_kernel()
+    for count in (2, 10):
+        live = samples(rng, 16)
+        outputs, final = script.run(kernel, count, {}, {}, {e: live[e] for e in range(16)}, range(12))
+        wanted, wanted_cf = stage_probe_reference(count, script.start_cf)
+        expect_equal('stage probes', outputs, wanted)
+        expect_equal('stage probe live-outs', final, wanted_cf)
     return script
+
+
+PROBE_READS = range(12, 16)
+
+
+def stage_probe_kernel():
+    """II = 16 in eight stages, no feeder. Each tile has one spine-out driver of every
+    stage, tiles 0 to 3 in slots 0 to 7 and tiles 4 to 7 in slots 8 to 15, so the four
+    tiles of a row share their contexts. The driver's
+    slot carries an output or central-file write from that tile at stage 0 (at stage 7
+    for drivers of stages 0 and 1). Such a write is made only in kernel iterations in
+    which both stages are valid, so with N = 2 none is made, and a stage that a tile
+    takes as valid out of turn adds outputs or overwrites a live-in."""
+    kernel = Kernel(16, 8, 'stage_probe')
+    for port, entry in enumerate(PROBE_READS):
+        kernel.cf_read(port, entry, 0)
+    for slot in range(16):
+        stage = slot % 8
+        group = range(4 * (slot // 8), 4 * (slot // 8) + 4)
+        write_stage = 0 if stage >= 2 else 7
+        ports = iter(range(4))
+        for position, tile in enumerate(group):
+            kernel.op(tile, stage % 3, slot + 16 * stage, 'MOV', a='C%d' % (stage % 4), out=True)
+            if position == slot % 4:
+                kernel.output(tile, slot + 16 * write_stage)
+            else:
+                entry = (3 * slot + position) % 12
+                kernel.cf_write(next(ports), entry, tile, slot + 16 * write_stage)
+    return kernel
+
+
+def stage_probe_reference(count, cf):
+    """Outputs and central file: a write is made in kernel iterations max(s, w) to
+    min(s, w) + N - 1 for driver stage s and write stage w."""
+    cf = list(cf)
+    events = []
+    for slot in range(16):
+        stage = slot % 8
+        write_stage = 0 if stage >= 2 else 7
+        for position, tile in enumerate(range(4 * (slot // 8), 4 * (slot // 8) + 4)):
+            value = cf[PROBE_READS[stage % 4]]
+            for k in range(max(stage, write_stage), min(stage, write_stage) + count):
+                entry = None if position == slot % 4 else (3 * slot + position) % 12
+                events.append((16 * k + slot, entry, value))
+    outputs = []
+    for _, entry, value in sorted(events, key=lambda e: e[0]):
+        if entry is None:
+            outputs.append(value)
+        else:
+            cf[entry] = value
+    return outputs, cf
 
 
 def run_dense(script, generated, count, block=8):
@@ -619,7 +680,8 @@ def constant_kernel():
 
 def case_short():
     script = Script('short', 'N = 1 and N = 2 kernels, one with an odd single-sample stream,\n'
-                    'one with no feeder, one leaving feeders disabled; each ends by DONE.', 104)
+                    'one with every feeder disabled but holding a sample count; each ends\n'
+                    'by DONE.', 104)
     rng = script.rng
 
     kernel = scale_kernel(tile=5)
@@ -637,10 +699,15 @@ def case_short():
                                 {0: to_words(x, rng), 1: to_words(w, rng)}, live_outs=(5,))
         expect_equal('short cmul', outputs, [ref_cmul(a, b) for a, b in zip(x, w)])
 
+    # Every feeder is disabled but keeps a sample count, in stream mode for the first
+    # run and in table mode for the second; none may stall the array.
     kernel = constant_kernel()
     for count in (1, 2):
         a, b, shift = samples(rng, 3)
-        outputs, final = script.run(kernel, count, {}, {}, {0: a, 1: b, 2: shift}, (9,))
+        idle = {feed: FeedConfig(enable=0, block=1 + 9 * feed, count=3 + 40 * feed + count,
+                                 base=feed, stride=1 + feed, wrap=(count - 1) * (5 + feed))
+                for feed in range(FEEDS)}
+        outputs, final = script.run(kernel, count, idle, {}, {0: a, 1: b, 2: shift}, (9,))
         wanted = ref_sub(ref_shift(a, shift, True), ref_shift(b, shift, False))
         expect_equal('short constant', outputs, [wanted] * count)
     return script
@@ -711,9 +778,44 @@ def cf_loop_reference(x, init):
     return outputs, history[-1]
 
 
+SELECT_GROUPS = ((0, 1, 2), (3, 4, 5), (6, 7))
+
+
+def select_kernel(rotation):
+    """II = 15: every ALU of every tile keeps x1 in its register file, compares x0 < x1
+    and selects x0 or x1, which is the smaller half by half. The tiles of a group share
+    their contexts, and each select goes out as an output or as a central-file write;
+    rotation picks which tile of each group goes out as an output."""
+    kernel = Kernel(15, 1, 'select')
+    entries = iter(range(16))
+    for group, tiles in enumerate(SELECT_GROUPS):
+        offset = 5 * group
+        for unit in range(3):
+            cycle = offset + unit
+            ports = iter(range(4))
+            for position, tile in enumerate(tiles):
+                kernel.op(tile, unit, cycle, 'MOV', a='F1', wa=0)
+                kernel.op(tile, unit, cycle + 1, 'CMPLT', a='F0', b='RF', rb=0)
+                kernel.op(tile, unit, cycle + 2, 'SEL', a='F0', b='RF', rb=0, out=True)
+                if position == (unit + rotation) % len(tiles):
+                    kernel.output(tile, cycle + 2)
+                else:
+                    kernel.cf_write(next(ports), next(entries), tile, cycle + 2)
+    kernel.pop(0, 14)
+    kernel.pop(1, 14)
+    return kernel
+
+
+def select_reference(x0, x1, cf):
+    smaller = [ref_word(*[min(ref_iq(a)[h], ref_iq(b)[h]) for h in (0, 1)]) for a, b in zip(x0, x1)]
+    outputs = [value for value in smaller for _ in range(9)]
+    return outputs, smaller[-1:] * 15 + [cf[15]]
+
+
 def case_accumulate():
     script = Script('accumulate', 'Recurrences in the rotating register file started from live-ins\n'
-                    'by SELFIRST, run twice back to back with other live-ins.', 106)
+                    'by SELFIRST, run twice back to back with other live-ins, and a compare\n'
+                    'and select in every ALU of every tile.', 106)
     rng = script.rng
     kernel = accumulate_kernel()
     for count in (45, 62):
@@ -734,6 +836,20 @@ def case_accumulate():
         wanted, last = cf_loop_reference(x, init)
         expect_equal('cf_loop', outputs, wanted)
         expect_equal('cf_loop live-out', [final[LOOP_ENTRY]], [last])
+
+    # The last samples differ in both halves, one each way, so that a predicate half
+    # stuck at either value shows in the central-file writes too.
+    for rotation in range(3):
+        count = 8
+        x0, x1 = samples(rng, count), samples(rng, count)
+        low, high = sorted(rng.sample(range(-30000, 30000), 2)), sorted(rng.sample(range(-30000, 30000), 2))
+        x0[-1], x1[-1] = ref_word(low[0], high[1]), ref_word(low[1], high[0])
+        outputs, final = script.run(select_kernel(rotation), count,
+                                    {0: stream(count, 4), 1: stream(count, 4)},
+                                    {0: to_words(x0, rng), 1: to_words(x1, rng)}, live_outs=range(15))
+        wanted, wanted_cf = select_reference(x0, x1, script.start_cf)
+        expect_equal('select', outputs, wanted)
+        expect_equal('select live-outs', final, wanted_cf)
     return script
 
 
@@ -893,8 +1009,9 @@ def case_fulldepth():
     script = Script('fulldepth', 'A kernel of %d slots over all 32 units with different contexts, loaded\n'
                     'from one fill of the 512-word image by 32 LOAD commands. Then II = CTX_DEPTH = %d\n'
                     'with slots %d to %d of every unit loaded from a second fill at LOAD_SLOT = %d,\n'
-                    'one of those loads wrapping from image row 255 to row 0.'
-                    % (FILL_DEPTH, CTX_DEPTH, FILL_DEPTH, CTX_DEPTH - 1, FILL_DEPTH), 108)
+                    'one of those loads wrapping from image row 255 to row 0. Last, II = %d in two\n'
+                    'stages with a MUL in every slot of every multiplier, summed per tile.'
+                    % (FILL_DEPTH, CTX_DEPTH, FILL_DEPTH, CTX_DEPTH - 1, FILL_DEPTH, CTX_DEPTH), 108)
     rng = script.rng
     if CTX_DEPTH <= FILL_DEPTH:
         raise CaseError('CTX_DEPTH %d fits one image fill' % CTX_DEPTH)
@@ -948,7 +1065,158 @@ def case_fulldepth():
         raise CaseError('contexts after the second fill differ from the kernel')
     run_fulldepth(script, full, 21, 1)
     script.read(IMAGE(255, 1))
+
+    # every multiplier slot busy, each sum leaving once as an output over four runs
+    chain = ProductChain(random.Random(rng.getrandbits(32)))
+    for rotation in range(4):
+        count = 5
+        x0 = samples(rng, count, amplitude=12000, corners=0)
+        x1 = samples(rng, count, amplitude=12000, corners=0)
+        live = samples(rng, 4, amplitude=12000, corners=0)
+        outputs, final = script.run(chain.kernel(rotation), count,
+                                    {0: stream(count, 3), 1: stream(count, 3)},
+                                    {0: to_words(x0, rng), 1: to_words(x1, rng)},
+                                    {entry: live[entry] for entry in range(4)}, range(4, 10))
+        wanted, wanted_cf = chain.reference(rotation, x0, x1, script.start_cf)
+        expect_equal('products', outputs, wanted)
+        expect_equal('products live-outs', final, wanted_cf)
     return script
+
+
+class ProductChain:
+    """II = CTX_DEPTH in two stages, in which every slot of every multiplier holds a MUL
+    whose product reaches a result. In each tile, ALU 1 and ALU 2 take x0 and x1, the
+    multiplier issues in CTX_DEPTH consecutive cycles on operands drawn from what is
+    defined at that cycle (x0 and x1 in ALU 1 and 2, its own last product, the running
+    sum, central-file read ports, the feeds and its register file), and ALU 0 sums the
+    products. Tiles 4g to 4g + 3 start g cycles late and share their contexts, so each
+    group's sums leave in a slot of their own, one tile's as an output and the others'
+    as central-file writes."""
+
+    def __init__(self, rng):
+        self.ii = CTX_DEPTH
+        self.plans = {}
+        for offset in range(2):
+            free = list(range(8))
+            rng.shuffle(free)
+            written = []
+            plan = []
+            for cycle in range(offset + 2, offset + 2 + self.ii):
+                choices = ['C0', 'C1', 'C2', 'C3']
+                if cycle <= offset + self.ii:
+                    choices.append('U1')
+                if cycle <= offset + self.ii + 1:
+                    choices.append('U2')
+                if cycle >= offset + 5:
+                    choices.append('U3')
+                if cycle >= offset + 6:
+                    choices.append('U0')
+                if cycle < self.ii:
+                    choices += ['F0', 'F1']
+                landed = [entry for written_cycle, entry in written if written_cycle + 3 <= cycle]
+                if landed:
+                    choices.append('RF')
+
+                # products of products soon round to 0, so most operands are data
+                def pick(names):
+                    chained = [name for name in names if name in ('U0', 'U3', 'RF')]
+                    if chained and rng.random() < 0.3:
+                        return rng.choice(chained)
+                    return rng.choice([name for name in names if name not in chained])
+                a = pick(choices)
+                b = pick([c for c in choices if not (a[0] in 'CF' and c[0] in 'CF') or c == a])
+                reads = [(name, rng.choice(landed) if name == 'RF' else None) for name in (a, b)]
+                write = None
+                if cycle < self.ii and free and rng.random() < 0.4:
+                    write = free.pop()
+                    written.append((cycle, write))
+                plan.append(dict(cycle=cycle, reads=reads, swap_b=rng.random() < 0.5, write=write))
+            self.plans[offset] = plan
+
+    def captures(self, rotation):
+        """(tile, cycle, central-file entry or None for an output) of every tile's sum."""
+        result = []
+        for group in range(2):
+            entries = iter(range(4 + 3 * group, 7 + 3 * group))
+            for position, tile in enumerate(range(4 * group, 4 * group + 4)):
+                entry = None if position == rotation else next(entries)
+                result.append((tile, group + 4 + self.ii, entry))
+        return result
+
+    def kernel(self, rotation):
+        ii = self.ii
+        kernel = Kernel(ii, 2, 'products%d' % rotation)
+        for port in range(4):
+            kernel.cf_read(port, port, 0)
+        kernel.pop(0, ii - 1)
+        kernel.pop(1, ii - 1)
+        for tile in range(TILES):
+            offset = tile // 4
+            plan = self.plans[offset]
+            kernel.op(tile, 1, offset, 'MOV', a='F0')
+            kernel.op(tile, 2, offset + 1, 'MOV', a='F1')
+            for step in plan:
+                cycle = step['cycle']
+                # a register-file index is logical, so a read in stage 1 names the entry one lower
+                indices = [(writer - cycle // ii) % 8 if writer is not None else 0
+                           for _, writer in step['reads']]
+                kernel.op(tile, 3, cycle, 'MUL', a=step['reads'][0][0], b=step['reads'][1][0],
+                          ra=indices[0], rb=indices[1], wa=step['write'], swap_b=step['swap_b'])
+            kernel.op(tile, 0, offset + 5, 'MOV', a='U3')
+            for cycle in range(offset + 6, offset + 5 + ii):
+                kernel.op(tile, 0, cycle, 'ADD', a='U3', b='U0', out=cycle == offset + 4 + ii)
+        ports = {}
+        for tile, cycle, entry in self.captures(rotation):
+            if entry is None:
+                kernel.output(tile, cycle)
+            else:
+                ports[cycle] = ports.get(cycle, -1) + 1
+                kernel.cf_write(ports[cycle], entry, tile, cycle)
+        return kernel
+
+    def reference(self, rotation, x0, x1, cf):
+        ii = self.ii
+        live = list(cf[:4])
+        cf = list(cf)
+        outputs = []
+        for i in range(len(x0)):
+            sums = {}
+            for tile in range(TILES):
+                offset = tile // 4
+                steps = {step['cycle']: step for step in self.plans[offset]}
+                products, total, rf = {}, {}, {}
+                for cycle in range(offset + 2, offset + 5 + ii):
+                    step = steps.get(cycle)
+                    if step:
+                        operands = []
+                        for name, writer in step['reads']:
+                            if name[0] == 'C':
+                                operands.append(live[int(name[1])])
+                            elif name in ('U1', 'F0'):
+                                operands.append(x0[i])
+                            elif name in ('U2', 'F1'):
+                                operands.append(x1[i])
+                            elif name == 'U3':
+                                operands.append(products[cycle - 3])
+                            elif name == 'U0':
+                                operands.append(total[cycle - 1])
+                            else:
+                                operands.append(rf[writer])
+                        b = ref_swap(operands[1]) if step['swap_b'] else operands[1]
+                        products[cycle] = ref_mul(operands[0], b)
+                        if step['write'] is not None:
+                            rf[step['write']] = products[cycle]
+                    if cycle == offset + 5:
+                        total[cycle] = products[cycle - 3]
+                    elif cycle > offset + 5:
+                        total[cycle] = ref_add(products[cycle - 3], total[cycle - 1])
+                sums[tile] = total[offset + 4 + ii]
+            for tile, _, entry in self.captures(rotation):
+                if entry is None:
+                    outputs.append(sums[tile])
+                else:
+                    cf[entry] = sums[tile]
+        return outputs, cf
 
 
 COLLIDE, PLAIN_A, PLAIN_B = 12, 13, 14
@@ -976,8 +1244,8 @@ def collision_kernel():
 def case_conflicts():
     script = Script('conflicts', 'Requests that meet: two central-file write ports on one entry,\n'
                     'register writes, LOAD and START while busy, refused commands, an image\n'
-                    'write racing a load, unmapped addresses, and FIFOs pushed and popped\n'
-                    'in one cycle.', 109)
+                    'write racing a load, unmapped addresses, FIFOs pushed and popped in\n'
+                    'one cycle, and every spine word and central-file entry read back.', 109)
     rng = script.rng
     dev = script.dev
 
@@ -1111,6 +1379,14 @@ def case_conflicts():
     outputs, _ = script.run(kernel, count, {0: stream(count, 128), 1: stream(count, 128)},
                             {0: to_words(a, rng), 1: to_words(b, rng)}, {5: shift})
     expect_equal('difference', outputs, [ref_shift(ref_sub(p, q), shift, False) for p, q in zip(a, b)])
+
+    # every spine word and central-file entry written and read back
+    addresses = [SPINE(slot, word) for slot in range(CTX_DEPTH) for word in range(4)]
+    addresses += [CF(entry) for entry in range(16)]
+    for address in addresses:
+        script.write(address, rng.getrandbits(32))
+    for address in addresses:
+        script.read(address)
     return script
 
 
@@ -1170,7 +1446,8 @@ def case_lanes_spine():
                     'want of input, then random kernels built until, with the full-depth\n'
                     'kernel, every opcode, operand source and spine select of every unit,\n'
                     'both lanes of every tile, spine-out from every unit, output writes from\n'
-                    'every tile and every central-file write port are covered.', 117)
+                    'every tile and every central-file write port are covered; last, a\n'
+                    'starved kernel that pops every feed in alternate slots.', 117)
     rng = script.rng
 
     # a dense kernel of six stages over the middle tiles
@@ -1214,6 +1491,16 @@ def case_lanes_spine():
     missing = goals - set(coverage)
     if missing:
         raise CaseError('fulldepth and lanes_spine leave uncovered: %s' % sorted(missing))
+
+    # A dense kernel starved in the same way, in which every feed pops in alternate
+    # slots, so that a stall which starts between two slots finds a pop in one and
+    # none in the other whichever the slot.
+    kernel_rng = random.Random(rng.getrandbits(32))
+    generated = DenseKernel(4, 2, kernel_rng, {}, 'alternate', {0: [0, 2], 1: [1, 7], 2: [3, 5], 3: [4, 6]},
+                            tiles=(0, 3, 4, 7), nops=1)
+    script.in_mode(40, 22)
+    run_dense(script, generated, 24, block=5)
+    script.in_mode(100)
     return script
 
 
