@@ -781,11 +781,16 @@ def cf_loop_reference(x, init):
 SELECT_GROUPS = ((0, 1, 2), (3, 4, 5), (6, 7))
 
 
+def select_compare(group, unit):
+    return 'CMPEQ' if (group + unit) % 2 == 0 else 'CMPLT'
+
+
 def select_kernel(rotation):
-    """II = 15: every ALU of every tile keeps x1 in its register file, compares x0 < x1
-    and selects x0 or x1, which is the smaller half by half. The tiles of a group share
-    their contexts, and each select goes out as an output or as a central-file write;
-    rotation picks which tile of each group goes out as an output."""
+    """II = 15: every ALU of every tile keeps x1 in its register file, compares x0 with
+    x1 (CMPEQ and CMPLT in turn) and selects x0 or its own compare result, which gives
+    x0 where the predicate half is set and 0 elsewhere. The tiles of a group share their
+    contexts, and each select goes out as an output or as a central-file write; rotation
+    picks which tile of each group goes out as an output."""
     kernel = Kernel(15, 1, 'select')
     entries = iter(range(16))
     for group, tiles in enumerate(SELECT_GROUPS):
@@ -795,8 +800,8 @@ def select_kernel(rotation):
             ports = iter(range(4))
             for position, tile in enumerate(tiles):
                 kernel.op(tile, unit, cycle, 'MOV', a='F1', wa=0)
-                kernel.op(tile, unit, cycle + 1, 'CMPLT', a='F0', b='RF', rb=0)
-                kernel.op(tile, unit, cycle + 2, 'SEL', a='F0', b='RF', rb=0, out=True)
+                kernel.op(tile, unit, cycle + 1, select_compare(group, unit), a='F0', b='RF', rb=0)
+                kernel.op(tile, unit, cycle + 2, 'SEL', a='F0', b='U%d' % unit, out=True)
                 if position == (unit + rotation) % len(tiles):
                     kernel.output(tile, cycle + 2)
                 else:
@@ -806,10 +811,26 @@ def select_kernel(rotation):
     return kernel
 
 
-def select_reference(x0, x1, cf):
-    smaller = [ref_word(*[min(ref_iq(a)[h], ref_iq(b)[h]) for h in (0, 1)]) for a, b in zip(x0, x1)]
-    outputs = [value for value in smaller for _ in range(9)]
-    return outputs, smaller[-1:] * 15 + [cf[15]]
+def select_reference(rotation, x0, x1, cf):
+    cf = list(cf)
+    outputs = []
+    for a, b in zip(x0, x1):
+        entry = 0
+        for group, tiles in enumerate(SELECT_GROUPS):
+            for unit in range(3):
+                halves = []
+                for h in (0, 1):
+                    x, y = ref_iq(a)[h], ref_iq(b)[h]
+                    taken = x == y if select_compare(group, unit) == 'CMPEQ' else x < y
+                    halves.append(x if taken else 0)
+                value = ref_word(*halves)
+                for position, _ in enumerate(tiles):
+                    if position == (unit + rotation) % len(tiles):
+                        outputs.append(value)
+                    else:
+                        cf[entry] = value
+                        entry += 1
+    return outputs, cf
 
 
 def case_accumulate():
@@ -837,17 +858,22 @@ def case_accumulate():
         expect_equal('cf_loop', outputs, wanted)
         expect_equal('cf_loop live-out', [final[LOOP_ENTRY]], [last])
 
-    # The last samples differ in both halves, one each way, so that a predicate half
-    # stuck at either value shows in the central-file writes too.
+    # Half the halves of x1 equal those of x0, so that CMPEQ is often true. The last
+    # samples are equal in the low half and x0 < x1 in the high half, so that a predicate
+    # half stuck at either value shows in the central-file writes too.
     for rotation in range(3):
         count = 8
         x0, x1 = samples(rng, count), samples(rng, count)
-        low, high = sorted(rng.sample(range(-30000, 30000), 2)), sorted(rng.sample(range(-30000, 30000), 2))
-        x0[-1], x1[-1] = ref_word(low[0], high[1]), ref_word(low[1], high[0])
+        for index in range(count):
+            halves = [ref_iq(x1[index])[h] if rng.random() < 0.5 else ref_iq(x0[index])[h] for h in (0, 1)]
+            x1[index] = ref_word(*halves)
+        low = rng.choice([-1, 1]) * rng.randint(1, 30000)
+        x0[-1] = ref_word(low, -rng.randint(1, 30000))
+        x1[-1] = ref_word(low, rng.randint(1, 30000))
         outputs, final = script.run(select_kernel(rotation), count,
                                     {0: stream(count, 4), 1: stream(count, 4)},
                                     {0: to_words(x0, rng), 1: to_words(x1, rng)}, live_outs=range(15))
-        wanted, wanted_cf = select_reference(x0, x1, script.start_cf)
+        wanted, wanted_cf = select_reference(rotation, x0, x1, script.start_cf)
         expect_equal('select', outputs, wanted)
         expect_equal('select live-outs', final, wanted_cf)
     return script
