@@ -79,7 +79,10 @@ scan-sim: tile-place
 
 # The same on the databases as they are, nothing rebuilt: 6_final when present, else
 # 3_place, or as FLOW_STAGE, TILE_FLOW, TOP_FLOW, TILE_ODB and TOP_ODB choose
-.PHONY: fourstate-netlist
+.PHONY: scan-sim-top fourstate-netlist
+scan-sim-top:
+	$(PYTHON) tests/scan/run.py --top
+
 fourstate-netlist:
 	tests/fourstate/run.sh --netlist-only
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Scan shift simulation of the tile's and the top's chains in Icarus."""
+"""Scan chains of the tile and the top: lengths against the stitch and a shift in Icarus."""
 
 import argparse
 import os
@@ -7,13 +7,13 @@ import re
 import shutil
 import subprocess
 import sys
+import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
-BUILD = ROOT / "build/checks_sim/scan"
-TILE_ODB = ROOT / "build/flow_tile/results/asap7/cgra_tile/base/3_place.odb"
-TOP_ODB = ROOT / "build/flow_top/results/asap7/cgra_top/base/3_place.odb"
 CHAINS = 4
+TILES = [f"u_tile{t}" for t in range(8)]
+BROKEN = 1
 
 
 class ChainError(Exception):
@@ -252,18 +252,18 @@ def trace(module, outputs, chain, blocks=None):
     return elements, length, invert
 
 
-def break_chain(netlist, module, elements, broken):
-    """Copy of the netlist in which the middle flop of the chain is skipped"""
-    flops = [e for e in elements if e[0].cell.startswith("SDF")]
+def break_chain(netlist, elements, broken):
+    """Copy of the netlist in which the middle flop of the chain is skipped: the
+    flop after it takes the skipped flop's scan input"""
+    flops = [e[0] for e in elements if e[0].cell.startswith("SDF")]
     if len(flops) < 3:
         raise ChainError("chain too short to break")
     middle = len(flops) // 2
-    target, _ = flops[middle]
-    source = single(flops[middle - 1][0], "SI")
-    start, end = target.spans["SI"]
+    skipped = flops[middle - 1]
+    start, end = flops[middle].spans["SI"]
     text = netlist.read_text()
-    broken.write_text(text[:start] + source + " " + text[end:])
-    return target.name
+    broken.write_text(text[:start] + single(skipped, "SI") + " " + text[end:])
+    return skipped.name
 
 
 # Tools
@@ -275,32 +275,41 @@ def run(command, log, **kwargs):
 
 
 def write_netlist(odb, netlist):
+    """Verilog of a database, and the chain lengths its stitch script stored"""
     netlist.parent.mkdir(parents=True, exist_ok=True)
-    env = dict(os.environ, SCAN_ODB=str(odb), SCAN_NETLIST=str(netlist))
+    properties = netlist.with_suffix(".chains")
+    properties.unlink(missing_ok=True)
+    env = dict(os.environ, SCAN_ODB=str(odb), SCAN_NETLIST=str(netlist), SCAN_PROPERTIES=str(properties))
     log = netlist.with_suffix(".openroad.log")
     code = run(["openroad", "-no_init", "-no_splash", "-threads", "2", "-exit",
-                str(ROOT / "tests/scan/write_netlist.tcl")], log, env=env, timeout=600)
-    if code != 0 or not netlist.exists():
+                str(ROOT / "tests/scan/write_netlist.tcl")], log, env=env, timeout=900)
+    if code != 0 or not netlist.exists() or not properties.exists():
         raise ChainError(f"openroad could not write {netlist} (see {log})")
+    stored = properties.read_text().split()
+    if not stored:
+        raise ChainError(f"{odb} holds no cgra_scan_chains property")
+    if len(stored) != CHAINS or not all(s.isdigit() for s in stored):
+        raise ChainError(f"{odb}: cgra_scan_chains is '{' '.join(stored)}', not {CHAINS} lengths")
+    return [int(s) for s in stored]
 
 
-def simulate(name, sources, chains, defines=()):
-    work = BUILD / name
+def simulate(work, sources, chains, defines=(), timeout=3600):
     work.mkdir(parents=True, exist_ok=True)
+    name = work.name
     binary = work / "sim.vvp"
     command = ["iverilog", "-g2012", "-s", "cgra_scan_tb", "-o", str(binary)]
     command += [f"-D{d}" for d in defines]
     command += [str(ROOT / "tests/scan/cgra_scan_tb.sv")] + [str(s) for s in sources]
-    if run(command, work / "iverilog.log", timeout=1200) != 0:
+    if run(command, work / "iverilog.log", timeout=1800) != 0:
         print(f"{name}: does not compile, see {work / 'iverilog.log'}")
         return False
     plusargs = []
     for k, (length, invert) in enumerate(chains):
         plusargs += [f"+length{k}={length}", f"+invert{k}={invert}"]
     try:
-        run(["vvp", "-n", str(binary)] + plusargs, work / "sim.log", timeout=3600)
+        run(["vvp", "-n", str(binary)] + plusargs, work / "sim.log", timeout=timeout)
     except subprocess.TimeoutExpired:
-        print(f"{name}: SCAN FAIL (simulation ran past an hour)")
+        print(f"{name}: SCAN FAIL (simulation ran past {timeout // 60} minutes)")
         return False
     lines = [line for line in (work / "sim.log").read_text().splitlines()
              if line.strip() and "$finish called" not in line]
@@ -311,27 +320,133 @@ def simulate(name, sources, chains, defines=()):
 
 
 def trace_all(module, outputs, blocks=None):
-    traced = []
-    for k in range(CHAINS):
-        traced.append(trace(module, outputs, k, blocks))
-    return traced
+    return [trace(module, outputs, k, blocks) for k in range(CHAINS)]
+
+
+def scan_flops(module):
+    return sum(1 for instance in module.instances if instance.cell.startswith("SDF"))
+
+
+# Checks of a traced netlist against the stored lengths; each returns a list of faults
+
+def tile_faults(tile, traced, stored):
+    faults = []
+    lengths = [length for _, length, _ in traced]
+    if lengths != stored:
+        faults.append(f"traced lengths {lengths}, stored {stored}")
+    if sum(lengths) != scan_flops(tile):
+        faults.append(f"{sum(lengths)} flops on chains, {scan_flops(tile)} scan flops in the tile")
+    return faults
+
+
+def top_faults(top, traced, stored):
+    """Chain k must pass u_tile0 to u_tile7 in order, then only the top's own segment"""
+    faults = []
+    own = []
+    for k, (elements, _, _) in enumerate(traced):
+        tiles = [e[0].name for e in elements if e[0].cell == "cgra_tile"]
+        if tiles != TILES:
+            faults.append(f"chain {k} passes {' '.join(tiles) or 'no tile'}")
+        last_tile = max((i for i, e in enumerate(elements) if e[0].cell == "cgra_tile"), default=-1)
+        early = sum(1 for e in elements[:last_tile] if e[0].cell.startswith("SDF"))
+        if early:
+            faults.append(f"chain {k} has {early} of the top's flops ahead of its last tile")
+        own.append(sum(1 for e in elements if e[0].cell.startswith("SDF")))
+    if own != stored:
+        faults.append(f"traced top segments {own}, stored {stored}")
+    if sum(own) != scan_flops(top):
+        faults.append(f"{sum(own)} top flops on chains, {scan_flops(top)} scan flops in the top")
+    return faults
+
+
+def describe(level, traced):
+    for k, (elements, length, invert) in enumerate(traced):
+        own = sum(1 for e in elements if e[0].cell.startswith("SDF"))
+        latches = sum(1 for e in elements if e[0].cell.startswith(("DLL", "DHL")))
+        tiles = sum(1 for e in elements if e[0].cell == "cgra_tile")
+        others = len(elements) - own - latches - tiles
+        text = f"{level} chain {k}: {length} flops"
+        if tiles:
+            text += f" ({tiles} tiles and {own} of the top's own)"
+        print(f"{text}, {latches} lockup latches, {others} buffers or inverters, "
+              f"{'inverting' if invert else 'not inverting'}")
+
+
+# Databases
+
+def database(explicit, flow, design, stage):
+    """The given database, or the stage's database in a flow's work folder.
+    Stage auto takes 6_final when it is there and 3_place otherwise."""
+    if explicit:
+        chosen = Path(explicit)
+    else:
+        results = Path(flow) / "results/asap7" / design / "base"
+        chosen = results / f"{stage}.odb"
+        if stage == "auto":
+            final = results / "6_final.odb"
+            chosen = final if final.exists() else results / "3_place.odb"
+    chosen = chosen.absolute()
+    return chosen.relative_to(ROOT) if chosen.is_relative_to(ROOT) else chosen
+
+
+def arguments():
+    environment = os.environ.get
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--tile-flow", type=Path, default=environment("TILE_FLOW", ROOT / "build/flow_tile"),
+                        help="the tile flow's work folder (env TILE_FLOW, default build/flow_tile)")
+    parser.add_argument("--top-flow", type=Path, default=environment("TOP_FLOW", ROOT / "build/flow_top"),
+                        help="the top flow's work folder (env TOP_FLOW, default build/flow_top)")
+    parser.add_argument("--stage", default=environment("FLOW_STAGE", "auto"),
+                        help="database stage in both folders, such as 3_place or 6_final; auto takes "
+                             "6_final when present, else 3_place (env FLOW_STAGE)")
+    parser.add_argument("--tile-odb", type=Path, default=environment("TILE_ODB"),
+                        help="the tile's database, in place of the stage's (env TILE_ODB)")
+    parser.add_argument("--top-odb", type=Path, default=environment("TOP_ODB"),
+                        help="the top's database, in place of the stage's (env TOP_ODB)")
+    parser.add_argument("--top", action="store_true",
+                        help="the top must run: a missing top database fails")
+    parser.add_argument("--build", type=Path, default=environment("SCAN_BUILD", ROOT / "build/checks_sim/scan"),
+                        help="work folder (env SCAN_BUILD, default build/checks_sim/scan)")
+    parser.add_argument("--self-test", nargs="?", const="tile", choices=("tile", "top"),
+                        help="break chain 1 of the tile (default) or of the top's own segment, and pass "
+                             "only if both the length check and the simulation fail")
+    args = parser.parse_args()
+    if args.self_test == "top":
+        args.top = True
+    args.tile_odb = database(args.tile_odb, args.tile_flow, "cgra_tile", args.stage)
+    args.top_odb = database(args.top_odb, args.top_flow, "cgra_top", args.stage)
+    args.build = args.build.absolute()
+    os.chdir(ROOT)
+    return args
+
+
+def self_test(level, netlist, name, outputs, blocks, stored, faults_of, simulated_ok):
+    """Verdict on a copy with one flop skipped: the length check and the simulation must both fail"""
+    print(f"{level} chain {BROKEN} broken in {netlist}: {name} skipped")
+    module = parse_netlist(netlist)[f"cgra_{level}"]
+    try:
+        faults = faults_of(module, trace_all(module, outputs, blocks), stored)
+    except ChainError as error:
+        faults = [str(error)]
+    for fault in faults:
+        print(f"{level} length check on the broken copy: {fault}")
+    caught = bool(faults) and not simulated_ok
+    if faults and simulated_ok:
+        print(f"scan self-test: FAIL (the simulation passed a chain with {name} skipped)")
+    elif not faults:
+        print(f"scan self-test: FAIL (the length check passed a chain with {name} skipped)")
+    else:
+        print("scan self-test: PASS (the length check and the simulation both caught the broken chain)")
+    return caught
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--tile-odb", type=Path, default=TILE_ODB)
-    parser.add_argument("--top-odb", type=Path, default=TOP_ODB)
-    parser.add_argument("--top-netlist", type=Path,
-                        help="a Verilog netlist of the top to use in place of one written from --top-odb")
-    parser.add_argument("--break-chain", type=int, metavar="K",
-                        help="skip the middle flop of tile chain K in a copy of the netlist")
-    parser.add_argument("--self-test", action="store_true",
-                        help="run with tile chain 1 broken and pass only if the simulation fails")
-    args = parser.parse_args()
-    # The self-test must fail: one flop of tile chain 1 is skipped in a copy of
-    # the netlist while the expected length and polarity stay as traced.
-    if args.self_test:
-        args.break_chain = 1
+    args = arguments()
+    build = args.build
+    checking = args.self_test is None
+    if not checking:
+        print(f"scan self-test: chain {BROKEN} of the {args.self_test} with one flop skipped must fail")
+    started = time.monotonic()
 
     for tool in ("openroad", "iverilog", "vvp"):
         if shutil.which(tool) is None:
@@ -340,77 +455,92 @@ def main():
     if not args.tile_odb.exists():
         print(f"scan tile: FAIL (no {args.tile_odb})")
         return 1
+    if args.top and not args.top_odb.exists():
+        print(f"scan top: FAIL (no {args.top_odb})")
+        return 1
 
-    BUILD.mkdir(parents=True, exist_ok=True)
-    models = BUILD / "asap7_cells.v"
-    if run([str(ROOT / "tests/models/kit_cells.sh"), str(models)], BUILD / "kit_cells.log") != 0:
-        print(f"scan: the kit's cell models could not be prepared, see {BUILD / 'kit_cells.log'}")
+    build.mkdir(parents=True, exist_ok=True)
+    models = build / "asap7_cells.v"
+    if run([str(ROOT / "tests/models/kit_cells.sh"), str(models)], build / "kit_cells.log") != 0:
+        print(f"scan: the kit's cell models could not be prepared, see {build / 'kit_cells.log'}")
         return 1
     outputs = cell_outputs(models)
 
     # Tile
-    status = 0
-    tile_netlist = BUILD / "tile/cgra_tile.v"
+    print(f"scan tile: {args.tile_odb}")
+    tile_netlist = build / "tile/cgra_tile.v"
     try:
-        write_netlist(args.tile_odb, tile_netlist)
+        tile_stored = write_netlist(args.tile_odb, tile_netlist)
         tile = parse_netlist(tile_netlist)["cgra_tile"]
         traced = trace_all(tile, outputs)
     except (ChainError, subprocess.TimeoutExpired) as error:
         print(f"scan tile: FAIL ({error})")
         return 1
     tile_chains = [(length, invert) for _, length, invert in traced]
-    for k, (elements, length, invert) in enumerate(traced):
-        others = len(elements) - length
-        print(f"tile chain {k}: {length} flops, {others} buffers or inverters, "
-              f"{'inverting' if invert else 'not inverting'}")
+    describe("tile", traced)
+    print(f"tile lengths stored in the database: {tile_stored}")
+    faults = tile_faults(tile, traced, tile_stored)
+    for fault in faults:
+        print(f"scan tile: {fault}")
+    status = int(bool(faults))
 
-    simulated = tile_netlist
-    if args.break_chain is not None:
-        simulated = BUILD / "tile/cgra_tile_broken.v"
-        skipped = break_chain(tile_netlist, tile, traced[args.break_chain][0], simulated)
-        print(f"tile chain {args.break_chain} broken in {simulated}: {skipped} skipped")
-    passed = simulate("tile", [simulated, models], tile_chains)
-
-    if args.break_chain is not None:
-        if passed:
-            print("scan self-test: FAIL (a chain with one flop skipped went unseen)")
+    # Self-test on a tile copy with one flop of chain 1 skipped, the expected
+    # lengths and polarities staying as traced on the original
+    if args.self_test == "tile":
+        if faults:
+            print("scan self-test: FAIL (the unbroken tile already fails its length check)")
             return 1
-        print("scan self-test: PASS (the broken chain was caught)" if args.self_test
-              else "scan tile: FAIL (chain broken on request)")
-        return 0 if args.self_test else 1
-    print(f"scan tile: {'PASS' if passed else 'FAIL'} ({args.tile_odb})")
-    status |= not passed
+        broken = build / "tile_broken/cgra_tile.v"
+        broken.parent.mkdir(parents=True, exist_ok=True)
+        name = break_chain(tile_netlist, traced[BROKEN][0], broken)
+        simulated_ok = simulate(build / "tile_broken", [broken, models], tile_chains)
+        return 0 if self_test("tile", broken, name, outputs, None, tile_stored, tile_faults, simulated_ok) else 1
+
+    if checking:
+        passed = simulate(build / "tile", [tile_netlist, models], tile_chains)
+        print(f"scan tile: {'PASS' if passed and not faults else 'FAIL'} ({args.tile_odb}, "
+              f"{time.monotonic() - started:.0f} s)")
+        status |= not passed
 
     # Top, through chain k of every tile and the top's own segment
-    top_source = args.top_netlist or args.top_odb
-    if not top_source.exists():
-        print(f"scan top: not run (no {top_source})")
+    if not args.top_odb.exists():
+        print(f"scan top: not run (no {args.top_odb})")
         return status
-    top_netlist = args.top_netlist or BUILD / "top/cgra_top.v"
+    print(f"scan top: {args.top_odb}, with the tile of {args.tile_odb}")
+    top_netlist = build / "top/cgra_top.v"
+    outputs["cgra_tile"] = {port for port, (direction, _) in tile.ports.items() if direction == "output"}
+    blocks = {"cgra_tile": tile_chains}
     try:
-        if args.top_netlist is None:
-            write_netlist(args.top_odb, top_netlist)
+        top_stored = write_netlist(args.top_odb, top_netlist)
         top = parse_netlist(top_netlist)["cgra_top"]
+        top_traced = trace_all(top, outputs, blocks)
     except (ChainError, subprocess.TimeoutExpired) as error:
         print(f"scan top: FAIL ({error})")
         return 1
-    outputs["cgra_tile"] = {port for port, (direction, _) in tile.ports.items() if direction == "output"}
-    try:
-        top_traced = trace_all(top, outputs, {"cgra_tile": tile_chains})
-    except ChainError as error:
-        print(f"scan top: not run (no chains in {top_source}: {error})")
-        return status
+    describe("top", top_traced)
+    print(f"top segment lengths stored in the database: {top_stored}")
+    faults = top_faults(top, top_traced, top_stored)
+    for fault in faults:
+        print(f"scan top: {fault}")
     top_chains = [(length, invert) for _, length, invert in top_traced]
-    for k, (elements, length, invert) in enumerate(top_traced):
-        tiles = [e[0].name for e in elements if e[0].cell == "cgra_tile"]
-        own = sum(1 for e in elements if e[0].cell.startswith("SDF"))
-        latches = sum(1 for e in elements if e[0].cell.startswith(("DLL", "DHL")))
-        print(f"top chain {k}: {length} flops ({own} of the top's own, {latches} lockup latches), "
-              f"through {' '.join(tiles)}, {'inverting' if invert else 'not inverting'}")
-    passed = simulate("top", [top_netlist, tile_netlist, ROOT / "rtl/sim/fakeram_256x64.sv", models],
-                      top_chains, defines=["SCAN_TOP"])
-    print(f"scan top: {'PASS' if passed else 'FAIL'} ({top_source})")
-    status |= not passed
+    sources = [tile_netlist, ROOT / "rtl/sim/fakeram_256x64.sv", models]
+
+    # Self-test on a top copy with one flop of its own segment 1 skipped
+    if args.self_test == "top":
+        if faults:
+            print("scan self-test: FAIL (the unbroken top already fails its length check)")
+            return 1
+        broken = build / "top_broken/cgra_top.v"
+        broken.parent.mkdir(parents=True, exist_ok=True)
+        name = break_chain(top_netlist, top_traced[BROKEN][0], broken)
+        simulated_ok = simulate(build / "top_broken", [broken] + sources, top_chains,
+                                defines=["SCAN_TOP"], timeout=7200)
+        return 0 if self_test("top", broken, name, outputs, blocks, top_stored, top_faults, simulated_ok) else 1
+
+    passed = simulate(build / "top", [top_netlist] + sources, top_chains, defines=["SCAN_TOP"], timeout=7200)
+    print(f"scan top: {'PASS' if passed and not faults else 'FAIL'} ({args.top_odb}, "
+          f"{time.monotonic() - started:.0f} s)")
+    status |= bool(faults) or not passed
     return status
 
 
