@@ -44,7 +44,10 @@ export PDN_TCL            = $(TILE_DIR)/pdn.tcl
 export POST_PDN_TCL       = $(TILE_DIR)/pins.tcl
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M6
-export MIN_CLK_ROUTING_LAYER = M5
+# Clocks keep M4 with M6 for their horizontal runs: on M5 and M6 alone, the tree's
+# double-spaced nets shared M6 with the reserved band and left 30 rounds of global
+# routing in overflow.
+export MIN_CLK_ROUTING_LAYER = M4
 
 # Placement
 export PLACE_DENSITY         = 0.64
@@ -56,6 +59,9 @@ export TILE_SCAN_CHAINS      = 4
 export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TILE_DIR)/cts_post.tcl
+
+# Global routing
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/clear_ndr.tcl
 export HOLD_SLACK_MARGIN      = 12
 export SETUP_SLACK_MARGIN     = 0
 # Repair after the tree and at global routing works on the worst tenth of the

@@ -8,6 +8,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set chains $::env(TILE_SCAN_CHAINS)
 set band [expr {int(0.54 * $dbu)}]
+set ::band $band
 
 proc centre {inst} {
     set box [$inst getBBox]
@@ -55,7 +56,20 @@ proc scan_input_net {block name} {
             return [output_net $block $inst Y]
         }
     }
-    return $net
+    # The port read nothing before stitching, so the flow gave it no port buffer.
+    # Add one at the pin, as the flow does for the other inputs: the chain's hold
+    # repair can only insert delay behind a cell, never at a port.
+    set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+    set buffer [odb::dbInst_create $block $master "scan_port_buffer_[regsub -all {[^0-9]} $name {}]"]
+    set pin [lindex [[$block findBTerm $name] getBPins] 0]
+    set box [$pin getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 2 * $::band)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 2 * $::band)}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    return [output_net $block $buffer Y]
 }
 
 # The input that drives a scan output port, past a lone port buffer. The RTL
