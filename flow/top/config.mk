@@ -29,6 +29,10 @@ export TILE_LIB_FAST ?= $(TILE_VIEWS)/cgra_tile_ff.lib
 export SRAM_LEF = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 export ADDITIONAL_LEFS = $(TILE_LEF) $(SRAM_LEF)
+# The routed tile's layout is merged into the top's GDS. The SRAM has none, as the
+# platform allows for its fakeram cells.
+export TILE_GDS ?= $(PROJECT_ROOT)/build/flow_tile/results/asap7/cgra_tile/base/6_final.gds
+export ADDITIONAL_GDS = $(TILE_GDS)
 export ADDITIONAL_LIBS = $(TILE_LIB_SLOW) $(SRAM_LIB)
 
 # Synthesis
@@ -60,10 +64,12 @@ export PDN_TCL             = $(TOP_DIR)/pdn.tcl
 export POST_PDN_TCL        = $(TOP_DIR)/pdn_post.tcl
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
-export MIN_CLK_ROUTING_LAYER = M5
+# As in the tile, clocks need M4 beside M6 for their horizontal runs
+export MIN_CLK_ROUTING_LAYER = M4
 
 # Placement
 export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/scan_stitch.tcl
 # The timing-driven rounds' virtual repair stops on the live scan_en net that spans
 # the die (RSZ-2008, wire step options empty), so the top places by wire length and
 # repairs timing after placement.
@@ -71,9 +77,16 @@ export GPL_TIMING_DRIVEN = 0
 
 # Clock tree and repair
 export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L
+# Branches to the feeders at the die's ends were left long by the tree builder, and the
+# repair after it put four unbalanced buffers (130 ps) on one. The builder buffers them
+# itself at this distance, inside its balancing.
+export CTS_BUF_DISTANCE       = 60
 export PRE_CTS_TCL            = $(TOP_DIR)/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_DIR)/cts_post.tcl
+
+# Global routing
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/clear_ndr.tcl
 export HOLD_SLACK_MARGIN      = 12
 export SETUP_SLACK_MARGIN     = 0
 export TNS_END_PERCENT        = 100

@@ -18,3 +18,6 @@ foreach row {lower upper} {
     $blockage setSoft
   }
 }
+
+# Scan flops, before the power grid and placement
+source $::env(TOP_DIR)/scan_swap.tcl

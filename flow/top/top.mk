@@ -20,7 +20,7 @@ TOP_ORFS = $(MAKE) -j 1 -C $(FLOW_HOME) --no-print-directory \
 
 TOP_RESULTS = $(TOP_WORK)/results/asap7/cgra_top/$(TOP_VARIANT)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-check top-congestion top-ir top-picture top-clean
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-check top-vt top-congestion top-ir top-picture top-clean
 
 top-synth:
 	$(TOP_ORFS) synth
@@ -37,9 +37,19 @@ top-cts:
 top-grt:
 	$(TOP_ORFS) grt
 
+top-route:
+	$(TOP_ORFS) route
+
+top-final:
+	$(TOP_ORFS) finish
+
 top-check:
 	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/check_top_floorplan.tcl \
 		CHECK_ODB=$(or $(ODB),$(TOP_RESULTS)/3_place.odb)
+
+top-vt:
+	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/vt_share.tcl \
+		CHECK_ODB=$(or $(ODB),$(TOP_RESULTS)/6_final.odb)
 
 top-congestion:
 	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/congestion.tcl

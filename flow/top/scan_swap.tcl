@@ -1,0 +1,88 @@
+# Scan flops of the top: every DFFHQN on clk becomes its SDFH twin
+
+# Each twin keeps D, CLK and QN, and gets SE from scan_en; SI stays open until
+# scan_stitch.tcl links the top's own segment into the tiles' chains after global
+# placement. Flops on reg_clk stay out of the chains, because the register port's
+# tree is balanced apart from clk's; so do the reset synchronizers' flops, which
+# have an asynchronous reset and no scan twin.
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+set scan_en_port [$block findBTerm scan_en]
+if {$scan_en_port eq "NULL"} {
+    utl::error FLW 910 "no scan_en port"
+}
+set scan_en [$scan_en_port getNet]
+if {$scan_en eq "NULL"} {
+    set scan_en [odb::dbNet_create $block scan_en]
+    $scan_en_port connect $scan_en
+}
+
+# The clock port behind a clock pin, through clock gates and buffers
+proc clock_source {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set bterms [$net getBTerms]
+        if {[llength $bterms]} { return [[lindex $bterms 0] getName] }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return "" }
+        set inst [$driver getInst]
+        set input ""
+        foreach pin {CLK A} {
+            set iterm [$inst findITerm $pin]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { set input $iterm; break }
+        }
+        if {$input eq ""} { return "" }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+set swapped 0
+set kept(reg_clk) 0
+set kept(async) 0
+set plain {}
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock]} continue
+    if {![[$inst getMaster] isSequential] || [string match ICG* $name]} continue
+    if {[string match DFFASR* $name]} {
+        incr kept(async)
+        continue
+    }
+    if {![regexp {^DFF([HL])QN(x\d)_ASAP7_75t_(\w+)$} $name -> edge drive vt]} {
+        lappend plain "[$inst getName] ($name)"
+        continue
+    }
+    set source [clock_source [[$inst findITerm CLK] getNet]]
+    if {$source eq "reg_clk"} {
+        incr kept(reg_clk)
+        continue
+    }
+    if {$source ne "clk"} {
+        utl::error FLW 914 "[$inst getName]: clock traced to '$source', not a clock port"
+    }
+    set twin [$db findMaster SDF${edge}${drive}_ASAP7_75t_${vt}]
+    if {$twin eq "NULL"} {
+        utl::error FLW 911 "[$inst getName]: $name has no scan twin"
+    }
+
+    # The twin has more pins, so the instance is made again under its own name
+    set flop [$inst getName]
+    set nets {}
+    foreach pin {D CLK QN} {
+        lappend nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set inst [odb::dbInst_create $block $twin $flop]
+    foreach {pin net} $nets {
+        if {$net ne "NULL"} { [$inst findITerm $pin] connect $net }
+    }
+    [$inst findITerm SE] connect $scan_en
+    incr swapped
+}
+
+if {[llength $plain]} {
+    utl::error FLW 912 "flops without a scan twin: [join [lrange $plain 0 9] {, }]"
+}
+utl::info FLW 913 "$swapped flops swapped to scan flops; $kept(reg_clk) on reg_clk and $kept(async) with an asynchronous reset left out"
+odb::dbStringProperty_create $block cgra_unscanned "reg_clk $kept(reg_clk) async $kept(async)"
