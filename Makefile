@@ -9,7 +9,8 @@ TOP_RESULTS  := build/flow_top/results/asap7/cgra_top/base
 
 .PHONY: all test ci cases cases-check model-test bench bench-tile bench-top \
         tile-place tile-check top-synth top-place top-check early early-tile early-top \
-        fourstate fourstate-rtl scan-sim self-tests ci-checks clean
+        fourstate fourstate-rtl scan-sim self-tests ci-checks clean \
+        views-update signoff project-checks handoff
 
 all: test
 
@@ -33,7 +34,7 @@ model-test:
 bench: bench-top bench-tile
 
 bench-top:
-	signoff run signoff/cgra_top.toml --only lock,design,bench,coverage,mutants -j $(CORES) --out build/signoff_ci/cgra_top
+	signoff run signoff/cgra_top.toml --only lock,design,bench,coverage,mutants -D views=views -j $(CORES) --out build/signoff_ci/cgra_top
 
 bench-tile:
 	signoff run signoff/cgra_tile.toml --only lock,design,bench,coverage,mutants -j $(CORES) --out build/signoff_ci/cgra_tile
@@ -63,7 +64,7 @@ early-tile: tile-place
 	signoff run signoff/cgra_tile.toml --early $(TILE_RESULTS)/3_place.odb -j $(CORES)
 
 early-top: top-synth
-	signoff run signoff/cgra_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(CORES)
+	signoff run signoff/cgra_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -D views=views -j $(CORES)
 
 # Project checks that sign-off does not make: a four-state simulation in which no
 # control output is unknown after reset, and a shift through every scan chain
@@ -143,6 +144,55 @@ $(addprefix flat-timing-,$(FLAT_CORNERS)): flat-timing-%:
 		--top-netlist $(FLAT_TOP_NETLIST) --top-spef $(FLAT_TOP_SPEF_$*) \
 		--tile-netlist $(VIEWS_WORK)/cgra_tile.v --tile-spef $(VIEWS_WORK)/cgra_tile_$*.spef \
 		--tile-lib $(VIEWS_WORK)/cgra_tile_$*.lib
+
+# Committed views: the top's flow reads these unless TILE_VIEWS names others
+views-update: views
+	cp $(VIEWS_WORK)/cgra_tile.lef views/cgra_tile.lef
+	$(foreach corner,$(VIEWS_CORNERS),cp $(VIEWS_WORK)/cgra_tile_$(corner).lib views/cgra_tile_$(corner).lib;)
+
+# Full build and sign-off
+# Both levels from RTL to GDS, the tile's views in between, sign-off of each level
+# and the project's own checks. Every step runs even when an earlier one fails, and
+# the target fails at the end with the list of failed steps.
+SIGNOFF_VIEWS := $(CURDIR)/build/views/6_final
+SIGNOFF_LOG   := build/signoff_steps.txt
+
+signoff:
+	mkdir -p build
+	rm -f $(SIGNOFF_LOG)
+	$(MAKE) -C flow tile-final NUM_CORES=8 || echo tile-final >> $(SIGNOFF_LOG)
+	signoff run signoff/cgra_tile.toml -j 8 || echo signoff-tile >> $(SIGNOFF_LOG)
+	$(MAKE) views VIEWS_STAGE=6_final || echo views >> $(SIGNOFF_LOG)
+	$(MAKE) -f flow/top/top.mk top-final TOP_CORES=8 TILE_VIEWS=$(SIGNOFF_VIEWS) || echo top-final >> $(SIGNOFF_LOG)
+	signoff run signoff/cgra_top.toml -j 8 || echo signoff-top >> $(SIGNOFF_LOG)
+	$(MAKE) project-checks TILE_VIEWS=$(SIGNOFF_VIEWS) || echo project-checks >> $(SIGNOFF_LOG)
+	$(MAKE) handoff || echo handoff >> $(SIGNOFF_LOG)
+	@if [ -s $(SIGNOFF_LOG) ]; then echo "failed steps:"; cat $(SIGNOFF_LOG); exit 1; fi
+
+# Project checks on the finished layouts, which sign-off does not make
+project-checks:
+	$(MAKE) -C flow tile-check ODB=$(CURDIR)/$(TILE_RESULTS)/6_final.odb NUM_CORES=4
+	$(MAKE) -C flow tile-vt ODB=$(CURDIR)/$(TILE_RESULTS)/6_final.odb NUM_CORES=4
+	$(MAKE) -C flow tile-clock ODB=$(CURDIR)/$(TILE_RESULTS)/6_final.odb ROUTED=1 NUM_CORES=4
+	$(MAKE) -f flow/top/top.mk top-check ODB=$(CURDIR)/$(TOP_RESULTS)/6_final.odb
+	$(MAKE) -f flow/top/top.mk top-vt ODB=$(CURDIR)/$(TOP_RESULTS)/6_final.odb
+	$(MAKE) flat-timing VIEWS_STAGE=6_final
+
+# Hand-off views of each level: GDS, netlist, SDC, and sign-off's extracted SPEF at
+# each corner; the tile adds its abstract and Liberty
+HANDOFF := build/handoff
+
+handoff:
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/cgra_tile $(HANDOFF)/cgra_top
+	cp $(TILE_RESULTS)/6_final.gds $(TILE_RESULTS)/6_final.v $(HANDOFF)/cgra_tile/
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(HANDOFF)/cgra_top/
+	cp constraints/cgra_tile.sdc $(HANDOFF)/cgra_tile/
+	cp constraints/cgra_top.sdc $(HANDOFF)/cgra_top/
+	cp build/signoff/cgra_tile/parasitics/*.spef $(HANDOFF)/cgra_tile/
+	cp build/signoff/cgra_top/parasitics/*.spef $(HANDOFF)/cgra_top/
+	cp $(VIEWS_WORK)/cgra_tile.lef $(addprefix $(VIEWS_WORK)/cgra_tile_,$(addsuffix .lib,$(VIEWS_CORNERS))) $(HANDOFF)/cgra_tile/
+	ls -l $(HANDOFF)/cgra_tile $(HANDOFF)/cgra_top
 
 # Continuous integration: the README's test command
 

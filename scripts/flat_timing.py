@@ -27,6 +27,7 @@ def run_view(view, args, out):
             os.remove(stale)
     env = dict(os.environ,
                FLAT_VIEW=view, FLAT_CORNER=args.corner, FLAT_OUT=table,
+               FLAT_CLOCK_OUT=os.path.join(out, f"clock_{args.corner}.tsv"),
                FLAT_TOP_NETLIST=args.top_netlist, FLAT_TOP_SPEF=args.top_spef,
                FLAT_TILE_NETLIST=args.tile_netlist or "", FLAT_TILE_SPEF=args.tile_spef or "",
                FLAT_TILE_LIB=args.tile_lib or "", PROJECT_ROOT=ROOT)
@@ -82,6 +83,36 @@ def compare(flat, model):
     return results
 
 
+def array_clock(path, latency_limit, skew_limit):
+    """Latency and skew of clk over every register of the array, from the flat session"""
+    if not os.path.isfile(path):
+        raise Trouble(f"{path} is missing")
+    values = {"top": [], "tiles": []}
+    with open(path) as handle:
+        reader = csv.DictReader(handle, delimiter="\t")
+        if reader.fieldnames != ["clock", "pin", "latency"]:
+            raise Trouble(f"{path}: unexpected columns {reader.fieldnames}")
+        for row in reader:
+            if row["clock"] != "clk":
+                continue
+            try:
+                latency = float(row["latency"])
+            except ValueError:
+                raise Trouble(f"{path}: latency {row['latency']!r} is not a number")
+            values["tiles" if row["pin"].startswith("u_tile") else "top"].append((latency, row["pin"]))
+    if not values["top"] or not values["tiles"]:
+        raise Trouble(f"{path}: no clk sinks in the top or in the tiles")
+    every = values["top"] + values["tiles"]
+    for part, found in list(values.items()) + [("array", every)]:
+        low, high = min(found), max(found)
+        print(f"clk {part:>5}: {len(found):6d} sinks, latency {low[0]:6.1f} to {high[0]:6.1f} ps, "
+              f"skew {high[0] - low[0]:5.1f} ps (earliest {low[1]}, latest {high[1]})")
+    low, high = min(every), max(every)
+    within = high[0] <= latency_limit and high[0] - low[0] <= skew_limit
+    print(f"array clock {'within' if within else 'misses'} {latency_limit:g} ps latency and {skew_limit:g} ps skew")
+    return within
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--corner", required=True, choices=["ss", "tt", "ff"])
@@ -92,6 +123,8 @@ def main():
     parser.add_argument("--tile-lib", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--limit", type=float, default=10.0, help="ps")
+    parser.add_argument("--latency-limit", type=float, default=595.0, help="ps, clk port to any register")
+    parser.add_argument("--skew-limit", type=float, default=100.0, help="ps, over the whole array")
     parser.add_argument("--sta", default="sta")
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=3600)
@@ -113,6 +146,8 @@ def main():
         if args.reuse_flat:
             tables["flat"] = read_table(os.path.join(args.out, f"flat_{args.corner}.tsv"))
         results = compare(tables["flat"], tables["model"])
+        clock_within = array_clock(os.path.join(args.out, f"clock_{args.corner}.tsv"),
+                                   args.latency_limit, args.skew_limit)
     except (Trouble, OSError, subprocess.TimeoutExpired) as error:
         print(f"flat_timing: cannot compare: {error}")
         return 2
@@ -158,7 +193,7 @@ def main():
     print(f"worst difference {worst[5]:+.2f} ps at {worst[0][0]}/{worst[0][1]} {worst[2]}; "
           f"{len(over)} of {len(compared)} over {args.limit:g} ps; {len(lonely)} in one view only; "
           f"{len(ported)} from top ports not judged")
-    return 1 if over or lonely else 0
+    return 1 if over or lonely or not clock_within else 0
 
 
 if __name__ == "__main__":

@@ -63,6 +63,22 @@ foreach clock [all_clocks] {
     if {![get_property $clock is_propagated]} { set_propagated_clock $clock }
 }
 
+# Array clock tree
+# Flat, every register of the top and of the tiles is a sink of clk, so latency
+# and skew are those of the whole array.
+if {$view eq "flat"} {
+    set clock_out [open $::env(FLAT_CLOCK_OUT) w]
+    puts $clock_out "clock\tpin\tlatency"
+    dict for {clock pins} [::clock_arrival::latencies] {
+        dict for {pin corners} $pins {
+            dict for {corner seconds} $corners {
+                puts $clock_out "$clock\t[get_full_name $pin]\t[format %.2f [expr {$seconds * 1e12}]]"
+            }
+        }
+    }
+    close $clock_out
+}
+
 # Boundary pins
 # The worst path through an input pin is the worst over the pins beyond it inside
 # the tile (on the models, the pin itself), and through an output the worst over

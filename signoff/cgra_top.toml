@@ -6,6 +6,8 @@ patience = 4
 # stage = "3_place" judges a placed database while the flow is still under way
 [vars]
 stage = "6_final"
+# -D views=views reads the committed copies, as the top's flow does by default
+views = "build/views/6_final"
 
 [files]
 synth = "build/flow_top/results/asap7/cgra_top/base/1_2_yosys.v"
@@ -73,8 +75,12 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# The routed tile, with the views that make views writes from it, one corner a session
 [[macro]]
 name = "cgra_tile"
+lef = "$views/cgra_tile.lef"
+gds = "build/flow_tile/results/asap7/cgra_tile/base/6_final.gds"
+lib = { slow = "$views/cgra_tile_ss.lib", typical = "$views/cgra_tile_tt.lib", fast = "$views/cgra_tile_ff.lib" }
 
 # scan is added by the flow
 [[inserted]]

@@ -54,7 +54,11 @@ if {[info exists ::env(VIEWS_SPEF)] && $::env(VIEWS_SPEF) ne ""} {
 # CGRA_VIEWS leaves the clock pin without a driving cell, which the model would
 # count into every arc. The SDC's OCV derates are taken off again: the model is
 # written plain, and the OCV of the paths inside is added to the input checks later.
+# scan_en is left free as in the flow, so that the view keeps the arcs from
+# scan_in through the first scan flop of each chain: the top times the hops
+# between tiles in shift from this one view.
 set ::env(CGRA_VIEWS) 1
+set ::env(CGRA_FLOW) 1
 set ::env(CGRA_MODE) func
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/cgra_tile.sdc
