@@ -120,4 +120,9 @@ Survivors
 The tile's control draw gained the CMPEQ predicate update of ALU 2 (mutant 98), from
 the select kernel. Its other survivors are those listed in sign-off function run 1.
 
-Not run here: gate-level simulation, and other seeds of the draw.
+A second draw of the top (``--seed 2``) on the same cases passes with 27 of 30 and 17
+of 20. Its survivors are a constant of the input writer's ``in_ready`` at START, the
+output queue's head-register gate with push stuck at 1, the first-iteration select of
+one ALU, the core reset synchronizer's test-mode bypass stuck on, an own-result
+operand select of one ALU and a first-iteration bit of tile 4. They were not analysed
+here. Gate-level simulation and the tile's other draws were not run.
