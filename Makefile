@@ -5,12 +5,14 @@ PYTHON ?= python3
 CORES  ?= 4
 
 TILE_RESULTS := build/flow_tile/results/asap7/cgra_tile/base
+# The routed tile after its ECO stage, which every later step reads
+TILE_FINAL   := build/flow_tile/results/asap7/cgra_tile/eco
 TOP_RESULTS  := build/flow_top/results/asap7/cgra_top/base
 
 .PHONY: all test ci cases cases-check model-test bench bench-tile bench-top \
         tile-place tile-check top-synth top-place top-check early early-tile early-top \
         fourstate fourstate-rtl scan-sim self-tests ci-checks clean \
-        views-update signoff project-checks handoff
+        views-update signoff project-checks handoff tile-picture
 
 all: test
 
@@ -109,7 +111,9 @@ VIEWS_ENV      = PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_ROOT=$(CURDIR) VIEWS_ODB=$
 
 views: tile-lef tile-lib
 
-$(VIEWS_ODB): $(TILE_RESULTS)/$(VIEWS_STAGE).odb
+VIEWS_FROM ?= $(if $(filter 6_final,$(VIEWS_STAGE)),$(TILE_FINAL),$(TILE_RESULTS))
+
+$(VIEWS_ODB): $(VIEWS_FROM)/$(VIEWS_STAGE).odb
 	mkdir -p $(VIEWS_WORK)
 	cp $< $@
 
@@ -161,6 +165,7 @@ signoff:
 	mkdir -p build
 	rm -f $(SIGNOFF_LOG)
 	$(MAKE) -C flow tile-final NUM_CORES=8 || echo tile-final >> $(SIGNOFF_LOG)
+	$(MAKE) -C flow tile-eco NUM_CORES=8 || echo tile-eco >> $(SIGNOFF_LOG)
 	signoff run signoff/cgra_tile.toml -j 8 || echo signoff-tile >> $(SIGNOFF_LOG)
 	$(MAKE) views VIEWS_STAGE=6_final || echo views >> $(SIGNOFF_LOG)
 	$(MAKE) -f flow/top/top.mk top-final TOP_CORES=8 TILE_VIEWS=$(SIGNOFF_VIEWS) || echo top-final >> $(SIGNOFF_LOG)
@@ -171,12 +176,21 @@ signoff:
 
 # Project checks on the finished layouts, which sign-off does not make
 project-checks:
-	$(MAKE) -C flow tile-check ODB=$(CURDIR)/$(TILE_RESULTS)/6_final.odb NUM_CORES=4
-	$(MAKE) -C flow tile-vt ODB=$(CURDIR)/$(TILE_RESULTS)/6_final.odb NUM_CORES=4
-	$(MAKE) -C flow tile-clock ODB=$(CURDIR)/$(TILE_RESULTS)/6_final.odb ROUTED=1 NUM_CORES=4
+	$(MAKE) -C flow tile-check ODB=$(CURDIR)/$(TILE_FINAL)/6_final.odb NUM_CORES=4
+	$(MAKE) -C flow tile-vt ODB=$(CURDIR)/$(TILE_FINAL)/6_final.odb NUM_CORES=4
+	$(MAKE) -C flow tile-clock ODB=$(CURDIR)/$(TILE_FINAL)/6_final.odb ROUTED=1 NUM_CORES=4
 	$(MAKE) -f flow/top/top.mk top-check ODB=$(CURDIR)/$(TOP_RESULTS)/6_final.odb
 	$(MAKE) -f flow/top/top.mk top-vt ODB=$(CURDIR)/$(TOP_RESULTS)/6_final.odb
 	$(MAKE) flat-timing VIEWS_STAGE=6_final
+	$(MAKE) scan-sim-top FLOW_STAGE=6_final
+	$(MAKE) fourstate-netlist FLOW_STAGE=6_final
+
+# Layout pictures for the README: the tile from the flow's own routing image, scaled
+# down to a 64-colour PNG
+TILE_REPORTS := build/flow_tile/reports/asap7/cgra_tile/eco
+
+tile-picture:
+	convert $(TILE_REPORTS)/final_routing.webp.png -resize 640x -colors 64 PNG8:doc/images/cgra_tile_route.png
 
 # Hand-off views of each level: GDS, netlist, SDC, and sign-off's extracted SPEF at
 # each corner; the tile adds its abstract and Liberty
@@ -185,7 +199,7 @@ HANDOFF := build/handoff
 handoff:
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/cgra_tile $(HANDOFF)/cgra_top
-	cp $(TILE_RESULTS)/6_final.gds $(TILE_RESULTS)/6_final.v $(HANDOFF)/cgra_tile/
+	cp $(TILE_FINAL)/6_final.gds $(TILE_FINAL)/6_final.v $(HANDOFF)/cgra_tile/
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(HANDOFF)/cgra_top/
 	cp constraints/cgra_tile.sdc $(HANDOFF)/cgra_tile/
 	cp constraints/cgra_top.sdc $(HANDOFF)/cgra_top/

@@ -19,7 +19,7 @@ TILE_ORFS = $(MAKE) -j 1 -C $(FLOW_HOME) --no-print-directory \
 
 TILE_RESULTS = $(TILE_WORK)/results/asap7/cgra_tile/$(TILE_VARIANT)
 
-.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-check tile-vt tile-timing tile-clock tile-clean
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-eco tile-check tile-vt tile-timing tile-clock tile-clean
 
 tile-synth:
 	$(TILE_ORFS) synth
@@ -41,6 +41,16 @@ tile-route:
 
 tile-final:
 	$(TILE_ORFS) finish
+
+# ECO on the routed tile, as a variant of its own that starts from the final database
+TILE_ECO_RESULTS = $(TILE_WORK)/results/asap7/cgra_tile/eco
+TILE_ORFS_ECO = $(subst FLOW_VARIANT=$(TILE_VARIANT),FLOW_VARIANT=eco,$(TILE_ORFS))
+
+tile-eco:
+	mkdir -p $(TILE_ECO_RESULTS)
+	cp $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.sdc $(TILE_RESULTS)/5_route.sdc $(TILE_ECO_RESULTS)/
+	$(TILE_ORFS_ECO) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/tile/eco.tcl
+	$(TILE_ORFS_ECO) do-6_final.sdc do-6_report do-gds
 
 tile-check:
 	$(TILE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/check_floorplan.tcl \

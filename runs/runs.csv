@@ -12,3 +12,9 @@ top_place_2,cgra_top,2379f9f,place,-347.9,-17503,,,,97100,tile views after the t
 top_place_3,cgra_top,eb0f0e7,place,-93.7,-12684,,,,97100,feeder paths pipelined; remaining paths from the reset synchronizer to the spine context
 top_place_4,cgra_top,c246204,place,-17.3,-373,,,,97100,spine context on its own reset register; floorplan check passes; SLVT 0.16%
 tile_place_5,cgra_tile,5ab9e79,place,-0.1,-0.1,-9.5,,,,scan_en live and buffered in the flow; no slew violations; the tree's hold repair stalled at -40 ps on scan_in to the first SI
+tile_place_6,cgra_tile,c77716b,place,-0.04,-0.04,,,,3750,scan_in ports buffered at stitching
+tile_cts_4,cgra_tile,c77716b,cts,0.0,0.0,11.9,,,3979,hold repair ends with 4995 buffers; latency 227.6 to 284.0 ps and skew 56.4 ps at SS; SLVT 7.20%
+tile_grt_2,cgra_tile,c77716b,grt,0.03,0.0,12.0,0,,4354,clock roots at the default rule; the two runs before with double spacing overflowed for 60 and 84 rounds
+top_cts_1,cgra_top,c77716b,grt,,,12.0,,,,trial on the committed tile views with clocks on M5 to M7; 5368 hold buffers; global route overflowed on the gated clock roots and was stopped
+top_cts_2,cgra_top,ced9b77,cts,0.19,0.0,12.0,,,66240,tile views from tile_cts_4; placement of top_cts_1; 6576 hold buffers; register latency up to 695 ps
+top_grt_1,cgra_top,ced9b77,grt,-16.7,-26.0,12.0,0,,66948,no overflow; 1017 more hold buffers; worst on a clock-gate enable in the input writer

@@ -5,11 +5,13 @@ design = "designs/cgra_tile.json"
 # stage = "3_place" judges a placed database while the flow is still under way
 [vars]
 stage = "6_final"
+# the routed tile after its ECO stage; base holds the flow's own stages
+variant = "eco"
 
 [files]
 synth = "build/flow_tile/results/asap7/cgra_tile/base/1_2_yosys.v"
-odb = "build/flow_tile/results/asap7/cgra_tile/base/$stage.odb"
-gds = "build/flow_tile/results/asap7/cgra_tile/base/6_final.gds"
+odb = "build/flow_tile/results/asap7/cgra_tile/$variant/$stage.odb"
+gds = "build/flow_tile/results/asap7/cgra_tile/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -79,7 +79,7 @@ load_ff = 10
 [[macro]]
 name = "cgra_tile"
 lef = "$views/cgra_tile.lef"
-gds = "build/flow_tile/results/asap7/cgra_tile/base/6_final.gds"
+gds = "build/flow_tile/results/asap7/cgra_tile/eco/6_final.gds"
 lib = { slow = "$views/cgra_tile_ss.lib", typical = "$views/cgra_tile_tt.lib", fast = "$views/cgra_tile_ff.lib" }
 
 # scan is added by the flow

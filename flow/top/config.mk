@@ -31,7 +31,7 @@ export SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 export ADDITIONAL_LEFS = $(TILE_LEF) $(SRAM_LEF)
 # The routed tile's layout is merged into the top's GDS. The SRAM has none, as the
 # platform allows for its fakeram cells.
-export TILE_GDS ?= $(PROJECT_ROOT)/build/flow_tile/results/asap7/cgra_tile/base/6_final.gds
+export TILE_GDS ?= $(PROJECT_ROOT)/build/flow_tile/results/asap7/cgra_tile/eco/6_final.gds
 export ADDITIONAL_GDS = $(TILE_GDS)
 export ADDITIONAL_LIBS = $(TILE_LIB_SLOW) $(SRAM_LIB)
 
