@@ -81,7 +81,9 @@ status stays open until its covering run passes, and the run records hold the fi
        repair. A lockup latch only where a chain passes from ``reg_clk`` to ``clk``
        flops.
      - sign-off slack in ``func`` and ``shift`` at both levels, scan shift simulation
-     - open
+     - tile: slack passes in both modes (run signoff_tile_1); the shift through all
+       four chains of the array passes on the clock-tree databases of both levels,
+       with no lockup latch (``make scan-sim-top``); open until the top's sign-off
    * - R8
      - The tile's M6 band in the south third. Its cells are fed by M5 from one side
        only, about 6.6 mV at the far edge against the tile's 7 mV, before rails and
@@ -107,7 +109,8 @@ status stays open until its covering run passes, and the run records hold the fi
        48 um. Both output buffers go to the east end and the image to the west end.
      - top global route with no overflow, congestion map in the run record
      - global route of top placement 1 had no overflow and used at most 44% of the
-       M4 tracks at the busiest cut; open until the routed top
+       M4 tracks at the busiest cut; the top's global route after its clock tree has
+       no overflow in any layer (run top_cts_2); open until the top's detailed route
    * - R11
      - ``clk`` entering at the west edge. About 455 um of wire to the farthest tile
        pin costs 235 to 270 ps against the 245 ps that 595 - 350 leaves.
@@ -115,7 +118,9 @@ status stays open until its covering run passes, and the run records hold the fi
      - ``clk`` enters at the middle of the north edge and runs down the centre
        channel, about 140 ps to the farthest tile pin.
      - clock latency and skew script at both levels
-     - open
+     - missed: the tile's tree is within 350 ps and 80 ps (run tile_cts_4), but the
+       top's flops reach 547 to 733 ps at SS, so the array misses 595 ps and 100 ps
+       (run top_cts_2)
    * - R12
      - A power density of 4 W/mm2 with feed points every 40 um gives a top drop of
        about 4.3% against 2%. The realistic estimate is about 1.4 W/mm2.

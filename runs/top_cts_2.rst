@@ -43,3 +43,19 @@ more hold buffers::
 
     Total         10830761       1198636           11.07%             0 /  0 /  0
     [INFO GRT-0018] Total wirelength: 775232 um
+
+The global router's final report for the top, by layer (the spine's busiest cut is
+not reported apart, so the R10 map of the spine is still to be drawn)::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1106475        371849           33.61%             0 /  0 /  0
+    M3             2205188        222149           10.07%             0 /  0 /  0
+    M4             2289610        277317           12.11%             0 /  0 /  0
+    M5             2309373        162685            7.04%             0 /  0 /  0
+    M6             1586397        158675           10.00%             0 /  0 /  0
+    M7             1333718          5961            0.45%             0 /  0 /  0
+    Total         10830761       1198636           11.07%             0 /  0 /  0
+
+The routed tile's views, written later from its ECO database, give an insertion delay
+of 190.1 and 262.3 ps at SS, against 189.4 and 264.0 ps in the views that this run
+used, so the top's balance holds for the routed tile to within 2 ps.
