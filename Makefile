@@ -12,7 +12,7 @@ TOP_RESULTS  := build/flow_top/results/asap7/cgra_top/base
 .PHONY: all test ci cases cases-check model-test bench bench-tile bench-top \
         tile-place tile-check top-synth top-place top-check early early-tile early-top \
         fourstate fourstate-rtl scan-sim self-tests ci-checks clean \
-        views-update signoff project-checks handoff tile-picture
+        views-update signoff project-checks handoff tile-picture top-route-picture
 
 all: test
 
@@ -183,8 +183,8 @@ project-checks:
 	$(MAKE) -f flow/top/top.mk top-check ODB=$(CURDIR)/$(TOP_RESULTS)/6_final.odb
 	$(MAKE) -f flow/top/top.mk top-vt ODB=$(CURDIR)/$(TOP_RESULTS)/6_final.odb
 	$(MAKE) flat-timing VIEWS_STAGE=6_final
-	$(MAKE) scan-sim-top FLOW_STAGE=6_final
-	$(MAKE) fourstate-netlist FLOW_STAGE=6_final
+	$(MAKE) scan-sim-top FLOW_STAGE=6_final TILE_ODB=$(CURDIR)/$(TILE_FINAL)/6_final.odb
+	$(MAKE) fourstate-netlist FLOW_STAGE=6_final TILE_ODB=$(CURDIR)/$(TILE_FINAL)/6_final.odb
 
 # Layout pictures for the README: the tile from the flow's own routing image, scaled
 # down to a 64-colour PNG
@@ -192,6 +192,11 @@ TILE_REPORTS := build/flow_tile/reports/asap7/cgra_tile/eco
 
 tile-picture:
 	convert $(TILE_REPORTS)/final_routing.webp.png -resize 640x -colors 64 PNG8:doc/images/cgra_tile_route.png
+
+TOP_REPORTS := build/flow_top/reports/asap7/cgra_top/base
+
+top-route-picture:
+	convert $(TOP_REPORTS)/final_routing.webp.png -resize 900x -colors 64 PNG8:doc/images/cgra_top_route.png
 
 # Hand-off views of each level: GDS, netlist, SDC, and sign-off's extracted SPEF at
 # each corner; the tile adds its abstract and Liberty

@@ -18,3 +18,7 @@ tile_grt_2,cgra_tile,c77716b,grt,0.03,0.0,12.0,0,,4354,clock roots at the defaul
 top_cts_1,cgra_top,c77716b,grt,,,12.0,,,,trial on the committed tile views with clocks on M5 to M7; 5368 hold buffers; global route overflowed on the gated clock roots and was stopped
 top_cts_2,cgra_top,ced9b77,cts,0.19,0.0,12.0,,,66240,tile views from tile_cts_4; placement of top_cts_1; 6576 hold buffers; register latency up to 695 ps
 top_grt_1,cgra_top,ced9b77,grt,-16.7,-26.0,12.0,0,,66948,no overflow; 1017 more hold buffers; worst on a clock-gate enable in the input writer
+tile_route_1,cgra_tile,c77716b,final,3.0,0.0,6.8,0,,4354,router clean after 45 min; sign-off stopped early: electrical failed on two bare scan outputs
+tile_eco_1,cgra_tile,03a4d82,final,2.85,0.0,,0,0,4329,port buffers on scan_out[1] and [3]; incremental route clean
+signoff_tile_1,cgra_tile,03a4d82,signoff,2.9,0.0,6.8,0,0,4329,every check passes but record (no row yet); IR 0.36%; latency 258 ps and skew 54 ps
+top_route_1,cgra_top,ced9b77,final,-49.2,-587.4,,0,0,66948,router clean after 2 h 44 min; flow's report: worst path a reg_clk to clk crossing; test_mode unbuffered to the tiles (1.8 ns slew)
