@@ -92,7 +92,8 @@ status stays open until its covering run passes, and the run records hold the fi
      - The band moves to the middle third, with M5 straps over the whole height and
        M6 straps in the outer thirds.
      - tile sign-off ir (1%), top sign-off ir (2%)
-     - open
+     - tile: 0.36% with ideal supplies at its M6 pins (run signoff_tile_1); top: open,
+       its first sign-off run had not reported ir when recorded (run signoff_top_1)
    * - R9
      - A depth-16 kernel with the spine context also in the image. The 32 x 16 unit
        words fill all 256 rows, so the spine context does not fit.

@@ -8,70 +8,92 @@ a central file or two output buffers. At II = 8 and 983.04 MHz the array complet
 122.88 M iterations a second. It is built on ASAP7 as eight hardened tiles
 (`cgra_tile`) on a top (`cgra_top`) with seven 256 x 64 SRAMs.
 
-![cgra_top after placement](doc/images/cgra_top_place.png)
+![cgra_top after routing](doc/images/cgra_top_route.png)
 
-*The top after placement 4 (run record top_place_4): the eight tiles in blue, two
-rows facing the spine, the SRAMs in green at the ends, the top's cells in orange.
-Drawn by `make top-picture` (flow/top/picture.tcl and picture.py) and scaled down.*
+*The routed top (run top_route_1), 562.0 x 172.8 um: the eight tiles in two rows
+facing the spine, the SRAMs at the ends, the top's own logic in the spine. Drawn from
+the flow's routing image by `make top-route-picture`; `make tile-picture` draws the
+tile.*
 
-The design is **not signed off**. The sections below say what has been run and what
-is open.
+The design is **not signed off**. Both levels are routed to GDS. The tile has been
+through a full `signoff run`; the top's first one is recorded in run signoff_top_1.
+The sections below say what has been run and what is open.
 
 ## Targets and results
 
-Figures come from the runs named in the last column, which are rows of `runs/runs.csv` with their records in `runs/`; the runs were made on commits up to 6b9ae68.
+Figures come from the runs named in the last column, which are rows of
+`runs/runs.csv` with their records in `runs/`. The runs were made on commits up to
+621a4e9.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 983.04 MHz (1017.25 ps) at SS, 5% OCV | tile: setup +16.4 ps, hold +5.3 ps at FF after the clock tree (placement parasitics); top: setup -17.3 ps WNS, -0.37 ns TNS after placement (ideal clocks) | tile_cts_3, top_place_4 |
-| throughput | at most 8 cycles an iteration, 122.88 Msps | 8.000 cycles, 122.88 Msps (workload run) | signoff_function_1 |
-| tile size | about 25,000 cells (ceiling 50,000) | 23,969 at synthesis with `CTX_DEPTH` = 20 (22,740 at 16) | tile_place_1 |
+| core clock, tile | 983.04 MHz (1017.25 ps) at SS, 5% OCV | func: setup +2.9 ps at SS, hold +6.8 ps at FF; shift: setup +3.73 ns, hold +6.8 ps | signoff_tile_1 |
+| core clock, top | as the tile | func: setup -49.2 ps at SS (35 endpoints, a `reg_clk` to `clk` crossing), hold -11.3 ps at FF (113 endpoints from `in_data`) | signoff_top_1 |
+| throughput | at most 8 cycles an iteration, 122.88 Msps | 8.000 cycles, 122.88 Msps (workload run) | signoff_function_2 |
+| tile size | about 25,000 cells (ceiling 50,000) | 23,996 at synthesis with scan; 22,204 logic cells in the routed tile | signoff_tile_1 |
 | top size | about 16,000 cells (ceiling 32,000) | 29,913 instances at synthesis, of which 15 are the tiles and SRAMs | top_place_4 |
-| tile outline | 2:1 at 56% starting utilization | 117.504 x 58.320 um, 56.0% | tile_place_1 |
-| top outline | two rows facing the spine, channels at most 10 um | 562.032 x 172.800 um, 6.48 um channels, 51.84 um spine | top_place_1 |
-| SLVT share | at most 28% at each level | tile 5.18% after the clock tree, top 0.16% after placement | tile_cts_3, top_place_4 |
-| tile clock | pin to flop 350 ps, skew 80 ps | 233.9 to 287.2 ps, skew 53.3 ps at SS (placement parasitics) | tile_cts_3 |
-| array clock | port to flop 595 ps, skew 100 ps | not built | |
-| static IR drop | 1% tile, 2% top | tile not run; top 1.59% VDD, 1.75% VSS by PDNSim on the placed grid (estimate) | top_place_1 |
-| coverage | 90% of lines and branches | top 100% and 99.4%, tile 100% and 100% | signoff_function_1 |
-| mutants | 26 of 30, 14 of 20 in control | tile 27 and 17; top 26 and 18, then 25 and 18 since the cross-die pipelining (open) | signoff_function_1, CI |
-| tile models against flat timing | within 10 ps at every tile-boundary endpoint | 3,056 of 7,800 endpoints over, worst 88.4 ps (unrouted stand-in) | views_1 |
-| sign-off | SIGNOFF PASS at both levels | not run: neither level is routed | |
-
+| tile outline | 2:1 at 56% starting utilization | 117.504 x 58.320 um (6,853 um2); cells 67% of the core after routing | tile_route_1 |
+| top outline | two rows facing the spine, channels at most 10 um | 562.032 x 172.800 um (97,119 um2), 6.48 um channels, 51.84 um spine | top_place_1 |
+| SLVT share | at most 28% at each level | tile 7.69% routed; top 0.16% after placement | signoff_tile_1, top_place_4 |
+| tile clock | pin to flop 350 ps, skew 80 ps | routed: mean latency 258 ps, skew 54 ps at SS; 227.6 to 284.0 ps on placement parasitics | signoff_tile_1, tile_cts_4 |
+| array clock | port to flop 595 ps, skew 100 ps | missed: top flops 547 to 733 ps at SS, tile flops about 530 to 595 ps (placement parasitics) | top_cts_2 |
+| static IR drop | 1% tile, 2% top | tile 0.36% (ideal supplies at its pins); top not run on the routed grid, 1.59% and 1.75% estimated on the placed grid | signoff_tile_1, top_place_1 |
+| coverage | 90% of lines and branches | top 100% and 99.4%, tile 100% and 100% | signoff_function_2 |
+| mutants | 26 of 30, 14 of 20 in control | top 29 and 19; tile 27 and 18 | signoff_function_2 |
+| tile models against flat timing | within 10 ps at every tile-boundary endpoint | not run on the routed levels; 3,056 of 7,800 endpoints over on an unrouted stand-in | views_1 |
+| sign-off | SIGNOFF PASS at both levels | tile: every check passes but `record`, which had no row yet, and a second run writes that row (signoff_tile_2); top: fails macros, electrical, slack and clocks, each listed in `signoff/pending` | signoff_tile_1, signoff_top_1 |
 
 ## Closed and open
 
 Closed:
 
 - The specification, the interface specification and the review of the plan, each
-  fault of the review with its fix and its covering run; the bench rows pass, the
-  flow rows wait for routing.
-- The RTL of both levels at full size (`CTX_DEPTH` = 20, eight tiles of four units,
-  seven SRAMs), with the bench's eleven runs passing bit-exactly against the
-  reference model and the throughput goal met (8.000 cycles an iteration).
-- Coverage at both levels and the tile's mutant bar, in CI.
-- The tile placed on its designed floorplan and through its clock tree within the
-  timing target, with its scan chains stitched and shifted in simulation; the top
-  floorplan with unrotated SRAMs, placed on the tile's views.
+  fault of the review with its fix and its covering run.
+- The RTL of both levels at full size (`CTX_DEPTH` = 20), frozen at commit c246204
+  (run record rtl_freeze). The bench's eleven runs pass bit-exactly against the
+  reference model, the throughput goal is met, and coverage and mutants pass at both
+  levels in CI.
+- The tile from RTL to GDS: scan (four chains of 1,124 or 1,125 flops), clock tree,
+  routing with no overflow and a clean router check, an ECO stage, and a full
+  `signoff run` (run record signoff_tile_1).
+- The top from RTL to GDS on the tile's views: scan (6,575 flops in four segments
+  after `u_tile7`), clock tree, global routing without overflow and detailed routing
+  with a clean router check (run top_route_1).
+  The shift through all four chains of the whole array passes in simulation on the
+  clock-tree databases of both levels, as does the four-state reset check on both
+  levels' netlists.
+- `make signoff`, `make handoff` and the ECO stage are written.
 
 Open:
 
-- Neither level is routed, so no full `signoff run` has been made and nothing is
-  signed off. Timing, clock and IR figures above rest on placement parasitics.
-- Hold is repaired in the tile only; the top has 299 hold misses at the fast corner
-  before its clock tree.
-- The tile's views in `views/` come from its clock-tree database, not the routed tile.
-- Tile models against flat timing: 3,056 of 7,800 tile-boundary endpoints differ by
-  more than 10 ps on a stand-in top; the models' scalar checks and lumped port wires
-  are the main causes (run record views_1).
-- The top's clock tree, the array's clock latency and skew, the top's scan stitching
-  and the scan shift through the top's chains have not been run.
+- The tile's `record` row: the run that writes it (signoff_tile_2) was still going
+  when this was written, so the tile's `SIGNOFF PASS` is not yet shown.
+- The top's first `signoff run` (signoff_top_1) fails `macros` (the top was built on
+  the tile's clock-tree abstract), `electrical` (`test_mode` unbuffered to the tiles,
+  1.84 ns), `slack` (above) and `clocks` (port skew 68 ps against 51 ps, clock slew
+  218 ps at TT on one gated branch). Its drc, ir, power, mutants and levels verdicts
+  had not reported when this was written.
+- The fixes above call for a second pass of the top from its clock tree on the
+  routed tile's views, with `test_mode` buffered in the flow, or an ECO on the routed
+  top; neither has been run.
+- The array's clock misses the plan's 595 ps and 100 ps: the tree builder delays the
+  top's register tree by some 390 ps to meet the tiles' insertion delay, and the
+  repair after the tree leaves about 24 flops at the die's west end near 730 ps.
+- The top's scan segments follow x strips, so segment 3 starts 532 um from
+  `u_tile7` and ends 571 um from its port (247 repair buffers on that chain). A
+  stitch that runs each segment out and back from the west edge is the fix.
+- Flat timing of the routed array against the top's model-based timing has not been
+  run, so the 10 ps agreement of the tile models is open.
+- The top was built on views from the tile's clock-tree database (run tile_cts_4).
+  The routed tile's views give the same insertion delay within 2 ps and are committed
+  in `views/`, but the top has not been rebuilt on them.
+- `make signoff` has not yet been run end to end from a clean checkout; the results
+  above come from the stages run one by one, as the run records say.
+- The 81 flops on `reg_clk` and the four reset-synchronizer flops are not on any scan
+  chain.
 - The top holds about 29,000 cells at synthesis against the plan's 16,000, under the
   32,000 ceiling; most of it is the spine context, the central file's ports and the
   feeders' FIFOs that the specification asks for.
-- The top's mutant draw over all modules catches 25 of 30 against 26 since the
-  cross-die pipelining; it stands in `signoff/pending`, and the survivors of the
-  earlier draw are listed in run record signoff_function_1.
 
 ## Documents
 
@@ -84,9 +106,10 @@ Open:
 ## Tools
 
 The project needs the installed ASAP7 kit, OpenROAD-flow-scripts, Yosys with
-`read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 with pytest, and
-the machine's `signoff` command, which is the project's sign-off. Only `SIGNOFF PASS`
-from `signoff run` counts as signed off.
+`read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout, ImageMagick
+(for the pictures only), Python 3 with pytest, and the machine's `signoff` command,
+which is the project's sign-off. Only `SIGNOFF PASS` from `signoff run` counts as
+signed off.
 
 ## Building and testing
 
@@ -98,19 +121,22 @@ It runs, three at a time, the model's tests, a check that the committed bench ca
 are what the generator writes, `signoff run --only lock,design,bench,coverage,mutants`
 at both levels, the four-state reset simulation of the RTL, the tile's placement held
 to the floorplan and scan targets, a shift through the tile's four scan chains, and
-`signoff run --early` on the placed tile and the synthesized top. It took about 21
-minutes on this machine.
+`signoff run --early` on the placed tile and the synthesized top.
 
 | target | what it does |
 |---|---|
+| `make signoff` | rebuilds both levels to GDS (the tile, its ECO stage, its views, then the top), runs `signoff run` at both levels and the project checks, and lists the steps that failed |
+| `make handoff` | collects GDS, netlist, SDC and SPEF of both levels and the tile's LEF and Liberty into `build/handoff/` |
+| `make project-checks` | floorplan, Vt share, clock tree, flat timing, scan shift of the whole array and the four-state check on the finished layouts |
 | `make cases` | regenerates the bench cases in `tests/cases/` from the reference model |
 | `make tile-place`, `make top-place` | runs the flow of a level through placement under `build/` |
 | `make early` | constraints and taps of both levels before routing |
-| `make views` | the tile's abstract and its Liberty at SS, TT and FF into `build/views/` |
-| `make flat-timing` | flat timing of the array against the top's model-based timing |
+| `make views` | the tile's abstract and its Liberty at SS, TT and FF, one corner a session, into `build/views/` |
+| `make views-update` | copies those views into `views/`, which the top's flow reads by default |
+| `make flat-timing` | flat timing of the array against the top's model-based timing, with the array's clock latency and skew |
+| `make scan-sim-top`, `make fourstate-netlist` | the shift through the whole array's chains and the four-state check, on the databases of a chosen stage |
 | `make self-tests` | shows the project's own checks failing on a planted fault |
 
-`make signoff`, which rebuilds both levels to GDS and runs the whole sign-off, is not
-written yet: the tile and top flows stop after their clock tree and placement.
-
-`build/` holds every result and is never committed.
+`build/` holds every result and is never committed. `views/` holds the tile's
+abstract and Liberty as the top's flow reads them; they are generated by
+`make views-update`.
