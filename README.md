@@ -15,8 +15,9 @@ facing the spine, the SRAMs at the ends, the top's own logic in the spine. Drawn
 the flow's routing image by `make top-route-picture`; `make tile-picture` draws the
 tile.*
 
-The design is **not signed off**. Both levels are routed to GDS. The tile has been
-through a full `signoff run`; the top's first one is recorded in run signoff_top_1.
+The design is **not signed off**. Both levels are routed to GDS. The tile passes
+sign-off (`SIGNOFF PASS`, run signoff_tile_2); the top's first run fails, as recorded
+in run signoff_top_1.
 The sections below say what has been run and what is open.
 
 ## Targets and results
@@ -41,7 +42,7 @@ Figures come from the runs named in the last column, which are rows of
 | coverage | 90% of lines and branches | top 100% and 99.4%, tile 100% and 100% | signoff_function_2 |
 | mutants | 26 of 30, 14 of 20 in control | top 29 and 19; tile 27 and 18 | signoff_function_2 |
 | tile models against flat timing | within 10 ps at every tile-boundary endpoint | not run on the routed levels; 3,056 of 7,800 endpoints over on an unrouted stand-in | views_1 |
-| sign-off | SIGNOFF PASS at both levels | tile: every check passes but `record`, which had no row yet, and a second run writes that row (signoff_tile_2); top: fails macros, electrical, slack and clocks, each listed in `signoff/pending` | signoff_tile_1, signoff_top_1 |
+| sign-off | SIGNOFF PASS at both levels | tile: **SIGNOFF PASS**; top: fails macros, electrical, slack and clocks, each listed in `signoff/pending` | signoff_tile_2, signoff_top_1 |
 
 ## Closed and open
 
@@ -54,8 +55,9 @@ Closed:
   reference model, the throughput goal is met, and coverage and mutants pass at both
   levels in CI.
 - The tile from RTL to GDS: scan (four chains of 1,124 or 1,125 flops), clock tree,
-  routing with no overflow and a clean router check, an ECO stage, and a full
-  `signoff run` (run record signoff_tile_1).
+  routing with no overflow and a clean router check, and an ECO stage, signed off
+  with `SIGNOFF PASS` (run records signoff_tile_1 and signoff_tile_2). Its views
+  (LEF and Liberty at SS, TT and FF) are written from the routed database.
 - The top from RTL to GDS on the tile's views: scan (6,575 flops in four segments
   after `u_tile7`), clock tree, global routing without overflow and detailed routing
   with a clean router check (run top_route_1).
@@ -66,8 +68,6 @@ Closed:
 
 Open:
 
-- The tile's `record` row: the run that writes it (signoff_tile_2) was still going
-  when this was written, so the tile's `SIGNOFF PASS` is not yet shown.
 - The top's first `signoff run` (signoff_top_1) fails `macros` (the top was built on
   the tile's clock-tree abstract), `electrical` (`test_mode` unbuffered to the tiles,
   1.84 ns), `slack` (above) and `clocks` (port skew 68 ps against 51 ps, clock slew
