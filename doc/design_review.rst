@@ -92,8 +92,9 @@ status stays open until its covering run passes, and the run records hold the fi
      - The band moves to the middle third, with M5 straps over the whole height and
        M6 straps in the outer thirds.
      - tile sign-off ir (1%), top sign-off ir (2%)
-     - tile: 0.36% with ideal supplies at its M6 pins (run signoff_tile_1); top: open,
-       its first sign-off run had not reported ir when recorded (run signoff_top_1)
+     - tile: 0.36% with ideal supplies at its M6 pins (run signoff_tile_1); top: 0.80%
+       on VDD and 0.85% on VSS (run signoff_top_1), with the tiles' power only as their
+       views state it, so the 3% total is met on an estimate
    * - R9
      - A depth-16 kernel with the spine context also in the image. The 32 x 16 unit
        words fill all 256 rows, so the spine context does not fit.
@@ -129,8 +130,10 @@ status stays open until its covering run passes, and the run records hold the fi
      - Power is estimated at about 100 mW, the feed pitch is derived from it, and the
        pitch is corrected from the first measured run.
      - top sign-off power and ir figures in the run record
-     - open; PDNSim on the placed grid with 73 mW over the tiles gives 1.59% and 1.75%
-       (top placement 1, an estimate)
+     - top sign-off ir on the routed grid: 0.80% on VDD and 0.85% on VSS (run
+       signoff_top_1); the tiles' power enters only as their views state it, so the
+       figure is an estimate; PDNSim on the placed grid with 73 mW over the tiles gave
+       1.59% and 1.75% (top placement 1)
    * - S1
      - A kernel started before the previous kernel's output drained. Both buffers are
        closed and waiting, and the new kernel's output writes over one of them.

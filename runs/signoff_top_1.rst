@@ -3,8 +3,8 @@ Sign-off of the top 1: the first routed top
 
 ``signoff run signoff/cgra_top.toml -j 8`` was started on the top of run top_route_1
 (commit 621a4e9), with the routed tile's views from ``make views`` on the tile's ECO
-database. The record was written while the run's last groups (drc, mutants, power and
-ir, levels and record) were still going, so their verdicts are not given here. What
+database. The record was written while the run's last groups (drc, mutants, levels and
+record) were still going, so their verdicts are not given here. What
 had reported:
 
 ===========  ========  ==============================================================
@@ -23,6 +23,11 @@ corners      PASS
 constrained  PASS
 sdc          PASS
 gatesim      PASS
+power        PASS      the tiles' and SRAMs' power only as their views state it, so
+                       power and drop are estimates
+ir           PASS      0.80% on VDD and 0.85% on VSS, with ideal supplies at the 55
+                       pin shapes of each rail on M9
+routing      PASS
 macros       FAIL      the tile's LEF differs from the one the top was built with, in
                        implant obstructions only (the top used the clock-tree abstract)
 electrical   FAIL      1,290 pins over 200 ps slew at SS; ``test_mode`` reaches the

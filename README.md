@@ -38,7 +38,7 @@ Figures come from the runs named in the last column, which are rows of
 | SLVT share | at most 28% at each level | tile 7.69% routed; top 0.16% after placement | signoff_tile_1, top_place_4 |
 | tile clock | pin to flop 350 ps, skew 80 ps | routed: mean latency 258 ps, skew 54 ps at SS; 227.6 to 284.0 ps on placement parasitics | signoff_tile_1, tile_cts_4 |
 | array clock | port to flop 595 ps, skew 100 ps | missed: top flops 547 to 733 ps at SS, tile flops about 530 to 595 ps (placement parasitics) | top_cts_2 |
-| static IR drop | 1% tile, 2% top | tile 0.36% (ideal supplies at its pins); top not run on the routed grid, 1.59% and 1.75% estimated on the placed grid | signoff_tile_1, top_place_1 |
+| static IR drop | 1% tile, 2% top | tile 0.36% (ideal supplies at its pins); top 0.80% VDD and 0.85% VSS, with the tiles' power only as their views state it (an estimate) | signoff_tile_1, signoff_top_1 |
 | coverage | 90% of lines and branches | top 100% and 99.4%, tile 100% and 100% | signoff_function_2 |
 | mutants | 26 of 30, 14 of 20 in control | top 29 and 19; tile 27 and 18 | signoff_function_2 |
 | tile models against flat timing | within 10 ps at every tile-boundary endpoint | not run on the routed levels; 3,056 of 7,800 endpoints over on an unrouted stand-in | views_1 |
@@ -71,8 +71,8 @@ Open:
 - The top's first `signoff run` (signoff_top_1) fails `macros` (the top was built on
   the tile's clock-tree abstract), `electrical` (`test_mode` unbuffered to the tiles,
   1.84 ns), `slack` (above) and `clocks` (port skew 68 ps against 51 ps, clock slew
-  218 ps at TT on one gated branch). Its drc, ir, power, mutants and levels verdicts
-  had not reported when this was written.
+  218 ps at TT on one gated branch). Its ir (0.85%) and power pass; its drc, mutants
+  and levels verdicts had not reported when this was written.
 - The fixes above call for a second pass of the top from its clock tree on the
   routed tile's views, with `test_mode` buffered in the flow, or an ECO on the routed
   top; neither has been run.
