@@ -22,5 +22,5 @@ tile_route_1,cgra_tile,c77716b,final,3.0,0.0,6.8,0,,4354,router clean after 45 m
 tile_eco_1,cgra_tile,03a4d82,final,2.85,0.0,,0,0,4329,port buffers on scan_out[1] and [3]; incremental route clean
 signoff_tile_1,cgra_tile,03a4d82,signoff,2.9,0.0,6.8,0,0,4329,every check passes but record (no row yet); IR 0.36%; latency 258 ps and skew 54 ps
 top_route_1,cgra_top,ced9b77,final,-49.2,-587.4,,0,0,66948,router clean after 2 h 44 min; flow's report: worst path a reg_clk to clk crossing; test_mode unbuffered to the tiles (1.8 ns slew)
-signoff_top_1,cgra_top,621a4e9,signoff,-49.2,-594.1,-11.3,0,,66948,fails macros (clock-tree abstract), electrical (test_mode unbuffered), slack and clocks; drc, ir, mutants and levels not reported when recorded
+signoff_top_1,cgra_top,621a4e9,signoff,-49.2,-594.1,-11.3,0,,66948,fails macros (clock-tree abstract), electrical (test_mode unbuffered), slack, clocks and lvs (28 shorts); ir 0.85%; drc, mutants and levels not reported when recorded
 signoff_tile_2,cgra_tile,03a4d82,signoff,2.85,0.0,6.75,0,0,4329,SIGNOFF PASS with --record; runs/signoff.csv written

@@ -4,8 +4,15 @@ Sign-off of the top 1: the first routed top
 ``signoff run signoff/cgra_top.toml -j 8`` was started on the top of run top_route_1
 (commit 621a4e9), with the routed tile's views from ``make views`` on the tile's ECO
 database. The record was written while the run's last groups (drc, mutants, levels and
-record) were still going, so their verdicts are not given here. What
-had reported:
+record) were still going, so their verdicts are not given here. Its lvs verdict
+came in last::
+
+    FAIL  lvs          6 of 7 items passed, 1577 s
+            fail shorts: 28 shorts: _01123_ to _08863_ to _08869_ to _08953_,
+            gen_feed[0].u_feeder.sample[29] to spine_out[247], ctx_we[4] to ctx_we[6] to net3729,
+            clknet_leaf_26_clk to net2201 to scan_chain[26] to scan_chain[27], ... and 23 more
+
+What had reported by then:
 
 ===========  ========  ==============================================================
 Check        Verdict   Figure or cause
@@ -38,6 +45,9 @@ slack        FAIL      func setup -49.2 ps at SS (35 endpoints, the ``reg_clk`` 
                        -503 ps at SS on 2,749 endpoints
 clocks       FAIL      port skew 68 ps against 51 ps at SS (output queue registers);
                        clock slew 218 ps at TT on 45 gated ``ctx_we`` registers
+lvs          FAIL      28 shorts, most naming tile pins (``ctx_we[4]`` to
+                       ``ctx_we[6]``, ``scan_chain[26]`` to ``scan_chain[27]``);
+                       the tiles are traced to their pins only; cause not analysed
 ===========  ========  ==============================================================
 
 The shift-mode hold misses were all paths from ``reg_clk`` to ``clk``. The constraints

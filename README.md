@@ -42,7 +42,7 @@ Figures come from the runs named in the last column, which are rows of
 | coverage | 90% of lines and branches | top 100% and 99.4%, tile 100% and 100% | signoff_function_2 |
 | mutants | 26 of 30, 14 of 20 in control | top 29 and 19; tile 27 and 18 | signoff_function_2 |
 | tile models against flat timing | within 10 ps at every tile-boundary endpoint | not run on the routed levels; 3,056 of 7,800 endpoints over on an unrouted stand-in | views_1 |
-| sign-off | SIGNOFF PASS at both levels | tile: **SIGNOFF PASS**; top: fails macros, electrical, slack and clocks, each listed in `signoff/pending` | signoff_tile_2, signoff_top_1 |
+| sign-off | SIGNOFF PASS at both levels | tile: **SIGNOFF PASS**; top: fails macros, electrical, slack, clocks and lvs (28 shorts), each listed in `signoff/pending` | signoff_tile_2, signoff_top_1 |
 
 ## Closed and open
 
@@ -71,8 +71,9 @@ Open:
 - The top's first `signoff run` (signoff_top_1) fails `macros` (the top was built on
   the tile's clock-tree abstract), `electrical` (`test_mode` unbuffered to the tiles,
   1.84 ns), `slack` (above) and `clocks` (port skew 68 ps against 51 ps, clock slew
-  218 ps at TT on one gated branch). Its ir (0.85%) and power pass; its drc, mutants
-  and levels verdicts had not reported when this was written.
+  218 ps at TT on one gated branch) and `lvs` (28 shorts, most of them naming tile
+  pins, cause not yet analysed). Its ir (0.85%) and power pass; its drc, mutants and
+  levels verdicts had not reported when this was written.
 - The fixes above call for a second pass of the top from its clock tree on the
   routed tile's views, with `test_mode` buffered in the flow, or an ECO on the routed
   top; neither has been run.
