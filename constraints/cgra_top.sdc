@@ -44,14 +44,15 @@ set_max_fanout 32 [current_design]
 # hold on the chains in func, and test_mode's bypass of the reset synchronizers,
 # which fans out to every synchronous reset, is never timed at the core period.
 set test_level [dict get {func 0 shift 1} $mode]
-set_case_analysis $test_level [get_ports test_mode]
 if {[info exists ::env(CGRA_FLOW)] && $::env(CGRA_FLOW) eq "1"} {
-    # Flow only: scan_en stays a live net so that repair buffers its fan-out to
-    # every scan flop and clock gate. It is static in both modes, so its paths are
-    # false here; sign-off holds it by case analysis instead.
-    set_false_path -from [get_ports scan_en]
+    # Flow only: scan_en and test_mode stay live nets so that repair buffers their
+    # fan-out, scan_en to every scan flop and clock gate, test_mode across the die
+    # to the eight tiles and both reset synchronizers (held as a constant, test_mode
+    # reached the tiles unbuffered at a 1.8 ns slew). Both are static in each mode,
+    # so their paths are false here; sign-off holds them by case analysis instead.
+    set_false_path -from [get_ports {scan_en test_mode}]
 } else {
-    set_case_analysis $test_level [get_ports scan_en]
+    set_case_analysis $test_level [get_ports {scan_en test_mode}]
 }
 
 # Port environment
@@ -85,16 +86,22 @@ source /opt/signoff/sdc.tcl
 set clk_outside [at_mean_arrival clk]
 set reg_clk_outside [at_mean_arrival reg_clk]
 
+# Flow only: clk-domain inputs get 25 ps more minimum delay. The flow takes the
+# mean arrival from the tree with placement parasitics, sign-off from the routed
+# and extracted tree, and the first routed top met hold on in_data by 12 ps in the
+# flow's report and missed it by 11.3 ps at FF in sign-off.
+set clk_in_min [expr {[info exists ::env(CGRA_FLOW)] && $::env(CGRA_FLOW) eq "1" ? 25 : 0}]
+
 # sample input
 set stream_in [get_ports {in_valid in_data[*]}]
 set_input_delay {*}$clk_outside -max 500 $stream_in
-set_input_delay {*}$clk_outside -min 0 $stream_in
+set_input_delay {*}$clk_outside -min $clk_in_min $stream_in
 set_output_delay {*}$clk_outside -max 450 [get_ports in_ready]
 set_output_delay {*}$clk_outside -min 0 [get_ports in_ready]
 
 # sample output
 set_input_delay {*}$clk_outside -max 500 [get_ports out_ready]
-set_input_delay {*}$clk_outside -min 0 [get_ports out_ready]
+set_input_delay {*}$clk_outside -min $clk_in_min [get_ports out_ready]
 set stream_out [get_ports {out_valid out_data[*]}]
 set_output_delay {*}$clk_outside -max 450 $stream_out
 set_output_delay {*}$clk_outside -min 0 $stream_out
@@ -115,7 +122,7 @@ set test_in_delay [dict get {func 500 shift 4000.0} $mode]
 set test_out_delay [dict get {func 450 shift 4000.0} $mode]
 set test_in [get_ports {scan_en test_mode scan_in[*]}]
 set_input_delay {*}$clk_outside -max $test_in_delay $test_in
-set_input_delay {*}$clk_outside -min 0 $test_in
+set_input_delay {*}$clk_outside -min $clk_in_min $test_in
 set test_out [get_ports {scan_out[*]}]
 set_output_delay {*}$clk_outside -max $test_out_delay $test_out
 set_output_delay {*}$clk_outside -min 0 $test_out

@@ -86,9 +86,14 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_DIR)/cts_post.tcl
 
 # Global routing
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/clear_ndr.tcl
-export HOLD_SLACK_MARGIN      = 12
-export SETUP_SLACK_MARGIN     = 0
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/grt_pre.tcl
+# The first routed top met hold by 12 ps in the flow and missed it by 2.6 ps at SS in
+# sign-off on SI pins inside the top, and met setup at 0 in the flow where sign-off
+# read -49 ps on a crossing; the margins cover that gap. Repair also keeps 15% off
+# the slew limit, which sign-off found exceeded on 1,290 pins.
+export HOLD_SLACK_MARGIN      = 15
+export SETUP_SLACK_MARGIN     = 10
+export SLEW_MARGIN            = 15
 export TNS_END_PERCENT        = 100
 
 # Final report

@@ -71,6 +71,10 @@ foreach inst [$block getInsts] {
   odb::dbProperty_destroy $property
 }
 
+# Far sinks of long leaves get their own buffers, then scan segments follow the leaves
+source $::env(TOP_DIR)/clock_split.tcl
+source $::env(TOP_DIR)/scan_reorder.tcl
+
 # Repair against port budgets taken at the tree's mean arrival
 set ::clock_tree_built 1
 source $::env(TOP_SDC)

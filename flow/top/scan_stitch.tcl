@@ -1,35 +1,44 @@
 # The top's own scan segments, stitched by location after global placement
 
 # Chain k runs through chain k of u_tile0 to u_tile7 in the netlist. Here the top's
-# scan flops are split into four strips of equal count by x, and strip k goes into
-# chain k between u_tile7's scan_out[k] and the top's scan_out[k] port. Each strip
-# is walked in bands of one row pair, alternating in x, starting at the end nearer
-# u_tile7's pin.
+# scan flops are split into four bands of equal count by y, and band k goes into
+# chain k between u_tile7's scan_out[k] and the top's scan_out[k] port. u_tile7 and
+# the scan ports both sit at the west end, so each band is walked out and back: one
+# half of it (split at its median y) eastward, the other westward, each in columns
+# of 2.16 um with y alternating inside a column. Strips by x, as first built, sent
+# the far strip's first hop 532 um across the die and its last 571 um back.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set chains 4
-set ::band [expr {int(0.54 * $dbu)}]
+set ::column [expr {int(2.16 * $dbu)}]
 
 proc centre {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc snake {insts} {
+# Flops in x order, in columns of ::column, y alternating from column to column
+proc walk {insts eastward} {
     set keyed {}
     foreach inst $insts {
         lassign [centre $inst] x y
-        lappend keyed [list [expr {$y / $::band}] $x $inst]
+        lappend keyed [list [expr {$x / $::column}] $y $inst]
     }
+    set columns [lsort -integer -unique [lmap item $keyed { lindex $item 0 }]]
+    if {!$eastward} { set columns [lreverse $columns] }
     set order {}
-    set eastward 1
-    foreach b [lsort -integer -unique [lmap item $keyed { lindex $item 0 }]] {
-        set row [lsearch -all -inline -index 0 -integer $keyed $b]
-        set row [lsort -integer -index 1 [expr {$eastward ? "-increasing" : "-decreasing"}] $row]
-        lappend order {*}[lmap item $row { lindex $item 2 }]
-        set eastward [expr {!$eastward}]
+    set upward 1
+    foreach c $columns {
+        set column [lsearch -all -inline -index 0 -integer $keyed $c]
+        set column [lsort -integer -index 1 [expr {$upward ? "-increasing" : "-decreasing"}] $column]
+        lappend order {*}[lmap item $column { lindex $item 2 }]
+        set upward [expr {!$upward}]
     }
     return $order
+}
+
+proc distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
 proc output_net {block inst pin} {
@@ -55,9 +64,27 @@ set count [llength $flops]
 if {$count < $chains} {
     utl::error FLW 971 "$count scan flops for $chains chains"
 }
-set by_x [lsort -integer -index 0 [lmap inst $flops { list [lindex [centre $inst] 0] $inst }]]
+set by_y [lsort -integer -index 0 [lmap inst $flops { list [lindex [centre $inst] 1] $inst }]]
+
+# Bands go to chains in the y order of u_tile7's scan_out pins
+set pins {}
+for {set k 0} {$k < $chains} {incr k} {
+    set tile_pin [$tile7 findITerm "scan_out\[$k\]"]
+    if {$tile_pin eq "NULL"} {
+        utl::error FLW 976 "u_tile7 has no scan_out\[$k\]"
+    }
+    lassign [$tile_pin getAvgXY] found px py
+    lappend pins [list $py $k]
+}
+set band_of {}
+set b 0
+foreach item [lsort -integer -index 0 $pins] {
+    dict set band_of [lindex $item 1] $b
+    incr b
+}
 
 set lengths {}
+set hops {}
 for {set k 0} {$k < $chains} {incr k} {
     # The tile's chain output and the port that ends the chain
     set tile_pin [$tile7 findITerm "scan_out\[$k\]"]
@@ -87,15 +114,34 @@ for {set k 0} {$k < $chains} {incr k} {
         $tail disconnect
     }
 
-    set first [expr {$k * $count / $chains}]
-    set last [expr {($k + 1) * $count / $chains - 1}]
-    set order [snake [lmap item [lrange $by_x $first $last] { lindex $item 1 }]]
+    set b [dict get $band_of $k]
+    set first [expr {$b * $count / $chains}]
+    set last [expr {($b + 1) * $count / $chains - 1}]
+    set band [lmap item [lrange $by_y $first $last] { lindex $item 1 }]
+    set half [expr {[llength $band] / 2}]
+    set lower [lrange $band 0 [expr {$half - 1}]]
+    set upper [lrange $band $half end]
+    # Out along one half and back along the other, whichever order makes the
+    # shorter first and last hops
     lassign [$tile_pin getAvgXY] found px py
-    lassign [centre [lindex $order 0]] x0 y0
-    lassign [centre [lindex $order end]] x1 y1
-    if {abs($x1 - $px) + abs($y1 - $py) < abs($x0 - $px) + abs($y0 - $py)} {
-        set order [lreverse $order]
+    set port_box [$port getBBox]
+    set port_xy [list [expr {([$port_box xMin] + [$port_box xMax]) / 2}] [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
+    set best ""
+    foreach {out back} [list $lower $upper $upper $lower] {
+        foreach eastward {1 0} {
+            set candidate [concat [walk $out $eastward] [walk $back [expr {!$eastward}]]]
+            set cost [expr {[distance [list $px $py] [centre [lindex $candidate 0]]] +
+                            [distance [centre [lindex $candidate end]] $port_xy]}]
+            if {$best eq "" || $cost < $best_cost} {
+                set best $candidate
+                set best_cost $cost
+            }
+        }
     }
+    set order $best
+    lappend hops [format "%.0f/%.0f" \
+        [expr {[distance [list $px $py] [centre [lindex $order 0]]] / double($dbu)}] \
+        [expr {[distance [centre [lindex $order end]] $port_xy] / double($dbu)}]]
 
     # A chain never ends on a synchronizer's first stage
     set j [expr {[llength $order] - 1}]
@@ -117,5 +163,5 @@ for {set k 0} {$k < $chains} {incr k} {
     $tail connect $previous
     lappend lengths [llength $order]
 }
-utl::info FLW 975 "top scan segments of [join $lengths {, }] flops stitched after u_tile7"
+utl::info FLW 975 "top scan segments of [join $lengths {, }] flops stitched after u_tile7; first and last hops [join $hops {, }] um"
 odb::dbStringProperty_create $block cgra_scan_chains [join $lengths " "]
