@@ -48,7 +48,7 @@ TILE_ORFS_ECO = $(subst FLOW_VARIANT=$(TILE_VARIANT),FLOW_VARIANT=eco,$(TILE_ORF
 
 tile-eco:
 	mkdir -p $(TILE_ECO_RESULTS)
-	cp $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.sdc $(TILE_RESULTS)/5_route.sdc $(TILE_ECO_RESULTS)/
+	cp $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.sdc $(TILE_RESULTS)/6_final.spef $(TILE_RESULTS)/5_route.sdc $(TILE_ECO_RESULTS)/
 	$(TILE_ORFS_ECO) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/tile/eco.tcl
 	$(TILE_ORFS_ECO) do-6_final.sdc do-6_report do-gds
 

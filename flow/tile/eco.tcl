@@ -1,9 +1,14 @@
-# ECO on the routed tile: port buffers on bare outputs, then an incremental route
+# ECO on the routed tile: port buffers on bare outputs, setup repair on the extracted
+# database, then an incremental route
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 source $::env(LAYER_PARASITICS_FILE)
 set block [ord::get_db_block]
+
+# Cells as routed, to find what the ECO adds or resizes
+set routed_masters {}
+foreach inst [$block getInsts] { dict set routed_masters [$inst getName] [[$inst getMaster] getName] }
 
 remove_fillers
 global_route -start_incremental
@@ -42,10 +47,39 @@ foreach bterm [$block getBTerms] {
 }
 global_connect
 
-# Legalize the new cells only
+# Setup repair against the final report's extraction
+# The flow's final report on its extraction gave -7.06 ps at SS in one run of the
+# tile (spine_q[3] to west_out[20]) and +2.97 ps in another; sign-off judges the
+# same paths within a few ps of it. Repair reads that extraction and keeps a margin.
+# Extracting again in this session left wires that the router could not read
+# (923,725 violations, then a crash on the clock net), so the SPEF is read instead.
+read_spef $::env(RESULTS_DIR)/6_final.spef
+report_worst_slack -max
+report_worst_slack -min
+# Pin swaps, clones and removed buffers rewire nets of cells that keep their master,
+# which the reroute below would not see, so repair only sizes and adds buffers.
+repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+report_worst_slack -max
+report_worst_slack -min
+
+# Every new or resized cell is legalized and its nets rerouted; the rest stays
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $routed_masters $name] || [dict get $routed_masters $name] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $net ni $touched} { lappend touched $net }
+        }
+    }
+}
+utl::info FLW 992 "[llength $changed] cells added or resized"
+
+# Legalize the new and resized cells only
 set locked {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_* [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $changed} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
