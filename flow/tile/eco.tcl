@@ -62,6 +62,13 @@ repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buf
 report_worst_slack -max
 report_worst_slack -min
 
+# Slew repair on the same extraction
+# Sign-off of the rebuilt tile read 202.6 to 202.8 ps on six pins against the 200 ps
+# limit, where the flow's own check had none over; repair keeps 10% off the limit.
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+report_worst_slack -max
+report_worst_slack -min
+
 # Every new or resized cell is legalized and its nets rerouted; the rest stays
 set changed {}
 foreach inst [$block getInsts] {

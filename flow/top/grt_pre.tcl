@@ -4,11 +4,11 @@
 source [file join $::env(TOP_DIR) .. common clear_ndr.tcl]
 source $::env(TOP_DIR)/tile_cover.tcl
 
-# On the routed tile's abstract, whose obstructions cover most of M2 to M5 over the
-# tiles, the platform's 0.25 left 684 overflows after five rounds, most of them in the
+# On the routed tile's abstract, whose obstructions cover most of M2 to M4 over the
+# tiles, the platform's 0.25 left 725 overflows after five rounds, most of them in the
 # spine's west half and at u_tile7's edge; 0.15 left 12 in three cells of the spine
-# (trials on the clock-tree database of run top_route_2, five rounds each). Usage is
-# 17% over all layers.
+# (trials on the clock-tree database of run top_cts_3, five rounds each; run record
+# top_grt_2). Usage is 17% over all layers.
 set_global_routing_layer_adjustment M2-M7 0.15
 
 # Repair on global-route parasitics buffers long nets along their routes, some of
