@@ -81,7 +81,7 @@ status stays open until its covering run passes, and the run records hold the fi
        repair. A lockup latch only where a chain passes from ``reg_clk`` to ``clk``
        flops.
      - sign-off slack in ``func`` and ``shift`` at both levels, scan shift simulation
-     - tile: slack passes in both modes (run signoff_tile_1); the shift through all
+     - tile: slack passes in both modes (run signoff_tile_4); the shift through all
        four chains of the array passes on the clock-tree databases of both levels,
        with no lockup latch (``make scan-sim-top``); open until the top's sign-off
    * - R8
@@ -92,7 +92,7 @@ status stays open until its covering run passes, and the run records hold the fi
      - The band moves to the middle third, with M5 straps over the whole height and
        M6 straps in the outer thirds.
      - tile sign-off ir (1%), top sign-off ir (2%)
-     - tile: 0.36% with ideal supplies at its M6 pins (run signoff_tile_1); top: 0.80%
+     - tile: 0.37% with ideal supplies at its M6 pins (run signoff_tile_4); top: 0.80%
        on VDD and 0.85% on VSS (run signoff_top_1), with the tiles' power only as their
        views state it, so the 3% total is met on an estimate
    * - R9
@@ -112,7 +112,9 @@ status stays open until its covering run passes, and the run records hold the fi
      - top global route with no overflow, congestion map in the run record
      - global route of top placement 1 had no overflow and used at most 44% of the
        M4 tracks at the busiest cut; the top's global route after its clock tree has
-       no overflow in any layer (run top_cts_2); open until the top's detailed route
+       no overflow in any layer (run top_cts_2), and on the routed tile's abstract
+       with a layer derate of 0.15 (run top_grt_2); open until the top's detailed
+       route on that abstract ends
    * - R11
      - ``clk`` entering at the west edge. About 455 um of wire to the farthest tile
        pin costs 235 to 270 ps against the 245 ps that 595 - 350 leaves.
@@ -120,9 +122,10 @@ status stays open until its covering run passes, and the run records hold the fi
      - ``clk`` enters at the middle of the north edge and runs down the centre
        channel, about 140 ps to the farthest tile pin.
      - clock latency and skew script at both levels
-     - missed: the tile's tree is within 350 ps and 80 ps (run tile_cts_4), but the
-       top's flops reach 547 to 733 ps at SS, so the array misses 595 ps and 100 ps
-       (run top_cts_2)
+     - missed: the tile's tree is within 350 ps and 80 ps (235 to 295 ps, skew
+       60 ps, run signoff_tile_4), but the top's flops reach 563 to 720 ps at SS in
+       its second pass (547 to 733 ps in the first), so the array misses 595 ps and
+       100 ps (runs top_cts_2, top_cts_3)
    * - R12
      - A power density of 4 W/mm2 with feed points every 40 um gives a top drop of
        about 4.3% against 2%. The realistic estimate is about 1.4 W/mm2.

@@ -24,3 +24,11 @@ signoff_tile_1,cgra_tile,03a4d82,signoff,2.9,0.0,6.8,0,0,4329,every check passes
 top_route_1,cgra_top,ced9b77,final,-49.2,-587.4,,0,0,66948,router clean after 2 h 44 min; flow's report: worst path a reg_clk to clk crossing; test_mode unbuffered to the tiles (1.8 ns slew)
 signoff_top_1,cgra_top,621a4e9,signoff,-49.2,-594.1,-11.3,0,,66948,fails macros (clock-tree abstract), electrical (test_mode unbuffered), slack, clocks and lvs (28 shorts); ir 0.85%; drc, mutants and levels not reported when recorded
 signoff_tile_2,cgra_tile,03a4d82,signoff,2.85,0.0,6.75,0,0,4329,SIGNOFF PASS with --record; runs/signoff.csv written
+top_place_5,cgra_top,a7a0759,place,-76.7,-1309.9,,,,66118,routed tile views; scan out and back from the west edge (hops 5 to 55 um); test_mode live in the flow; 5557 repair buffers at a 15% slew margin
+top_cts_3,cgra_top,a7a0759,cts,0.0,0.0,14.2,,,,scan reordered by clock leaf after the tree; far leaf sinks buffered; 2811 hold buffers (6576 in top_cts_2); the attempt without reordering ran out of buffers (RSZ-0060)
+top_grt_2,cgra_top,b37c118,grt,-7.78,-12.4,-18.9,0,,,derate 0.15 (0.25 did not converge); tiles' interiors closed; hold and the reg_clk crossing meet on u_control.spine_read
+top_route_2,cgra_top,b37c118,route,,,,,,,stopped in the router's second iteration (27179 violations after the first; 66 min an iteration on 11 threads)
+tile_route_2,cgra_tile,494efd9,final,-7.06,-7.06,6.65,0,,,rebuild from RTL; the earlier run closed at +2.97 ps from the same flow files
+signoff_tile_3,cgra_tile,b37c118,signoff,5.4,0.0,8.6,,,,ECO with setup repair only (its SPEF reading came in 5889593); stopped after electrical failed: six pins 2.8 ps over the slew limit
+tile_eco_2,cgra_tile,5889593,final,5.43,0.0,6.65,0,0,4330,ECO with setup and slew repair on the final report's SPEF; 68 cells; router clean in 25 min
+signoff_tile_4,cgra_tile,5889593,signoff,5.4,0.0,8.6,0,0,4330,SIGNOFF PASS with --record; IR 0.37%; SLVT 7.77%; latency 235 to 295 ps and skew 60 ps (own script)

@@ -15,34 +15,37 @@ facing the spine, the SRAMs at the ends, the top's own logic in the spine. Drawn
 the flow's routing image by `make top-route-picture`; `make tile-picture` draws the
 tile.*
 
-The design is **not signed off**. Both levels are routed to GDS. The tile passes
-sign-off (`SIGNOFF PASS`, run signoff_tile_2); the top's first run fails, as recorded
-in run signoff_top_1.
-The sections below say what has been run and what is open.
+The design is **not signed off**. The tile passes sign-off (`SIGNOFF PASS`, run
+signoff_tile_4, on its rebuild from RTL); the top's latest
+sign-off run (signoff_top_1, on its first pass) fails, and its second pass was still
+in detailed routing when this was written (run top_route_2). The sections below say
+what has been run and what is open.
 
 ## Targets and results
 
 Figures come from the runs named in the last column, which are rows of
-`runs/runs.csv` with their records in `runs/`. The runs were made on commits up to
-621a4e9.
+`runs/runs.csv` with their records in `runs/`. The tile's figures come from its
+rebuild on commits up to 5889593 (runs tile_route_2 and signoff_tile_4); the top's
+signed-off figures are still those of its first pass (commit 621a4e9), and its second
+pass (commits a7a0759 to 5889593) stopped in detailed routing.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, tile | 983.04 MHz (1017.25 ps) at SS, 5% OCV | func: setup +2.9 ps at SS, hold +6.8 ps at FF; shift: setup +3.73 ns, hold +6.8 ps | signoff_tile_1 |
-| core clock, top | as the tile | func: setup -49.2 ps at SS (35 endpoints, a `reg_clk` to `clk` crossing), hold -11.3 ps at FF (113 endpoints from `in_data`) | signoff_top_1 |
+| core clock, tile | 983.04 MHz (1017.25 ps) at SS, 5% OCV | func: setup +5.4 ps at SS, hold +8.6 ps at FF; shift: setup +3.73 ns, hold +8.6 ps | signoff_tile_4 |
+| core clock, top | as the tile | first pass: func setup -49.2 ps at SS (35 endpoints, a `reg_clk` to `clk` crossing), hold -11.3 ps at FF (113 endpoints from `in_data`); second pass after global routing: setup -7.8 ps, hold -18.9 ps, both on `u_control.spine_read` | signoff_top_1, top_grt_2 |
 | throughput | at most 8 cycles an iteration, 122.88 Msps | 8.000 cycles, 122.88 Msps (workload run) | signoff_function_2 |
-| tile size | about 25,000 cells (ceiling 50,000) | 23,996 at synthesis with scan; 22,204 logic cells in the routed tile | signoff_tile_1 |
+| tile size | about 25,000 cells (ceiling 50,000) | 23,996 at synthesis with scan | signoff_tile_1 |
 | top size | about 16,000 cells (ceiling 32,000) | 29,913 instances at synthesis, of which 15 are the tiles and SRAMs | top_place_4 |
-| tile outline | 2:1 at 56% starting utilization | 117.504 x 58.320 um (6,853 um2); cells 67% of the core after routing | tile_route_1 |
+| tile outline | 2:1 at 56% starting utilization | 117.504 x 58.320 um (6,853 um2); cells 4,330 um2, 67% of the core after routing | signoff_tile_4 |
 | top outline | two rows facing the spine, channels at most 10 um | 562.032 x 172.800 um (97,119 um2), 6.48 um channels, 51.84 um spine | top_place_1 |
-| SLVT share | at most 28% at each level | tile 7.69% routed; top 0.16% after placement | signoff_tile_1, top_place_4 |
-| tile clock | pin to flop 350 ps, skew 80 ps | routed: mean latency 258 ps, skew 54 ps at SS; 227.6 to 284.0 ps on placement parasitics | signoff_tile_1, tile_cts_4 |
-| array clock | port to flop 595 ps, skew 100 ps | missed: top flops 547 to 733 ps at SS, tile flops about 530 to 595 ps (placement parasitics) | top_cts_2 |
-| static IR drop | 1% tile, 2% top | tile 0.36% (ideal supplies at its pins); top 0.80% VDD and 0.85% VSS, with the tiles' power only as their views state it (an estimate) | signoff_tile_1, signoff_top_1 |
+| SLVT share | at most 28% at each level | tile 7.77% routed (after its ECO); top 0.16% after placement | signoff_tile_4, top_place_4 |
+| tile clock | pin to flop 350 ps, skew 80 ps | 235.4 to 295.1 ps at SS, skew 59.8 ps (own script on the routed tile, global-route parasitics); sign-off's port skew 32.5 ps and clock slew 47.9 ps | signoff_tile_4 |
+| array clock | port to flop 595 ps, skew 100 ps | missed: top flops 563 to 720 ps at SS in the second pass, tile flops about 520 to 630 ps (placement parasitics) | top_cts_3 |
+| static IR drop | 1% tile, 2% top | tile 0.37% (ideal supplies at its pins); top 0.80% VDD and 0.85% VSS on its first pass, with the tiles' power only as their views state it (an estimate) | signoff_tile_4, signoff_top_1 |
 | coverage | 90% of lines and branches | top 100% and 99.4%, tile 100% and 100% | signoff_function_2 |
 | mutants | 26 of 30, 14 of 20 in control | top 29 and 19; tile 27 and 18 | signoff_function_2 |
 | tile models against flat timing | within 10 ps at every tile-boundary endpoint | not run on the routed levels; 3,056 of 7,800 endpoints over on an unrouted stand-in | views_1 |
-| sign-off | SIGNOFF PASS at both levels | tile: **SIGNOFF PASS**; top: fails macros, electrical, slack, clocks and lvs (28 shorts), each listed in `signoff/pending` | signoff_tile_2, signoff_top_1 |
+| sign-off | SIGNOFF PASS at both levels | tile: **SIGNOFF PASS** (rebuilt tile, `--record`); top: its first pass fails macros, electrical, slack, clocks and lvs (28 shorts), each listed in `signoff/pending`; its second pass has not reached sign-off | signoff_tile_4, signoff_top_1 |
 
 ## Closed and open
 
@@ -55,39 +58,47 @@ Closed:
   reference model, the throughput goal is met, and coverage and mutants pass at both
   levels in CI.
 - The tile from RTL to GDS: scan (four chains of 1,124 or 1,125 flops), clock tree,
-  routing with no overflow and a clean router check, and an ECO stage, signed off
-  with `SIGNOFF PASS` (run records signoff_tile_1 and signoff_tile_2). Its views
-  (LEF and Liberty at SS, TT and FF) are written from the routed database.
-- The top from RTL to GDS on the tile's views: scan (6,575 flops in four segments
-  after `u_tile7`), clock tree, global routing without overflow and detailed routing
-  with a clean router check (run top_route_1).
-  The shift through all four chains of the whole array passes in simulation on the
-  clock-tree databases of both levels, as does the four-state reset check on both
-  levels' netlists.
-- `make signoff`, `make handoff` and the ECO stage are written.
+  routing with no overflow and a clean router check, and an ECO stage that buffers
+  bare scan outputs and repairs setup and slew on the routed database (run
+  tile_route_2), signed off with `SIGNOFF PASS` (run signoff_tile_4). Its views
+  (LEF and Liberty at SS, TT and FF), written from the routed
+  ECO database one corner a session, are committed in `views/`.
+- The top's first pass from RTL to GDS on the tile's clock-tree views (runs
+  top_route_1 and signoff_top_1), and the whole array's scan shift and four-state
+  reset check on the clock-tree databases of both levels.
+- The top's second pass to global routing on the routed tile's views (runs
+  top_cts_3 and top_grt_2): scan segments out and back from the west edge and
+  reordered by clock leaf after the tree (2,811 hold buffers after the tree, 6,576 in
+  the first pass), far leaf sinks buffered (clock-pin slew 66 ps at most, 168 ps
+  before, placement parasitics), `test_mode` buffered by repair, the tiles' interiors
+  closed to the top's router, and global routing without overflow.
+- `make signoff`, `make handoff` and the ECO stages are written.
 
 Open:
 
-- The top's first `signoff run` (signoff_top_1) fails `macros` (the top was built on
-  the tile's clock-tree abstract), `electrical` (`test_mode` unbuffered to the tiles,
-  1.84 ns), `slack` (above) and `clocks` (port skew 68 ps against 51 ps, clock slew
-  218 ps at TT on one gated branch) and `lvs` (28 shorts, most of them naming tile
-  pins, cause not yet analysed). Its ir (0.85%) and power pass; its drc, mutants and
-  levels verdicts had not reported when this was written.
-- The fixes above call for a second pass of the top from its clock tree on the
-  routed tile's views, with `test_mode` buffered in the flow, or an ECO on the routed
-  top; neither has been run.
+- The top is not signed off. Its latest sign-off run (signoff_top_1, first pass)
+  fails `macros`, `electrical`, `slack`, `clocks` and `lvs`; each miss stands in
+  `signoff/pending` with the second pass's figure where it has one. The second pass
+  stopped in its detailed routing's second iteration (run top_route_2: 66 minutes
+  for the first of about eight iterations on 11 threads), so it has no GDS and no
+  sign-off run.
+- Hold and setup meet on `u_control.spine_read`: its D input takes the spine
+  context's read word on `clk` and the register port's held address on `reg_clk`,
+  bounded to one `clk` period. After global routing hold reads -18.9 ps at FF and
+  the crossing -7.8 ps at SS (run top_grt_2). The fix is delay on the spine context's
+  side of the read multiplexer, or a `clk`-side copy of the held address.
 - The array's clock misses the plan's 595 ps and 100 ps: the tree builder delays the
-  top's register tree by some 390 ps to meet the tiles' insertion delay, and the
-  repair after the tree leaves about 24 flops at the die's west end near 730 ps.
-- The top's scan segments follow x strips, so segment 3 starts 532 um from
-  `u_tile7` and ends 571 um from its port (247 repair buffers on that chain). A
-  stitch that runs each segment out and back from the west edge is the fix.
+  top's register tree to meet the tiles' insertion delay, and some feeder and loader
+  flops arrive after 700 ps (run top_cts_3).
 - Flat timing of the routed array against the top's model-based timing has not been
   run, so the 10 ps agreement of the tile models is open.
-- The top was built on views from the tile's clock-tree database (run tile_cts_4).
-  The routed tile's views give the same insertion delay within 2 ps and are committed
-  in `views/`, but the top has not been rebuilt on them.
+- The flow does not repeat a run exactly between sessions: the tile's rebuild closed
+  at -7.06 ps where the earlier run had +2.97 ps, from a global route 35 um of wire
+  apart (run tile_route_2). Its ECO stage now repairs that, and the top keeps its wires
+  out of the tiles' interiors so that it does not depend on the tile's own routing.
+- The top's second pass was built on the views of the earlier tile run (tile_eco_1);
+  `views/` now holds those of the signed-off rebuild (same pins, insertion delay
+  within 2 ps), which the next pass reads.
 - `make signoff` has not yet been run end to end from a clean checkout; the results
   above come from the stages run one by one, as the run records say.
 - The 81 flops on `reg_clk` and the four reset-synchronizer flops are not on any scan
