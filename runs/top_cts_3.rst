@@ -103,3 +103,18 @@ After the repair::
     worst slack min 14.18
 
 against 6,576 hold buffers in the first pass (run top_cts_2).
+
+Scan shift on this database
+---------------------------
+
+``make scan-sim-top`` with ``TOP_ODB`` set to this run's ``4_cts.odb`` and
+``TILE_ODB`` to the signed-off tile (run signoff_tile_4) traced the four chains of the
+whole array through the reordered segments and shifted through them::
+
+    top chain 3: 10644 flops (8 tiles and 1644 of the top's own), 0 lockup latches, 184 buffers or inverters, not inverting
+    top: SCAN chain 3: length 10644, inverting 0, 96 bits checked, 0 wrong
+    top: SCAN PASS
+    scan top: PASS (build/flow_top/results/asap7/cgra_top/base/4_cts.odb, 1705 s)
+
+Chains 0 to 3 run through 315, 311, 251 and 184 buffers or inverters over the whole
+array, tiles included; chain 0 inverts, as its tile chains do.
