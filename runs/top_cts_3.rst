@@ -118,3 +118,11 @@ whole array through the reordered segments and shifted through them::
 
 Chains 0 to 3 run through 315, 311, 251 and 184 buffers or inverters over the whole
 array, tiles included; chain 0 inverts, as its tile chains do.
+
+Four-state reset check on this database
+---------------------------------------
+
+``make fourstate-netlist`` with the same two databases::
+
+    netlist: FOURSTATE samples: 1455 on clk, 361 on reg_clk
+    netlist: FOURSTATE PASS

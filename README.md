@@ -72,8 +72,8 @@ Closed:
   the first pass), far leaf sinks buffered (clock-pin slew 66 ps at most, 168 ps
   before, placement parasitics), `test_mode` buffered by repair, the tiles' interiors
   closed to the top's router, and global routing without overflow. The shift
-  through the whole array's four chains passes on this pass's clock-tree database
-  with the signed-off tile.
+  through the whole array's four chains and the four-state reset check pass on this
+  pass's clock-tree database with the signed-off tile.
 - `make signoff`, `make handoff` and the ECO stages are written.
 
 Open:
