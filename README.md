@@ -16,10 +16,10 @@ the flow's routing image by `make top-route-picture`; `make tile-picture` draws 
 tile.*
 
 The design is **not signed off**. The tile passes sign-off (`SIGNOFF PASS`, run
-signoff_tile_4, on its rebuild from RTL); the top's latest
-sign-off run (signoff_top_1, on its first pass) fails, and its second pass was still
-in detailed routing when this was written (run top_route_2). The sections below say
-what has been run and what is open.
+signoff_tile_4, on its rebuild from RTL). The top's latest sign-off run
+(signoff_top_1, on its first pass) fails, and its second pass was stopped in detailed
+routing (run top_route_2). The sections below say what has been run and what is
+open.
 
 ## Targets and results
 
