@@ -21,3 +21,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline at RTL freeze: twice as wide as tall at 56% starting utilization (117.504 x 58.320 um)
+[[goal]]
+figure = "die_area_um2"
+max = 6853.0

@@ -90,3 +90,8 @@ max = 8.0
 figure = "throughput_msps"
 value = "1000.0 / (period_ns * bench_cycles_per_iteration)"
 min = 122.88
+
+# outline at RTL freeze: two rows of four tiles facing the spine, channels of at most 10 um (562.032 x 190.080 um)
+[[goal]]
+figure = "die_area_um2"
+max = 106832.0
