@@ -199,21 +199,32 @@ TOP_REPORTS := build/flow_top/reports/asap7/cgra_top/base
 top-route-picture:
 	convert $(TOP_REPORTS)/final_routing.webp.png -resize 900x -colors 64 PNG8:doc/images/cgra_top_route.png
 
-# Hand-off views of each level: GDS, netlist, SDC, and sign-off's extracted SPEF at
-# each corner; the tile adds its abstract and Liberty
-HANDOFF := build/handoff
+# Hand-off views of each level, from the databases that the last sign-off runs
+# judged: the tile's LEF, GDS and Liberty at SS, TT and FF, and for both levels the
+# GDS, netlist, SPEF per corner and SDC per mode and corner, with a manifest.
+# HANDOFF_BUILD may name another build folder, which is only read.
+HANDOFF_BUILD ?= build
+HANDOFF       ?= build/handoff
 
 handoff:
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/cgra_tile $(HANDOFF)/cgra_top
-	cp $(TILE_FINAL)/6_final.gds $(TILE_FINAL)/6_final.v $(HANDOFF)/cgra_tile/
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(HANDOFF)/cgra_top/
-	cp constraints/cgra_tile.sdc $(HANDOFF)/cgra_tile/
-	cp constraints/cgra_top.sdc $(HANDOFF)/cgra_top/
-	cp build/signoff/cgra_tile/parasitics/*.spef $(HANDOFF)/cgra_tile/
-	cp build/signoff/cgra_top/parasitics/*.spef $(HANDOFF)/cgra_top/
-	cp $(VIEWS_WORK)/cgra_tile.lef $(addprefix $(VIEWS_WORK)/cgra_tile_,$(addsuffix .lib,$(VIEWS_CORNERS))) $(HANDOFF)/cgra_tile/
-	ls -l $(HANDOFF)/cgra_tile $(HANDOFF)/cgra_top
+	HANDOFF_BUILD=$(HANDOFF_BUILD) HANDOFF_OUT=$(HANDOFF) PROJECT_ROOT=$(CURDIR) tclsh scripts/handoff.tcl
+
+# The top re-timed on the handed-off views alone, func and shift at SS, TT and FF
+RETIME_CORNERS ?= ss tt ff
+RETIME_MODES   ?= func shift
+RETIME_OUT     ?= build/handoff_retime
+
+.PHONY: handoff-retime
+
+handoff-retime:
+	mkdir -p $(RETIME_OUT)
+	status=0; \
+	for mode in $(RETIME_MODES); do for corner in $(RETIME_CORNERS); do \
+		RETIME_DIR=$(HANDOFF) RETIME_MODE=$$mode RETIME_CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) \
+			sta -no_splash -exit scripts/handoff_retime.tcl > $(RETIME_OUT)/$${mode}_$$corner.log 2>&1 \
+			|| { echo "handoff-retime: $$mode $$corner failed"; tail -n 5 $(RETIME_OUT)/$${mode}_$$corner.log; status=1; }; \
+		grep '^retime' $(RETIME_OUT)/$${mode}_$$corner.log || true; \
+	done; done; exit $$status
 
 # Continuous integration: the README's test command
 
