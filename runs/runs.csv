@@ -38,3 +38,4 @@ top_grt_3,cgra_top,1a44ca3,grt,-48.15,-1765.5,15.0,0,,66952,derate 0.20 met in o
 top_route_3,cgra_top,1a44ca3,final,-37.32,-628.5,,0,0,66952,router clean in 2 h 12 min on 14 threads (18730 violations after the first iteration); 206 slew pins in the flow's report; flat timing: 2845 of 7800 checks over 10 ps at SS, array clock 478.6 to 779.8 ps
 signoff_top_2,cgra_top,7af1eb7,signoff,-32.4,-196,-28.1,0,,66952,stopped in drc (67 of 228 windows); context image's SRAM on a reg_clk leaf fails crossings, equiv, rtl and gatesim (power and ir cannot run); macros and lvs pass
 signoff_top_3,cgra_top,62de185,signoff,-32.4,-196,-28.1,0,0,66952,SIGNOFF FAIL: power and ir cannot run (workload fails on the final netlist); drc (228 of 1140 windows) lvs routing macros and levels pass; gatesim equiv rtl crossings electrical slack clocks and record open
+handoff_1,cgra_top,17d5e48,handoff,-32.4,-196.0,-28.1,,,,views of the third pass (signoff_tile_4 and signoff_top_3) with their manifest; make handoff-retime on them gives sign-off's func slack at SS TT and FF; shift differs (scan_en held at 1 turns off the scan flops' D checks in OpenSTA)

@@ -80,7 +80,10 @@ Closed:
 - Flat timing of the routed array against the top's model-based timing, with the
   array's clock latency and skew, runs on sign-off's netlist and extraction (`make
   flat-timing`); its results are misses (below).
-- `make signoff`, `make handoff`, the ECO stages and `make self-tests` are written.
+- `make signoff`, the ECO stages and `make self-tests` are written. `make handoff`
+  collects the views of the third pass with their manifest, and `make handoff-retime`
+  gives sign-off's func slack from those views alone at SS, TT and FF (run
+  handoff_1); in shift the two differ, as that run's record says.
 
 Open:
 
@@ -149,7 +152,8 @@ to the floorplan and scan targets, a shift through the tile's four scan chains, 
 | target | what it does |
 |---|---|
 | `make signoff` | rebuilds both levels to GDS (the tile, its ECO stage, its views, then the top), runs `signoff run` at both levels and the project checks, and lists the steps that failed |
-| `make handoff` | collects GDS, netlist, SDC and SPEF of both levels and the tile's LEF and Liberty into `build/handoff/` |
+| `make handoff` | collects, from the databases that the last sign-off runs judged, the tile's LEF, GDS and Liberty at SS, TT and FF and both levels' GDS, netlist, SPEF per corner and SDC per mode and corner into `build/handoff/`, with a manifest of each file's source, sha256 and sign-off verdict; `HANDOFF_BUILD` may name another build folder |
+| `make handoff-retime` | times the top from those views alone in OpenSTA (func and shift at SS, TT and FF) and prints worst slack and TNS of setup and hold, to compare with the table above (run handoff_1) |
 | `make project-checks` | floorplan, Vt share, clock tree, flat timing, scan shift of the whole array and the four-state check on the finished layouts |
 | `make cases` | regenerates the bench cases in `tests/cases/` from the reference model |
 | `make tile-place`, `make top-place` | runs the flow of a level through placement under `build/` |
