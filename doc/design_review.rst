@@ -186,4 +186,6 @@ status stays open until its covering run passes, and the run records hold the fi
        clock and data paths is added to the input setup and hold arcs, and the top
        derates the output arcs once.
      - flat-timing comparison
-     - open until the first routed tile
+     - missed on the routed third pass: 2,845 of 7,800 tile-boundary checks differ
+       by more than 10 ps at SS and 1,706 at FF, worst +99.4 ps, and the model's
+       hold on tile outputs is optimistic (run top_route_3)

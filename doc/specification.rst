@@ -258,7 +258,9 @@ With an estimate of 3,300 um2 of cells with scan (0.132 um2 a cell over 25,000 c
 the core needs 3,300 / 0.56 = 5,893 um2. A 2:1 rectangle of that area is
 sqrt(5,893 / 2) = 54.3 um tall. On the grid this gives 54.00 x 108.00 um (25 x 2.16
 and 250 x 0.432) at 3,300 / 5,832 = 56.6%. The floorplan script takes the cell area
-from the synthesized netlist and repeats this arithmetic.
+from the synthesized netlist and repeats this arithmetic. The built tile's 3,628.8 um2
+of cells with scan give 117.504 x 58.320 um (272 x 0.432 and 27 x 2.16) at 56.02%
+(run tile_place_1).
 
 .. list-table::
    :header-rows: 1
@@ -277,12 +279,12 @@ from the synthesized netlist and repeats this arithmetic.
      - ``east_in[31:0]``, ``east_out[31:0]``
      - M4
 
-The 365 north pins take one pin per 0.3 um of the 108 um edge. Each west pin sits on
+The 365 north pins take one pin per 0.32 um of the 117.5 um edge. Each west pin sits on
 the same track as its east partner (``west_in[i]`` with ``east_out[i]`` and
 ``west_out[i]`` with ``east_in[i]``). Two tiles side by side in one orientation then
 join straight across the channel.
 
-The tile routes on M1 to M6. The middle third of its height on M6 (18 um, 281 tracks
+The tile routes on M1 to M6. The middle third of its height on M6 (19.44 um, 303 tracks
 at the 0.064 um pitch) is kept free of the tile's own signals and power. This is the
 top's band for the input buffers' buses, which run over the rows. One buffer's bus
 (8 address, 64 write, 64 read and 2 control wires, 138 in all) crosses any cut over a
@@ -295,7 +297,7 @@ The tiles stand in two rows of four with the spine between them. Every tile's no
 edge faces the spine. The upper tiles stand R180 and the lower tiles MY, which mirrors
 the lower row about the spine's axis. Both rows are flipped in x, so the pin x-order is
 the same in both rows and spine connections run straight across. Channels between tiles
-are plain and at most 10 um wide.
+are plain and at most 10 um wide (6.48 um as built).
 
 ::
 
@@ -354,10 +356,12 @@ central file and the FIFOs), which uses the same tracks. The buses are now count
 at 45%, inside the 60% above, for a 69.12 um spine and a die of 562.032 x 190.080 um
 (run top_grt_3).
 
-The die follows from these sizes. In width, four tiles and three channels take
-4 x 108 + 3 x 10 = 462 um, and each end adds an SRAM column of 16.72 um and a channel
-of 10 um, 515.4 um in all. In height, two rows and the spine take 2 x 54 + 48 =
-156 um. With the edge margins the die is about 520 x 160 um.
+The die follows from these sizes (``flow/top/geometry.tcl``). In width, four tiles and
+three 6.48 um channels take 4 x 117.504 + 3 x 6.48 = 489.456 um. Each end adds a
+2.16 um margin, a 4.32 um gap for the pins, the 16.72 um SRAM column and a 12.96 um
+channel, rounded up to the tile's 0.432 um grid, 36.288 um in all, so the die is
+562.032 um wide. In height, two rows, the spine and two margins take
+2 x 58.32 + 69.12 + 2 x 2.16 = 190.08 um.
 
 SRAM placement
 ~~~~~~~~~~~~~~
@@ -381,7 +385,7 @@ array, with room for hold buffers beside them.
      - east
    * - input buffer 1
      - west end, level with the lower row
-     - R180
+     - MY
      - east
    * - input buffer 2
      - east end, level with the upper row
@@ -389,14 +393,15 @@ array, with room for hold buffers beside them.
      - west
    * - input buffer 3
      - east end, level with the lower row
-     - MX
+     - R0
      - west
    * - context image
      - west end of the spine, beside the register port and context loader
      - MY
      - east
    * - output buffers 0 and 1
-     - east end of the spine, side by side, beside the output pins
+     - east end of the spine, side by side, beside the output pins (buffer 1 in the
+       east SRAM column, buffer 0 at the east end of the tile rows)
      - R0
      - west
 
@@ -452,6 +457,12 @@ density and with the square of the feed pitch, so a 40 um pitch gives about
 40 x sqrt(2 / 1.5) = 46 um. We start at 40 um and correct the pitch from the first
 measured run.
 
+As built, the flow's drop estimate on the first placement led to 33 bumps a rail on a
+50 um lattice, with ``VDD`` and ``VSS`` rows alternating every 25 um, at 1.59% and
+1.75% (run top_place_1, estimate). The sign-off configuration names no feed points,
+so sign-off's ir check feeds ideal supplies at every M9 strap (55 a rail), and the
+drop along M9 between bumps is not in its figure.
+
 The top's analysis must carry the tiles' current. Each tile's own run power is placed
 at its supply pins, and the analysed total is checked against the array's power, so
 that no tile is left without current.
@@ -492,11 +503,13 @@ cycles of 10 ns.
 
 The hops between tiles stay on ``clk`` with no lockup latch. They are timed like any
 other same-clock path in ``func``, so the tile's scan ports take the same budgets as its
-other ports (below), and hold is repaired on the top's wire. A lockup latch (DLLx1)
-sits only where a chain passes from ``reg_clk`` flops to ``clk`` flops. No chain ends
-on the first stage of a synchronizer. ``test_mode`` bypasses the reset synchronizers.
-A scan shift simulation through every chain and a short four-state simulation, in
-which no control output is unknown after reset, are the project's own checks.
+other ports (below), and hold is repaired on the top's wire. The 81 flops on
+``reg_clk`` and the four reset-synchronizer flops are not scan flops, so every chain
+stays on ``clk`` and has no lockup latch at all (runs top_cts_1 and top_route_3). No
+chain ends on the first stage of a synchronizer. ``test_mode`` bypasses the reset
+synchronizers. A scan shift simulation through every chain and a short four-state
+simulation, in which no control output is unknown after reset, are the project's own
+checks.
 
 Timing
 ------
@@ -541,16 +554,16 @@ latency does not eat into them.
      - 1.6 ns
      - 1.6 ns
      - 2349 ps
-   * - top ``scan_in``, ``scan_out``
+   * - top ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - shift
-     - 6.0 ns
-     - 6.0 ns
      - 4.0 ns
-   * - top ``scan_in``, ``scan_out``
+     - 4.0 ns
+     - 6.0 ns
+   * - top ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - func
-     - 610.35 ps
-     - 610.35 ps
-     - 406.90 ps
+     - 500 ps
+     - 450 ps
+     - 487.25 ps in, 537.25 ps out
 
 The tile's budget is the project's. Each side of a tile port keeps its path to the pin
 within 40% of the period (406.90 ps), which leaves 20% (203.45 ps) for the wire between
@@ -559,8 +572,9 @@ delay. The longest such wire runs from the spine's centre to the far corner of a
 tile, about 250 um. At the 0.52 to 0.59 ps/um above it takes about 130 to 150 ps
 (estimate), within 203.45 ps. The stream and register-port budgets leave the period
 less the delay and the setup uncertainty inside, for example 4069 - 1600 - 120 =
-2349 ps on the register port. The scan ports use the same split, the tester taking
-60% of the 10 ns in ``shift``.
+2349 ps on the register port. The tile's scan ports use the tile's split. At the
+top the scan ports share the streams' budgets in ``func``, and in ``shift`` the tester
+takes 40% of the 10 ns on each side.
 
 Crossings
 ~~~~~~~~~
@@ -568,9 +582,11 @@ Crossings
 Every path between ``clk`` and ``reg_clk`` is a qualified crossing. The held address,
 write data and read data are stable while the synchronized request or acknowledge that
 qualifies them passes two stages. Each such bus gets a ``set_max_delay
--ignore_clock_latency`` of one ``clk`` period (1017.25 ps) with ``set_false_path
--hold``, because the qualifying signal arrives at least one full period of the
-capturing clock later. The reset inputs take the same kind of bound, one period of
+-ignore_clock_latency`` of one period of the capturing clock (1017.25 ps into
+``clk``, 4069 ps into ``reg_clk``) with ``set_false_path -hold``, because the
+qualifying signal arrives at least one full period of the capturing clock later. The
+held address into the register-read group registers of the control has one and a
+half ``clk`` periods, with the handshake's proof in the top's constraints. The reset inputs take the same kind of bound, one period of
 their own clock, so that assertion reaches the synchronizer within one cycle. There is
 no false path or multicycle path inside one clock.
 
