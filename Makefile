@@ -157,9 +157,10 @@ views-update: views
 	$(foreach corner,$(VIEWS_CORNERS),cp $(VIEWS_WORK)/cgra_tile_$(corner).lib views/cgra_tile_$(corner).lib;)
 
 # Full build and sign-off
-# Both levels from RTL to GDS, the tile's views in between, sign-off of each level
-# and the project's own checks. Every step runs even when an earlier one fails, and
-# the target fails at the end with the list of failed steps.
+# Both levels from RTL to GDS, the tile's views in between, sign-off of each level,
+# the project's own checks, then the hand-off views and their re-timing. Every step
+# runs even when an earlier one fails, and the target fails at the end with the list
+# of failed steps.
 SIGNOFF_VIEWS := $(CURDIR)/build/views/6_final
 SIGNOFF_LOG   := build/signoff_steps.txt
 
@@ -174,6 +175,7 @@ signoff:
 	signoff run signoff/cgra_top.toml -j 8 || echo signoff-top >> $(SIGNOFF_LOG)
 	$(MAKE) project-checks TILE_VIEWS=$(SIGNOFF_VIEWS) || echo project-checks >> $(SIGNOFF_LOG)
 	$(MAKE) handoff || echo handoff >> $(SIGNOFF_LOG)
+	$(MAKE) handoff-retime || echo handoff-retime >> $(SIGNOFF_LOG)
 	@if [ -s $(SIGNOFF_LOG) ]; then echo "failed steps:"; cat $(SIGNOFF_LOG); exit 1; fi
 
 # Project checks on the finished layouts, which sign-off does not make
