@@ -16,7 +16,11 @@ manifest::
       cgra_top: all 32 equal to the checkout
 
 Every GDS, LEF and Liberty file hashed the same as in the report of the run that
-judged it. The three SPEF files of each level are byte for byte equal, since
+judged it. Once the next pass had cleared the top's results from that build, the
+target failed as it should (``handoff.tcl: 1 files missing``, the top's
+``6_final.gds``). It was then run on a folder of links to the saved sign-off folder
+of signoff_top_3 and the third pass's GDS, which hash as that run's report says, and
+wrote the same 26 files from the clean checkout at commit 88b4c4f. The three SPEF files of each level are byte for byte equal, since
 sign-off extracts every corner with the kit's one set of rules.
 
 Units of the constraints
