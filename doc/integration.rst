@@ -2,12 +2,11 @@ Integration notes
 =================
 
 ``cgra_top`` is one gaspeite-cgra array, a hardened block of 562.032 x 190.080 um on
-ASAP7 (run top_place_6) that serves one 100 MHz carrier. It holds eight hardened
-tiles (``cgra_tile``, 117.504 x 58.320 um, run tile_place_1) in two rows facing a
-central spine, and seven 256 x 64 SRAMs. The
-SoC places four copies, one per carrier, and each copy is independent. Its ports,
-registers and behaviour are given in the interface specification, and its floorplan,
-clocking and budgets in the specification.
+ASAP7 (run top_place_6) that serves one 100 MHz carrier. It holds eight hardened tiles
+(``cgra_tile``, 117.504 x 58.320 um, run tile_place_1) in two rows facing a central
+spine, and seven 256 x 64 SRAMs. The SoC places four copies, one per carrier, and each
+copy is independent. Its ports, registers and behaviour are given in the interface
+specification, and its floorplan, clocking and budgets in the specification.
 
 The block is not signed off. The tile passes sign-off (run signoff_tile_4), the top
 fails it on its third pass (run signoff_top_3), and the open items are listed at the
@@ -134,9 +133,9 @@ are the M9 straps of the grid, 1.6 um wide and running from y = 2.151 to 187.929
 Tile
 ~~~~
 
-The tile's abstract (``cgra_tile.lef``) is needed only to read the top's GDS or DEF.
-Its pins are listed here for completeness, from the views of the routed tile (run
-tile_eco_2).
+The SoC needs the tile's abstract (``cgra_tile.lef``) only to read the top's layout
+in a place-and-route database. Its pins are listed here for completeness, from the
+views of the routed tile (run tile_eco_2).
 
 .. list-table::
    :header-rows: 1
@@ -215,11 +214,11 @@ arrival is:
      - 51.9 to 61.5 ps
      - 41.8 to 49.2 ps
 
-The array's clock misses the specification's 595 ps latency and 100 ps skew: flat
+The array's clock misses the specification's 595 ps latency and 100 ps skew. Flat
 timing of the routed third pass put every flop of the array between 478.6 and
 779.8 ps from ``clk`` at SS (skew 301.2 ps) and between 304.5 and 520.5 ps at FF
-(run top_route_3). The top's clock tree is being reworked, and these figures will
-change with it.
+(run top_route_3). These figures and the insertion delays above come from the third
+pass's tree and will change with the top's next clock tree.
 
 Resets
 ------
@@ -357,11 +356,11 @@ Power
 The block has one supply, ``VDD`` and ``VSS``, at 0.70 V typical. The top's grid
 (``flow/top/pdn.tcl``) has M1 and M2 rails and M5 and M6 straps for its own cells,
 with no M6 over a tile, and a mesh of M7 straps every 5.4 um, M8 every 10 um and the
-M9 supply straps above. M7 lands on each tile's M6 supply pins. Over each SRAM, M5 straps every
-2.16 um cross its M4 supply pins. The SoC feeds the M9 straps from its bumps or its
-own upper grid. The flow's drop estimate placed 33 bumps a rail on a 50 um lattice,
-``VDD`` and ``VSS`` rows alternating every 25 um (``tclsh flow/top/geometry.tcl
-bumps``).
+M9 supply straps above. M7 lands on each tile's M6 supply pins. Over each SRAM, M5
+straps every 2.16 um cross its M4 supply pins. The SoC feeds the M9 straps from its
+bumps or its own upper grid. The flow's drop estimate placed 33 bumps a rail on a 50
+um lattice, ``VDD`` and ``VSS`` rows alternating every 25 um (``tclsh
+flow/top/geometry.tcl bumps``).
 
 The specification's 3% static drop is split into 1% inside a tile and 2% at the top,
 counted from the M9 straps, and the SoC's drop to those straps comes on top of it.
@@ -392,7 +391,8 @@ counted from the M9 straps, and the SoC's drop to those straps comes on top of i
 The first pass's figure fed ideal supplies at every M9 strap, not at bumps, and took
 the tiles' power as their views state it, so it is an estimate. On the third pass
 sign-off's power and ir checks cannot run, because the workload fails on the final
-netlist (run signoff_top_3). The SRAMs are counted at 3 mW each in every figure.
+netlist (run signoff_top_3). The top's figures count each SRAM at 3 mW, as the
+specification asks.
 
 Timing models
 -------------

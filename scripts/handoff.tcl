@@ -174,11 +174,11 @@ puts $manifest "Checkout:  $checkout"
 puts $manifest "Build:     $build"
 puts $manifest ""
 puts $manifest "Sign-off runs (report.json of each level)"
-puts $manifest [format "  %-10s %-8s %-8s %-20s %s" level verdict signoff finished "report.json sha256"]
+puts $manifest [format "  %-10s %-8s %-8s %-20s %s" level verdict signoff "report written" "report.json sha256"]
 dict for {level report} $reports {
-    set finished [clock format [file mtime [dict get $report path]] -format {%Y-%m-%d %H:%M:%S} -gmt 1]
+    set written [clock format [file mtime [dict get $report path]] -format {%Y-%m-%d %H:%M:%S} -gmt 1]
     puts $manifest [format "  %-10s %-8s %-8s %-20s %s" $level [dict get $report verdict] \
-        [dict get $report version] $finished [sha256 [dict get $report path]]]
+        [dict get $report version] $written [sha256 [dict get $report path]]]
 }
 puts $manifest ""
 puts $manifest "Sources that each run judged:"
