@@ -472,24 +472,87 @@ Clocking
 
 The clock latency limits are 595 ps from the ``clk`` port to any flop, with 100 ps skew
 across the array, and 350 ps from a tile's clock pin to any of its flops, with 80 ps
-skew. This leaves 595 - 350 = 245 ps for the top's tree to the tile pins. The eight
-tiles share one hardened tree, so the array's skew is the spread at the tile pins plus
-a tile's own skew. With the tile at its 80 ps, the tile pins must lie within
-100 - 80 = 20 ps of each other.
+skew. Both hold at SS and at FF. The routed tile's own tree gives 235.4 to 295.1 ps at
+SS (mean 272.2 ps, skew 59.8 ps) and 135.9 to 171.9 ps at FF (mean 158.1 ps, skew
+36.0 ps), measured by ``make tile-clock`` on run signoff_tile_4's database.
 
-``clk`` enters at the middle of the north edge and runs down the channel between
-``u_tile1`` and ``u_tile2`` (about 55 um) to a buffer at the spine's centre. From there
-a balanced tree runs along the spine to the eight tile pins and the top's leaf clusters.
-The farthest tile pins (``u_tile0``, ``u_tile3``, ``u_tile4`` and ``u_tile7``) are about
-177 um along the spine and 24 um across it from the centre, about 260 um from the port
-in all. The design review's figure of 235 to 270 ps over 455 um gives 0.52 to 0.59 ps
-per um, so the top's tree takes about 130 to 150 ps to the farthest tile pin
-(estimate), against 245 ps. The top's own flops are balanced to the tile flops.
+Budget
+~~~~~~
 
-The SRAM clock pins are balanced with the flops on the same tree, not on a separate
-macro tree. Clock nets use M5 and M6 in the tile, outside the M6 band, and M5 to M7 at
-the top, with double spacing. ``reg_clk`` has its own small tree at the west end. The
-project's own scripts measure latency and skew at both levels.
+The array's latency is the top's trunk to a tile pin plus the tile's own tree, so the
+trunk may take at most 595 - 295 = 300 ps at SS. The array's skew is the spread at the
+tile pins plus a tile's own skew, so the eight tile pins must lie within 100 - 60 =
+40 ps of each other at SS and 100 - 36 = 64 ps at FF. The top's own registers sit at
+the tile flops' mean arrival, the tile pin's arrival plus 272 ps at SS and plus 158 ps
+at FF. They then add nothing to the spread as long as they stay within the tiles'
+range. We aim at the tile pins within 10 ps and the top's register groups within 20 ps
+of the tiles' mean, which leaves about 20 ps of the skew for routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - SS
+     - FF
+   * - trunk, port to tile pin
+     - at most 300 ps, pins within 40 ps
+     - pins within 64 ps
+   * - tile pin to tile flop (signoff_tile_4)
+     - 235.4 to 295.1 ps
+     - 135.9 to 171.9 ps
+   * - top registers
+     - tile pin + 272 ps, within 20 ps
+     - tile pin + 158 ps, within 20 ps
+
+Trunk
+~~~~~
+
+The trunk is an H-tree of BUFx12f buffers built by the flow's own script
+(``flow/top/clock_trunk.tcl``) before the tree builder runs. Every branch of a level has
+the same cell and the same length of wire, so the balance holds at SS and at FF alike.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Place
+     - Wire to the next level
+   * - root
+     - beside the ``clk`` pin, north edge
+     - about 92 um down the channel between ``u_tile1`` and ``u_tile2``
+   * - center
+     - spine axis, x = 281.0 um
+     - 62 um west and east
+   * - half
+     - spine axis, a quarter of the array's width out
+     - 62 um
+   * - pair
+     - spine axis, midway between two tile columns
+     - 62 um
+   * - column
+     - spine axis at each tile column (x = 95.1, 219.0, 343.0 and 467.0 um)
+     - 34.7 um up and down to the two tiles' clock pins
+
+Each column buffer also feeds the top's registers of its region, which runs halfway to
+the neighbouring columns. A region's registers hang on a tap after a short row of
+BUFx12f stages beside the column buffer, and its clock gates on a second tap two stages
+earlier, because a gate's own delay and its small tree come before its registers' edge.
+The tree builder builds only the local trees below the taps, behind each clock gate, and
+``reg_clk``'s small tree at the west end. The stage count of each region is set so that
+its registers land at the tiles' mean arrival. The regions differ in how many registers
+they hold (most of the spine's logic sits in its west half), so their trees differ in
+depth and their counts differ too. A region with a handful of registers joins its
+neighbour. The stages stand in place of the balancing that the builder did by itself
+with chains of up to 14 delay buffers. They are the trunk's own cell with short wires,
+so they scale between corners like the tile's tree, which is built of the same buffer.
+
+Each clock gate is moved to the centroid of its registers before the tree is built, so
+its small tree is short and the gate's clock is only its own delay and that tree ahead
+of its registers. Each SRAM's clock pin is hung on the nearest register leaf of its own
+clock after the tree is built, so that it is clocked with the flops that feed and read
+it. Clock nets use M5 and M6 in the tile, outside the M6 band, and M4 to M7 at the top.
+The project's own scripts measure latency and skew at both levels, and flat timing of
+the whole array measures them across all sinks.
 
 Scan
 ----

@@ -82,6 +82,10 @@ export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L
 # itself at this distance, inside its balancing.
 export CTS_BUF_DISTANCE       = 60
 export PRE_CTS_TCL            = $(TOP_DIR)/cts_pre.tcl
+# The scripted trunk (clock_trunk.tcl): buffers from each tile column to its region's
+# register tap, one count per column, and how many stages earlier the clock gates tap
+export TRUNK_TAP_STAGES       = 7 9 9 9
+export TRUNK_GATE_ADVANCE     = 2
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_DIR)/cts_post.tcl
 

@@ -91,6 +91,7 @@ foreach inst [$block getInsts] {
 # Far sinks of long leaves get their own buffers, then scan segments follow the leaves
 source $::env(TOP_DIR)/clock_split.tcl
 source $::env(TOP_DIR)/scan_reorder.tcl
+source $::env(TOP_DIR)/spine_repeaters.tcl
 
 # Repair against port budgets taken at the tree's mean arrival
 set ::clock_tree_built 1

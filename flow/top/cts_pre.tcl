@@ -17,3 +17,37 @@ foreach inst [$block getInsts] {
   incr detached
 }
 utl::info FLW 961 "$detached SRAM clock pins detached"
+
+# Clock gates beside their registers
+# Placement left some gates next to their enable logic, up to 52 um from the registers
+# they clock, and the tree behind such a gate came late: the routed third pass missed
+# setup on 18 gate enables, the gates' clock 200 ps and more ahead of the launching
+# registers'. Each gate moves to the centroid of its registers; the enable's wire gets
+# longer instead, and legalizing follows the tree.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} continue
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach pin [$gated getITerms] {
+    if {![$pin isInputSignal]} continue
+    lassign [[$pin getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr count
+  }
+  if {$count == 0} continue
+  set x [expr {$sum_x / $count}]
+  set y [expr {$sum_y / $count}]
+  lassign [$inst getLocation] gate_x gate_y
+  if {abs($gate_x - $x) + abs($gate_y - $y) > 10 * [$block getDbUnitsPerMicron]} {
+    $inst setLocation $x $y
+    incr moved
+  }
+}
+utl::info FLW 962 "$moved clock gates moved beside their registers"
+
+source $::env(TOP_DIR)/clock_trunk.tcl
