@@ -34,8 +34,8 @@ if {[llength $rows] != 2} {
 set axis [expr {([lindex $rows 0] + [lindex $rows 1]) / 2}]
 
 # Trees of placement's buffers from each root net down to tile inputs
-array set tile_sinks {}
-array set tree_buffers {}
+set tile_sinks [dict create]
+set tree_buffers [dict create]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "cgra_tile"} continue
     foreach iterm [$inst getITerms] {
@@ -50,16 +50,17 @@ foreach inst [$block getInsts] {
             set net [[[$driver getInst] findITerm A] getNet]
         }
         set root [$net getName]
-        lappend tile_sinks($root) $iterm
-        foreach buffer $chain { set tree_buffers($root,[$buffer getName]) $buffer }
+        dict lappend tile_sinks $root $iterm
+        foreach buffer $chain { dict set tree_buffers $root [$buffer getName] $buffer }
     }
 }
 
 set rebuilt 0
 set added 0
 set mixed 0
-foreach root [lsort [array names tile_sinks]] {
-    set pins $tile_sinks($root)
+set emptied {}
+foreach root [lsort [dict keys $tile_sinks]] {
+    set pins [dict get $tile_sinks $root]
     set xs {}
     foreach iterm $pins {
         lassign [$iterm getAvgXY] found x y
@@ -70,13 +71,17 @@ foreach root [lsort [array names tile_sinks]] {
 
     # Only tiles below the root's own sinks
     set buffers {}
-    foreach key [array names tree_buffers "$root,*"] { lappend buffers $tree_buffers($key) }
+    set names {}
+    if {[dict exists $tree_buffers $root]} {
+        set names [dict keys [dict get $tree_buffers $root]]
+        set buffers [dict values [dict get $tree_buffers $root]]
+    }
     set pure 1
     foreach buffer $buffers {
         foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
-            if {[[$inst getMaster] getName] ne "cgra_tile" && ![info exists tree_buffers($root,[$inst getName])]} {
+            if {[[$inst getMaster] getName] ne "cgra_tile" && [$inst getName] ni $names} {
                 set pure 0
             }
         }
@@ -90,9 +95,8 @@ foreach root [lsort [array names tile_sinks]] {
     set root_net [$block findNet $root]
     foreach iterm $pins { $iterm disconnect }
     foreach buffer $buffers {
-        set net [[$buffer findITerm Y] getNet]
+        lappend emptied [[$buffer findITerm Y] getNet]
         odb::dbInst_destroy $buffer
-        if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} { odb::dbNet_destroy $net }
     }
     set driver [$root_net getFirstOutput]
     if {$driver ne "NULL"} {
@@ -128,6 +132,12 @@ foreach root [lsort [array names tile_sinks]] {
         }
     }
     incr rebuilt
+}
+foreach net $emptied {
+    if {[llength [$net getITerms]] || [llength [$net getBTerms]]} {
+        utl::error FLW 943 "[$net getName] still has pins after its buffers went"
+    }
+    odb::dbNet_destroy $net
 }
 global_connect
 utl::info FLW 942 "$rebuilt broadcasts to the tiles rebuilt with $added repeaters; $mixed left as placed (top logic on their buffers)"
