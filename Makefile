@@ -2,6 +2,8 @@
 
 SHELL  := /bin/bash
 PYTHON ?= python3
+# Jobs for sign-off, which builds nothing: runs signoff_tile_1 (6 jobs) and
+# signoff_tile_2 (4 jobs) read the same figures from one database.
 CORES  ?= 4
 
 TILE_RESULTS := build/flow_tile/results/asap7/cgra_tile/base
@@ -44,19 +46,19 @@ bench-tile:
 # Physical flows
 
 tile-place:
-	$(MAKE) -C flow tile-place NUM_CORES=8
+	$(MAKE) -C flow tile-place
 
 tile-check: tile-place
-	$(MAKE) -C flow tile-check NUM_CORES=8
+	$(MAKE) -C flow tile-check
 
 top-synth:
-	$(MAKE) -f flow/top/top.mk top-synth TOP_CORES=8
+	$(MAKE) -f flow/top/top.mk top-synth
 
 top-place:
-	$(MAKE) -f flow/top/top.mk top-place TOP_CORES=8
+	$(MAKE) -f flow/top/top.mk top-place
 
 top-check: top-place
-	$(MAKE) -f flow/top/top.mk top-check TOP_CORES=8
+	$(MAKE) -f flow/top/top.mk top-check
 
 # Constraints and taps before routing: the placed tile and the synthesized top
 
@@ -166,11 +168,11 @@ SIGNOFF_LOG   := build/signoff_steps.txt
 signoff:
 	mkdir -p build
 	rm -f $(SIGNOFF_LOG)
-	$(MAKE) -C flow tile-final NUM_CORES=8 || echo tile-final >> $(SIGNOFF_LOG)
-	$(MAKE) -C flow tile-eco NUM_CORES=8 || echo tile-eco >> $(SIGNOFF_LOG)
+	$(MAKE) -C flow tile-final || echo tile-final >> $(SIGNOFF_LOG)
+	$(MAKE) -C flow tile-eco || echo tile-eco >> $(SIGNOFF_LOG)
 	signoff run signoff/cgra_tile.toml -j 8 || echo signoff-tile >> $(SIGNOFF_LOG)
 	$(MAKE) views VIEWS_STAGE=6_final || echo views >> $(SIGNOFF_LOG)
-	$(MAKE) -f flow/top/top.mk top-final TOP_CORES=8 TILE_VIEWS=$(SIGNOFF_VIEWS) || echo top-final >> $(SIGNOFF_LOG)
+	$(MAKE) -f flow/top/top.mk top-final TILE_VIEWS=$(SIGNOFF_VIEWS) || echo top-final >> $(SIGNOFF_LOG)
 	signoff run signoff/cgra_top.toml -j 8 || echo signoff-top >> $(SIGNOFF_LOG)
 	$(MAKE) project-checks TILE_VIEWS=$(SIGNOFF_VIEWS) || echo project-checks >> $(SIGNOFF_LOG)
 	$(MAKE) handoff || echo handoff >> $(SIGNOFF_LOG)
@@ -178,9 +180,9 @@ signoff:
 
 # Project checks on the finished layouts, which sign-off does not make
 project-checks:
-	$(MAKE) -C flow tile-check ODB=$(CURDIR)/$(TILE_FINAL)/6_final.odb NUM_CORES=4
-	$(MAKE) -C flow tile-vt ODB=$(CURDIR)/$(TILE_FINAL)/6_final.odb NUM_CORES=4
-	$(MAKE) -C flow tile-clock ODB=$(CURDIR)/$(TILE_FINAL)/6_final.odb ROUTED=1 NUM_CORES=4
+	$(MAKE) -C flow tile-check ODB=$(CURDIR)/$(TILE_FINAL)/6_final.odb
+	$(MAKE) -C flow tile-vt ODB=$(CURDIR)/$(TILE_FINAL)/6_final.odb
+	$(MAKE) -C flow tile-clock ODB=$(CURDIR)/$(TILE_FINAL)/6_final.odb ROUTED=1
 	$(MAKE) -f flow/top/top.mk top-check ODB=$(CURDIR)/$(TOP_RESULTS)/6_final.odb
 	$(MAKE) -f flow/top/top.mk top-vt ODB=$(CURDIR)/$(TOP_RESULTS)/6_final.odb
 	$(MAKE) flat-timing VIEWS_STAGE=6_final

@@ -4,18 +4,30 @@ FLOW_HOME    ?= /opt/orfs/flow
 PROJECT_ROOT := $(realpath $(CURDIR)/..)
 TILE_WORK    ?= $(PROJECT_ROOT)/build/flow_tile
 TILE_VARIANT ?= base
-NUM_CORES    ?= 8
+
+# Thread counts
+# Global placement and detailed routing come out differently on another thread count,
+# and every later stage inherits the difference. So each stage that writes the tile's
+# database runs on the count of the recorded runs (tile_route_2 and tile_eco_2), and a
+# count given by the caller is ignored. Reports write no database and take CHECK_THREADS.
+override TILE_THREADS     := 8
+override TILE_ECO_THREADS := 4
+CHECK_THREADS ?= 4
 
 # The platform sets its own list, so ours goes on the command line. DFFHQx4 has no
 # scan twin, and clock gates come only from the RTL's wrapper.
 TILE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
 
-# ORFS's own makefile does not build stages in parallel, whatever -j the caller has
-TILE_ORFS = $(MAKE) -j 1 -C $(FLOW_HOME) --no-print-directory \
+# ORFS's own makefile does not build stages in parallel, whatever -j the caller has.
+# $(call tile_orfs,VARIANT,THREADS)
+tile_orfs = $(MAKE) -j 1 -C $(FLOW_HOME) --no-print-directory \
 	DESIGN_CONFIG=$(PROJECT_ROOT)/flow/tile/config.mk \
-	WORK_HOME=$(TILE_WORK) FLOW_VARIANT=$(TILE_VARIANT) \
-	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(TILE_DONT_USE)' \
+	WORK_HOME=$(TILE_WORK) FLOW_VARIANT=$(1) \
+	NUM_CORES=$(2) DONT_USE_CELLS='$(TILE_DONT_USE)' \
 	$(if $(TILE_RTL),TILE_RTL='$(TILE_RTL)')
+
+TILE_ORFS       = $(call tile_orfs,$(TILE_VARIANT),$(TILE_THREADS))
+TILE_ORFS_CHECK = $(call tile_orfs,$(TILE_VARIANT),$(CHECK_THREADS))
 
 TILE_RESULTS = $(TILE_WORK)/results/asap7/cgra_tile/$(TILE_VARIANT)
 
@@ -44,7 +56,7 @@ tile-final:
 
 # ECO on the routed tile, as a variant of its own that starts from the final database
 TILE_ECO_RESULTS = $(TILE_WORK)/results/asap7/cgra_tile/eco
-TILE_ORFS_ECO = $(subst FLOW_VARIANT=$(TILE_VARIANT),FLOW_VARIANT=eco,$(TILE_ORFS))
+TILE_ORFS_ECO = $(call tile_orfs,eco,$(TILE_ECO_THREADS))
 
 tile-eco:
 	mkdir -p $(TILE_ECO_RESULTS)
@@ -53,21 +65,21 @@ tile-eco:
 	$(TILE_ORFS_ECO) do-6_final.sdc do-6_report do-gds
 
 tile-check:
-	$(TILE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/check_floorplan.tcl \
+	$(TILE_ORFS_CHECK) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/check_floorplan.tcl \
 		CHECK_ODB=$(or $(ODB),$(TILE_RESULTS)/3_place.odb) $(CHECK_ARGS)
 
 tile-vt:
-	$(TILE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/vt_share.tcl \
+	$(TILE_ORFS_CHECK) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/vt_share.tcl \
 		CHECK_ODB=$(or $(ODB),$(TILE_RESULTS)/3_place.odb)
 
 # MODE=func or shift; TREE=1 after the clock tree; ROUTED=1 after global routing
 tile-timing:
-	$(TILE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/timing_report.tcl \
+	$(TILE_ORFS_CHECK) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/timing_report.tcl \
 		CHECK_ODB=$(or $(ODB),$(TILE_RESULTS)/3_place.odb) $(if $(MODE),MODE=$(MODE)) \
 		$(if $(TREE),TREE=$(TREE)) $(if $(ROUTED),ROUTED=$(ROUTED))
 
 tile-clock:
-	$(TILE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/clock_report.tcl \
+	$(TILE_ORFS_CHECK) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/clock_report.tcl \
 		CHECK_ODB=$(or $(ODB),$(TILE_RESULTS)/4_cts.odb) $(if $(ROUTED),ROUTED=$(ROUTED))
 
 # STAGE=synth, floorplan, place, cts or route cleans that stage and what follows it in ORFS

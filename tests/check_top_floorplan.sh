@@ -25,7 +25,7 @@ openroad -no_splash -exit "$log.tcl" >/dev/null 2>&1 || { echo "MISS  could not 
 expect() {
     local want=$1
     shift
-    if make -s -f flow/top/top.mk top-check TOP_CORES=1 "$@" >"$log" 2>&1; then got=pass; else got=fail; fi
+    if make -s -f flow/top/top.mk top-check TOP_CHECK_THREADS=1 "$@" >"$log" 2>&1; then got=pass; else got=fail; fi
     grep -E '^(FAIL|check_top_floorplan)' "$log" | sed 's/^/    /'
     if [ "$got" = "$want" ]; then
         echo "ok    $want: $*"

@@ -4,19 +4,31 @@ FLOW_HOME    ?= /opt/orfs/flow
 PROJECT_ROOT ?= $(realpath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 TOP_WORK     ?= $(PROJECT_ROOT)/build/flow_top
 TOP_VARIANT  ?= base
-TOP_CORES    ?= 4
+
+# Thread counts
+# As in the tile, global placement and detailed routing come out differently on another
+# thread count, and every later stage inherits the difference. Each stage that writes
+# the top's database, and the congestion and drop estimates, run on the count of the
+# third pass (runs top_place_6 to top_route_3), and a count given by the caller is
+# ignored. The floorplan and Vt checks write no database and take TOP_CHECK_THREADS.
+override TOP_THREADS := 14
+TOP_CHECK_THREADS ?= 4
 
 # The platform sets its own list, so ours goes on the command line, as for the tile.
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
 
-# ORFS's own makefile does not build stages in parallel, whatever -j the caller has
-TOP_ORFS = $(MAKE) -j 1 -C $(FLOW_HOME) --no-print-directory \
+# ORFS's own makefile does not build stages in parallel, whatever -j the caller has.
+# $(call top_orfs,VARIANT,THREADS)
+top_orfs = $(MAKE) -j 1 -C $(FLOW_HOME) --no-print-directory \
 	DESIGN_CONFIG=$(PROJECT_ROOT)/flow/top/config.mk \
-	WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(TOP_VARIANT) \
-	NUM_CORES=$(TOP_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)' \
+	WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(1) \
+	NUM_CORES=$(2) DONT_USE_CELLS='$(TOP_DONT_USE)' \
 	$(if $(TOP_RTL),TOP_RTL='$(TOP_RTL)') \
 	$(if $(TOP_SDC),TOP_SDC='$(TOP_SDC)') \
 	$(foreach view,TILE_VIEWS TILE_LEF TILE_LIB_SLOW TILE_LIB_FAST,$(if $($(view)),$(view)='$($(view))'))
+
+TOP_ORFS       = $(call top_orfs,$(TOP_VARIANT),$(TOP_THREADS))
+TOP_ORFS_CHECK = $(call top_orfs,$(TOP_VARIANT),$(TOP_CHECK_THREADS))
 
 TOP_RESULTS = $(TOP_WORK)/results/asap7/cgra_top/$(TOP_VARIANT)
 
@@ -47,7 +59,7 @@ top-final:
 # SRAM clocks, slew and hold against sign-off's constraints and extraction (ECO_SPEF_*,
 # copied from a sign-off run on the base variant), then an incremental route
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/cgra_top/eco
-TOP_ORFS_ECO = $(subst FLOW_VARIANT=$(TOP_VARIANT),FLOW_VARIANT=eco,$(TOP_ORFS))
+TOP_ORFS_ECO = $(call top_orfs,eco,$(TOP_THREADS))
 ECO_SPEF_FROM ?= $(PROJECT_ROOT)/build/signoff/cgra_top/parasitics
 
 top-eco:
@@ -60,11 +72,11 @@ top-eco:
 	$(TOP_ORFS_ECO) do-6_final.sdc do-6_report do-gds
 
 top-check:
-	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/check_top_floorplan.tcl \
+	$(TOP_ORFS_CHECK) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/check_top_floorplan.tcl \
 		CHECK_ODB=$(or $(ODB),$(TOP_RESULTS)/3_place.odb)
 
 top-vt:
-	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/vt_share.tcl \
+	$(TOP_ORFS_CHECK) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/vt_share.tcl \
 		CHECK_ODB=$(or $(ODB),$(TOP_RESULTS)/6_final.odb)
 
 top-congestion:
