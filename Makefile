@@ -51,8 +51,18 @@ tile-place:
 tile-check: tile-place
 	$(MAKE) -C flow tile-check
 
+# CI's tile ends at global placement, where the chains are stitched, and skips the
+# metrics reports. Repair and detailed placement are left to the full flow.
+TILE_GLOBAL_PLACE := $(TILE_RESULTS)/3_3_place_gp.odb
+
+tile-global-place:
+	$(MAKE) -C flow tile-global-place SKIP_REPORT_METRICS=1
+
 top-synth:
 	$(MAKE) -f flow/top/top.mk top-synth
+
+top-netlist:
+	$(MAKE) -f flow/top/top.mk top-netlist
 
 top-place:
 	$(MAKE) -f flow/top/top.mk top-place
@@ -67,7 +77,7 @@ early: early-tile early-top
 early-tile: tile-place
 	signoff run signoff/cgra_tile.toml --early $(TILE_RESULTS)/3_place.odb -j $(CORES)
 
-early-top: top-synth
+early-top: top-netlist
 	signoff run signoff/cgra_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -D views=views -j $(CORES)
 
 # Project checks that sign-off does not make: a four-state simulation in which no
@@ -219,11 +229,25 @@ handoff:
 
 # Continuous integration: the README's test command
 
-# Three at a time: the two function runs and the tile's placement take most of it.
+# The tile's placement and its checks come first, beside the two function runs, since
+# together they take longest. The fourth job runs the top's early check and the short
+# checks until the tile's checks need it.
 test ci:
-	$(MAKE) -j 3 --output-sync=target ci-checks
+	$(MAKE) -j 4 --output-sync=target ci-checks
 
-ci-checks: model-test cases-check bench fourstate-rtl tile-check scan-sim early
+ci-checks: ci-tile-check ci-scan-sim ci-early-tile bench-top bench-tile early-top \
+           model-test cases-check fourstate-rtl
+
+.PHONY: tile-global-place top-netlist ci-tile-check ci-scan-sim ci-early-tile
+
+ci-tile-check: tile-global-place
+	$(MAKE) -C flow tile-check ODB=$(CURDIR)/$(TILE_GLOBAL_PLACE)
+
+ci-scan-sim: tile-global-place
+	$(PYTHON) tests/scan/run.py --tile-odb $(TILE_GLOBAL_PLACE)
+
+ci-early-tile: tile-global-place
+	signoff run signoff/cgra_tile.toml --early $(TILE_GLOBAL_PLACE) -j $(CORES)
 
 clean:
 	rm -rf build/cases build/signoff_ci

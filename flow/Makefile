@@ -31,7 +31,7 @@ TILE_ORFS_CHECK = $(call tile_orfs,$(TILE_VARIANT),$(CHECK_THREADS))
 
 TILE_RESULTS = $(TILE_WORK)/results/asap7/cgra_tile/$(TILE_VARIANT)
 
-.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-eco tile-check tile-vt tile-timing tile-clock tile-clean
+.PHONY: tile-synth tile-floorplan tile-place tile-global-place tile-cts tile-grt tile-route tile-final tile-eco tile-check tile-vt tile-timing tile-clock tile-clean
 
 tile-synth:
 	$(TILE_ORFS) synth
@@ -41,6 +41,9 @@ tile-floorplan:
 
 tile-place:
 	$(TILE_ORFS) place
+
+tile-global-place:
+	$(TILE_ORFS) 3_3_place_gp
 
 tile-cts:
 	$(TILE_ORFS) cts

@@ -32,10 +32,13 @@ TOP_ORFS_CHECK = $(call top_orfs,$(TOP_VARIANT),$(TOP_CHECK_THREADS))
 
 TOP_RESULTS = $(TOP_WORK)/results/asap7/cgra_top/$(TOP_VARIANT)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-check top-vt top-congestion top-ir top-picture top-clean
+.PHONY: top-synth top-netlist top-floorplan top-place top-cts top-grt top-route top-final top-eco top-check top-vt top-congestion top-ir top-picture top-clean
 
 top-synth:
 	$(TOP_ORFS) synth
+
+top-netlist:
+	$(TOP_ORFS) $(TOP_RESULTS)/1_2_yosys.v
 
 top-floorplan:
 	$(TOP_ORFS) floorplan

@@ -140,11 +140,12 @@ The test command, which CI runs on a clean checkout through `.ci/run`:
 
     make test
 
-It runs, three at a time, the model's tests, a check that the committed bench cases
+It runs, four at a time, the model's tests, a check that the committed bench cases
 are what the generator writes, `signoff run --only lock,design,bench,coverage,mutants`
-at both levels, the four-state reset simulation of the RTL, the tile's placement held
-to the floorplan and scan targets, a shift through the tile's four scan chains, and
-`signoff run --early` on the placed tile and the synthesized top.
+at both levels, the four-state reset simulation of the RTL, the tile's flow through
+global placement held to the floorplan and scan targets, a shift through the tile's
+four scan chains, and `signoff run --early` on the globally placed tile and the
+synthesized top.
 
 | target | what it does |
 |---|---|
