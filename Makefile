@@ -2,6 +2,8 @@
 
 SHELL  := /bin/bash
 PYTHON ?= python3
+# Jobs for sign-off, which builds nothing: runs signoff_tile_1 (6 jobs) and
+# signoff_tile_2 (4 jobs) read the same figures from one database.
 CORES  ?= 4
 
 TILE_RESULTS := build/flow_tile/results/asap7/cgra_tile/base
@@ -44,19 +46,29 @@ bench-tile:
 # Physical flows
 
 tile-place:
-	$(MAKE) -C flow tile-place NUM_CORES=8
+	$(MAKE) -C flow tile-place
 
 tile-check: tile-place
-	$(MAKE) -C flow tile-check NUM_CORES=8
+	$(MAKE) -C flow tile-check
+
+# CI's tile ends at global placement, where the chains are stitched, and skips the
+# metrics reports. Repair and detailed placement are left to the full flow.
+TILE_GLOBAL_PLACE := $(TILE_RESULTS)/3_3_place_gp.odb
+
+tile-global-place:
+	$(MAKE) -C flow tile-global-place SKIP_REPORT_METRICS=1
 
 top-synth:
-	$(MAKE) -f flow/top/top.mk top-synth TOP_CORES=8
+	$(MAKE) -f flow/top/top.mk top-synth
+
+top-netlist:
+	$(MAKE) -f flow/top/top.mk top-netlist
 
 top-place:
-	$(MAKE) -f flow/top/top.mk top-place TOP_CORES=8
+	$(MAKE) -f flow/top/top.mk top-place
 
 top-check: top-place
-	$(MAKE) -f flow/top/top.mk top-check TOP_CORES=8
+	$(MAKE) -f flow/top/top.mk top-check
 
 # Constraints and taps before routing: the placed tile and the synthesized top
 
@@ -65,7 +77,7 @@ early: early-tile early-top
 early-tile: tile-place
 	signoff run signoff/cgra_tile.toml --early $(TILE_RESULTS)/3_place.odb -j $(CORES)
 
-early-top: top-synth
+early-top: top-netlist
 	signoff run signoff/cgra_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -D views=views -j $(CORES)
 
 # Project checks that sign-off does not make: a four-state simulation in which no
@@ -167,11 +179,11 @@ SIGNOFF_LOG   := build/signoff_steps.txt
 signoff:
 	mkdir -p build
 	rm -f $(SIGNOFF_LOG)
-	$(MAKE) -C flow tile-final NUM_CORES=8 || echo tile-final >> $(SIGNOFF_LOG)
-	$(MAKE) -C flow tile-eco NUM_CORES=8 || echo tile-eco >> $(SIGNOFF_LOG)
+	$(MAKE) -C flow tile-final || echo tile-final >> $(SIGNOFF_LOG)
+	$(MAKE) -C flow tile-eco || echo tile-eco >> $(SIGNOFF_LOG)
 	signoff run signoff/cgra_tile.toml -j 8 || echo signoff-tile >> $(SIGNOFF_LOG)
 	$(MAKE) views VIEWS_STAGE=6_final || echo views >> $(SIGNOFF_LOG)
-	$(MAKE) -f flow/top/top.mk top-final TOP_CORES=8 TILE_VIEWS=$(SIGNOFF_VIEWS) || echo top-final >> $(SIGNOFF_LOG)
+	$(MAKE) -f flow/top/top.mk top-final TILE_VIEWS=$(SIGNOFF_VIEWS) || echo top-final >> $(SIGNOFF_LOG)
 	signoff run signoff/cgra_top.toml -j 8 || echo signoff-top >> $(SIGNOFF_LOG)
 	$(MAKE) project-checks TILE_VIEWS=$(SIGNOFF_VIEWS) || echo project-checks >> $(SIGNOFF_LOG)
 	$(MAKE) handoff || echo handoff >> $(SIGNOFF_LOG)
@@ -180,9 +192,9 @@ signoff:
 
 # Project checks on the finished layouts, which sign-off does not make
 project-checks:
-	$(MAKE) -C flow tile-check ODB=$(CURDIR)/$(TILE_FINAL)/6_final.odb NUM_CORES=4
-	$(MAKE) -C flow tile-vt ODB=$(CURDIR)/$(TILE_FINAL)/6_final.odb NUM_CORES=4
-	$(MAKE) -C flow tile-clock ODB=$(CURDIR)/$(TILE_FINAL)/6_final.odb ROUTED=1 NUM_CORES=4
+	$(MAKE) -C flow tile-check ODB=$(CURDIR)/$(TILE_FINAL)/6_final.odb
+	$(MAKE) -C flow tile-vt ODB=$(CURDIR)/$(TILE_FINAL)/6_final.odb
+	$(MAKE) -C flow tile-clock ODB=$(CURDIR)/$(TILE_FINAL)/6_final.odb ROUTED=1
 	$(MAKE) -f flow/top/top.mk top-check ODB=$(CURDIR)/$(TOP_RESULTS)/6_final.odb
 	$(MAKE) -f flow/top/top.mk top-vt ODB=$(CURDIR)/$(TOP_RESULTS)/6_final.odb
 	$(MAKE) flat-timing VIEWS_STAGE=6_final
@@ -230,11 +242,25 @@ handoff-retime:
 
 # Continuous integration: the README's test command
 
-# Three at a time: the two function runs and the tile's placement take most of it.
+# The tile's placement and its checks come first, beside the two function runs, since
+# together they take longest. The fourth job runs the top's early check and the short
+# checks until the tile's checks need it.
 test ci:
-	$(MAKE) -j 3 --output-sync=target ci-checks
+	$(MAKE) -j 4 --output-sync=target ci-checks
 
-ci-checks: model-test cases-check bench fourstate-rtl tile-check scan-sim early
+ci-checks: ci-tile-check ci-scan-sim ci-early-tile bench-top bench-tile early-top \
+           model-test cases-check fourstate-rtl
+
+.PHONY: tile-global-place top-netlist ci-tile-check ci-scan-sim ci-early-tile
+
+ci-tile-check: tile-global-place
+	$(MAKE) -C flow tile-check ODB=$(CURDIR)/$(TILE_GLOBAL_PLACE)
+
+ci-scan-sim: tile-global-place
+	$(PYTHON) tests/scan/run.py --tile-odb $(TILE_GLOBAL_PLACE)
+
+ci-early-tile: tile-global-place
+	signoff run signoff/cgra_tile.toml --early $(TILE_GLOBAL_PLACE) -j $(CORES)
 
 clean:
 	rm -rf build/cases build/signoff_ci
