@@ -69,7 +69,7 @@
    "+test=streams",
    "+test=lanes_spine"
   ],
-  "instance": "dut.u_tile0"
+  "instance": "dut.u_tile2"
  },
  "spec": "doc/interface.rst",
  "model": "model/cgra_model.py",

@@ -26,6 +26,13 @@ sdc = ["constraints/cgra_tile.sdc"]
 name = "fakeram_256x64"
 model = ["rtl/sim/fakeram_256x64.sv"]
 
+# Power over the workload's steady window (the bench's throughput window, 512 iterations
+# at II = 8), at u_tile2, the busiest tile there by scripts/tile_activity.py. Every copy at
+# the top counts with this figure, so the other seven are covered by it.
+[power]
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
+
 # Port budgets of the tile, which are the project's own: every port is registered
 # inside the tile, each tile keeps its path to a pin within 40% of the period and the
 # wire between two tiles has the other 20%, so each side sees 60% outside.

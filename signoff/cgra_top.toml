@@ -77,6 +77,12 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# Power over the same steady window of the workload as the tile's own run, so the
+# tiles' current and the top's add up to the array's power at the workload
+[power]
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
+
 # The routed tile, with the views that make views writes from it, one corner a session
 [[macro]]
 name = "cgra_tile"

@@ -633,13 +633,17 @@ module cgra_tb;
             @(posedge clk);
         end
 
-        OP_MARK:
+        // The times bound the window over which sign-off takes the power of the workload
+        OP_MARK: begin
           mark_cycle = cycle;
+          $display("FIGURE steady_start_ns %0.3f", $realtime);
+        end
 
         OP_FIGURE: begin
           if (arg == 0)
             fail($sformatf("command %0d FIGURE: iteration count 0", command));
           $display("FIGURE cycles_per_iteration %0.3f", real'(cycle - mark_cycle) / real'(arg));
+          $display("FIGURE steady_end_ns %0.3f", $realtime);
         end
 
         // The value that in_ready takes at the next edge is the one seen just
