@@ -89,6 +89,12 @@ scan-sim-top:
 fourstate-netlist:
 	tests/fourstate/run.sh --netlist-only
 
+# Toggle rates of each tile in the top's workload, from an RTL run of its bench, over the
+# whole run, the kernel and the steady window that sign-off takes the power over
+.PHONY: tile-activity
+tile-activity:
+	$(PYTHON) scripts/tile_activity.py --threads $(CORES)
+
 # Each check is seen to fail on a bad input: these runs plant one and pass when the
 # check fails.
 self-tests:
