@@ -454,7 +454,10 @@ measured run.
 
 The top's analysis must carry the tiles' current. Each tile's own run power is placed
 at its supply pins, and the analysed total is checked against the array's power, so
-that no tile is left without current.
+that no tile is left without current. The tile's run counts its power at ``u_tile2``,
+the busiest tile of the workload, over the testbench's steady window (512 iterations
+at II = 8), and the top counts the same window. Every copy at the top takes that one
+figure, so the quieter tiles are covered with a margin.
 
 Clocking
 --------

@@ -149,9 +149,9 @@ What this means for the next pass
 ---------------------------------
 
 With ``flow/top/cts_post.tcl`` keeping each SRAM on its own clock's leaves, the rtl
-check should pass on the rebuilt top with its present configuration; the rows
+check should pass on the rebuilt top with its present configuration, and the rows
 ``cgra_top:rtl:registers``, ``cgra_top:rtl:macros`` and ``cgra_top:equiv:macros`` should
 then have nothing under them. This is shown on a hand-mended copy only, which keeps
 the old route of the clock pin, so the rebuilt top must still be checked in full.
-Not run on the mended copy: gatesim, crossings, power and ir, and the four-state reset
-check.
+The workload runs and passes on the mended copy's final netlist in the power check (run
+power_workload_1). Not run on the copy: gatesim, crossings and the four-state reset check.
