@@ -1,4 +1,4 @@
-# Tile timing model at one corner, and each input's worst paths for the OCV adjustment
+# Tile timing model at one corner: its pins and capacitances, and the extraction for the tables
 
 foreach name {VIEWS_ODB VIEWS_OUT VIEWS_CORNER PLATFORM_DIR PROJECT_ROOT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -53,9 +53,9 @@ if {[info exists ::env(VIEWS_SPEF)] && $::env(VIEWS_SPEF) ne ""} {
 # Constraints
 # CGRA_VIEWS leaves the clock pin without a driving cell, which the model would
 # count into every arc. The SDC's OCV derates are taken off again: the model is
-# written plain, and the OCV of the paths inside is added to the input checks later.
-# scan_en is left free as in the flow, so that the view keeps the arcs from
-# scan_in through the first scan flop of each chain: the top times the hops
+# written plain, and flow/views/liberty_tables.tcl then times every data pin's arcs
+# with them. scan_en is left free as in the flow, so that the view keeps the arcs
+# from scan_in through the first scan flop of each chain: the top times the hops
 # between tiles in shift from this one view.
 set ::env(CGRA_VIEWS) 1
 set ::env(CGRA_FLOW) 1
@@ -69,25 +69,11 @@ set_clock_latency -source 0 [all_clocks]
 # Model
 write_timing_model -library_name cgra_tile_$corner -cell_name cgra_tile $stem.raw.lib
 
-# Worst paths from each input
-# Setup takes the latest path from the pin, hold the earliest. Both reports carry
-# the capture clock's path from the clock pin, so the data delay and the latency
-# can be read apart.
-file delete -force $stem.setup.json $stem.hold.json
-set inputs {}
-foreach port [all_inputs -no_clocks] { lappend inputs [get_full_name $port] }
-set inputs [lsort $inputs]
-foreach port $inputs {
-    report_checks -from [get_ports $port] -path_delay max -group_path_count 1 -format json >> $stem.setup.json
-    report_checks -from [get_ports $port] -path_delay min -group_path_count 1 -format json >> $stem.hold.json
-}
-
 set source [open $stem.source w]
-puts $source "database [file normalize $::env(VIEWS_ODB)]"
+puts $source "database $::env(VIEWS_ODB)"
 puts $source "corner $corner"
 puts $source "parasitics $parasitics"
 puts $source "mode func, clock without driving cell, no derates, source latency 0"
 foreach library $libraries { puts $source "library [file tail $library]" }
-puts $source "inputs [llength $inputs]"
 close $source
 puts "cgra_tile $corner model written, parasitics $parasitics"
