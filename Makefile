@@ -96,6 +96,10 @@ self-tests:
 	$(PYTHON) tests/scan/run.py --self-test
 	tests/check_floorplan.sh
 	tests/check_top_floorplan.sh
+	$(PYTHON) tests/check_flat_timing.py --corner ss --out $(FLAT_WORK) \
+		--top-netlist $(FLAT_TOP_NETLIST) --top-spef $(FLAT_TOP_SPEF_ss) \
+		--tile-netlist $(VIEWS_WORK)/cgra_tile.v --tile-spef $(VIEWS_WORK)/cgra_tile_ss.spef \
+		--tile-lib $(VIEWS_WORK)/cgra_tile_ss.lib
 
 # Tile hand-off views: the abstract with the M6 band open, and Liberty at SS, TT and
 # FF, each written in a session of its own with its data arcs timed from the routed

@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Flat timing of cgra_top against its timing on the tile models, at one corner.
 
-Exit 0 when every tile-boundary slack agrees within the limit, 1 when some do
-not, 2 when the comparison cannot be made.
+Exit 0 when every tile-boundary slack and each tile's insertion delay agree within
+the limit and the array's clock keeps its bounds, 1 when not, 2 when the comparison
+cannot be made.
 """
 
 import argparse
@@ -11,6 +12,8 @@ import os
 import subprocess
 import sys
 from concurrent.futures import ThreadPoolExecutor
+
+from liberty_tables import ParseError, cell_pins, parse_liberty
 
 ROOT = os.path.realpath(os.path.join(os.path.dirname(__file__), ".."))
 
@@ -22,12 +25,13 @@ class Trouble(Exception):
 def run_view(view, args, out):
     table = os.path.join(out, f"{view}_{args.corner}.tsv")
     log = os.path.join(out, f"{view}_{args.corner}.log")
-    for stale in (table, log):
+    reference = os.path.join(out, f"reference_{view}_{args.corner}.tsv")
+    for stale in (table, log, reference):
         if os.path.exists(stale):
             os.remove(stale)
     env = dict(os.environ,
                FLAT_VIEW=view, FLAT_CORNER=args.corner, FLAT_OUT=table,
-               FLAT_CLOCK_OUT=os.path.join(out, f"clock_{args.corner}.tsv"),
+               FLAT_CLOCK_OUT=os.path.join(out, f"clock_{args.corner}.tsv"), FLAT_REFERENCE_OUT=reference,
                FLAT_TOP_NETLIST=args.top_netlist, FLAT_TOP_SPEF=args.top_spef,
                FLAT_TILE_NETLIST=args.tile_netlist or "", FLAT_TILE_SPEF=args.tile_spef or "",
                FLAT_TILE_LIB=args.tile_lib or "", PROJECT_ROOT=ROOT)
@@ -90,7 +94,7 @@ def array_clock(path, latency_limit, skew_limit):
     values = {"top": [], "tiles": []}
     with open(path) as handle:
         reader = csv.DictReader(handle, delimiter="\t")
-        if reader.fieldnames != ["clock", "pin", "latency"]:
+        if reader.fieldnames != ["clock", "pin", "latency", "early", "late"]:
             raise Trouble(f"{path}: unexpected columns {reader.fieldnames}")
         for row in reader:
             if row["clock"] != "clk":
@@ -113,6 +117,120 @@ def array_clock(path, latency_limit, skew_limit):
     return within
 
 
+def read_references(path):
+    """{(kind, clock, pin): (early, late, slew)} in ps"""
+    if not os.path.isfile(path):
+        raise Trouble(f"{path} is missing")
+    found = {}
+    with open(path) as handle:
+        reader = csv.DictReader(handle, delimiter="\t")
+        if reader.fieldnames != ["kind", "clock", "pin", "early", "late", "slew"]:
+            raise Trouble(f"{path}: unexpected columns {reader.fieldnames}")
+        for row in reader:
+            try:
+                found[(row["kind"], row["clock"], row["pin"])] = tuple(float(row[c]) for c in ("early", "late", "slew"))
+            except ValueError:
+                raise Trouble(f"{path}: {row['pin']} has an arrival or slew that is not a number")
+    return found
+
+
+def reference_shift(flat, model, clock):
+    """(early, late) arrival of the model's port reference less the flat one's"""
+    pick = {}
+    for view, found in (("flat", flat), ("model", model)):
+        chosen = [(pin, times) for (kind, name, pin), times in found.items() if kind == "reference" and name == clock]
+        if len(chosen) != 1:
+            raise Trouble(f"the {view} session names {len(chosen)} references of {clock}")
+        pick[view] = chosen[0]
+    shift = tuple(m - f for m, f in zip(pick["model"][1][:2], pick["flat"][1][:2]))
+    return pick, shift
+
+
+def tree_paths(path):
+    """{min, max: (slews, delays)}: the tile model's insertion delay of a rising clock edge, ps"""
+    try:
+        library = parse_liberty(open(path).read())
+        _, pins = cell_pins(library)
+    except ParseError as error:
+        raise Trouble(f"{path}: {error}")
+    if "clk" not in pins:
+        raise Trouble(f"{path}: no clk pin")
+    templates = {g.args[0]: g for g in library.groups if g.kind == "lu_table_template" and g.args}
+    found = {}
+    for timing in (g for g in pins["clk"].groups if g.kind == "timing"):
+        kind = timing.attributes.get("timing_type", [""])[0]
+        if kind not in ("min_clock_tree_path", "max_clock_tree_path"):
+            continue
+        tables = [g for g in timing.groups if g.kind == "cell_rise"]
+        if len(tables) != 1 or not tables[0].args:
+            raise Trouble(f"{path}: {kind} has no single cell_rise")
+        table = tables[0]
+        try:
+            delays = [float(v) for v in table.complex["values"][0][0][1].strip('"').split(",")]
+            if table.args[0] == "scalar":
+                slews = [0.0]
+            else:
+                index = table.complex.get("index_1") or templates[table.args[0]].complex["index_1"]
+                slews = [float(v) for v in index[0][0][1].strip('"').split(",")]
+        except (KeyError, IndexError, ValueError):
+            raise Trouble(f"{path}: {kind} cell_rise cannot be read")
+        if len(slews) != len(delays):
+            raise Trouble(f"{path}: {kind} has {len(delays)} values on {len(slews)} slews")
+        found[kind.split("_")[0]] = (slews, delays)
+    if set(found) != {"min", "max"}:
+        raise Trouble(f"{path}: clk lacks a min or max clock tree path")
+    return found
+
+
+def at_slew(table, slew):
+    """A one-axis table at a slew, linear between points and beyond the ends as a timer takes it"""
+    slews, delays = table
+    if len(slews) == 1:
+        return delays[0]
+    index = max(1, min(len(slews) - 1, sum(1 for s in slews if s < slew)))
+    low, high = slews[index - 1], slews[index]
+    return delays[index - 1] + (delays[index] - delays[index - 1]) * (slew - low) / (high - low)
+
+
+def insertion_delays(clock_path, pins, stated, derate):
+    """[(tile, side, flat insertion delay, the model's)]: the earliest and latest arrival at
+    each tile's registers in the flat session less that at its clock pin on the models,
+    with the derate taken off as the model's clock tree paths are written without it"""
+    arrivals = {}
+    with open(clock_path) as handle:
+        for row in csv.DictReader(handle, delimiter="\t"):
+            if row["clock"] == "clk" and row["pin"].startswith("u_tile"):
+                try:
+                    times = (float(row["early"]), float(row["late"]))
+                except ValueError:
+                    raise Trouble(f"{clock_path}: {row['pin']} early {row['early']!r} or late {row['late']!r}")
+                arrivals.setdefault(row["pin"].split("/")[0], []).append(times)
+    found = []
+    for (kind, clock, pin), (early, late, slew) in sorted(pins.items()):
+        if kind != "clock_pin":
+            continue
+        tile = pin.split("/")[0]
+        if tile not in arrivals:
+            raise Trouble(f"{clock_path}: no register of {tile}")
+        earliest = (min(a[0] for a in arrivals[tile]) - early) / (1 - derate)
+        latest = (max(a[1] for a in arrivals[tile]) - late) / (1 + derate)
+        found.append((tile, "min", earliest, at_slew(stated["min"], slew)))
+        found.append((tile, "max", latest, at_slew(stated["max"], slew)))
+    if not found:
+        raise Trouble("the model session wrote no tile clock pins")
+    return found
+
+
+def pin_class(pin, direction, check):
+    if pin.startswith("scan_"):
+        return f"scan {check}"
+    return f"{direction} {check}"
+
+
+CLASSES = ["input setup", "input hold", "output setup", "output hold", "scan setup", "scan hold",
+           "clock pin min", "clock pin max"]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--corner", required=True, choices=["ss", "tt", "ff"])
@@ -125,6 +243,8 @@ def main():
     parser.add_argument("--limit", type=float, default=10.0, help="ps")
     parser.add_argument("--latency-limit", type=float, default=595.0, help="ps, clk port to any register")
     parser.add_argument("--skew-limit", type=float, default=100.0, help="ps, over the whole array")
+    parser.add_argument("--derate", type=float, default=0.05,
+                        help="the constraints' OCV derate, taken off the flat insertion delays")
     parser.add_argument("--sta", default="sta")
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=3600)
@@ -146,11 +266,24 @@ def main():
         if args.reuse_flat:
             tables["flat"] = read_table(os.path.join(args.out, f"flat_{args.corner}.tsv"))
         results = compare(tables["flat"], tables["model"])
-        clock_within = array_clock(os.path.join(args.out, f"clock_{args.corner}.tsv"),
-                                   args.latency_limit, args.skew_limit)
+        clock_path = os.path.join(args.out, f"clock_{args.corner}.tsv")
+        references = {view: read_references(os.path.join(args.out, f"reference_{view}_{args.corner}.tsv"))
+                      for view in ("flat", "model")}
+        picked, shift = reference_shift(references["flat"], references["model"], "clk")
+        insertion = insertion_delays(clock_path, references["model"], tree_paths(args.tile_lib), args.derate)
+        clock_within = array_clock(clock_path, args.latency_limit, args.skew_limit)
     except (Trouble, OSError, subprocess.TimeoutExpired) as error:
         print(f"flat_timing: cannot compare: {error}")
         return 2
+
+    # Paths from a top input port count from each view's register nearest the mean
+    # clock arrival, so the model's lead or lag there is taken out of their difference.
+    adjusted = []
+    for key, direction, check, a, b, difference, port in results:
+        if port and difference is not None:
+            difference += shift[1] if check == "setup" else -shift[0]
+        adjusted.append((key, direction, check, a, b, difference, port))
+    results = adjusted
 
     # Table of every compared slack
     with open(os.path.join(args.out, f"compare_{args.corner}.tsv"), "w") as handle:
@@ -159,41 +292,48 @@ def main():
             shown = "one view only" if difference is None else f"{difference:.3f}"
             handle.write(f"{tile}\t{pin}\t{direction}\t{check}\t{a}\t{b}\t{shown}\t{int(port)}\n")
 
-    # Paths from a top input port count from the mean clock arrival, which in the
-    # flat session takes in the tiles' registers as well, so they are listed apart.
-    judged = [r for r in results if not r[6]]
-    ported = [r for r in results if r[6]]
-    compared = [r for r in judged if r[5] is not None]
-    lonely = [r for r in judged if r[5] is None]
+    compared = [r for r in results if r[5] is not None]
+    lonely = [r for r in results if r[5] is None]
     over = [r for r in compared if abs(r[5]) > args.limit]
 
+    # Each tile's clock pin: the insertion delay the model states against its registers
+    # in the flat session
+    tree = [(tile, side, flat, model, model - flat) for tile, side, flat, model in insertion]
+    tree_over = [r for r in tree if abs(r[4]) > args.limit]
+
     print(f"Flat against model timing at {args.corner}, {args.tile_lib}")
-    print(f"{'pins':>8} {'check':>6} {'compared':>9} {'worst':>9} {'mean':>8} {'over':>6}")
-    for direction in ("input", "output"):
-        for check in ("setup", "hold"):
-            found = [r[5] for r in compared if r[1] == direction and r[2] == check]
-            if not found:
-                print(f"{direction:>8} {check:>6} {0:>9}")
-                continue
-            worst = max(found, key=abs)
-            count = sum(1 for d in found if abs(d) > args.limit)
-            print(f"{direction:>8} {check:>6} {len(found):>9} {worst:>9.2f} {sum(found) / len(found):>8.2f} {count:>6}")
+    for view in ("flat", "model"):
+        pin, (early, late, _) = picked[view]
+        print(f"clk port reference, {view}: {pin} at {early:.2f} to {late:.2f} ps")
+    print(f"{'class':>14} {'compared':>9} {'worst':>9} {'mean':>8} {'over':>6}")
+    for name in CLASSES:
+        if name.startswith("clock pin"):
+            found = [r[4] for r in tree if r[1] == name.split()[-1]]
+        else:
+            found = [r[5] for r in compared if pin_class(r[0][1], r[1], r[2]) == name]
+        if not found:
+            print(f"{name:>14} {0:>9}")
+            continue
+        worst = max(found, key=abs)
+        count = sum(1 for d in found if abs(d) > args.limit)
+        print(f"{name:>14} {len(found):>9} {worst:>9.2f} {sum(found) / len(found):>8.2f} {count:>6}")
     print("Worst differences (model - flat, ps):")
-    for (tile, pin), direction, check, a, b, difference, _ in sorted(compared, key=lambda r: -abs(r[5]))[:12]:
-        print(f"  {tile}/{pin:<18} {direction:<6} {check:<5} flat {a:9.2f}  model {b:9.2f}  {difference:+8.2f}")
+    for (tile, pin), direction, check, a, b, difference, port in sorted(compared, key=lambda r: -abs(r[5]))[:12]:
+        note = "  from a top port" if port else ""
+        print(f"  {tile}/{pin:<18} {direction:<6} {check:<5} flat {a:9.2f}  model {b:9.2f}  {difference:+8.2f}{note}")
     for (tile, pin), direction, check, a, b, _, _ in lonely[:12]:
         print(f"  {tile}/{pin:<18} {direction:<6} {check:<5} constrained in one view only (flat {a}, model {b})")
-    for (tile, pin), direction, check, a, b, difference, _ in ported:
-        shown = "one view only" if difference is None else f"{difference:+.2f}"
-        print(f"  not judged, from a top port: {tile}/{pin} {check} flat {a} model {b} ({shown})")
+    for tile, side, flat, model, difference in tree:
+        if abs(difference) > args.limit:
+            print(f"  {tile}/clk insertion delay {side}: flat {flat:.2f}, model {model:.2f} ({difference:+.2f})")
     if not compared:
         print("flat_timing: no slack compared")
         return 2
     worst = max(compared, key=lambda r: abs(r[5]))
     print(f"worst difference {worst[5]:+.2f} ps at {worst[0][0]}/{worst[0][1]} {worst[2]}; "
           f"{len(over)} of {len(compared)} over {args.limit:g} ps; {len(lonely)} in one view only; "
-          f"{len(ported)} from top ports not judged")
-    return 1 if over or lonely or not clock_within else 0
+          f"{len(tree_over)} of {len(tree)} insertion delays over {args.limit:g} ps")
+    return 1 if over or lonely or tree_over or not clock_within else 0
 
 
 if __name__ == "__main__":

@@ -1,6 +1,6 @@
 # Slack at every tile-boundary pin of cgra_top, flat or on the tile's models (sta)
 
-foreach name {FLAT_VIEW FLAT_CORNER FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_OUT PLATFORM_DIR PROJECT_ROOT} {
+foreach name {FLAT_VIEW FLAT_CORNER FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_OUT FLAT_REFERENCE_OUT PLATFORM_DIR PROJECT_ROOT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         error "flat_timing.tcl: $name is not set"
     }
@@ -65,19 +65,69 @@ foreach clock [all_clocks] {
 
 # Array clock tree
 # Flat, every register of the top and of the tiles is a sink of clk, so latency
-# and skew are those of the whole array.
+# and skew are those of the whole array. The latency is midway between early and
+# late, which are written too for the tiles' insertion delay.
+proc extreme {vertex edge side clock} {
+    set found {}
+    dict for {key seconds} [::clock_arrival::edges $vertex $edge $side] {
+        if {[lindex $key 0] eq $clock} { lappend found $seconds }
+    }
+    if {![llength $found]} { return none }
+    return [format %.2f [expr {[tcl::mathfunc::$side {*}$found] * 1e12}]]
+}
+
 if {$view eq "flat"} {
     set clock_out [open $::env(FLAT_CLOCK_OUT) w]
-    puts $clock_out "clock\tpin\tlatency"
+    puts $clock_out "clock\tpin\tlatency\tearly\tlate"
     dict for {clock pins} [::clock_arrival::latencies] {
         dict for {pin corners} $pins {
+            set vertex [lindex [$pin vertices] 0]
+            set edge [::clock_arrival::active_edge $vertex]
+            set early [extreme $vertex $edge min $clock]
+            set late [extreme $vertex $edge max $clock]
             dict for {corner seconds} $corners {
-                puts $clock_out "$clock\t[get_full_name $pin]\t[format %.2f [expr {$seconds * 1e12}]]"
+                puts $clock_out "$clock\t[get_full_name $pin]\t[format %.2f [expr {$seconds * 1e12}]]\t$early\t$late"
             }
         }
     }
     close $clock_out
 }
+
+# Clock references
+# The top's port delays count from the register nearest the mean clock arrival,
+# which flat timing takes over the tiles' registers too. Each view writes the
+# reference it took, and on the models each tile's clock pin, so the comparison
+# can take the difference of the references out and set each tile's insertion
+# delay against its registers in the flat session.
+proc arrivals {pin clock} {
+    set vertex [lindex [$pin vertices] 0]
+    set found {}
+    foreach side {min max} {
+        dict for {key seconds} [::clock_arrival::edges $vertex rise $side] {
+            lassign $key name corner edge
+            if {$name eq $clock && $edge eq "rise"} { lappend found [format %.3f [expr {$seconds * 1e12}]] }
+        }
+    }
+    if {[llength $found] != 2} {
+        error "flat_timing.tcl: [get_full_name $pin] has [llength $found] rising arrivals of $clock"
+    }
+    lappend found [format %.3f [get_property $pin slew_max_rise]]
+    return $found
+}
+
+set reference_out [open $::env(FLAT_REFERENCE_OUT) w]
+puts $reference_out "kind\tclock\tpin\tearly\tlate\tslew"
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+    set clock [lindex [split $key ,] 0]
+    set pin $::clock_arrival::chosen($key)
+    puts $reference_out "reference\t$clock\t[get_full_name $pin]\t[join [arrivals $pin $clock] \t]"
+}
+if {$view eq "model"} {
+    foreach tile $tiles {
+        puts $reference_out "clock_pin\tclk\t$tile/clk\t[join [arrivals [get_pins $tile/clk] clk] \t]"
+    }
+}
+close $reference_out
 
 # Boundary pins
 # The worst path through an input pin is the worst over the pins beyond it inside
