@@ -38,3 +38,4 @@ top_grt_3,cgra_top,1a44ca3,grt,-48.15,-1765.5,15.0,0,,66952,derate 0.20 met in o
 top_route_3,cgra_top,1a44ca3,final,-37.32,-628.5,,0,0,66952,router clean in 2 h 12 min on 14 threads (18730 violations after the first iteration); 206 slew pins in the flow's report; flat timing: 2845 of 7800 checks over 10 ps at SS, array clock 478.6 to 779.8 ps
 signoff_top_2,cgra_top,7af1eb7,signoff,-32.4,-196,-28.1,0,,66952,stopped in drc (67 of 228 windows); context image's SRAM on a reg_clk leaf fails crossings, equiv, rtl and gatesim (power and ir cannot run); macros and lvs pass
 signoff_top_3,cgra_top,62de185,signoff,-32.4,-196,-28.1,0,0,66952,SIGNOFF FAIL: power and ir cannot run (workload fails on the final netlist); drc (228 of 1140 windows) lvs routing macros and levels pass; gatesim equiv rtl crossings electrical slack clocks and record open
+flat_timing_2,cgra_top,818f5aa,flat,,,,,,,tile Liberty from the tile's own timing tables (slew-dependent checks with OCV; latest and earliest clock-to-output); flat timing of the third pass: 60 of 7808 checks over 10 ps at SS and 30 at FF (2845 and 1706 on the earlier views); all on the scan_out[0] and scan_out[2] hops; worst -31.9 ps
