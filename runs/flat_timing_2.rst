@@ -126,6 +126,11 @@ all                          2,845           60             1,706           30
     worst difference -26.80 ps at u_tile4/scan_out[0] setup; 30 of 7808 over 10 ps;
       0 in one view only; 0 of 16 insertion delays over 10 ps                   (FF)
 
+At TT, on sign-off's TT extraction of the top (``make flat-timing-tt`` with
+``FLAT_CORNERS`` widened for the run), 36 of 7,808 checks are over, all on the same
+scan hops (worst -29.6 ps); inputs and the other outputs are within 6.4 ps. There is
+no TT figure from before.
+
 The check still fails. Every remaining miss is a hop from ``scan_out[0]`` (SS and
 FF) or ``scan_out[2]`` (SS) into the next tile or the top's segment, counted once at
 each end, and the model now reads those hops 12 to 32 ps slow. On ``u_tile1``'s hop
@@ -145,7 +150,7 @@ checks frozen at one grid point make 3,653 miss.
 Not checked
 -----------
 
-TT was written but not compared flat. Only the ``func`` mode was compared. The top's
+Only the ``func`` mode was compared. The top's
 flow and sign-off have not run on the new views: the macros check of sign-off, the
 top's clock tree builder on table-valued clock tree paths and the top's own slack on
 the new arcs are not seen. The third pass's tree gives about 20 ps of slew at the
