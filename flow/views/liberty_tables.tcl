@@ -82,12 +82,6 @@ proc value {object property} {
     return [format %.4f $found]
 }
 
-# Tables
-# One row per pin and grid point. The outputs are written without derates, because
-# the top derates the model's arcs as those of a cell: max by the late and min by
-# the early factor, exactly as the whole path inside is derated here.
-set table [open $stem.tables.tsv w]
-puts $table "direction\tpin\tclock_slew\tdata_slew_or_load\tsetup_rise\tsetup_fall\thold_rise\thold_fall\tmax_rise\tmax_fall\tmin_rise\tmin_fall\tmax_rise_slew\tmax_fall_slew\tmin_rise_slew\tmin_fall_slew"
 read_spef $stem.spef
 set untimed {}
 foreach pin [concat $inputs $outputs] {
@@ -120,6 +114,12 @@ foreach clock_slew $clock_slews {
 }
 close $tree
 
+# Tables
+# One row per pin and grid point. The outputs are written without derates, because
+# the top derates the model's arcs as those of a cell: max by the late and min by
+# the early factor, exactly as the whole path inside is derated here.
+set table [open $stem.tables.tsv w]
+puts $table "direction\tpin\tclock_slew\tdata_slew_or_load\tsetup_rise\tsetup_fall\thold_rise\thold_fall\tmax_rise\tmax_fall\tmin_rise\tmin_fall\tmax_rise_slew\tmax_fall_slew\tmin_rise_slew\tmin_fall_slew"
 foreach data_slew $data_slews load $loads {
     # OpenSTA times a load set after the parasitics wrongly until they are read again
     set_input_transition $data_slew [get_ports $inputs]
