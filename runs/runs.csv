@@ -41,3 +41,4 @@ signoff_top_3,cgra_top,62de185,signoff,-32.4,-196,-28.1,0,0,66952,SIGNOFF FAIL: 
 handoff_1,cgra_top,17d5e48,handoff,-32.4,-196.0,-28.1,,,,views of the third pass (signoff_tile_4 and signoff_top_3) with their manifest; make handoff-retime on them gives sign-off's func slack at SS TT and FF; shift differs (scan_en held at 1 turns off the scan flops' D checks in OpenSTA)
 rtl_partners_1,cgra_top,4dcad8f,signoff,,,,,,,rtl on the third pass: the 198 registers without a partner are renames recoding merges and clones of synthesis; rtl passes on 3_place and (with equiv) on 6_final with only the image SRAM's clock moved to a clk leaf
 power_workload_1,cgra_top,5b84b4e,signoff,,,,,,,power over the workload's steady window with the tile's power at u_tile2: tile 6.158 mW (drop 0.52%); top on the mended third pass 102.1 mW analysed with every tile at 6.158 mW (drop 0.97%); array about 75 mW (estimate)
+flat_timing_2,cgra_top,818f5aa,flat,,,,,,,tile Liberty from the tile's own timing tables (slew-dependent checks with OCV; latest and earliest clock-to-output); flat timing of the third pass: 60 of 7808 checks over 10 ps at SS and 30 at FF (2845 and 1706 on the earlier views); all on the scan_out[0] and scan_out[2] hops; worst -31.9 ps
