@@ -42,3 +42,4 @@ handoff_1,cgra_top,17d5e48,handoff,-32.4,-196.0,-28.1,,,,views of the third pass
 rtl_partners_1,cgra_top,4dcad8f,signoff,,,,,,,rtl on the third pass: the 198 registers without a partner are renames recoding merges and clones of synthesis; rtl passes on 3_place and (with equiv) on 6_final with only the image SRAM's clock moved to a clk leaf
 power_workload_1,cgra_top,5b84b4e,signoff,,,,,,,power over the workload's steady window with the tile's power at u_tile2: tile 6.158 mW (drop 0.52%); top on the mended third pass 102.1 mW analysed with every tile at 6.158 mW (drop 0.97%); array about 75 mW (estimate)
 flat_timing_2,cgra_top,818f5aa,flat,,,,,,,tile Liberty from the tile's own timing tables (slew-dependent checks with OCV; latest and earliest clock-to-output); flat timing of the third pass: 60 of 7808 checks over 10 ps at SS and 30 at FF (2845 and 1706 on the earlier views); all on the scan_out[0] and scan_out[2] hops; worst -31.9 ps
+signoff_tile_5,cgra_tile,8c3924c,signoff,5.4,0,8.6,0,0,6853,SIGNOFF PASS with power at u_tile2 over the workload's steady window: 6.158 mW; ir 0.49% VDD 0.52% VSS
