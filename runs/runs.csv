@@ -43,3 +43,8 @@ rtl_partners_1,cgra_top,4dcad8f,signoff,,,,,,,rtl on the third pass: the 198 reg
 power_workload_1,cgra_top,5b84b4e,signoff,,,,,,,power over the workload's steady window with the tile's power at u_tile2: tile 6.158 mW (drop 0.52%); top on the mended third pass 102.1 mW analysed with every tile at 6.158 mW (drop 0.97%); array about 75 mW (estimate)
 flat_timing_2,cgra_top,818f5aa,flat,,,,,,,tile Liberty from the tile's own timing tables (slew-dependent checks with OCV; latest and earliest clock-to-output); flat timing of the third pass: 60 of 7808 checks over 10 ps at SS and 30 at FF (2845 and 1706 on the earlier views); all on the scan_out[0] and scan_out[2] hops; worst -31.9 ps
 signoff_tile_5,cgra_tile,8c3924c,signoff,5.4,0,8.6,0,0,6853,SIGNOFF PASS with power at u_tile2 over the workload's steady window: 6.158 mW; ir 0.49% VDD 0.52% VSS
+top_cts_5,cgra_top,4009146,cts,-2.77,,14.2,,,,scripted trunk with region taps after 9 13 and 12 stages: tile pins 194.6 to 197.0 ps but the top's registers 508.3 ps mean against the tiles' 468.3 ps at SS (placement parasitics); rejected
+top_cts_6,cgra_top,7b92df1,cts,0.00,0.0,14.1,,,,taps after 7 9 and 9 stages: array 410.0 to 497.9 ps at SS and 251.8 to 297.2 ps at FF on placement parasitics; 315 broadcasts with 1260 spine repeaters; 1599 hold buffers
+top_grt_4,cgra_top,7b92df1,grt,-19.82,-121.6,15.0,0,,66623,812124 um; 14.90%; 765 slew misses buffered (1113 buffers); 275 hold buffers
+top_route_4,cgra_top,7b92df1,final,0.44,0.0,,0,0,66623,router clean in 2 h 31 min on 14 threads (20211 violations after the first iteration); 179 slew pins; flat timing at SS: array 402.7 to 547.4 ps (skew 144.8 ps); 60 of 7808 checks over 10 ps
+signoff_top_4,cgra_top,c8fa6da,signoff,0.44,0.0,-11.5,0,0,106832,SIGNOFF FAIL: slack (hold on in_data only: -10.2 ps SS -11.5 ps FF) and clocks (stale pending rows); electrical slew open (179 pins); crossings equiv rtl gatesim power (100.0 mW) ir (0.86%) drc lvs port skew and clock slew pass
