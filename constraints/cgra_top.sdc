@@ -102,11 +102,11 @@ source /opt/signoff/sdc.tcl
 set clk_outside [at_mean_arrival clk]
 set reg_clk_outside [at_mean_arrival reg_clk]
 
-# Flow only: clk-domain inputs get 25 ps more minimum delay. The flow takes the
-# mean arrival from the tree with placement parasitics, sign-off from the routed
-# and extracted tree, and the first routed top met hold on in_data by 12 ps in the
-# flow's report and missed it by 11.3 ps at FF in sign-off.
-set clk_in_min [expr {[info exists ::env(CGRA_FLOW)] && $::env(CGRA_FLOW) eq "1" ? 25 : 0}]
+# The clk inputs' minimum delay is 0 in the flow too. An extra 25 ps there once
+# covered a gap between the flow's and sign-off's mean arrival, but it made the flow's
+# hold on in_data 25 ps optimistic: run top_route_4 met 15 ps of margin in the flow
+# and missed by 10.2 ps in sign-off.
+set clk_in_min 0
 
 # sample input
 set stream_in [get_ports {in_valid in_data[*]}]

@@ -538,11 +538,13 @@ the same cell and the same length of wire, so the balance holds at SS and at FF 
 
 Each column buffer also feeds the top's registers of its region, which runs halfway to
 the neighbouring columns. A region's registers hang on a tap after a short row of
-BUFx12f stages beside the column buffer, and its clock gates on a second tap two stages
-earlier, because a gate's own delay and its small tree come before its registers' edge.
+BUFx12f stages beside the column buffer, and its clock gates on a second tap one to three
+stages earlier, because a gate's own delay and its small tree come before its registers'
+edge.
 The tree builder builds only the local trees below the taps, behind each clock gate, and
 ``reg_clk``'s small tree at the west end. The stage count of each region is set so that
-its registers land at the tiles' mean arrival. The regions differ in how many registers
+its registers land at the tiles' mean arrival in the routed array (flat timing), since
+routing slows the top's local trees more than the trunk and the tiles' own trees. The regions differ in how many registers
 they hold (most of the spine's logic sits in its west half), so their trees differ in
 depth and their counts differ too. A region with a handful of registers joins its
 neighbour. The stages stand in place of the balancing that the builder did by itself

@@ -96,12 +96,12 @@ set pair(1) [trunk_buffer trunk_pair_e $pair_e $axis $half(1)]
 # Each column's region runs halfway to the next column. Its registers and clock gates
 # hang on two taps after TRUNK_TAP_STAGES buffers (one count for each column, since the
 # builder's trees below differ in depth with the regions' sink counts). The gates' tap
-# leaves the row TRUNK_GATE_ADVANCE stages early, since a gate's own delay and its small
-# tree come before its registers' edge.
+# leaves the row TRUNK_GATE_ADVANCE stages early (again one count for each column),
+# since a gate's own delay and its small tree come before its registers' edge.
 set stage_counts $::env(TRUNK_TAP_STAGES)
-set advance $::env(TRUNK_GATE_ADVANCE)
-if {[llength $stage_counts] != 4} {
-    utl::error FLW 976 "TRUNK_TAP_STAGES needs a count for each of the 4 columns"
+set advances $::env(TRUNK_GATE_ADVANCE)
+if {[llength $stage_counts] != 4 || [llength $advances] != 4} {
+    utl::error FLW 976 "TRUNK_TAP_STAGES and TRUNK_GATE_ADVANCE need a count for each of the 4 columns"
 }
 set bounds [list -1 $pair_w $center_x $pair_e [expr {[[$block getDieArea] xMax] + 1}]]
 proc region_of {iterm bounds} {
@@ -112,8 +112,8 @@ proc region_of {iterm bounds} {
     return 3
 }
 
-# A region with a handful of registers joins its nearer neighbour, rather than getting
-# a tap of its own whose tree would be far shallower than the others'.
+# A region with a handful of registers joins the neighbour nearest to them, rather than
+# getting a tap of its own whose tree would be far shallower than the others'.
 for {set column 0} {$column < 4} {incr column} {
     set region_registers($column) {}
     set region_gates($column) {}
@@ -123,6 +123,14 @@ foreach iterm $gate_pins { lappend region_gates([region_of $iterm $bounds]) $ite
 for {set column 0} {$column < 4} {incr column} {
     if {[llength $region_registers($column)] >= 16} continue
     set x [lindex $columns $column]
+    if {[llength $region_registers($column)] > 0} {
+        set sum 0
+        foreach iterm $region_registers($column) {
+            lassign [$iterm getAvgXY] found px py
+            incr sum $px
+        }
+        set x [expr {$sum / [llength $region_registers($column)]}]
+    }
     set best ""
     foreach other {0 1 2 3} {
         if {$other == $column || [llength $region_registers($other)] < 16} continue
@@ -155,6 +163,7 @@ for {set column 0} {$column < 4} {incr column} {
         continue
     }
     set stages [lindex $stage_counts $column]
+    set advance [lindex $advances $column]
     if {$stages < 1 || $advance < 0 || $advance >= $stages} {
         utl::error FLW 977 "column $column: $stages tap stages with $advance early for gates"
     }

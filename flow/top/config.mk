@@ -83,9 +83,12 @@ export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L
 export CTS_BUF_DISTANCE       = 60
 export PRE_CTS_TCL            = $(TOP_DIR)/cts_pre.tcl
 # The scripted trunk (clock_trunk.tcl): buffers from each tile column to its region's
-# register tap, one count per column, and how many stages earlier the clock gates tap
-export TRUNK_TAP_STAGES       = 7 9 9 9
-export TRUNK_GATE_ADVANCE     = 2
+# register tap, and how many stages earlier its clock gates tap, one count per column.
+# Run top_route_4 (7 9 9 9 and 2 2 2 2) put the regions' registers 49, 56 and 13 ps after
+# the tiles' mean at SS once routed, and their gated registers 61, 27 and 34 ps after it;
+# about 18 ps a stage gives these counts.
+export TRUNK_TAP_STAGES       = 4 6 9 8
+export TRUNK_GATE_ADVANCE     = 2 1 2 3
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_DIR)/cts_post.tcl
 
