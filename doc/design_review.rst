@@ -127,10 +127,11 @@ status stays open until its covering run passes, and the run records hold the fi
      - ``clk`` enters at the middle of the north edge and runs down the centre
        channel, about 140 ps to the farthest tile pin.
      - clock latency and skew script at both levels
-     - missed: the tile's tree is within 350 ps and 80 ps (235 to 295 ps, skew
-       60 ps, run signoff_tile_4), but flat timing of the routed third pass puts the
-       top's flops at 528 to 780 ps and the array's at 479 to 780 ps at SS (skew
-       301 ps), so the array misses 595 ps and 100 ps (run top_route_3)
+     - partly met: the tile's tree is within 350 ps and 80 ps (235 to 295 ps, skew
+       60 ps, run signoff_tile_4); with the scripted trunk the routed array is within
+       595 ps (402.7 to 547.4 ps at SS) but its skew is 144.8 ps against 100 ps, the
+       top's registers some 50 ps after the tiles' (run top_route_4); the third pass
+       had 479 to 780 ps, skew 301 ps
    * - R12
      - A power density of 4 W/mm2 with feed points every 40 um gives a top drop of
        about 4.3% against 2%. The realistic estimate is about 1.4 W/mm2.
@@ -138,10 +139,10 @@ status stays open until its covering run passes, and the run records hold the fi
      - Power is estimated at about 100 mW, the feed pitch is derived from it, and the
        pitch is corrected from the first measured run.
      - top sign-off power and ir figures in the run record
-     - top sign-off ir on the routed grid: 0.80% on VDD and 0.85% on VSS (run
-       signoff_top_1); the tiles' power enters only as their views state it, so the
-       figure is an estimate; PDNSim on the placed grid with 73 mW over the tiles gave
-       1.59% and 1.75% (top placement 1)
+     - top sign-off ir with each tile's current at its pins: 0.86% on VDD and 0.73%
+       on VSS at 100.0 mW analysed (run signoff_top_4), tile 0.49% and 0.52% (run
+       signoff_tile_5); the array's power with each tile at its own activity is about
+       75 mW (estimate, record power_workload_1); closed
    * - S1
      - A kernel started before the previous kernel's output drained. Both buffers are
        closed and waiting, and the new kernel's output writes over one of them.
@@ -157,9 +158,10 @@ status stays open until its covering run passes, and the run records hold the fi
      - Each tile's own run power is placed at its supply pins in the top's analysis,
        and the analysed total is checked against the array's power.
      - top sign-off ir
-     - open: sign-off's ir adds each hardened block's own run power by default, but on
-       the third pass the workload fails on the final netlist, so ir could not run
-       (runs signoff_top_2 and signoff_top_3)
+     - passes: the top's ir carries each tile's run power, 6.158 mW at the busiest
+       tile over the workload's steady window, and power and ir agree on 100.0 mW
+       (runs signoff_tile_5 and signoff_top_4, record power_workload_1); every copy
+       counts at the busiest tile's power, an upper bound
    * - S3
      - The output buffers and the context image were placed rotated by 90 degrees,
        which cannot be built in a FinFET process.
@@ -182,10 +184,13 @@ status stays open until its covering run passes, and the run records hold the fi
        tile's internal clock and data paths, which a plain model leaves out, so the
        two cannot agree within 10 ps.
      - medium
-     - Models are extracted without derates, the 5% OCV effect of the tile's internal
-       clock and data paths is added to the input setup and hold arcs, and the top
-       derates the output arcs once.
+     - The models' arcs are written from the routed tile's own timing tables: setup
+       and hold against clock and data slew with the 5% derates on, the latest and
+       earliest clock-to-output against clock slew and load without them (the top
+       derates those once), and the clock pin's insertion delay.
      - flat-timing comparison
-     - missed on the routed third pass: 2,845 of 7,800 tile-boundary checks differ
-       by more than 10 ps at SS and 1,706 at FF, worst +99.4 ps, and the model's
-       hold on tile outputs is optimistic (run top_route_3)
+     - missed on the routed fourth pass: 60 of 7,808 tile-boundary checks differ by
+       more than 10 ps at SS, all on the hops from ``scan_out[0]`` and
+       ``scan_out[2]`` (worst -31.2 ps), every other class within 9.7 ps, with the
+       models now written from the routed tile's own timing tables (runs
+       flat_timing_2 and top_route_4); the third pass's models missed 2,845

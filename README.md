@@ -10,44 +10,48 @@ a central file or two output buffers. At II = 8 and 983.04 MHz the array complet
 
 ![cgra_top after routing](doc/images/cgra_top_route.png)
 
-*The routed top of the third pass (run top_route_3), 562.0 x 190.1 um: the eight
+*The routed top of the fourth pass (run top_route_4), 562.0 x 190.1 um: the eight
 tiles in two rows facing the spine, the SRAMs at the ends, the top's own logic in the
 spine's west half. Drawn from the flow's routing image by `make top-route-picture`;
 `make tile-picture` draws the tile.*
 
 The design is **not signed off**. The tile passes sign-off (`SIGNOFF PASS`, run
-signoff_tile_4, on its rebuild from RTL). The top's third pass is routed clean to GDS
-(run top_route_3) and fails sign-off (runs signoff_top_2 and signoff_top_3): among
-other misses, the step after its clock tree hung the context image's SRAM on a
-`reg_clk` leaf, which the flow now avoids for the next pass. The sections below say
-what has been run and what is open.
+signoff_tile_5, which takes its power at the busiest tile of the array's workload).
+The top's fourth pass is routed clean to GDS (run top_route_4) and fails sign-off
+(run signoff_top_4) on hold from `in_data` (-10.2 ps at SS, -11.5 ps at FF) and on
+pending rows that no longer match a miss; 179 pins over the slew limit stay open. The
+array's clock is within its 595 ps latency but its skew is 144.8 ps against 100 ps.
+The sections below say what has been run and what is open.
 
 ## Targets and results
 
 Figures come from the runs named in the last column, which are rows of
-`runs/runs.csv` with their records in `runs/`. The tile's figures come from its
-rebuild on commits up to 5889593 (runs tile_route_2 and signoff_tile_4); the top's
-come from its third pass, built from commit 1a44ca3 (runs top_grt_3 and top_route_3)
-and judged by runs signoff_top_2 (configuration of commit 7af1eb7, stopped in drc)
-and signoff_top_3 (commit 62de185, complete).
+`runs/runs.csv` with their records in `runs/`. The tile's layout comes from its
+rebuild on commits up to 5889593 (runs tile_route_2 and signoff_tile_4), judged again
+at commit 8c3924c (run signoff_tile_5). The top's figures come from its fourth pass,
+built from commit 7b92df1 on the third pass's placement (runs top_cts_6, top_grt_4 and
+top_route_4) and judged at commit c8fa6da (run signoff_top_4). Commit a71639d sets up
+the next pass from these records and has not been run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, tile | 983.04 MHz (1017.25 ps) at SS, 5% OCV | func: setup +5.4 ps at SS, hold +8.6 ps at FF; shift: setup +3.73 ns, hold +8.6 ps | signoff_tile_4 |
-| core clock, top | as the tile | missed: func setup -32.4 ps at SS (18 endpoints, clock-gate enables); hold -21.2 ps at SS (134 endpoints from `in_data`), -28.1 ps at FF (261, scan inputs); shift hold the same | signoff_top_2 |
-| throughput | at most 8 cycles an iteration, 122.88 Msps | 8.000 cycles, 122.88 Msps (workload run) | signoff_function_2 |
-| tile size | about 25,000 cells (ceiling 50,000) | 23,996 at synthesis with scan | signoff_tile_1 |
-| top size | about 16,000 cells (ceiling 32,000) | 29,913 instances at synthesis, of which 15 are the tiles and SRAMs | top_place_4 |
-| tile outline | 2:1 at 56% starting utilization | 117.504 x 58.320 um (6,853 um2); cells 4,330 um2, 67% of the core after routing | signoff_tile_4 |
-| top outline | two rows facing the spine, channels at most 10 um | 562.032 x 190.080 um (106,831 um2), 6.48 um channels, 69.12 um spine (its buses at 45% of the M4 and M6 tracks) | top_place_6 |
-| SLVT share | at most 28% at each level | tile 7.77% routed (after its ECO); top 1.80% routed (own count, `make top-vt` on the third pass) | signoff_tile_4, top_route_3 |
-| tile clock | pin to flop 350 ps, skew 80 ps | 235.4 to 295.1 ps at SS, skew 59.8 ps (own script on the routed tile, global-route parasitics); sign-off's port skew 32.5 ps and clock slew 47.9 ps | signoff_tile_4 |
-| array clock | port to flop 595 ps, skew 100 ps | missed: flat timing of the routed array at SS, top flops 528.4 to 779.8 ps, tile flops 478.6 to 601.5 ps, skew 301.2 ps (216.0 ps at FF) | top_route_3 |
-| static IR drop | 1% tile, 2% top | tile 0.37% (ideal supplies at its pins); top: not measured on the third pass (ir cannot run while the workload fails on its final netlist); 0.80% VDD and 0.85% VSS on the first pass, with the tiles' power only as their views state it (an estimate) | signoff_tile_4, signoff_top_2, signoff_top_1 |
-| coverage | 90% of lines and branches | top 100% and 99.4%, tile 100% and 100% | signoff_function_2 |
-| mutants | 26 of 30, 14 of 20 in control | top 29 and 19; tile 27 and 18 | signoff_function_2 |
-| tile models against flat timing | within 10 ps at every tile-boundary endpoint | missed: 60 of 7,808 checks over 10 ps at SS, 30 at FF, all on the hops from `scan_out[0]` and `scan_out[2]` (worst -31.9 ps); inputs, other outputs and the clock pin within 9.1 ps (2,845 and 1,706 over before) | flat_timing_2 |
-| sign-off | SIGNOFF PASS at both levels | tile: **SIGNOFF PASS** (rebuilt tile, `--record`); top: **SIGNOFF FAIL** on its third pass: drc (228 of 1,140 windows), lvs, routing, macros and levels pass; power and ir cannot run; gatesim, equiv, rtl, crossings, electrical, slack, clocks and record open, each in `signoff/pending` | signoff_tile_4, signoff_top_3 |
+| core clock, tile | 983.04 MHz (1017.25 ps) at SS, 5% OCV | func: setup +5.4 ps at SS, hold +8.6 ps at FF; shift: setup +3.73 ns, hold +8.6 ps | signoff_tile_5 |
+| core clock, top | as the tile | func: setup +0.44 ps at SS; hold missed on `in_data` only, -10.2 ps at SS (63 endpoints), -7.9 ps at TT, -11.5 ps at FF (117); shift: setup +5.55 ns, hold the same | signoff_top_4 |
+| throughput | at most 8 cycles an iteration, 122.88 Msps | 8.000 cycles, 122.88 Msps (workload run) | signoff_top_4 |
+| tile size | about 25,000 cells (ceiling 50,000) | 23,996 at synthesis with scan | signoff_tile_5 |
+| top size | about 30,000 cells (ceiling 32,000) | 29,898 at synthesis, the tiles and SRAMs included | signoff_top_4 |
+| tile outline | 2:1 at 56% starting utilization, at most 6,853 um2 | 117.504 x 58.320 um (6,853 um2); cells 4,330 um2 | signoff_tile_5 |
+| top outline | two rows facing the spine, channels at most 10 um, at most 106,832 um2 | 562.032 x 190.080 um (106,831 um2), 6.48 um channels, 69.12 um spine | signoff_top_4 |
+| SLVT share | at most 28% at each level | tile 7.77%; top 1.32% (own count, `make top-vt`) | signoff_tile_4, top_route_4 |
+| tile clock | pin to flop 350 ps, skew 80 ps | 235.4 to 295.1 ps at SS, skew 59.8 ps (own script on the routed tile) | signoff_tile_4 |
+| array clock | port to flop 595 ps, skew 100 ps | latency met, skew missed: flat timing of the routed array at SS, 402.7 to 547.4 ps, skew 144.8 ps (tile flops 402.7 to 481.1 ps, the top's registers 425.8 to 547.4 ps); sign-off's port skew 41.9 ps (limit 50.9) and clock slew 53.3 ps (limit 60) pass | top_route_4, signoff_top_4 |
+| slew | 200 ps | tile met; top 179 pins over at SS (10 at TT, 9 at FF), worst 243.7 ps | signoff_top_4 |
+| static IR drop | 1% tile, 2% top | tile 0.49% VDD, 0.52% VSS; top 0.86% VDD, 0.73% VSS with each tile's current at its pins | signoff_tile_5, signoff_top_4 |
+| power at the workload | about 100 mW (estimate in the plan) | 100.04 mW analysed with every tile at the busiest tile's 6.158 mW (an upper bound); about 75 mW with each tile at its own activity (estimate) | signoff_top_4, power_workload_1 |
+| coverage | 90% of lines and branches | pass at both levels | signoff_top_4, signoff_tile_5 |
+| mutants | 26 of 30, 14 of 20 in control | pass at both levels | signoff_top_4, signoff_tile_5 |
+| tile models against flat timing | within 10 ps at every tile-boundary endpoint | missed: 60 of 7,808 checks over 10 ps at SS, all on the hops from `scan_out[0]` and `scan_out[2]` (worst -31.2 ps); every other class within 9.7 ps (2,845 over on the third pass before the models were rewritten) | top_route_4, flat_timing_2 |
+| sign-off | SIGNOFF PASS at both levels | tile: **SIGNOFF PASS** (`--record`); top: **SIGNOFF FAIL**, failed slack (hold on `in_data`) and clocks (stale pending rows only), open electrical (slew) and record; crossings, equiv, rtl, gatesim, power, ir, drc (228 of 1,140 windows), lvs, levels and goals pass | signoff_tile_5, signoff_top_4 |
 
 ## Closed and open
 
@@ -56,73 +60,58 @@ Closed:
 - The specification, the interface specification and the review of the plan, each
   fault of the review with its fix and its covering run.
 - The RTL of both levels at full size (`CTX_DEPTH` = 20), frozen at commit c246204
-  (run record rtl_freeze). The bench's eleven runs pass bit-exactly against the
-  reference model, the throughput goal is met, and coverage and mutants pass at both
-  levels in CI.
-- The tile from RTL to GDS: scan (four chains of 1,124 or 1,125 flops), clock tree,
-  routing with no overflow and a clean router check, and an ECO stage that buffers
-  bare scan outputs and repairs setup and slew on the routed database (run
-  tile_route_2), signed off with `SIGNOFF PASS` (run signoff_tile_4). Its views
-  (LEF and Liberty at SS, TT and FF), written from the routed
-  ECO database one corner a session, are committed in `views/`.
-- The top's third pass from RTL to GDS on those views (runs top_place_6, top_cts_4,
-  top_grt_3, top_route_3): a spine a third taller (its buses at 45% of the M4 and M6
-  tracks), global routing without overflow at a derate of 0.20, and detailed routing
-  clean in 2 h 12 min on 14 threads, where the second pass's narrower spine left
-  27,179 violations after the first iteration. The register port's reads through
-  `u_control`'s group registers are bounded to 1.5 `clk` periods with the
-  handshake's proof in the constraints, which ends the conflict of run top_grt_2.
-  On this layout sign-off's drc (on 228 of the die's 1,140 windows), lvs (no
-  short), routing, macros, levels, grid, parasitics, corners, structure, sdc,
-  constrained and exceptions pass (run signoff_top_3).
-- The whole array's scan shift passes on the routed databases of both levels (four
-  chains of 10,635 to 10,644 flops, run top_route_3).
-- Flat timing of the routed array against the top's model-based timing, with the
-  array's clock latency and skew, runs on sign-off's netlist and extraction (`make
-  flat-timing`); its results are misses (below).
-- `make signoff`, the ECO stages and `make self-tests` are written. `make handoff`
-  collects the views of the third pass with their manifest, and `make handoff-retime`
-  gives sign-off's func slack from those views alone at SS, TT and FF (run
-  handoff_1); in shift the two differ, as that run's record says.
+  (run record rtl_freeze). The bench passes bit-exactly against the reference model,
+  the throughput goal is met, and coverage and mutants pass at both levels in CI.
+- The tile from RTL to GDS, signed off (runs tile_route_2, signoff_tile_4 and
+  signoff_tile_5). Its views are committed in `views/`: the abstract from the routed
+  ECO database, and Liberty at SS, TT and FF written from the routed tile's own timing
+  tables (run flat_timing_2).
+- The top's clock as the specification's Clocking section now sets it: a scripted
+  H-trunk of BUFx12f from the north-centre pin to the eight tile pins, with the top's
+  registers and clock gates on taps of each column's region and the tree builder only
+  below them (record top_cts_6). On the routed fourth pass the array's latency is
+  within 595 ps, port skew and clock slew pass sign-off, and the third pass's hold
+  misses at FF on scan inputs are gone.
+- The context image's SRAM is clocked by `clk` again, so crossings, equiv, rtl (every
+  register paired), the gate-level runs, power and ir pass (run signoff_top_4). The
+  rtl check's 198 unpartnered registers of the third pass were analysed (record
+  rtl_partners_1).
+- Clock gates beside their registers and one repeater per tile column on each
+  broadcast to the tiles. With them and the new tree, setup at SS went from -32.4 ps
+  (clock-gate enables) to +0.44 ps, and the worst slew from 443.9 ps to 243.7 ps.
+- The whole array's scan shift (four chains of 10,635 to 10,644 flops) and the
+  four-state reset check pass on the routed databases of both levels (run
+  top_route_4).
+- `make handoff` and `make handoff-retime` (run handoff_1), the thread counts of every
+  flow stage fixed per level, and CI through global placement of the tile (record
+  ci_time_1).
 
 Open:
 
-- The top is not signed off (runs signoff_top_2 and signoff_top_3). The step after
-  its clock tree hung the context image's SRAM on a `reg_clk` leaf, so crossings,
-  equiv, rtl and the gate-level runs fail and power and ir cannot run. The flow now
-  keeps each SRAM on its own clock's leaves (`flow/top/cts_post.tcl`). Mending the
-  routed database by the ECO stage (`make top-eco`) was started and stopped: its
-  router's first iteration ran at the pace of a full route (about 2 h), beyond this
-  pass. Every other miss stands in `signoff/pending`: setup -32.4 ps at SS on
-  clock-gate enables, hold -28.1 ps at FF on scan inputs and -21.2 ps at SS from
-  `in_data`, 206 pins over the slew limit, port skew 96 ps against 51 ps and clock
-  slew 103 ps on 6 pins.
-- The four-state reset check fails on the routed databases (every tile's
-  `spine_out_valid` unknown from 1,335 ns), put down by reasoning to the same SRAM
-  clock; it passed on the second pass's clock-tree database (pending row
-  `fourstate_netlist`).
-- The array's clock misses the plan's 595 ps and 100 ps (478.6 to 779.8 ps at SS in
-  flat timing): the tree builder delays the top's register tree with chains of delay
-  buffers to meet the tiles' insertion delay, and those chains and the long leaf wires
-  scale apart between corners, so leaves 16 ps apart at SS are 140 ps apart at FF
-  (run top_grt_3). The tree's structure has not been reworked.
-- The tile models miss flat timing by more than 10 ps on 60 of 7,808 checks at SS
-  and 30 at FF, all on the scan hops from `scan_out[0]` and `scan_out[2]`, whose
+- The top is not signed off (run signoff_top_4). Hold from `in_data` misses by up to
+  11.5 ps, because the flow gave the `clk` inputs 25 ps more minimum delay than
+  sign-off; the constraints no longer do (commit a71639d, not yet run). 179 pins at
+  SS stay over the slew limit; the worst are a ring lane between the rows' ends and
+  buffers of the flow's repair on long nets. `signoff/pending` lists each with its figure.
+- The array's clock skew is 144.8 ps against 100 ps: the regions' tap stages were set
+  on placement parasitics, and routing made the top's registers some 50 ps later than
+  the tiles'. The counts are now set from the routed flat timing (commit a71639d, not
+  yet run).
+- The tile models miss flat timing on the `scan_out[0]` and `scan_out[2]` hops, whose
   pins sit behind 3.1 and 0.55 kOhm of the tile's own wire (run flat_timing_2). The
-  views now committed were written from the tile's own timing tables and have not
-  yet been through the top's flow or sign-off.
-- The flow does not repeat a run exactly between sessions: the tile's rebuild closed
-  at -7.06 ps where the earlier run had +2.97 ps, from a global route 35 um of wire
-  apart (run tile_route_2). Its ECO stage now repairs that.
-- The taller spine costs timing: the third pass lost 100 ps of setup at placement
-  against the second, and the spine's logic still packs into its west half.
-- `make signoff` has not yet been run end to end from a clean checkout; the results
-  above come from the stages run one by one, as the run records say.
+  top's flow of the fourth pass still read the earlier Liberty; sign-off read the new.
+- The ECO stage (`make -f flow/top/top.mk top-eco`) has not been run to the end, and
+  its incremental route is not yet bounded.
+- `make signoff` has not been run end to end from a clean checkout. The top's detailed
+  route alone takes 2 h 31 min on 14 threads, so the whole rebuild does not yet fit a
+  working session.
+- The power figure of sign-off counts every tile at the busiest tile's power; the
+  array's power with each tile at its own activity (about 75 mW) is an estimate.
 - The 81 flops on `reg_clk` and the four reset-synchronizer flops are not on any scan
   chain.
-- The top holds about 29,000 cells at synthesis against the plan's 16,000, under the
-  32,000 ceiling; most of it is the spine context, the central file's ports and the
-  feeders' FIFOs that the specification asks for.
+- The top holds about 29,900 cells at synthesis, under its 32,000 ceiling; most of it
+  is the spine context, the central file's ports and the feeders' FIFOs that the
+  specification asks for.
 
 ## Documents
 
