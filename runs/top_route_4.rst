@@ -149,7 +149,9 @@ Project checks
       clk tiles:  35976 sinks, latency  402.7 to  481.1 ps, skew  78.4 ps
       clk array:  42560 sinks, latency  402.7 to  547.4 ps, skew 144.8 ps
 
-  Latency is within 595 ps; skew misses 100 ps. By region, the top's registers came
+  At FF the array runs from 250.6 to 345.4 ps, skew 94.8 ps, within both limits, and
+  30 of 7,808 checks are over 10 ps (the same scan hops, worst -26.1 ps). At SS the
+  latency is within 595 ps and the skew misses 100 ps. By region, the top's registers came
   49 ps (west), 56 ps (centre) and 13 ps (east) after the tiles' mean of 448.0 ps, and
   their gated registers 61, 27 and 34 ps after it. The stage counts were set on
   placement parasitics, where the regions sat within 2 ps of the tiles; routing slowed

@@ -44,13 +44,13 @@ the next pass from these records and has not been run.
 | top outline | two rows facing the spine, channels at most 10 um, at most 106,832 um2 | 562.032 x 190.080 um (106,831 um2), 6.48 um channels, 69.12 um spine | signoff_top_4 |
 | SLVT share | at most 28% at each level | tile 7.77%; top 1.32% (own count, `make top-vt`) | signoff_tile_4, top_route_4 |
 | tile clock | pin to flop 350 ps, skew 80 ps | 235.4 to 295.1 ps at SS, skew 59.8 ps (own script on the routed tile) | signoff_tile_4 |
-| array clock | port to flop 595 ps, skew 100 ps | latency met, skew missed: flat timing of the routed array at SS, 402.7 to 547.4 ps, skew 144.8 ps (tile flops 402.7 to 481.1 ps, the top's registers 425.8 to 547.4 ps); sign-off's port skew 41.9 ps (limit 50.9) and clock slew 53.3 ps (limit 60) pass | top_route_4, signoff_top_4 |
+| array clock | port to flop 595 ps, skew 100 ps | latency met, skew missed at SS: flat timing of the routed array, 402.7 to 547.4 ps, skew 144.8 ps (tile flops 402.7 to 481.1 ps, the top's registers 425.8 to 547.4 ps); at FF 250.6 to 345.4 ps, skew 94.8 ps; sign-off's port skew 41.9 ps (limit 50.9) and clock slew 53.3 ps (limit 60) pass | top_route_4, signoff_top_4 |
 | slew | 200 ps | tile met; top 179 pins over at SS (10 at TT, 9 at FF), worst 243.7 ps | signoff_top_4 |
 | static IR drop | 1% tile, 2% top | tile 0.49% VDD, 0.52% VSS; top 0.86% VDD, 0.73% VSS with each tile's current at its pins | signoff_tile_5, signoff_top_4 |
 | power at the workload | about 100 mW (estimate in the plan) | 100.04 mW analysed with every tile at the busiest tile's 6.158 mW (an upper bound); about 75 mW with each tile at its own activity (estimate) | signoff_top_4, power_workload_1 |
 | coverage | 90% of lines and branches | pass at both levels | signoff_top_4, signoff_tile_5 |
 | mutants | 26 of 30, 14 of 20 in control | pass at both levels | signoff_top_4, signoff_tile_5 |
-| tile models against flat timing | within 10 ps at every tile-boundary endpoint | missed: 60 of 7,808 checks over 10 ps at SS, all on the hops from `scan_out[0]` and `scan_out[2]` (worst -31.2 ps); every other class within 9.7 ps (2,845 over on the third pass before the models were rewritten) | top_route_4, flat_timing_2 |
+| tile models against flat timing | within 10 ps at every tile-boundary endpoint | missed: 60 of 7,808 checks over 10 ps at SS and 30 at FF, all on the hops from `scan_out[0]` and `scan_out[2]` (worst -31.2 ps); every other class within 9.7 ps (2,845 over on the third pass before the models were rewritten) | top_route_4, flat_timing_2 |
 | sign-off | SIGNOFF PASS at both levels | tile: **SIGNOFF PASS** (`--record`); top: **SIGNOFF FAIL**, failed slack (hold on `in_data`) and clocks (stale pending rows only), open electrical (slew) and record; crossings, equiv, rtl, gatesim, power, ir, drc (228 of 1,140 windows), lvs, levels and goals pass | signoff_tile_5, signoff_top_4 |
 
 ## Closed and open
