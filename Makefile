@@ -114,6 +114,7 @@ self-tests:
 	$(PYTHON) tests/scan/run.py --self-test
 	tests/check_floorplan.sh
 	tests/check_top_floorplan.sh
+	$(PYTHON) scripts/check_views_equal.py --self-test views
 	$(PYTHON) tests/check_flat_timing.py --corner ss --out $(FLAT_WORK) \
 		--top-netlist $(FLAT_TOP_NETLIST) --top-spef $(FLAT_TOP_SPEF_ss) \
 		--tile-netlist $(VIEWS_WORK)/cgra_tile.v --tile-spef $(VIEWS_WORK)/cgra_tile_ss.spef \
@@ -191,26 +192,75 @@ views-update-lib: tile-lib
 	$(foreach corner,$(VIEWS_CORNERS),cp $(VIEWS_WORK)/cgra_tile_$(corner).lib views/cgra_tile_$(corner).lib;)
 
 # Full build and sign-off
-# Both levels from RTL to GDS, the tile's views in between, sign-off of each level,
-# the project's own checks, then the hand-off views and their re-timing. Every step
-# runs even when an earlier one fails, and the target fails at the end with the list
-# of failed steps.
+# Both levels from RTL to GDS, the tile's views, sign-off of each level, the project's
+# own checks, then the hand-off views and their re-timing. Two chains run side by side
+# so that the rebuild fits a working day: the tile's (flow, ECO, then its sign-off
+# beside its views) and the top's, whose flow reads the committed tile views from its
+# first step. views-check then requires the views written from the rebuilt tile to
+# equal the committed ones, so that the top was built on this tile; the top's sign-off
+# and flat timing read the rebuilt views. Each step leaves a stamp in build/signoff_steps
+# when it ends, failed or not, so every step runs even when an earlier one fails, and
+# the target fails at the end with the list of failed steps. The tile's chain runs at a
+# lower priority, since the top's is the longer one; thread counts are pinned per stage,
+# so priority changes times and not results.
 SIGNOFF_VIEWS := $(CURDIR)/build/views/6_final
 SIGNOFF_LOG   := build/signoff_steps.txt
+S             := build/signoff_steps
+TILE_NICE     := nice -n 10
+
+# $(call signoff_step,NAME,COMMAND): run COMMAND, note NAME as failed if it fails, with
+# each step's start and end times in build/signoff_steps/NAME
+signoff_step = @echo "[$$(date +%T)] start $(1)"; date +%s > $(S)/$(1).start; \
+	{ $(2); } > $(S)/$(1).log 2>&1 || echo $(1) >> $(SIGNOFF_LOG); \
+	date +%s > $@; echo "[$$(date +%T)] end $(1) ($$(( $$(cat $@) - $$(cat $(S)/$(1).start) )) s)"
+
+.PHONY: signoff-steps
 
 signoff:
 	mkdir -p build
-	rm -f $(SIGNOFF_LOG)
-	$(MAKE) -C flow tile-final || echo tile-final >> $(SIGNOFF_LOG)
-	$(MAKE) -C flow tile-eco || echo tile-eco >> $(SIGNOFF_LOG)
-	signoff run signoff/cgra_tile.toml -j 8 || echo signoff-tile >> $(SIGNOFF_LOG)
-	$(MAKE) views VIEWS_STAGE=6_final || echo views >> $(SIGNOFF_LOG)
-	$(MAKE) -f flow/top/top.mk top-final TILE_VIEWS=$(SIGNOFF_VIEWS) || echo top-final >> $(SIGNOFF_LOG)
-	signoff run signoff/cgra_top.toml -j 8 || echo signoff-top >> $(SIGNOFF_LOG)
-	$(MAKE) project-checks TILE_VIEWS=$(SIGNOFF_VIEWS) || echo project-checks >> $(SIGNOFF_LOG)
-	$(MAKE) handoff || echo handoff >> $(SIGNOFF_LOG)
-	$(MAKE) handoff-retime || echo handoff-retime >> $(SIGNOFF_LOG)
+	rm -rf $(S) $(SIGNOFF_LOG)
+	mkdir -p $(S)
+	$(MAKE) -j 6 signoff-steps
+	@for f in $(S)/*.start; do n=$$(basename $$f .start); \
+		printf '%-16s %6d s\n' $$n $$(( $$(cat $(S)/$$n) - $$(cat $$f) )); done
 	@if [ -s $(SIGNOFF_LOG) ]; then echo "failed steps:"; cat $(SIGNOFF_LOG); exit 1; fi
+
+signoff-steps: $(S)/handoff-retime $(S)/views-check $(S)/project-checks $(S)/flat-timing
+
+$(S)/tile-final:
+	$(call signoff_step,tile-final,$(TILE_NICE) $(MAKE) -C flow tile-final)
+
+$(S)/tile-eco: $(S)/tile-final
+	$(call signoff_step,tile-eco,$(TILE_NICE) $(MAKE) -C flow tile-eco)
+
+$(S)/signoff-tile: $(S)/tile-eco
+	$(call signoff_step,signoff-tile,$(TILE_NICE) signoff run signoff/cgra_tile.toml -j 4)
+
+$(S)/views: $(S)/tile-eco
+	$(call signoff_step,views,$(TILE_NICE) $(MAKE) -j 3 views VIEWS_STAGE=6_final)
+
+# The rebuilt tile's views against the committed ones, which the top's flow read
+$(S)/views-check: $(S)/views
+	$(call signoff_step,views-check,$(PYTHON) scripts/check_views_equal.py views $(SIGNOFF_VIEWS))
+
+$(S)/top-final:
+	$(call signoff_step,top-final,$(MAKE) -f flow/top/top.mk top-final)
+
+$(S)/signoff-top: $(S)/top-final $(S)/views
+	$(call signoff_step,signoff-top,signoff run signoff/cgra_top.toml -j 8)
+
+$(S)/project-checks: $(S)/top-final $(S)/tile-eco $(S)/views
+	$(call signoff_step,project-checks,$(MAKE) project-checks TILE_VIEWS=$(SIGNOFF_VIEWS))
+
+# Flat timing reads the top's netlist and SPEF from its sign-off run
+$(S)/flat-timing: $(S)/signoff-top
+	$(call signoff_step,flat-timing,$(MAKE) -j 2 flat-timing VIEWS_STAGE=6_final)
+
+$(S)/handoff: $(S)/signoff-top $(S)/signoff-tile
+	$(call signoff_step,handoff,$(MAKE) handoff)
+
+$(S)/handoff-retime: $(S)/handoff
+	$(call signoff_step,handoff-retime,$(MAKE) handoff-retime)
 
 # Project checks on the finished layouts, which sign-off does not make
 project-checks:
@@ -219,7 +269,6 @@ project-checks:
 	$(MAKE) -C flow tile-clock ODB=$(CURDIR)/$(TILE_FINAL)/6_final.odb ROUTED=1
 	$(MAKE) -f flow/top/top.mk top-check ODB=$(CURDIR)/$(TOP_RESULTS)/6_final.odb
 	$(MAKE) -f flow/top/top.mk top-vt ODB=$(CURDIR)/$(TOP_RESULTS)/6_final.odb
-	$(MAKE) flat-timing VIEWS_STAGE=6_final
 	$(MAKE) scan-sim-top FLOW_STAGE=6_final TILE_ODB=$(CURDIR)/$(TILE_FINAL)/6_final.odb
 	$(MAKE) fourstate-netlist FLOW_STAGE=6_final TILE_ODB=$(CURDIR)/$(TILE_FINAL)/6_final.odb
 

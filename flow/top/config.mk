@@ -96,11 +96,13 @@ export POST_CTS_TCL           = $(TOP_DIR)/cts_post.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/grt_pre.tcl
 # The first routed top met hold by 12 ps in the flow and missed it by 2.6 ps at SS in
 # sign-off on SI pins inside the top, and met setup at 0 in the flow where sign-off
-# read -49 ps on a crossing; the margins cover that gap. Repair also keeps 15% off
-# the slew limit, which sign-off found exceeded on 1,290 pins.
+# read -49 ps on a crossing; the margins cover that gap. Repair keeps 35% off the
+# slew limit (130 ps at SS): with 15% the fourth pass's routed slews reached 243.7 ps
+# against the 170 ps that repair at global routing aimed at, 1.43 times (run
+# top_route_4: 179 pins over 200 ps), and 130 ps times 1.43 is 186 ps.
 export HOLD_SLACK_MARGIN      = 15
 export SETUP_SLACK_MARGIN     = 10
-export SLEW_MARGIN            = 15
+export SLEW_MARGIN            = 35
 export TNS_END_PERCENT        = 100
 
 # Final report
