@@ -1,17 +1,18 @@
 Integration notes
 =================
 
-``cgra_top`` is one gaspeite-cgra array, a hardened block of 562.032 x 190.080 um on
-ASAP7 (run top_place_6) that serves one 100 MHz carrier. It holds eight hardened tiles
-(``cgra_tile``, 117.504 x 58.320 um, run tile_place_1) in two rows facing a central
-spine, and seven 256 x 64 SRAMs. The SoC places four copies, one per carrier, and each
-copy is independent. Its ports, registers and behaviour are given in the interface
-specification, and its floorplan, clocking and budgets in the specification.
+``cgra_top`` is one gaspeite-cgra array. It is a hardened block of 562.032 x 190.080 um
+on ASAP7 (run signoff_top_4) that serves one 100 MHz carrier. It holds eight hardened
+tiles (``cgra_tile``, 117.504 x 58.320 um, run signoff_tile_5) in two rows facing a
+central spine, and seven 256 x 64 SRAMs. The SoC places four copies, one per carrier,
+and each copy is independent. Its ports, registers and behaviour are given in the
+interface specification, and its floorplan, clocking and budgets in the specification.
 
-The block is not signed off. The tile passes sign-off (run signoff_tile_4), the top
-fails it on its third pass (run signoff_top_3), and the open items are listed at the
-end of this note. Every figure below names the run that made it. Runs are rows of the
-run table in ``runs/``, with a record of each.
+The block is not signed off. The tile passes sign-off (run signoff_tile_5). The top's
+fourth pass is routed clean (run top_route_4) and fails sign-off on hold from
+``in_data``, with slew open (run signoff_top_4). The open items are listed at the end
+of this note. Every figure below names the run that made it. Runs are rows of the run
+table in ``runs/``, with a record of each.
 
 Instantiation
 -------------
@@ -51,7 +52,8 @@ Hand-off views
 each level judged, into ``build/handoff/``. It refuses a GDS, LEF or Liberty file
 whose sha256 differs from the one in that run's report, and fails with a list when a
 file is missing. ``MANIFEST.txt`` beside the views names the checkout's commit, each
-level's sign-off verdict and report, and the source and sha256 of every file.
+level's sign-off verdict and report, and the source and sha256 (first 16 digits) of
+every file. ``make signoff`` ends with ``make handoff`` and ``make handoff-retime``.
 
 .. list-table::
    :header-rows: 1
@@ -79,17 +81,21 @@ level's sign-off verdict and report, and the source and sha256 of every file.
      - ``cgra_top_func_ss.sdc`` and so on, one file for each mode and corner
 
 The SDC files are the constraints as sign-off applied them, with every port delay
-already resolved against the clock arrival at the port registers of that corner. So
-the three corners of one mode differ only in the reference pin of the port delays.
-They are written in ns, fF and kohm and begin with a ``set_units`` line, so that a
-timer set up in the kit's ps refuses them instead of reading 1.017 ns as 1.017 ps.
-The three SPEF files of a level are equal, because sign-off extracts every corner
-with the kit's one set of rules.
+already resolved against the clock arrival at the port registers of that corner. They
+are written in ns, fF and kohm and begin with a ``set_units`` line, so that a timer
+set up in the kit's ps refuses them instead of reading 1.017 ns as 1.017 ps. The three
+SPEF files of a level are equal, because sign-off extracts every corner with the kit's
+one set of rules (run handoff_1).
 
-The kit has no SRAM layout and a typical view only, so the SRAMs are empty cells in
-``cgra_top.gds`` and must be filled by the memory's own layout by cell name
+Run handoff_1 collected the 26 files from the third pass (runs signoff_tile_4 and
+signoff_top_3). No hand-off of the fourth pass has been recorded.
+
+The kit has no SRAM layout and a typical view only. The SRAMs are therefore empty
+cells in ``cgra_top.gds`` and must be filled by the memory's own layout by cell name
 (``fakeram_256x64``). Every timing figure of the top on a path through an SRAM rests
-on its typical arcs at all three corners, derated by 10%, and is an estimate.
+on its typical arcs at all three corners, derated by 10%, and is an estimate. No
+abstract or Liberty of the whole top is written, so the SoC times the block from its
+netlist, SPEF and the tile models (see Timing models).
 
 Pins
 ----
@@ -126,16 +132,21 @@ Top
 
 The stream and register pins are spread evenly over the M4 tracks of the spine's
 height, 2 um clear of the tile rows, each pin 0.192 x 0.024 um (``flow/top/pins.tcl``).
-The figures are read from the routed third pass (run top_route_3). The supply pins
-are the M9 straps of the grid, 1.6 um wide and running from y = 2.151 to 187.929 um,
-``VDD`` at x = 11.016 + 10 k um and ``VSS`` at x = 16.016 + 10 k um (k = 0 to 54).
+The supply pins are the M9 straps of the grid, 1.6 um wide and running from
+y = 2.151 to 187.929 um, ``VDD`` at x = 11.016 + 10 k um and ``VSS`` at
+x = 16.016 + 10 k um (k = 0 to 54). The figures were read from the routed third pass
+(run top_route_3). The fourth pass starts from the same placement (record top_cts_6),
+so its pins are the same. The top routes signals on M1 to M7, and M8 and M9 carry the
+power grid.
 
 Tile
 ~~~~
 
 The SoC needs the tile's abstract (``cgra_tile.lef``) only to read the top's layout
-in a place-and-route database. Its pins are listed here for completeness, from the
-views of the routed tile (run tile_eco_2).
+in a place-and-route database. Its pins are listed here from the committed abstract,
+written from the routed tile of run tile_eco_2, the database that signoff_tile_5
+judged. Positions are in the tile's own orientation. The upper row stands R180 and
+the lower row MY, so both rows face the spine with their north edges.
 
 .. list-table::
    :header-rows: 1
@@ -143,25 +154,36 @@ views of the routed tile (run tile_eco_2).
    * - Edge
      - Layer
      - Pins
-   * - north
+   * - north, west half
      - M5
-     - ``clk`` at x = 58.752 um, ``rst_n``, ``run``, ``stall``, ``ctx_*``,
-       ``spine_feed[127:0]``, ``spine_cf[127:0]``, ``spine_out[31:0]``,
-       ``spine_out_valid``, ``scan_en``, ``test_mode``, ``scan_in[3:0]``,
-       ``scan_out[3:0]`` (365 pins)
+     - ``scan_in[3:0]``, ``scan_en``, ``test_mode``, ``rst_n``, ``run``, ``stall``,
+       ``ctx_*``, ``spine_feed[127:0]``
+   * - north, middle
+     - M5
+     - ``clk`` at x = 58.752 um
+   * - north, east half
+     - M5
+     - ``spine_cf[127:0]``, ``spine_out[31:0]``, ``spine_out_valid``,
+       ``scan_out[3:0]`` (365 pins on the north edge in all)
    * - west
      - M4
-     - ``west_in[31:0]``, ``west_out[31:0]``
+     - ``west_in[31:0]``, ``west_out[31:0]``, y = 2.400 to 55.920 um
    * - east
      - M4
-     - ``east_in[31:0]``, ``east_out[31:0]``, each on the track of its west partner
+     - ``east_in[31:0]``, ``east_out[31:0]``, ``east_out[i]`` on the track of
+       ``west_in[i]`` and ``east_in[i]`` on that of ``west_out[i]``
    * - inside
      - M6
      - ``VDD`` and ``VSS``, eight straps each, 0.288 um wide, in the north and south
        thirds
 
-The tile blocks M1 to M6 except the middle third of its height on M6 (y = 19.44 to
-38.88 um), which the top uses for the input buffers' buses.
+The middle third of the tile's height on M6 (y = 19.44 to 38.88 um) is free of the
+tile's shapes and carries the top's buses. Elsewhere the abstract leaves gaps between
+the tile's own wires on M2 to M6. The top's flow closes M1 to M5, and M6 outside the
+band, over every tile (``flow/top/tile_cover.tcl``), so that its wires never depend on
+where the tile's own router put its wires. The first routed top, built on an earlier
+abstract, used such gaps, and sign-off's lvs found 28 shorts (run signoff_top_1). A
+tool that routes over the tiles must close them in the same way.
 
 Clocks
 ------
@@ -185,40 +207,56 @@ Clocks
      - 120 ps, 8 ps
      - host's register clock, asynchronous to ``clk`` in func
 
-The block times both clocks with a 50% duty cycle. Its flops use the rising edge, and
-the latches of its clock gates are open while the clock is low. The uncertainties are
-what the SoC's jitter at the pins may use. Every crossing between the two clocks is
-synchronized inside the block, so the SoC needs no relation between them in func. In
-shift both must come from the tester in phase.
+The block's constraints (``constraints/cgra_top.sdc``) set the uncertainties above in
+both modes and no other clock margin, so the jitter of each clock at its pin must fit
+inside them. They set no source latency and no clock transition. Both clock pins are
+timed as driven by a ``BUFx4_ASAP7_75t_R``, the driving cell of every input, so the
+SoC's tree must give each pin an edge at least as fast as that cell would. The block
+times both clocks with a 50% duty cycle. Its flops use the rising edge, and the
+latches of its clock gates are open while the clock is low. Every crossing between
+the two clocks is synchronized inside the block, so the SoC needs no relation between
+them in func. In shift both must come from the tester in phase.
 
-Both clock pins were timed as driven by a ``BUFx4_ASAP7_75t_R``, and the SoC's tree
-must deliver at least that drive at each pin. The block balances its own tree from
-its pins, so the SoC's tree only has to match the block's insertion delay at the
-port registers, from which every port budget below counts. In run handoff_1 (the
-routed third pass's sign-off extraction, early and late with the 5% OCV) that mean
-arrival is:
+The block builds its own tree from each pin, and its clocks are propagated from the
+pins. Every port budget counts from the mean clock arrival at the registers on that
+port's paths. The SoC's tree must therefore clock the registers on its side of each
+port at that mean arrival, which means matching the block's insertion delay. The
+figures for the fourth pass are:
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock
-     - SS
-     - TT
-     - FF
-   * - ``clk``
-     - 551.7 to 639.5 ps
-     - 418.2 to 485.2 ps
-     - 346.3 to 398.3 ps
-   * - ``reg_clk``
-     - 71.9 to 86.5 ps
-     - 51.9 to 61.5 ps
-     - 41.8 to 49.2 ps
+   * - Figure
+     - Value
+     - Limit
+     - Run
+   * - registers on port paths, spread about their mean (SS)
+     - 41.9 ps
+     - 50.9 ps (5% of the period)
+     - signoff_top_4
+   * - clock slew at the registers' clock pins (TT)
+     - 53.3 ps
+     - 60 ps
+     - signoff_top_4
+   * - array latency from ``clk``, every flop (SS)
+     - 402.7 to 547.4 ps, skew 144.8 ps
+     - 595 ps, skew 100 ps
+     - top_route_4
+   * - array latency from ``clk``, every flop (FF)
+     - 250.6 to 345.4 ps, skew 94.8 ps
+     - 595 ps, skew 100 ps
+     - top_route_4
+   * - top's own registers from ``clk`` (SS)
+     - 425.8 to 547.4 ps
+     -
+     - top_route_4
 
-The array's clock misses the specification's 595 ps latency and 100 ps skew. Flat
-timing of the routed third pass put every flop of the array between 478.6 and
-779.8 ps from ``clk`` at SS (skew 301.2 ps) and between 304.5 and 520.5 ps at FF
-(run top_route_3). These figures and the insertion delays above come from the third
-pass's tree and will change with the top's next clock tree.
+The mean arrival at the port registers of the fourth pass has not been read. Run
+handoff_1 read it on the third pass's views (early and late, with the 5% OCV) as
+551.7 to 639.5 ps for ``clk`` and 71.9 to 86.5 ps for ``reg_clk`` at SS, and 346.3
+to 398.3 ps and 41.8 to 49.2 ps at FF. The fourth pass's tree is faster, so these
+figures do not apply to it. The SoC must take the figure from the views that are
+finally handed off.
 
 Resets
 ------
@@ -233,33 +271,43 @@ Resets
    * - ``rst_n``
      - ``clk``
      - control and status, central file, spine context, counters, stream FIFOs and
-       the buffers' state (not the SRAM contents); a running kernel is abandoned
-       without DONE
+       the buffers' state (not the SRAM contents). A running kernel is abandoned
+       without DONE.
      - ``in_ready`` and ``out_valid`` are 0 and no register request is acknowledged
    * - ``reg_rst_n``
      - ``reg_clk``
-     - the register port's handshake only; a write that the core has already carried
-       out stays done and its acknowledge is dropped
+     - the register port's handshake only
      - ``reg_ack`` is 0
 
 Each reset is asserted asynchronously and released through a two-stage synchronizer
-in its own domain, so the SoC may drive it from any clock. Every other flop has a
-synchronous reset, so the clocks must run while a reset is low. Hold ``rst_n`` low
-for at least four ``clk`` cycles and ``reg_rst_n`` for at least four ``reg_clk``
-cycles. The top's flops leave reset at the first ``clk`` edge after the
-synchronizer releases, and the tiles, the loader, the spine context and the feeders
-one edge later, because each takes the core reset through a register of its own.
+in its own domain (``rtl/cgra_reset_sync.sv``), so the SoC may drive it from any
+clock. Every other flop has a synchronous reset, so the clocks must run while a reset
+is low. Hold ``rst_n`` low for at least four ``clk`` cycles and ``reg_rst_n`` for at
+least four ``reg_clk`` cycles. The top's flops leave reset at the first ``clk`` edge
+after the synchronizer releases. The loader, the spine context and the feeders follow
+one edge later, because each takes the core reset through a register of its own. The
+tiles follow two edges later, through the top's register and then the tile's own pin
+register.
 
 The two resets may be asserted and released in either order. At power-up we release
-both and then program the block. A register request raised while the core is in
-reset waits, and is carried out once the core reset ends. The held address, write
-data and read data have no reset, so a reset of one domain never changes a word that
-the other may be sampling. The first cycle after either reset behaves as any other.
+both and then program the block. The first cycle after either reset behaves as any
+other.
 
-A reset of one domain alone is safe with one exception: a core reset during a write
-of CTRL can carry that write out twice, because it is the only register write that
-is not idempotent. The interface specification, section Clocks and resets, gives the
-outcome of each case.
+A reset of one domain alone leaves the other domain running:
+
+* A core reset alone clears the core as in the table. A register request that is
+  outstanding waits and is carried out once the core reset ends. If the core had
+  already carried it out, it is carried out a second time. Every register write is
+  idempotent except a write of CTRL, so the host must not reset the core during a
+  CTRL write.
+* A register-port reset alone clears the handshake and drops ``reg_ack``. A write
+  that the core has already carried out stays done, and the core's registers keep
+  their values.
+
+The held address, write data and read data of the register port have no reset and
+load only at the start of a request, so a reset of one domain never changes a word
+that the other may be sampling. The interface specification, section Clocks and
+resets, gives the outcome of each case.
 
 Register port and map
 ---------------------
@@ -298,16 +346,17 @@ map.
      - context image, 256 rows of two words
 
 Loading is slow next to a kernel. A full context image is 512 register writes, about
-10 us, and the 32 loads that copy it to the units take about 0.5 us of ``clk`` after
-their register writes. The image and the LOAD registers may be written while a kernel
-runs, so the next kernel can be prepared behind the current one.
+10 us. The loader then sends one word a cycle to the units, so copying the whole
+image takes 512 ``clk`` cycles plus a few for each of the 32 loads, about 0.65 us.
+The image and the LOAD registers may be written while a kernel runs, so the next
+kernel can be prepared behind the current one.
 
 Port budgets
 ------------
 
 Each budget is the time that the SoC may use outside the block, counted from the mean
-clock arrival at the block's port registers (above). Inputs were timed as driven by a
-``BUFx4_ASAP7_75t_R`` and outputs into 10 fF.
+clock arrival at the block's port registers (see Clocks). Inputs are timed as driven
+by a ``BUFx4_ASAP7_75t_R`` and outputs into 10 fF (``constraints/cgra_top.sdc``).
 
 .. list-table::
    :header-rows: 1
@@ -342,57 +391,90 @@ clock arrival at the block's port registers (above). Inputs were timed as driven
      - needed 4.0 ns before the next edge
    * - ``rst_n``, ``reg_rst_n``
      - own clock
-     - assertion reaches the synchronizer within one period of its clock
+     - none outside. Inside, assertion reaches the synchronizer within one period
+       of its clock.
      - as func
 
-Every minimum input and output delay is 0. An input must therefore not change
-before the clock's mean arrival at the block's port registers, and an output may
-change from that arrival on. Hold on ``in_data`` is missed inside the block at present
-(see the open items).
+Every minimum input and output delay is 0. An input must therefore not change before
+the clock's mean arrival at the block's port registers, and an output may change from
+that arrival on. In func ``scan_en`` and ``test_mode`` are held at 0 and sign-off
+times them as constants.
+
+Hold from ``in_data`` to the input writer misses inside the block by 10.2 ps at SS,
+7.9 ps at TT and 11.5 ps at FF (run signoff_top_4). Until it is mended, ``in_data``
+must stay stable for 11.5 ps after the mean arrival.
+
+The tile's ports are internal to the block. They are listed for a timer that reads
+the tile models (``constraints/cgra_tile.sdc``). Every tile port is registered inside
+the tile, and each side keeps its path to the pin within 40% of the period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile ports
+     - func
+     - shift
+   * - every input and output but ``clk``, scan ports included
+     - input and output delay 610.35 ps (60% of the period), minimum 0
+     - 6.0 ns, minimum 0
+   * - environment
+     - inputs and ``clk`` driven by a ``BUFx4_ASAP7_75t_R``, outputs into 5 fF
+     - as func
 
 Power
 -----
 
 The block has one supply, ``VDD`` and ``VSS``, at 0.70 V typical. The top's grid
-(``flow/top/pdn.tcl``) has M1 and M2 rails and M5 and M6 straps for its own cells,
-with no M6 over a tile, and a mesh of M7 straps every 5.4 um, M8 every 10 um and the
-M9 supply straps above. M7 lands on each tile's M6 supply pins. Over each SRAM, M5
-straps every 2.16 um cross its M4 supply pins. The SoC feeds the M9 straps from its
-bumps or its own upper grid. The flow's drop estimate placed 33 bumps a rail on a 50
-um lattice, ``VDD`` and ``VSS`` rows alternating every 25 um (``tclsh
-flow/top/geometry.tcl bumps``).
+(``flow/top/pdn.tcl``) has M1 and M2 rails, M5 straps every 5.4 um and M6 straps every
+10.8 um for its own cells, with no M6 over a tile. Above them lies a mesh of M7 straps
+every 5.4 um, M8 every 10 um and the M9 supply straps, one pair every 10 um. M7 lands
+on each tile's M6 supply pins. Over each SRAM, M5 straps every 2.16 um cross its M4
+supply pins. The SoC feeds the M9 straps from its bumps or its own upper grid. The
+flow's drop estimate placed 33 bumps a rail on a 50 um lattice, ``VDD`` and ``VSS``
+rows alternating every 25 um (``tclsh flow/top/geometry.tcl bumps``, run
+top_place_1).
 
-The specification's 3% static drop is split into 1% inside a tile and 2% at the top,
-counted from the M9 straps, and the SoC's drop to those straps comes on top of it.
+The specification's 3% static drop is split into 1% inside a tile and 2% at the top.
+Sign-off feeds the top's analysis at every M9 strap, so the SoC's drop to those
+straps and along them comes on top of the figures below. Power is counted at TT over
+the workload's steady window (512 iterations at II = 8). The tile's run counts the
+busiest tile (``u_tile2``), and the top counts every tile copy at that figure, with
+each tile's current placed at its supply pins. Each SRAM counts at its Liberty power
+plus the specification's 3 mW.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Value
+     - Limit
      - Run
-   * - tile power in the workload
-     - 3.96 mW (``u_tile0``)
-     - signoff_tile_4
-   * - array power in the workload
-     - **not yet measured**
-     - the top's sign-off power check on a pass whose workload passes on the final
-       netlist
-   * - tile drop, share 1%
-     - 0.37% (ideal supply at its M6 pins)
-     - signoff_tile_4
-   * - top drop, share 2%
-     - **not yet measured on the third pass**
-     - the top's sign-off ir check on the same run as the array power
-   * - top drop on the first pass (estimate)
-     - 0.80% on ``VDD``, 0.85% on ``VSS``
-     - signoff_top_1
+   * - tile power, ``u_tile2``
+     - 6.158 mW
+     -
+     - signoff_tile_5
+   * - array power as sign-off analyses it, every tile at 6.158 mW (an upper bound)
+     - 100.04 mW
+     -
+     - signoff_top_4
+   * - array power with each tile at its own activity (estimate)
+     - about 75 mW
+     -
+     - power_workload_1
+   * - tile drop, ``VDD`` / ``VSS``
+     - 0.49% / 0.52%
+     - 1%
+     - signoff_tile_5
+   * - top drop, ``VDD`` / ``VSS``
+     - 0.86% / 0.73%
+     - 2%
+     - signoff_top_4
 
-The first pass's figure fed ideal supplies at every M9 strap, not at bumps, and took
-the tiles' power as their views state it, so it is an estimate. On the third pass
-sign-off's power and ir checks cannot run, because the workload fails on the final
-netlist (run signoff_top_3). The top's figures count each SRAM at 3 mW, as the
-specification asks.
+The two levels add to at most 1.35% on ``VDD`` and 1.25% on ``VSS`` against 3%. The
+estimate of about 75 mW measured two tiles on their netlists (``u_tile2`` and
+``u_tile5``), interpolated the other six over the RTL's toggle rates and took the top's
+own cells from the third pass. The plan's figure is 100 mW. Activity comes from
+zero-delay simulations, so glitch power is left out at both levels.
 
 Timing models
 -------------
@@ -402,51 +484,56 @@ tile's Liberty at the same corner, the kit's cells and the SRAM's typical view, 
 the top's SDC for the mode and corner. ``make handoff-retime`` does exactly this in
 OpenSTA (``scripts/handoff_retime.tcl``) and prints the worst slack and TNS of setup
 and hold for func and shift at SS, TT and FF. It fails when a view is missing, the
-netlist does not link, or a net has no parasitics. It prints slack without judging
-it, since sign-off does that.
+netlist does not link, or a driven net has no parasitics. It prints slack without
+judging it, since sign-off does that.
 
-The tile models carry the tile's own 5% OCV on their input setup and hold arcs. The
-SoC derates the models' output arcs as it derates any cell, and must not derate the
-input checks again.
+The tile's Liberty (``views/cgra_tile_ss.lib``, ``_tt``, ``_ff``) is written from the
+routed tile's own timing tables (``scripts/liberty_tables.py``, run flat_timing_2).
+Setup and hold of each input are tables of the clock slew at ``clk`` and the data slew
+at the pin, with the tile's 5% OCV already in them, so the SoC must add no check
+derate on them. Each output has two ``rising_edge`` arcs, the latest and the earliest
+(marked ``sdf_cond : "early"``), as tables of clock slew and load. They are written
+without derates, and the SoC derates them as it derates any cell. The clock pin's
+insertion delay is a table of clock slew. The tables reach clock slews of 5 to
+160 ps, data slews of 5 to 480 ps and loads of 1 to 96 fF. OpenSTA, Yosys and ABC
+read them.
 
-In run handoff_1, on the views of the routed third pass, it reproduced sign-off's
-func figures at all three corners:
+On the third pass's views, ``make handoff-retime`` reproduced sign-off's func slack at
+all three corners to the 0.1 ps (run handoff_1). In shift the two differ. The
+handed-off SDC holds ``scan_en`` at 1, which in OpenSTA turns off the D-pin checks of
+every scan flop, while sign-off's shift hold equals its func hold at each corner.
+
+The models do not yet agree with flat timing within the specification's 10 ps on
+every tile-boundary endpoint. ``make flat-timing`` compares the two on sign-off's
+netlist and extraction:
 
 .. list-table::
    :header-rows: 1
 
-   * - func
-     - setup (handoff_1)
-     - setup (signoff_top_3)
-     - hold (handoff_1)
-     - hold (signoff_top_3)
+   * - Corner
+     - Checks over 10 ps
+     - Worst difference
+     - Run
    * - SS
-     - -32.4 ps, 18 endpoints
-     - -32.4 ps
-     - -21.2 ps, 134 endpoints
-     - -21.2 ps
-   * - TT
-     - +124.9 ps
-     - +124.9 ps
-     - -19.8 ps, 178 endpoints
-     - -19.8 ps
+     - 60 of 7,808
+     - -31.2 ps, ``u_tile4/scan_out[0]`` setup
+     - top_route_4
    * - FF
-     - +204.4 ps
-     - +204.4 ps
-     - -28.1 ps, 261 endpoints
-     - -28.1 ps
+     - 30 of 7,808
+     - -26.1 ps
+     - top_route_4
+   * - TT (third pass)
+     - 36 of 7,808
+     - -29.6 ps
+     - flat_timing_2
 
-In shift the two differ (run handoff_1 records the figures). The handed-off SDC holds
-``scan_en`` at 1, which in OpenSTA turns off the D-pin checks of every scan flop,
-while sign-off's shift hold equals its func hold at each corner.
-
-The models do not yet agree with flat timing within the specification's 10 ps. Flat
-timing of the routed array differs from the model-based top by more than 10 ps on
-2,845 of 7,800 tile-boundary checks at SS and 1,706 at FF, worst +99.4 ps at
-``u_tile1/scan_out[0]`` (setup). At SS the model reads more hold slack than flat
-timing on 771 of the 774 output hold checks that differ by more than 10 ps, so hold
-on the tiles' outputs is optimistic on the models (run top_route_3). ``make
-flat-timing`` repeats the comparison.
+Every miss is on a hop from ``scan_out[0]`` or ``scan_out[2]`` into the next tile or
+the top's segment, and every other class is within 9.7 ps (run top_route_4). Those
+two pins are driven through 3.1 and 0.55 kOhm of the tile's own wire, and a table
+against a lumped load cannot split that RC net at the pin. The models read these
+hops late, so setup there is pessimistic and hold optimistic, up to 30.5 ps at SS on
+the third pass (run flat_timing_2). Output hold elsewhere is read 0 to 8.6 ps
+optimistic at SS (run flat_timing_2).
 
 Scan
 ----
@@ -454,36 +541,35 @@ Scan
 The block has four chains. Chain k runs from ``scan_in[k]`` through chain k of
 ``u_tile0`` to ``u_tile7``, then the top's own segment k, to ``scan_out[k]``. There
 are no lockup latches. In shift both clocks run in phase at 100 MHz with
-``scan_en`` = 1 and ``test_mode`` = 1, and ``test_mode`` also bypasses the reset
-synchronizers so that the tester drives the resets. In func both must be held at 0.
+``scan_en`` = 1 and ``test_mode`` = 1. ``scan_en`` holds every clock gate open, and
+``test_mode`` bypasses the reset synchronizers so that the tester drives the resets.
+In func both must be held at 0.
 
 .. list-table::
    :header-rows: 1
 
-   * - Chain
-     - Flops
-     - Of which in the tiles
-     - Inverting
-   * - 0
-     - 10,635
-     - 8,992 (8 x 1,124)
-     - yes
-   * - 1
-     - 10,636
-     - 8,992 (8 x 1,124)
-     - no
-   * - 2
-     - 10,636
-     - 8,992 (8 x 1,124)
-     - no
-   * - 3
-     - 10,644
-     - 9,000 (8 x 1,125)
-     - no
+   * - Figure
+     - Value
+     - Run
+   * - flops in a tile's chains 0 to 3
+     - 1,124, 1,124, 1,124, 1,125
+     - signoff_tile_4
+   * - flops in the array's chains
+     - 10,635 to 10,644
+     - top_route_4
+   * - longest chain
+     - chain 3, 10,644 flops, 1,644 of them in the top's segment
+     - top_cts_3
+   * - shift through every chain of the routed fourth pass
+     - 96 bits a chain, none wrong
+     - top_route_4
 
-A full load takes 10,644 shift cycles, 106.4 us at 100 MHz. The figures come from the
-shift simulation through every chain of the routed third pass, 96 bits a chain with
-none wrong (``make scan-sim-top``, run top_route_3). The 81 flops on ``reg_clk`` and
+The top's scan flops are split into four segments of equal count
+(``flow/top/scan_stitch.tcl``). Chain 0 inverts, as the tile's chain 0 does (run
+top_cts_3). A full load takes 10,644 shift cycles, 106.4 us at 100 MHz
+(``make scan-sim-top`` runs the shift).
+
+The 81 flops on ``reg_clk`` (the register port and its acknowledge synchronizer) and
 the four reset-synchronizer flops are on no chain.
 
 Known limits
@@ -502,27 +588,25 @@ Known limits
 Open items
 ----------
 
-Each item stands in ``signoff/pending`` with its figure, from runs top_route_3 and
-signoff_top_3 on the third pass.
+The rows of ``signoff/pending`` give each figure with its cause.
 
-* The step after the top's clock tree hung the context image's SRAM on a ``reg_clk``
-  leaf. Crossings, equivalence, the RTL comparison and the gate-level runs fail on
-  it, and power and ir cannot run. The flow now keeps each SRAM on its own clock, and
-  the fix waits for the next pass. The four-state reset check fails on the routed
-  databases (every tile's ``spine_out_valid`` unknown from 1,335 ns), put down by
-  reasoning to the same cause.
-* Setup at SS misses by 32.4 ps on 18 clock-gate enables in the feeders' FIFOs and
-  the input writer.
-* Hold misses by 21.2 ps at SS on 134 endpoints from ``in_data`` and by 28.1 ps at FF
-  on 261 scan inputs, in func and shift.
-* 206 pins exceed the 200 ps slew limit at SS, worst ``u_tile3/ctx_data[7]`` at
-  443.9 ps.
-* The output queue's registers sit 96.0 ps from the mean clock arrival at SS against
-  50.9 ps, and six clock pins of a feeder FIFO reach 103.3 ps of clock slew at TT
-  against 60 ps.
-* The array's clock latency and skew, and the tile models against flat timing, miss
-  as stated above.
-* The SRAMs have a typical view only, so every SRAM-based timing and power figure is
-  an estimate, and the top's GDS holds no SRAM layout.
-* No abstract or Liberty of the whole top is written. The SoC times the block from
-  its netlist, SPEF and the tile models.
+* The top is not signed off (run signoff_top_4). Hold from ``in_data`` misses by
+  10.2 ps at SS (63 endpoints), 7.9 ps at TT (67) and 11.5 ps at FF (117), in func and
+  shift, because the flow gave the ``clk`` inputs 25 ps more minimum delay than
+  sign-off. The constraints no longer do (commit a71639d), and that has not yet run.
+* 179 pins exceed the 200 ps slew limit at SS (10 at TT, 9 at FF), worst
+  ``u_tile7/east_in[20]`` at 243.7 ps, a ring lane between the rows' ends (run
+  signoff_top_4). Their repair needs the ECO stage's incremental route.
+* The array's clock skew is 144.8 ps at SS against 100 ps (run top_route_4). The
+  regions' tap stages are now set from routed flat timing (commit a71639d), not yet
+  run.
+* The tile models miss flat timing on the ``scan_out[0]`` and ``scan_out[2]`` hops, as
+  stated above. The top's flow of the fourth pass read the earlier Liberty, and
+  sign-off read the new one.
+* The top's run has no row in ``runs/signoff.csv`` until it passes.
+* The ECO stage (``make -f flow/top/top.mk top-eco``) has not been run to the end.
+* ``make signoff`` has not been run end to end from a clean checkout.
+* The array's power as sign-off analyses it is an upper bound, and the figure with
+  each tile at its own activity is an estimate (see Power).
+* The 81 flops on ``reg_clk`` and the four reset-synchronizer flops are not on any scan
+  chain.
