@@ -246,169 +246,242 @@ the top.
 Floorplan
 ---------
 
-Tile outline and pins
-~~~~~~~~~~~~~~~~~~~~~
+Tile outline
+~~~~~~~~~~~~
 
 The tile is a rectangle twice as wide as tall at 56% starting utilization. Its height
 is a multiple of 2.16 um, the least common multiple of the 0.27 um row and the 0.048 um
 M4 pitch, and its width a multiple of 0.432 um, that of the 0.054 um site and the
-0.048 um M5 pitch. Flipped copies then keep every pin on a track.
+0.048 um M5 pitch. Flipped copies then keep every pin on a track. The core lies 1.08 um
+inside the die on every side.
 
-With an estimate of 3,300 um2 of cells with scan (0.132 um2 a cell over 25,000 cells),
-the core needs 3,300 / 0.56 = 5,893 um2. A 2:1 rectangle of that area is
-sqrt(5,893 / 2) = 54.3 um tall. On the grid this gives 54.00 x 108.00 um (25 x 2.16
-and 250 x 0.432) at 3,300 / 5,832 = 56.6%. The floorplan script takes the cell area
-from the synthesized netlist and repeats this arithmetic. The built tile's 3,628.8 um2
-of cells with scan give 117.504 x 58.320 um (272 x 0.432 and 27 x 2.16) at 56.02%
-(run tile_place_1).
+The outline script (``flow/tile/outline.tcl``) adds up the cell area of the synthesized
+netlist, counting every flop as its scan twin, so that the core keeps its utilization
+after the swap. It tries every row count, rounds the width for each to the 0.432 um
+grid and keeps the outline nearest 2:1. The built tile has 3,628.8 um2 of cells with
+scan (run tile_place_1), so its core needs 3,628.8 / 0.56 = 6,480 um2. At 27 rows the
+die is 27 x 2.16 = 58.32 um tall and its core 56.16 um, which gives a width of
+6,480 / 56.16 + 2.16 = 117.55 um, or 272 x 0.432 = 117.504 um on the grid. That is
+117.504 / 58.32 = 2.01 to 1 (26 rows give 2.18 and 28 rows 1.87), at a starting
+utilization of 3,628.8 / (115.344 x 56.16) = 56.02%.
+
+Tile pins
+~~~~~~~~~
+
+The pin script (``flow/tile/pins.tcl``) places every signal port exactly once and stops
+on a port that its plan does not list.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
-     - Pins
      - Layer
-   * - north
-     - ``clk`` at the centre, ``rst_n``, ``run``, ``stall``, ``ctx_*``, ``spine_feed``,
-       ``spine_cf``, ``spine_out``, ``spine_out_valid``, scan and test (365 pins)
+     - Pins, in order (each bus from bit 0)
+     - Count
+   * - north, west of ``clk``
      - M5
+     - ``scan_in[3:0]``, ``scan_en``, ``test_mode``, ``rst_n``, ``run``, ``stall``,
+       ``ctx_we[3:0]``, ``ctx_slot[4:0]``, ``ctx_ii[4:0]``, ``ctx_count[15:0]``,
+       ``ctx_data[31:0]``, ``spine_feed[127:0]``, west to east
+     - 199
+   * - north, middle
+     - M5
+     - ``clk`` (x = 58.76 um in the tile's abstract)
+     - 1
+   * - north, east of ``clk``
+     - M5
+     - ``spine_cf[127:0]``, ``spine_out[31:0]``, ``spine_out_valid``,
+       ``scan_out[3:0]``, west to east
+     - 165
    * - west
-     - ``west_in[31:0]``, ``west_out[31:0]``
      - M4
+     - ``west_in[i]`` and ``west_out[i]`` alternating, bit 0 at the south
+     - 64
    * - east
-     - ``east_in[31:0]``, ``east_out[31:0]``
      - M4
+     - ``east_out[i]`` and ``east_in[i]`` alternating, bit 0 at the south
+     - 64
 
-The 365 north pins take one pin per 0.32 um of the 117.5 um edge. Each west pin sits on
-the same track as its east partner (``west_in[i]`` with ``east_out[i]`` and
-``west_out[i]`` with ``east_in[i]``). Two tiles side by side in one orientation then
-join straight across the channel.
+``clk`` takes the free M5 track nearest the middle of the north edge, and each half of
+the edge is spread evenly over the free tracks on its side. A track is free when it is
+at least 2 um from a corner and 0.2 um clear of every M5 supply strap. That leaves
+113.5 um of edge for 365 pins, about one pin every 0.31 um. The lane pins are spread
+over the M4 tracks from 2 um above the south edge to 2 um below the north edge, one
+pair every 54.32 / 64 = 0.85 um. Each west pin sits on the same track as its east
+partner (``west_in[i]`` with ``east_out[i]`` and ``west_out[i]`` with
+``east_in[i]``), so two tiles side by side in one orientation join straight across the
+channel. Pins are 0.024 x 0.192 um on M5 and 0.192 x 0.024 um on M4, at the die edge.
 
-The tile routes on M1 to M6. The middle third of its height on M6 (19.44 um, 303 tracks
-at the 0.064 um pitch) is kept free of the tile's own signals and power. This is the
-top's band for the input buffers' buses, which run over the rows. One buffer's bus
-(8 address, 64 write, 64 read and 2 control wires, 138 in all) crosses any cut over a
-row, which uses about half of the band.
+The tile routes signals on M2 to M6 and clocks on M4 to M6. The middle third of its
+height on M6 (y = 19.44 to 38.88 um, about 300 tracks at the 0.064 um pitch) is covered
+by an obstruction (``flow/tile/keepout.tcl``), so neither the tile's signals nor its
+grid use it. It is the top's band over the rows, sized for one input buffer's bus (8
+address, 64 write, 64 read and 2 control wires, 138 in all). As placed, each feeder
+sits beside its input buffer (section SRAMs and the top's logic), so these buses are
+short and the band is open to any of the top's wires. How much of it the top uses has
+not been measured.
 
 Array layout
 ~~~~~~~~~~~~
 
-The tiles stand in two rows of four with the spine between them. Every tile's north
-edge faces the spine. The upper tiles stand R180 and the lower tiles MY, which mirrors
-the lower row about the spine's axis. Both rows are flipped in x, so the pin x-order is
-the same in both rows and spine connections run straight across. Channels between tiles
-are plain and at most 10 um wide (6.48 um as built).
+The tiles stand in two rows of four with the spine between them, placed by
+``flow/top/macros.tcl`` at the places that ``flow/top/geometry.tcl`` derives from the
+tile's and the SRAM's LEF sizes. Every tile's north edge faces the spine. The upper
+tiles stand R180 and the lower tiles MY, which mirrors the lower row about the spine's
+axis. Both rows are flipped in x, so the pin x-order is the same in both rows and spine
+connections run straight across.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tiles
+     - Orientation
+     - Lower left (um)
+   * - ``u_tile0``, ``u_tile1``, ``u_tile2``, ``u_tile3`` (upper row)
+     - R180
+     - x = 36.288, 160.272, 284.256, 408.240, y = 129.600
+   * - ``u_tile7``, ``u_tile6``, ``u_tile5``, ``u_tile4`` (lower row)
+     - MY
+     - the same x, y = 2.160
+
+``place_macro`` then snaps each tile onto the tracks, which moved every tile by 24 nm in
+run top_place_1. The three channels of each row are 6.48 um (3 x 2.16) wide and carry
+soft placement blockages (``flow/top/floorplan.tcl``), so bulk logic stays out of them
+while tree and repair buffers may still land there. The lanes cross them on M4, and
+the clock trunk's root runs down the middle one.
 
 ::
 
-                              clk (north edge, centre channel)
+                                   clk (north edge, middle channel)
      IB0 | u_tile0  u_tile1  |  u_tile2  u_tile3 | IB2         upper row, R180
-     CTX | reg port, loader     feeders, central file    output | OB0 OB1
+     CTX | spine: the top's logic, mostly west of the centre   OB0 | OB1
      IB1 | u_tile7  u_tile6  |  u_tile5  u_tile4 | IB3         lower row, MY
 
 The lanes form a ring. Each row is a chain, and the row ends are joined east to east at
-the west end and west to west at the east end. The end joins run in the channel beside
-the SRAM column, about 50 to 160 um long.
+the west end and west to west at the east end. An end join crosses the spine beside
+the end tiles, so it spans the spine's 69.12 um plus each pin's distance from its
+tile's north edge, from 69.12 + 2 x 3 = 75 um for bit 31 to 69.12 + 2 x 55.5 = 180 um
+for bit 0.
 
-The spine's height is set by the buses that run along it. We count them at a cut just
-west of the centre (estimate):
+Spine height
+~~~~~~~~~~~~
+
+The spine's height is set by the buses that run along it. The geometry script counts
+them at the busiest cut, a vertical line beside the feeders and the central file.
 
 .. list-table::
    :header-rows: 1
 
    * - Bus
      - Wires
-   * - feeder heads, 4 x 32
-     - 128
-   * - central-file read ports, 4 x 32
-     - 128
-   * - spine-outs of the four tiles west of the cut, 4 x 33
-     - 132
-   * - context load and control (data 32, slot 5, II 5, count 16, unit enables
-       4 x 4, ``run``, ``stall``, ``rst_n``)
-     - 77
-   * - register port
-     - 79
-   * - sample input
+   * - feeder heads and central-file reads to the upper row, 4 x 32 + 4 x 32
+     - 256
+   * - the same to the lower row
+     - 256
+   * - spine-outs of the eight tiles, 8 x 33
+     - 264
+   * - context load and control (unit enables 8 x 4, slot 5, II 5, count 16, data 32,
+       ``run``, ``stall``, ``rst_n``)
+     - 93
+   * - sample input (64 data, valid, ready)
      - 66
-   * - the top's own nets between central file, feeders and spine context
-     - about 100
+   * - sample output to the output buffers
+     - 66
+   * - register port (address 12, write data 32, read data 32, three controls)
+     - 79
+   * - test (``scan_en``, ``test_mode``, eight chain bits)
+     - 10
    * - total
-     - about 710
+     - 1,090
 
-At no more than 60% use this needs 710 / 0.6 = 1,183 tracks. M4 and M6 give
-1 / 0.048 + 1 / 0.064 = 20.8 + 15.6 = 36.5 tracks per um of height, of which about
-three quarters are usable after power and blockages (the design review counted about
-820 of 1,094 at 30 um), about 27 per um. The buses alone then need 1,183 / 27 = 43 um.
-The unrotated SRAMs at the spine's ends are 42 um tall and need a 2 um halo on each
-side, 46 um. The spine is therefore at least 48 um tall. At 48 um the buses use about
-710 / (48 x 27) = 55% of the tracks. The top's 16,000 cells (about 2,100 um2,
-estimate) then fill its rows lightly, which leaves room for repeaters and hold
-buffers.
+The top's M6 straps take 2 x (0.288 + 0.096) / 10.8 = 7.1% of M6 in the spine, so M4
+and M6 give 1 / 0.048 + 0.929 / 0.064 = 20.83 + 14.51 = 35.35 tracks per um of height.
+At 45% use the buses need 1,090 / (35.35 x 0.45) = 68.5 um, which rounds up to
+32 x 2.16 = 69.12 um. The script never goes below 48 um, which a 42 um SRAM at each
+end of the spine needs with its halo.
 
-As built, the flow's geometry script counts 1,090 wires at the busiest cut (beside the
-feeders and the central file, both rows' broadcasts) and takes the M4 and M6 tracks
-left after the top's M6 straps. At 60% that gave a 51.84 um spine, on which the top
-overflowed global routing at the platform's derate and its detailed routing left
-27,179 violations after the first iteration (runs top_grt_2 and top_route_2): the
-count leaves out the local wiring of the spine's own logic (the spine context, the
-central file and the FIFOs), which uses the same tracks. The buses are now counted
-at 45%, inside the 60% above, for a 69.12 um spine and a die of 562.032 x 190.080 um
-(run top_grt_3).
+The count leaves out the local wiring of the spine's own logic (the spine context, the
+central file and the FIFOs), which uses the same tracks. At 60% use the spine was
+51.84 um, and on it the top overflowed global routing at the platform's derate and
+left 27,179 violations after the detailed router's first iteration (runs top_grt_2 and
+top_route_2). At 45% global routing has no overflow (run top_grt_3), and the detailed
+route ends clean (runs top_route_3 and top_route_4).
+
+Die
+~~~
 
 The die follows from these sizes (``flow/top/geometry.tcl``). In width, four tiles and
 three 6.48 um channels take 4 x 117.504 + 3 x 6.48 = 489.456 um. Each end adds a
 2.16 um margin, a 4.32 um gap for the pins, the 16.72 um SRAM column and a 12.96 um
 channel, rounded up to the tile's 0.432 um grid, 36.288 um in all, so the die is
-562.032 um wide. In height, two rows, the spine and two margins take
-2 x 58.32 + 69.12 + 2 x 2.16 = 190.08 um.
+562.032 um wide and the channel in front of each SRAM column is 13.088 um. In height,
+two rows, the spine and two margins take 2 x 58.32 + 69.12 + 2 x 2.16 = 190.08 um.
+The lower row runs from y = 2.16 to 60.48 um, the spine to 129.60 um and the upper row
+to 187.92 um. The core lies 2.16 um inside the die.
 
-SRAM placement
-~~~~~~~~~~~~~~
+SRAMs and the top's logic
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every SRAM stands unrotated (R0, R180, MX or MY), because a rotated SRAM cannot be
-built in a FinFET process, whose devices all run one way. The floorplan check in CI
-rejects any other orientation. The macro is 16.72 um wide and 42 um tall, with all
-signal pins on M4 on its west edge in R0. Each SRAM is turned so that its pins face the
-array, with room for hold buffers beside them.
+built in a FinFET process, whose devices all run one way. The top's floorplan check
+(``make -f flow/top/top.mk top-check``) rejects any other orientation. The macro is
+16.72 um wide and 42 um tall, with all signal pins on M4 on its west edge in R0, and it
+blocks M1 to M4 only, so the top routes over it on M5 to M7. Each SRAM's role is found
+by its instance name, and each is turned so that its pins face the array. An SRAM
+stands centred in the height of its row or of the spine.
 
 .. list-table::
    :header-rows: 1
 
    * - SRAM
      - Place
+     - Lower left (um)
      - Orientation
      - Pins face
    * - input buffer 0
-     - west end, level with the upper row
+     - west column, upper row
+     - 6.480, 137.760
      - MY
      - east
    * - input buffer 1
-     - west end, level with the lower row
+     - west column, lower row
+     - 6.480, 10.320
      - MY
      - east
    * - input buffer 2
-     - east end, level with the upper row
+     - east column, upper row
+     - 538.832, 137.760
      - R0
      - west
    * - input buffer 3
-     - east end, level with the lower row
+     - east column, lower row
+     - 538.832, 10.320
      - R0
      - west
    * - context image
-     - west end of the spine, beside the register port and context loader
+     - west column, spine
+     - 6.480, 74.040
      - MY
      - east
-   * - output buffers 0 and 1
-     - east end of the spine, side by side, beside the output pins (buffer 1 in the
-       east SRAM column, buffer 0 at the east end of the tile rows)
+   * - output buffer 0
+     - east end of the spine, flush with the rows' east edge
+     - 509.024, 74.040
      - R0
-     - west
+     - west, into the spine
+   * - output buffer 1
+     - east column, spine
+     - 538.832, 74.040
+     - R0
+     - west, into the 13.088 um gap
 
-The two output buffers stand with a gap between them, so that the pins of the eastern
-one can be reached from the gap. The input buffers' buses run over the rows in the M6
-band and drop into the spine on M7 near the centre. The SRAMs block M1 to M4 only, so
-the top routes over them on M5 to M7.
+No region holds the top's logic, and the placer puts it where its connections pull.
+Each feeder lands beside its input buffer at an end of the die (runs top_place_1 and
+top_place_2). The control, the spine context and the central file sit west of the
+spine's centre near the register port (central file near x = 215 um and spine context
+near x = 132 um in run top_place_1), and two thirds of the top's registers lie in the
+die's west quarter (run top_cts_6). A region of 120 um at the spine's centre for the
+feeders, the central file, the sequencer and the spine context was tried and made every
+figure worse (run top_place_1), so it is not used.
 
 Top pins
 ~~~~~~~~
@@ -417,17 +490,35 @@ Top pins
    :header-rows: 1
 
    * - Edge
-     - Pins
+     - Layer
+     - Pins, north to south
+     - Count
    * - west, at the spine's height
-     - ``in_valid``, ``in_ready``, ``in_data``, the register port, ``reg_clk``,
-       ``rst_n``, ``reg_rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-       (158 pins)
+     - M4
+     - ``rst_n``, ``reg_rst_n``, ``reg_clk``, ``reg_req``, ``reg_we``,
+       ``reg_addr[11:0]``, ``reg_wdata[31:0]``, ``reg_ack``, ``reg_rdata[31:0]``,
+       ``scan_en``, ``test_mode``, ``scan_in[3:0]``, ``scan_out[3:0]``,
+       ``in_valid``, ``in_ready``, ``in_data[63:0]``
+     - 158
    * - east, at the spine's height
-     - ``out_valid``, ``out_ready``, ``out_data`` (66 pins)
-   * - north, at the centre
-     - ``clk``
+     - M4
+     - ``out_valid``, ``out_ready``, ``out_data[63:0]``
+     - 66
+   * - north, middle
+     - M5
+     - ``clk``, on the track nearest the die's centre (x = 281.004 um)
+     - 1
+   * - top face
+     - M9
+     - ``VDD`` and ``VSS`` straps (section Power grid and IR drop)
+     - 55 each
 
-The top routes signals on M1 to M7. M8 and M9 carry the power mesh.
+The pin script (``flow/top/pins.tcl``) spreads each side's pins evenly over the M4
+tracks from y = 62.48 to 127.60 um, the spine's height less 2 um at each row, and
+stops on a port that its plan does not list. The top routes signals on M2 to M7. Over
+each tile it closes M1 to M5, and M6 outside the band, 0.5 um inside the tile's edge
+(``flow/top/tile_cover.tcl``), so the top's wires reach the tile pins from the spine and
+cross a tile only in its band or on M7.
 
 Power grid and IR drop
 ----------------------
@@ -436,32 +527,104 @@ The static IR drop limit is 3% of the 0.70 V typical supply, 21 mV, with each SR
 counted at 3 mW. The drops of the two levels add, so the limit is split into 1% (7 mV)
 inside a tile and 2% (14 mV) at the top.
 
-In the tile, M1 and M2 rails feed the rows. M5 straps (0.12 um wide, 5.4 um pitch) run
-over the whole height, and M6 straps and the tile's supply pins lie in the north and
-south thirds. The band's cells are fed by M5 from both sides. We estimate the drop
-along an M5 strap as r J p L^2 / 2, with r = 3.9 ohm/um for a 0.12 um strap,
-J = 2.2 uA/um2 (about 9 mW a tile, estimate, from the 79 mW of logic below shared by
-cell count) and p = 5.4 um. With the band in the middle third, the farthest band cell
-is L = 9 um from an M6 strap, and the drop is about 1.9 mV. This leaves about 5 mV for
-rails, vias and the M6 straps. With the band at an edge, the same cells would be fed
-from one side over L = 18 um, four times the drop at about 7.5 mV, more than the whole
-tile share.
+Tile grid
+~~~~~~~~~
 
-At the top, M8 and M9 form a mesh fed at bump points on M9 (``power.sources``), which
-joins the tiles' M6 pins through M7 and the spine's rows through M5 and M6. The array's
-power is estimated at about 100 mW, 21 mW of it SRAM (7 x 3 mW). Over the 462 x 156 um
-of rows and spine this is about 1.4 W/mm2. The design review, finding R12, gives a top
-drop of about 4.3% at 4 W/mm2 with feed points every 40 um. The drop scales with power
-density and with the square of the feed pitch, so a 40 um pitch gives about
-4.3 x 1.4 / 4 = 1.5% here (estimate), and the largest pitch within 2% is
-40 x sqrt(2 / 1.5) = 46 um. We start at 40 um and correct the pitch from the first
-measured run.
+The tile's grid (``flow/tile/pdn.tcl``) feeds the rows from M1 and M2 rails and runs M5
+straps over the whole height. Its M6 straps lie in the north and south thirds only,
+because the band's obstruction keeps the grid out of the middle, and they are the
+tile's supply pins.
 
-As built, the flow's drop estimate on the first placement led to 33 bumps a rail on a
-50 um lattice, with ``VDD`` and ``VSS`` rows alternating every 25 um, at 1.59% and
-1.75% (run top_place_1, estimate). The sign-off configuration names no feed points,
-so sign-off's ir check feeds ideal supplies at every M9 strap (55 a rail), and the
-drop along M9 between bumps is not in its figure.
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width
+     - Pitch (each rail)
+     - Extent
+   * - M1, M2
+     - 0.018 um
+     - 0.54 um
+     - rails along the rows
+   * - M5
+     - 0.12 um
+     - 5.4 um
+     - whole height
+   * - M6
+     - 0.288 um
+     - 5.4 um
+     - north and south thirds, four straps of each rail in each (the supply pins)
+
+Vias join M1 to M2, M2 to M5 and M5 to M6. The band's cells are fed along M5 from the
+M6 straps on both sides, which is why the band is in the middle third. We estimate the
+drop along an M5 strap as r J p L^2 / 2, with r = 3.9 ohm/um for a 0.12 um strap,
+p = 5.4 um and J = 6.158 mW / 0.7 V / 6,478 um2 of core = 1.36 uA/um2 (the tile's
+power in run signoff_tile_5). The nearest M6 straps of one rail on either side of the
+band are 4 x 5.4 = 21.6 um apart, so the farthest band cell is L = 10.8 um from one, and
+the drop is about 1.7 mV of the 7 mV share. With the band at an edge, its far cells
+would be fed from one side only over about twice that length, at about four times the
+drop (design review, finding R8).
+
+Top grid
+~~~~~~~~
+
+The top's grid (``flow/top/pdn.tcl``) feeds its own rows as the tile does and lays a
+mesh on M7 to M9 over the whole die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width
+     - Pitch (each rail)
+     - Extent
+   * - M1, M2
+     - 0.018 um
+     - 0.54 um
+     - rails along the top's rows
+   * - M5
+     - 0.12 um
+     - 5.4 um
+     - the top's rows
+   * - M5 over each SRAM
+     - 0.12 um
+     - 2.16 um
+     - across the SRAM's M4 supply pins
+   * - M6
+     - 0.288 um
+     - 10.8 um
+     - off the tiles (spine, SRAM columns, margins)
+   * - M7
+     - 0.544 um
+     - 5.4 um
+     - whole die, over the tiles too
+   * - M8
+     - 1.6 um
+     - 10 um
+     - whole die
+   * - M9
+     - 1.6 um
+     - 10 um, ``VSS`` 5 um east of ``VDD``
+     - whole die, the top's supply pins
+
+M7 crosses every tile and lands on the tile's M6 supply pins in its outer thirds
+through M6 to M7 vias. No top strap runs on M6 over a tile: temporary M6 obstructions
+hold the grid generator off the tiles and are removed once the grid is built
+(``flow/top/pdn_post.tcl``), so the band stays free. The M9 ``VDD`` straps lie on
+multiples of 10 um from the die's centre, at x = 11.016 + 10k um, and the ``VSS``
+straps 5 um east of them, 55 of each (k = 0 to 54).
+
+The supply bumps of the geometry script are 16 um pads on a 50 um square lattice for
+each rail, ``VDD`` and ``VSS`` rows alternating every 25 um and the ``VSS`` bumps 5 um
+east of the ``VDD`` columns, so that each bump lands on an M9 strap of its own net and
+both rails have bumps over the SRAM columns. That is 33 bumps a rail. The plan's 100 mW
+is 100 / 0.7 = 143 mA a rail, 4.3 mA a bump. The flow's own estimate fed at these bumps
+(``make -f flow/top/top.mk top-ir``) gave 1.59% on ``VDD`` and 1.75% on ``VSS`` on the
+first placement (run top_place_1, estimate). The drop grows with the square of the
+pitch, so 55 um would give about 1.75 x (55 / 50)^2 = 2.1%, and 50 um is the coarsest
+round pitch within the share. The sign-off configuration names no feed points, so
+sign-off's ir check feeds ideal supplies at every M9 strap, and the drop along M9
+between bumps is not in its figure.
 
 The top's analysis must carry the tiles' current. Each tile's own run power is placed
 at its supply pins, and the analysed total is checked against the array's power, so
@@ -470,14 +633,45 @@ the busiest tile of the workload, over the testbench's steady window (512 iterat
 at II = 8), and the top counts the same window. Every copy at the top takes that one
 figure, so the quieter tiles are covered with a margin.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - ``VDD``
+     - ``VSS``
+     - Run
+   * - tile (6.158 mW at ``u_tile2``)
+     - 1% (7 mV)
+     - 0.49%
+     - 0.52% (3.61 mV)
+     - signoff_tile_5
+   * - top (100.04 mW analysed, every tile at 6.158 mW)
+     - 2% (14 mV)
+     - 0.86%
+     - 0.73%
+     - signoff_top_4
+   * - sum, an upper bound
+     - 3% (21 mV)
+     - 1.35%
+     - 1.25%
+     -
+
 Clocking
 --------
 
 The clock latency limits are 595 ps from the ``clk`` port to any flop, with 100 ps skew
 across the array, and 350 ps from a tile's clock pin to any of its flops, with 80 ps
-skew. Both hold at SS and at FF. The routed tile's own tree gives 235.4 to 295.1 ps at
-SS (mean 272.2 ps, skew 59.8 ps) and 135.9 to 171.9 ps at FF (mean 158.1 ps, skew
-36.0 ps), measured by ``make tile-clock`` on run signoff_tile_4's database.
+skew. Both hold at SS and at FF.
+
+Tile tree
+~~~~~~~~~
+
+The tile's tree is the flow's tree builder alone, from the ``clk`` pin through the clock
+gates to the flops, with BUFx12f as its only buffer. Repair follows in the project's own
+step (``flow/tile/cts_post.tcl``). ``make tile-clock`` measures the routed tree on run
+signoff_tile_4's database, which run signoff_tile_5 signed off unchanged, at a mean of
+272.2 ps at SS and 158.1 ps at FF (section Measured clock).
 
 Budget
 ~~~~~~
@@ -511,8 +705,10 @@ Trunk
 ~~~~~
 
 The trunk is an H-tree of BUFx12f buffers built by the flow's own script
-(``flow/top/clock_trunk.tcl``) before the tree builder runs. Every branch of a level has
-the same cell and the same length of wire, so the balance holds at SS and at FF alike.
+(``flow/top/clock_trunk.tcl``, from ``flow/top/cts_pre.tcl``) before the tree builder
+runs. Every branch of a level has the same cell and the same length of wire, so the
+balance holds at SS and at FF alike. The script finds the tiles' clock pins, takes the
+spine's axis midway between the two rows of pins, and places the buffers from them.
 
 .. list-table::
    :header-rows: 1
@@ -521,43 +717,152 @@ the same cell and the same length of wire, so the balance holds at SS and at FF 
      - Place
      - Wire to the next level
    * - root
-     - beside the ``clk`` pin, north edge
+     - 3 um below the ``clk`` pin, north edge
      - about 92 um down the channel between ``u_tile1`` and ``u_tile2``
    * - center
-     - spine axis, x = 281.0 um
+     - spine axis, x = 281.0 um, the mean of the four columns
      - 62 um west and east
    * - half
-     - spine axis, a quarter of the array's width out
+     - spine axis, midway between the center and a pair (x = 219.0 and 343.0 um)
      - 62 um
    * - pair
-     - spine axis, midway between two tile columns
+     - spine axis, midway between two tile columns (x = 157.0 and 405.0 um)
      - 62 um
    * - column
      - spine axis at each tile column (x = 95.1, 219.0, 343.0 and 467.0 um)
      - 34.7 um up and down to the two tiles' clock pins
 
 Each column buffer also feeds the top's registers of its region, which runs halfway to
-the neighbouring columns. A region's registers hang on a tap after a short row of
-BUFx12f stages beside the column buffer, and its clock gates on a second tap one to three
-stages earlier, because a gate's own delay and its small tree come before its registers'
-edge.
-The tree builder builds only the local trees below the taps, behind each clock gate, and
-``reg_clk``'s small tree at the west end. The stage count of each region is set so that
-its registers land at the tiles' mean arrival in the routed array (flat timing), since
-routing slows the top's local trees more than the trunk and the tiles' own trees. The regions differ in how many registers
-they hold (most of the spine's logic sits in its west half), so their trees differ in
-depth and their counts differ too. A region with a handful of registers joins its
-neighbour. The stages stand in place of the balancing that the builder did by itself
-with chains of up to 14 delay buffers. They are the trunk's own cell with short wires,
-so they scale between corners like the tile's tree, which is built of the same buffer.
+the neighbouring columns (bounds at x = 157.0, 281.0 and 405.0 um). A region's
+registers hang on a tap after a short row of BUFx12f stages beside the column buffer,
+five to a row at a 4 um pitch (``TRUNK_TAP_STAGES``, one count for each column). Its
+clock gates hang on a second tap that leaves the row ``TRUNK_GATE_ADVANCE`` stages
+earlier (again one count for each column), because a gate's own delay and its small
+tree come before its registers' edge. A region with fewer than 16 registers joins the
+neighbour whose column is nearest to them. The tree builder builds only the local trees
+below the taps, behind each clock gate, and ``reg_clk``'s small tree at the west end,
+with BUFx12f and at most 60 um of wire between buffers.
 
-Each clock gate is moved to the centroid of its registers before the tree is built, so
-its small tree is short and the gate's clock is only its own delay and that tree ahead
-of its registers. Each SRAM's clock pin is hung on the nearest register leaf of its own
-clock after the tree is built, so that it is clocked with the flops that feed and read
-it. Clock nets use M5 and M6 in the tile, outside the M6 band, and M4 to M7 at the top.
-The project's own scripts measure latency and skew at both levels, and flat timing of
-the whole array measures them across all sinks.
+The stage count of each region is set so that its registers land at the tiles' mean
+arrival in the routed array (flat timing), since routing slows the top's local trees
+more than the trunk and the tiles' own trees. One stage adds about 18 ps at SS and
+11 ps at FF (run top_cts_6). The regions differ in how many registers they hold, so
+their trees differ in depth and their counts differ too. The stages stand in place of
+the balancing that the builder did by itself with chains of up to 14 delay buffers.
+They are the trunk's own cell with short wires, so they scale between corners like the
+tile's tree, which is built of the same buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column and region
+     - Registers, clock gates (top_cts_6)
+     - Stages, advance in the fourth pass
+     - After the tiles' mean at SS, registers and gated registers (top_route_4)
+     - Stages, advance now (commit a71639d)
+   * - 0, west of x = 157.0 um
+     - 1,660, 100
+     - 7, 2
+     - 49 ps, 61 ps
+     - 4, 2
+   * - 1, x = 157.0 to 281.0 um
+     - 599, 16
+     - 9, 2
+     - 56 ps, 27 ps
+     - 6, 1
+   * - 2, x = 281.0 to 405.0 um
+     - two registers, on column 1's tap
+     - tile pins only
+     - the two registers at 425.8 ps, 22.2 ps before the tiles' mean
+     - 9, 2, used only if the region holds 16 registers or more
+   * - 3, east of x = 405.0 um
+     - 335, 19
+     - 9, 2
+     - 13 ps, 34 ps
+     - 8, 3
+
+The counts now in the flow take off about one stage for every 18 ps that the fourth
+pass's registers and gated registers came late. No routed pass with them has been
+measured yet.
+
+Clock gates, SRAMs and far sinks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before the trunk is built, each clock gate more than 10 um from the centroid of its
+registers is moved there (118 gates in run top_cts_6), so its small tree is short and
+the gate's clock is only its own delay and that tree ahead of its registers. The SRAMs'
+clock pins are taken off the clock before the tree builder runs, because it would put
+them on the tiles' macro tree far ahead of the top's registers. After the tree each is
+hung on the nearest ungated register leaf of its own clock port
+(``flow/top/cts_post.tcl``), so that it is clocked with the flops that feed and read
+it. Then every sink more than 30 um from its leaf's buffer is grouped with the far sinks
+within 20 um of it, and each group gets a BUFx12f at its centre
+(``flow/top/clock_split.tcl``). The top's scan segments are then reordered by clock leaf
+(``flow/top/scan_reorder.tcl``).
+
+Clock nets route on M4 to M6 in the tile, never in its band, and on M4 to M7 at the
+top, at the default rule at both levels (``flow/common/clear_ndr.tcl``), because the
+builder's double-spaced root nets kept global routing in overflow. The project's own
+scripts measure latency and skew at both levels, and flat timing of the whole array
+measures them across all sinks.
+
+Spine repeaters
+~~~~~~~~~~~~~~~
+
+After the tree, each broadcast from the top to the tiles is rebuilt
+(``flow/top/spine_repeaters.tcl``) when the buffers that placement's repair put on it
+drive tile pins only. Those buffers are removed, and one BUFx12f repeater per tile
+column is placed on the spine's axis at the column's pin x, chained west and east from
+the driver. Each repeater drives the upper and lower tile's pins of its column, which
+share x because the rows are mirrored. The repeaters of successive broadcasts are
+staggered over 61 rows (8.1 um either side of the axis), so that they do not stack. A
+broadcast with the top's own logic on its buffers stays as placed. Some of placement's
+buffers had ended over the tiles, and the routed third pass had 206 pins over the 200
+ps slew limit at SS (worst 443.9 ps, run signoff_top_3). The fourth pass, with the
+repeaters, had 179 (worst 243.7 ps on a ring lane, run signoff_top_4).
+
+Measured clock
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - Limit
+     - SS
+     - FF
+     - Run
+   * - tile pin to tile flop
+     - 350 ps, skew 80 ps
+     - 235.4 to 295.1 ps, skew 59.8 ps
+     - 135.9 to 171.9 ps, skew 36.0 ps
+     - signoff_tile_4
+   * - ``clk`` port to every flop of the array (flat timing)
+     - 595 ps, skew 100 ps
+     - 402.7 to 547.4 ps, skew 144.8 ps
+     - 250.6 to 345.4 ps, skew 94.8 ps
+     - top_route_4
+   * - of these, the tiles' flops
+     -
+     - 402.7 to 481.1 ps, skew 78.4 ps
+     - not recorded
+     - top_route_4
+   * - of these, the top's registers
+     -
+     - 425.8 to 547.4 ps, skew 121.6 ps
+     - not recorded
+     - top_route_4
+   * - array with the counts of commit a71639d
+     - 595 ps, skew 100 ps
+     - not yet measured
+     - not yet measured
+     -
+
+On the fourth pass the latency is met at both corners and the skew at FF, but the skew
+at SS misses by 44.8 ps, mainly because the top's registers came 13 to 56 ps after the
+tiles' mean of 448.0 ps. Sign-off's own clock checks pass on the same pass, with port
+skew 41.9 ps at SS (limit 50.9 ps) and clock slew 53.3 ps at TT (limit 60 ps, run
+signoff_top_4).
 
 Scan
 ----
@@ -636,13 +941,14 @@ latency does not eat into them.
 The tile's budget is the project's. Each side of a tile port keeps its path to the pin
 within 40% of the period (406.90 ps), which leaves 20% (203.45 ps) for the wire between
 them. The tile's SDC therefore sets 60% of the period (610.35 ps) as input and output
-delay. The longest such wire runs from the spine's centre to the far corner of an end
-tile, about 250 um. At the 0.52 to 0.59 ps/um above it takes about 130 to 150 ps
-(estimate), within 203.45 ps. The stream and register-port budgets leave the period
-less the delay and the setup uncertainty inside, for example 4069 - 1600 - 120 =
-2349 ps on the register port. The tile's scan ports use the tile's split. At the
-top the scan ports share the streams' budgets in ``func``, and in ``shift`` the tester
-takes 40% of the 10 ns on each side.
+delay. The longest such wires are the feeders' FIFO heads, which run from a feeder at
+one end of the die to the tiles of the far column, across most of the array's 489 um.
+Each such broadcast has one repeater per tile column (section Spine repeaters), and the
+routed top meets setup at SS with +0.44 ps (run signoff_top_4). The stream and
+register-port budgets leave the period less the delay and the setup uncertainty inside,
+for example 4069 - 1600 - 120 = 2349 ps on the register port. The tile's scan ports use
+the tile's split. At the top the scan ports share the streams' budgets in ``func``, and
+in ``shift`` the tester takes 40% of the 10 ns on each side.
 
 Crossings
 ~~~~~~~~~
@@ -662,9 +968,9 @@ Central-file round trip
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 A central-file write from any tile must be readable by any tile within 7 cycles. The
-path is registered at both ends and at the spine's centre, where the central file sits,
-so no tile is more than about 250 um from it. Counting ``clk`` edges after tile A's
-result register:
+path is registered at both ends and at the central file, which the placer puts west of
+the spine's centre (near x = 215 um in run top_place_1), about 250 um from the farthest
+tile column at x = 467.0 um. Counting ``clk`` edges after tile A's result register:
 
 .. list-table::
    :header-rows: 1
@@ -674,7 +980,7 @@ result register:
    * - 0
      - result in tile A, and in its spine-out register
    * - 1
-     - the top's write-port register at the spine's centre
+     - the top's write-port register beside the central file
    * - 2
      - central-file entry written
    * - 3
