@@ -193,8 +193,9 @@ port, both active low. Each is asserted asynchronously at its pin and released t
 a two-stage synchronizer in its own domain. Every other flop has a synchronous reset,
 because no ASAP7 scan flop has an asynchronous one. The clocks must therefore run
 while a reset is asserted. The top's flops reset at the first ``clk`` edge after the
-synchronizer output falls, and the tiles one edge later, because ``rst_n`` is
-registered at the top before it goes to the tiles. What a reset of one domain alone
+synchronizer output falls, and the tiles two edges later, because the reset is
+registered once at the top (``tile_rst_n``) and once more in each tile before it
+reaches the tile's flops. What a reset of one domain alone
 does, and the rule that no port accepts a transfer while the logic behind it is in
 reset, are given in the interface specification, section Clocks and resets.
 
