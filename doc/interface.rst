@@ -740,8 +740,9 @@ nothing more, so ``run`` may stay high for a few cycles while the top drains the
 spine pipeline. A context word that names a stage of S or more is a fault of the
 kernel.
 
-``rst_n`` has its own pin register, so the tile's registers reset one edge after
-the top's. A reset opens every clock gate, so a stall can't hold off the clearing.
+``rst_n`` has its own pin register in the tile, so the tile's registers reset one
+edge after ``rst_n`` falls at the tile's pin. The top drives that pin from a register
+of its own, so the tiles reset two edges after the top's flops. A reset opens every clock gate, so a stall can't hold off the clearing.
 A word on ``ctx_*`` at the pins in cycle c is in the context memory from the end of
 cycle c + 1, so the loader's last write must reach the pins at least one cycle
 before ``run``. The context memory is written whenever ``ctx_we`` asks,
