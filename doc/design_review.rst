@@ -3,13 +3,20 @@ Design review
 
 The design review worked concrete cases through the plan and recomputed its budgets.
 Each row below is a fault that it showed, with the failing case, its severity, the fix
-that the specification now carries (or the reason for none) and the bench or flow run
-that covers it. Rows S1 to S5 come from the design review of the revised plan. A row's
+that the specification now carries (or the reason for none) and the test or run that
+covers it. Rows S1 to S5 come from the design review of the revised plan. A row's
 status stays open until its covering run passes, and the run records hold the figures.
+
+Every bench case runs twice in sign-off. The bench check runs it on the RTL, and
+gatesim runs it again on the synthesized and the final netlist. The tile's run uses
+the top's bench, with the tile's netlist in all eight places for gatesim. Both checks
+pass in run signoff_tile_5, which gives SIGNOFF PASS, and in run signoff_top_4. The
+top's run fails on slack and clocks, so a row whose cover needs that run stays open,
+even where the check that covers it passes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 30 7 27 16 8
+   :widths: 4 26 6 22 16 26
 
    * - ID
      - Failing case
@@ -24,7 +31,8 @@ status stays open until its covering run passes, and the run records hold the fi
      - high
      - Operand B can swap its halves in every unit, and the ALU has a PACK operation.
      - bench run ``cmul``
-     - passes in sign-off function run 1 (commit f640040)
+     - closed: passes in run signoff_tile_5, and in the same checks of run
+       signoff_top_4
    * - R2
      - A three-stage kernel with N = 100 and a pop in stage 1. The spine context pops
        in all 102 kernel iterations, so the prologue consumes sample 0 and the
@@ -33,7 +41,8 @@ status stays open until its covering run passes, and the run records hold the fi
      - Every spine-context action carries a stage number and is suppressed when its
        stage is not valid. The top keeps its own stage-valid register.
      - bench run ``stages``
-     - passes in sign-off function run 1 (commit f640040)
+     - closed: passes in run signoff_tile_5, and in the same checks of run
+       signoff_top_4
    * - R3
      - One feeder with a count of 1 and N = 1. The FIFO holds one sample, under the
        threshold of two, and the feeder has nothing left to fetch, so the stall never
@@ -43,7 +52,8 @@ status stays open until its covering run passes, and the run records hold the fi
      - A FIFO raises the stall only while its feeder is enabled and still has
        samples to fetch.
      - bench run ``short``
-     - passes in sign-off function run 1 (commit f640040)
+     - closed: passes in run signoff_tile_5, and in the same checks of run
+       signoff_top_4
    * - R4
      - ``out_ready`` low with one output buffer full at II = 1. The stall acts three
        edges after the 256th word, and the two writes before it have no buffer. A
@@ -53,7 +63,8 @@ status stays open until its covering run passes, and the run records hold the fi
      - The stall rises at 254 words while the other buffer has not drained. At a
        kernel's end the filling buffer closes with its word count.
      - bench run ``backpressure``
-     - passes in sign-off function run 1 (commit f640040)
+     - closed: passes in run signoff_tile_5, and in the same checks of run
+       signoff_top_4
    * - R5
      - A recurrence ``acc = acc + x`` in the rotating file. Its first iteration reads
        an entry left from the previous kernel, and no operation can take a live-in
@@ -61,7 +72,8 @@ status stays open until its covering run passes, and the run records hold the fi
      - medium
      - A first-iteration predicate from the stage-valid register, used by SELFIRST.
      - bench run ``accumulate``
-     - passes in sign-off function run 1 (commit f640040)
+     - closed: passes in run signoff_tile_5, and in the same checks of run
+       signoff_top_4
    * - R6
      - ``reg_rst_n`` asserted while the core samples a host write to the central
        file. Resetting the held address and data makes the core write a mixed word
@@ -71,7 +83,8 @@ status stays open until its covering run passes, and the run records hold the fi
      - The held address, write data and read data have no reset and load only at the
        start of a request. A reset drops only its own request or acknowledge.
      - bench run ``resets``
-     - passes in sign-off function run 1 (commit f640040)
+     - closed: passes in run signoff_tile_5, and in the same checks of run
+       signoff_top_4
    * - R7
      - A lockup latch at each tile's ``scan_out`` launches on the falling edge. The
        scan-in arcs are timed in ``func`` at 983 MHz, so the hop to the next tile
@@ -80,12 +93,14 @@ status stays open until its covering run passes, and the run records hold the fi
      - No lockup latch on hops between tiles, which are same-clock paths with hold
        repair. A lockup latch only where a chain passes from ``reg_clk`` to ``clk``
        flops.
-     - sign-off slack in ``func`` and ``shift`` at both levels, scan shift simulation
-     - tile: slack passes in both modes (run signoff_tile_4); the shift through all
-       four chains of the array passes on the clock-tree databases of both levels,
-       with no lockup latch (``make scan-sim-top``); top: on the routed third pass,
-       shift setup passes and shift hold misses by 28.1 ps at FF on scan inputs
-       between leaves that drift apart at FF (run signoff_top_2), so still open
+     - sign-off slack in ``func`` and ``shift`` at both levels, and the shift
+       through every chain of the array (``make scan-sim-top``)
+     - open: run signoff_top_4 fails slack on hold from ``in_data`` alone. No scan
+       path misses there in either mode, and the third pass's hold misses on scan
+       inputs at FF are gone. The tile's slack passes in both modes (run
+       signoff_tile_5). The shift through all four chains passes on the routed
+       databases of both levels (run top_route_4). The ``reg_clk`` flops are not
+       scan flops, so no chain leaves ``clk`` and the array has no lockup latch.
    * - R8
      - The tile's M6 band in the south third. Its cells are fed by M5 from one side
        only, about 6.6 mV at the far edge against the tile's 7 mV, before rails and
@@ -94,44 +109,44 @@ status stays open until its covering run passes, and the run records hold the fi
      - The band moves to the middle third, with M5 straps over the whole height and
        M6 straps in the outer thirds.
      - tile sign-off ir (1%), top sign-off ir (2%)
-     - tile: 0.37% with ideal supplies at its M6 pins (run signoff_tile_4); top: 0.80%
-       on VDD and 0.85% on VSS on the first pass (run signoff_top_1), with the tiles'
-       power only as their views state it, so the 3% total is met on an estimate; on
-       the third pass ir could not run, since the workload fails on its final netlist
-       (runs signoff_top_2 and signoff_top_3), so open
+     - open at the top: ir passes at 0.86% on VDD and 0.73% on VSS with each tile's
+       current at its pins (run signoff_top_4), a run that fails on other checks. The
+       tile's drop is 0.49% and 0.52% (run signoff_tile_5).
    * - R9
      - A depth-16 kernel with the spine context also in the image. The 32 x 16 unit
        words fill all 256 rows, so the spine context does not fit.
      - medium
      - The spine context is written directly over the register port, and the image
        holds unit words only.
-     - bench run ``fulldepth``
-     - passes in sign-off function run 1 (commit f640040)
+     - bench run ``fulldepth``, a 16-slot kernel from one image fill and
+       ``CTX_DEPTH`` = 20 from two
+     - closed: passes in run signoff_tile_5, and in the same checks of run
+       signoff_top_4
    * - R10
      - A spine 30 um tall. About 710 wires cross its busiest cut against about 820
        usable M4 and M6 tracks, before the top's own logic.
      - medium
      - The spine's height comes from a track count at no more than 60% use, at least
        48 um. Both output buffers go to the east end and the image to the west end.
-     - top global route with no overflow, congestion map in the run record
-     - on the routed tile's abstract the 51.84 um spine (60%) routed globally only
-       at a derate of 0.15 and left 27,179 violations after the detailed router's
-       first iteration (runs top_grt_2 and top_route_2). With the buses counted at 45%
-       (69.12 um) global routing has no overflow at 0.20 in one extra round (run
-       top_grt_3, excerpt in its record) and detailed routing ends clean in 2 h 12 min
-       (run top_route_3); closed
+     - top global route with no overflow and a clean detailed route, with the
+       router's usage table in the run record (it holds no congestion map)
+     - closed: on the 69.12 um spine, with the buses at 45% of the tracks, global
+       routing has no overflow at a derate of 0.20 (run top_grt_4) and detailed
+       routing ends clean in 2 h 31 min (run top_route_4). The 51.84 um spine did not
+       finish detailed routing (runs top_grt_2 and top_route_2).
    * - R11
      - ``clk`` entering at the west edge. About 455 um of wire to the farthest tile
        pin costs 235 to 270 ps against the 245 ps that 595 - 350 leaves.
      - medium
      - ``clk`` enters at the middle of the north edge and runs down the centre
        channel, about 140 ps to the farthest tile pin.
-     - clock latency and skew script at both levels
-     - partly met: the tile's tree is within 350 ps and 80 ps (235 to 295 ps, skew
-       60 ps, run signoff_tile_4); with the scripted trunk the routed array is within
-       595 ps (402.7 to 547.4 ps at SS) but its skew is 144.8 ps against 100 ps, the
-       top's registers some 50 ps after the tiles' (run top_route_4); the third pass
-       had 479 to 780 ps, skew 301 ps
+     - the tile's clock script (``make -C flow tile-clock``) and the array's clock in
+       ``make flat-timing``
+     - open: the routed array reaches every flop within 595 ps (402.7 to 547.4 ps at
+       SS), but its skew is 144.8 ps against 100 ps (run top_route_4). The tile pins
+       sit at 194.6 to 197.0 ps on placement parasitics (run top_cts_6), inside the
+       245 ps of the case. The tile's tree is within 350 ps and 80 ps (235.4 to
+       295.1 ps, skew 59.8 ps, run signoff_tile_4).
    * - R12
      - A power density of 4 W/mm2 with feed points every 40 um gives a top drop of
        about 4.3% against 2%. The realistic estimate is about 1.4 W/mm2.
@@ -139,10 +154,10 @@ status stays open until its covering run passes, and the run records hold the fi
      - Power is estimated at about 100 mW, the feed pitch is derived from it, and the
        pitch is corrected from the first measured run.
      - top sign-off power and ir figures in the run record
-     - top sign-off ir with each tile's current at its pins: 0.86% on VDD and 0.73%
-       on VSS at 100.0 mW analysed (run signoff_top_4), tile 0.49% and 0.52% (run
-       signoff_tile_5); the array's power with each tile at its own activity is about
-       75 mW (estimate, record power_workload_1); closed
+     - open: power (100.04 mW with every tile at the busiest tile's 6.158 mW) and ir
+       (0.86% and 0.73% against 2%) pass in run signoff_top_4, which fails on other
+       checks. The array draws about 75 mW with each tile at its own activity
+       (estimate, run power_workload_1).
    * - S1
      - A kernel started before the previous kernel's output drained. Both buffers are
        closed and waiting, and the new kernel's output writes over one of them.
@@ -150,7 +165,8 @@ status stays open until its covering run passes, and the run records hold the fi
      - The output stall also holds whenever no buffer is free to fill, including from
        a kernel's end until a buffer drains.
      - bench run ``backpressure``
-     - passes in sign-off function run 1 (commit f640040)
+     - closed: passes in run signoff_tile_5, and in the same checks of run
+       signoff_top_4
    * - S2
      - The top's IR analysis carried no current for the eight tiles, so its drop was
        far too low.
@@ -158,10 +174,10 @@ status stays open until its covering run passes, and the run records hold the fi
      - Each tile's own run power is placed at its supply pins in the top's analysis,
        and the analysed total is checked against the array's power.
      - top sign-off ir
-     - passes: the top's ir carries each tile's run power, 6.158 mW at the busiest
-       tile over the workload's steady window, and power and ir agree on 100.0 mW
-       (runs signoff_tile_5 and signoff_top_4, record power_workload_1); every copy
-       counts at the busiest tile's power, an upper bound
+     - open: the top's ir carries every tile at the busiest tile's 6.158 mW (run
+       signoff_tile_5) and passes in run signoff_top_4, which fails on other checks.
+       The ir log's analysed total was read against the power figure only on the
+       mended third pass, where the two agree (run power_workload_1).
    * - S3
      - The output buffers and the context image were placed rotated by 90 degrees,
        which cannot be built in a FinFET process.
@@ -169,8 +185,10 @@ status stays open until its covering run passes, and the run records hold the fi
      - Every SRAM stands unrotated, the spine's ends are sized for the 42 um macro
        height, and the floorplan check rejects any rotation.
      - the top's floorplan check (``make top-check``)
-     - passes on top placement 4 and fails on an SRAM turned R90; CI places only the
-       tile, so this check runs with the top's flow
+     - closed: passes on the routed top (run top_route_4). It failed once on an SRAM
+       turned R90 (run top_place_1), and its self-test in ``make self-tests`` plants an
+       M6 obstruction instead. CI places only the tile, so this check runs with the
+       top's flow.
    * - S4
      - A stream whose block does not fill a 128-word input half. The half never
        closes, the feeder never reads it, and the array hangs.
@@ -178,7 +196,8 @@ status stays open until its covering run passes, and the run records hold the fi
      - Each feeder has its own block length, a half closes at its block's last word,
        and the last block may be partial.
      - bench runs ``streams`` and ``short``
-     - passes in sign-off function run 1 (commit f640040)
+     - closed: passes in run signoff_tile_5, and in the same checks of run
+       signoff_top_4
    * - S5
      - Tile timing models against flat timing with 5% OCV. The flat run derates the
        tile's internal clock and data paths, which a plain model leaves out, so the
@@ -188,9 +207,8 @@ status stays open until its covering run passes, and the run records hold the fi
        and hold against clock and data slew with the 5% derates on, the latest and
        earliest clock-to-output against clock slew and load without them (the top
        derates those once), and the clock pin's insertion delay.
-     - flat-timing comparison
-     - missed on the routed fourth pass: 60 of 7,808 tile-boundary checks differ by
-       more than 10 ps at SS, all on the hops from ``scan_out[0]`` and
-       ``scan_out[2]`` (worst -31.2 ps), every other class within 9.7 ps, with the
-       models now written from the routed tile's own timing tables (runs
-       flat_timing_2 and top_route_4); the third pass's models missed 2,845
+     - flat-timing comparison (``make flat-timing``)
+     - open: on the routed fourth pass 60 of 7,808 checks differ by more than 10 ps at
+       SS and 30 at FF, all on the ``scan_out[0]`` and ``scan_out[2]`` hops (worst
+       -31.2 ps), with every other class within 9.7 ps (run top_route_4, models of run
+       flat_timing_2).

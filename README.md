@@ -2,81 +2,80 @@
 
 gaspeite-cgra is an eight-tile coarse-grained array that runs one modulo-scheduled
 loop kernel at a time for one 100 MHz carrier of a 5G radio unit. Four feeders stream
-I/Q samples out of SRAM input buffers, 32 execution units (eight tiles of three ALUs
-and a multiplier) run the kernel body once every II cycles, and results leave through
+I/Q samples out of SRAM input buffers, and 32 execution units (eight tiles of three
+ALUs and a multiplier) run the kernel body once every II cycles. Results leave through
 a central file or two output buffers. At II = 8 and 983.04 MHz the array completes
 122.88 M iterations a second. It is built on ASAP7 as eight hardened tiles
 (`cgra_tile`) on a top (`cgra_top`) with seven 256 x 64 SRAMs.
 
 ![cgra_top after routing](doc/images/cgra_top_route.png)
 
-*The routed top of the fourth pass (run top_route_4), 562.0 x 190.1 um: the eight
-tiles in two rows facing the spine, the SRAMs at the ends, the top's own logic in the
-spine's west half. Drawn from the flow's routing image by `make top-route-picture`;
-`make tile-picture` draws the tile.*
+*The routed top of the fourth pass (run top_route_4), 562.0 x 190.1 um. The eight
+tiles sit in two rows facing the spine, with the SRAMs at the ends and the top's own
+logic in the spine's west half. `make top-route-picture` draws it from the flow's
+routing image, and `make tile-picture` draws the tile.*
 
 The design is **not signed off**. The tile passes sign-off (`SIGNOFF PASS`, run
-signoff_tile_5, which takes its power at the busiest tile of the array's workload).
-The top's fourth pass is routed clean to GDS (run top_route_4) and fails sign-off
-(run signoff_top_4) on hold from `in_data` (-10.2 ps at SS, -11.5 ps at FF) and on
-pending rows that no longer match a miss; 179 pins over the slew limit stay open. The
-array's clock is within its 595 ps latency but its skew is 144.8 ps against 100 ps.
-The sections below say what has been run and what is open.
+signoff_tile_5), with its power taken at the busiest tile of the array's workload.
+The top's fourth pass is routed clean to GDS (run top_route_4) and fails sign-off (run
+signoff_top_4) on hold from `in_data` (-10.2 ps at SS, -11.5 ps at FF) and on pending
+rows that no longer match a miss. 179 pins over the slew limit stay open. The array's
+clock is within its 595 ps latency, but its skew is 144.8 ps against 100 ps.
 
 ## Targets and results
 
-Figures come from the runs named in the last column, which are rows of
-`runs/runs.csv` with their records in `runs/`. The tile's layout comes from its
-rebuild on commits up to 5889593 (runs tile_route_2 and signoff_tile_4), judged again
-at commit 8c3924c (run signoff_tile_5). The top's figures come from its fourth pass,
-built from commit 7b92df1 on the third pass's placement (runs top_cts_6, top_grt_4 and
-top_route_4) and judged at commit c8fa6da (run signoff_top_4). Commit a71639d sets up
-the next pass from these records and has not been run.
+Each figure comes from the run in the last column, a row of `runs/runs.csv` with its
+record in `runs/`. The tile's layout comes from its rebuild on commits up to 5889593
+(runs tile_route_2 and signoff_tile_4) and was judged again at commit 8c3924c (run
+signoff_tile_5). The top's figures come from its fourth pass, built from commit
+7b92df1 on the third pass's placement (runs top_cts_6, top_grt_4 and top_route_4) and
+judged at commit c8fa6da (run signoff_top_4). Commit a71639d sets up the next pass
+from these records and has not been run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, tile | 983.04 MHz (1017.25 ps) at SS, 5% OCV | func: setup +5.4 ps at SS, hold +8.6 ps at FF; shift: setup +3.73 ns, hold +8.6 ps | signoff_tile_5 |
-| core clock, top | as the tile | func: setup +0.44 ps at SS; hold missed on `in_data` only, -10.2 ps at SS (63 endpoints), -7.9 ps at TT, -11.5 ps at FF (117); shift: setup +5.55 ns, hold the same | signoff_top_4 |
+| core clock, tile | 983.04 MHz (1017.25 ps) at SS, 5% OCV | func setup +5.4 ps at SS and hold +8.6 ps at FF, shift setup +3.73 ns and hold +8.6 ps | signoff_tile_5 |
+| core clock, top | as the tile | func setup +0.44 ps at SS. Hold missed on `in_data` only, -10.2 ps at SS (63 endpoints), -7.9 ps at TT and -11.5 ps at FF (117). Shift setup +5.55 ns, hold the same | signoff_top_4 |
 | throughput | at most 8 cycles an iteration, 122.88 Msps | 8.000 cycles, 122.88 Msps (workload run) | signoff_top_4 |
 | tile size | about 25,000 cells (ceiling 50,000) | 23,996 at synthesis with scan | signoff_tile_5 |
 | top size | about 30,000 cells (ceiling 32,000) | 29,898 at synthesis, the tiles and SRAMs included | signoff_top_4 |
-| tile outline | 2:1 at 56% starting utilization, at most 6,853 um2 | 117.504 x 58.320 um (6,853 um2); cells 4,330 um2 | signoff_tile_5 |
+| tile outline | 2:1 at 56% starting utilization, at most 6,853 um2 | 117.504 x 58.320 um (6,853 um2), with 4,330 um2 of cells | signoff_tile_5 |
 | top outline | two rows facing the spine, channels at most 10 um, at most 106,832 um2 | 562.032 x 190.080 um (106,831 um2), 6.48 um channels, 69.12 um spine | signoff_top_4 |
-| SLVT share | at most 28% at each level | tile 7.77%; top 1.32% (own count, `make top-vt`) | signoff_tile_4, top_route_4 |
+| SLVT share | at most 28% at each level | tile 7.77%, top 1.32% (own count, `make top-vt`) | signoff_tile_4, top_route_4 |
 | tile clock | pin to flop 350 ps, skew 80 ps | 235.4 to 295.1 ps at SS, skew 59.8 ps (own script on the routed tile) | signoff_tile_4 |
-| array clock | port to flop 595 ps, skew 100 ps | latency met, skew missed at SS: flat timing of the routed array, 402.7 to 547.4 ps, skew 144.8 ps (tile flops 402.7 to 481.1 ps, the top's registers 425.8 to 547.4 ps); at FF 250.6 to 345.4 ps, skew 94.8 ps; sign-off's port skew 41.9 ps (limit 50.9) and clock slew 53.3 ps (limit 60) pass | top_route_4, signoff_top_4 |
-| slew | 200 ps | tile met; top 179 pins over at SS (10 at TT, 9 at FF), worst 243.7 ps | signoff_top_4 |
-| static IR drop | 1% tile, 2% top | tile 0.49% VDD, 0.52% VSS; top 0.86% VDD, 0.73% VSS with each tile's current at its pins | signoff_tile_5, signoff_top_4 |
-| power at the workload | about 100 mW (estimate in the plan) | 100.04 mW analysed with every tile at the busiest tile's 6.158 mW (an upper bound); about 75 mW with each tile at its own activity (estimate) | signoff_top_4, power_workload_1 |
+| array clock | port to flop 595 ps, skew 100 ps | latency met and skew missed at SS. Flat timing of the routed array gives 402.7 to 547.4 ps with skew 144.8 ps (tile flops 402.7 to 481.1 ps, the top's registers 425.8 to 547.4 ps), and 250.6 to 345.4 ps with skew 94.8 ps at FF. Sign-off's port skew 41.9 ps (limit 50.9) and clock slew 53.3 ps (limit 60) pass | top_route_4, signoff_top_4 |
+| slew | 200 ps | tile met, top 179 pins over at SS (10 at TT, 9 at FF), worst 243.7 ps | signoff_top_4 |
+| static IR drop | 1% tile, 2% top | tile 0.49% VDD and 0.52% VSS, top 0.86% VDD and 0.73% VSS with each tile's current at its pins | signoff_tile_5, signoff_top_4 |
+| power at the workload | about 100 mW (estimate in the plan) | 100.04 mW analysed with every tile at the busiest tile's 6.158 mW (an upper bound), about 75 mW with each tile at its own activity (estimate) | signoff_top_4, power_workload_1 |
 | coverage | 90% of lines and branches | pass at both levels | signoff_top_4, signoff_tile_5 |
 | mutants | 26 of 30, 14 of 20 in control | pass at both levels | signoff_top_4, signoff_tile_5 |
-| tile models against flat timing | within 10 ps at every tile-boundary endpoint | missed: 60 of 7,808 checks over 10 ps at SS and 30 at FF, all on the hops from `scan_out[0]` and `scan_out[2]` (worst -31.2 ps); every other class within 9.7 ps (2,845 over on the third pass before the models were rewritten) | top_route_4, flat_timing_2 |
-| sign-off | SIGNOFF PASS at both levels | tile: **SIGNOFF PASS** (`--record`); top: **SIGNOFF FAIL**, failed slack (hold on `in_data`) and clocks (stale pending rows only), open electrical (slew) and record; crossings, equiv, rtl, gatesim, power, ir, drc (228 of 1,140 windows), lvs, levels and goals pass | signoff_tile_5, signoff_top_4 |
+| tile models against flat timing | within 10 ps at every tile-boundary endpoint | missed. 60 of 7,808 checks are over 10 ps at SS and 30 at FF, all on the hops from `scan_out[0]` and `scan_out[2]` (worst -31.2 ps). Every other class is within 9.7 ps (2,845 were over on the third pass, before the models were rewritten) | top_route_4, flat_timing_2 |
+| sign-off | SIGNOFF PASS at both levels | tile **SIGNOFF PASS** (`--record`). Top **SIGNOFF FAIL**, with slack (hold on `in_data`) and clocks (stale pending rows only) failed and electrical (slew) and record open. Crossings, equiv, rtl, gatesim, power, ir, drc (228 of 1,140 windows), lvs, levels and goals pass | signoff_tile_5, signoff_top_4 |
 
 ## Closed and open
 
 Closed:
 
-- The specification, the interface specification and the review of the plan, each
-  fault of the review with its fix and its covering run.
+- The specification, the interface specification and the design review, which gives
+  each fault of the plan its fix and its covering run.
 - The RTL of both levels at full size (`CTX_DEPTH` = 20), frozen at commit c246204
   (run record rtl_freeze). The bench passes bit-exactly against the reference model,
   the throughput goal is met, and coverage and mutants pass at both levels in CI.
 - The tile from RTL to GDS, signed off (runs tile_route_2, signoff_tile_4 and
-  signoff_tile_5). Its views are committed in `views/`: the abstract from the routed
-  ECO database, and Liberty at SS, TT and FF written from the routed tile's own timing
-  tables (run flat_timing_2).
-- The top's clock as the specification's Clocking section now sets it: a scripted
-  H-trunk of BUFx12f from the north-centre pin to the eight tile pins, with the top's
-  registers and clock gates on taps of each column's region and the tree builder only
-  below them (record top_cts_6). On the routed fourth pass the array's latency is
-  within 595 ps, port skew and clock slew pass sign-off, and the third pass's hold
-  misses at FF on scan inputs are gone.
+  signoff_tile_5). Its views are committed in `views/`. The abstract comes from the
+  routed ECO database, and the Liberty at SS, TT and FF is written from the routed
+  tile's own timing tables (run flat_timing_2).
+- The top's clock as the specification's Clocking section now sets it. A scripted
+  H-trunk of BUFx12f runs from the north-centre pin to the eight tile pins. The top's
+  registers and clock gates sit on taps of each column's region, and the tree builder
+  works only below them (record top_cts_6). On the routed fourth pass the array's
+  latency is within 595 ps, port skew and clock slew pass sign-off, and the third
+  pass's hold misses at FF on scan inputs are gone.
 - The context image's SRAM is clocked by `clk` again, so crossings, equiv, rtl (every
   register paired), the gate-level runs, power and ir pass (run signoff_top_4). The
-  rtl check's 198 unpartnered registers of the third pass were analysed (record
-  rtl_partners_1).
-- Clock gates beside their registers and one repeater per tile column on each
+  198 registers that the rtl check could not pair on the third pass were analysed
+  (record rtl_partners_1).
+- Clock gates beside their registers, and one repeater per tile column on each
   broadcast to the tiles. With them and the new tree, setup at SS went from -32.4 ps
   (clock-gate enables) to +0.44 ps, and the worst slew from 443.9 ps to 243.7 ps.
 - The whole array's scan shift (four chains of 10,635 to 10,644 flops) and the
@@ -90,75 +89,83 @@ Open:
 
 - The top is not signed off (run signoff_top_4). Hold from `in_data` misses by up to
   11.5 ps, because the flow gave the `clk` inputs 25 ps more minimum delay than
-  sign-off; the constraints no longer do (commit a71639d, not yet run). 179 pins at
-  SS stay over the slew limit; the worst are a ring lane between the rows' ends and
-  buffers of the flow's repair on long nets. `signoff/pending` lists each with its figure.
-- The array's clock skew is 144.8 ps against 100 ps: the regions' tap stages were set
+  sign-off did. The constraints no longer do (commit a71639d, not yet run). 179 pins
+  at SS stay over the slew limit. The worst are a ring lane between the rows' ends and
+  buffers that the flow's repair put on long nets. `signoff/pending` lists each miss
+  with its figure.
+- The array's clock skew is 144.8 ps against 100 ps. The regions' tap stages were set
   on placement parasitics, and routing made the top's registers some 50 ps later than
-  the tiles'. The counts are now set from the routed flat timing (commit a71639d, not
-  yet run).
+  the tiles'. The stage counts now come from the routed flat timing (commit a71639d,
+  not yet run).
 - The tile models miss flat timing on the `scan_out[0]` and `scan_out[2]` hops, whose
   pins sit behind 3.1 and 0.55 kOhm of the tile's own wire (run flat_timing_2). The
-  top's flow of the fourth pass still read the earlier Liberty; sign-off read the new.
+  top's flow of the fourth pass still read the earlier Liberty, while sign-off read the
+  new one.
 - The ECO stage (`make -f flow/top/top.mk top-eco`) has not been run to the end, and
   its incremental route is not yet bounded.
 - `make signoff` has not been run end to end from a clean checkout. The top's detailed
   route alone takes 2 h 31 min on 14 threads, so the whole rebuild does not yet fit a
   working session.
-- The power figure of sign-off counts every tile at the busiest tile's power; the
-  array's power with each tile at its own activity (about 75 mW) is an estimate.
+- Sign-off's power figure counts every tile at the busiest tile's power. The array's
+  power with each tile at its own activity (about 75 mW) is an estimate.
 - The 81 flops on `reg_clk` and the four reset-synchronizer flops are not on any scan
   chain.
-- The top holds about 29,900 cells at synthesis, under its 32,000 ceiling; most of it
-  is the spine context, the central file's ports and the feeders' FIFOs that the
-  specification asks for.
+- The top holds about 29,900 cells at synthesis, under its 32,000 ceiling. Most of
+  them are in the spine context, the central file's ports and the feeders' FIFOs that
+  the specification asks for.
 
 ## Documents
 
-- `doc/specification.rst`: the plan, with floorplan, clocking and the derived budgets
-- `doc/interface.rst`: ports, registers and behaviour, the contract for the RTL and the bench
-- `doc/design_review.rst`: the review of the plan, each fault with its fix and covering run
-- `doc/integration.rst`: notes for chip integration
-- `runs/`: the table of runs and a record of each run that decided something
+- The plan, with its floorplan, clocking and derived budgets, is
+  `doc/specification.rst`.
+- The ports, registers and behaviour are in `doc/interface.rst`, the contract for the
+  RTL and the bench.
+- The design review in `doc/design_review.rst` lists each fault of the plan with its
+  fix and covering run.
+- Notes for chip integration are in `doc/integration.rst`.
+- `runs/` holds the table of runs and a record of each run that decided something.
 
 ## Tools
 
 The project needs the installed ASAP7 kit, OpenROAD-flow-scripts, Yosys with
 `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout, ImageMagick
-(for the pictures only), Python 3 with pytest, and the machine's `signoff` command,
-which is the project's sign-off. Only `SIGNOFF PASS` from `signoff run` counts as
-signed off.
+(for the pictures only), Python 3 with pytest, and the machine's `signoff` command.
+That command is the project's sign-off, and only `SIGNOFF PASS` from `signoff run`
+counts as signed off.
 
 ## Building and testing
 
-The test command, which CI runs on a clean checkout through `.ci/run`:
+CI runs the test command on a clean checkout through `.ci/run`:
 
     make test
 
-It runs, four at a time, the model's tests, a check that the committed bench cases
-are what the generator writes, `signoff run --only lock,design,bench,coverage,mutants`
-at both levels, the four-state reset simulation of the RTL, the tile's flow through
-global placement held to the floorplan and scan targets, a shift through the tile's
-four scan chains, and `signoff run --early` on the globally placed tile and the
-synthesized top.
+It runs the following, four jobs at a time:
+
+- the model's tests, and a check that the committed bench cases are what the
+  generator writes
+- `signoff run --only lock,design,bench,coverage,mutants` at both levels
+- the four-state reset simulation of the RTL
+- the tile's flow through global placement, held to the floorplan and scan targets,
+  and a shift through the tile's four scan chains
+- `signoff run --early` on the globally placed tile and the synthesized top
 
 | target | what it does |
 |---|---|
-| `make signoff` | rebuilds both levels to GDS and signs them off, in two chains side by side: the tile's flow, ECO stage, sign-off and views, and the top's flow on the committed views in `views/`; `views-check` then requires the rebuilt tile's views to equal the committed ones. Then the top's sign-off, the project checks and the hand-off views. It lists the steps that failed, and each step's log and time is kept in `build/signoff_steps/` |
-| `make handoff` | collects, from the databases that the last sign-off runs judged, the tile's LEF, GDS and Liberty at SS, TT and FF and both levels' GDS, netlist, SPEF per corner and SDC per mode and corner into `build/handoff/`, with a manifest of each file's source, sha256 and sign-off verdict; `HANDOFF_BUILD` may name another build folder |
+| `make signoff` | rebuilds both levels to GDS and signs them off. Two chains run side by side, the tile's (flow, ECO stage, sign-off and views) and the top's (flow on the committed views in `views/`). `views-check` then requires the rebuilt tile's views to equal the committed ones. The top's sign-off, the project checks and the hand-off views follow. The failed steps are listed at the end, and each step's log and time is kept in `build/signoff_steps/` |
+| `make handoff` | collects the tile's LEF, GDS and Liberty at SS, TT and FF, and both levels' GDS, netlist, SPEF per corner and SDC per mode and corner, from the databases that the last sign-off runs judged. They go into `build/handoff/` with a manifest of each file's source, sha256 and sign-off verdict. `HANDOFF_BUILD` may name another build folder |
 | `make handoff-retime` | times the top from those views alone in OpenSTA (func and shift at SS, TT and FF) and prints worst slack and TNS of setup and hold, to compare with the table above (run handoff_1) |
 | `make project-checks` | floorplan, Vt share, clock tree, flat timing, scan shift of the whole array and the four-state check on the finished layouts |
 | `make cases` | regenerates the bench cases in `tests/cases/` from the reference model |
 | `make tile-place`, `make top-place` | runs the flow of a level through placement under `build/` |
-| `make early` | constraints and taps of both levels before routing |
-| `make views` | the tile's abstract and its Liberty at SS, TT and FF, one corner a session, into `build/views/` |
+| `make early` | checks constraints and taps of both levels before routing |
+| `make views` | writes the tile's abstract and its Liberty at SS, TT and FF into `build/views/`, one corner a session |
 | `make views-update` | copies those views into `views/`, which the top's flow reads by default |
-| `make views-update-lib` | renews the Liberty in `views/` alone, leaving the abstract as committed |
-| `make flat-timing` | flat timing of the array against the top's model-based timing, with the array's clock latency and skew |
-| `make scan-sim-top`, `make fourstate-netlist` | the shift through the whole array's chains and the four-state check, on the databases of a chosen stage |
-| `make -f flow/top/top.mk top-eco` | the top's ECO stage on its routed database: SRAM clocks, then slew and hold repair against the committed SDC and a sign-off run's extraction, then an incremental route (started once on the third pass and stopped; not yet run to the end) |
+| `make views-update-lib` | renews the Liberty in `views/` alone and leaves the abstract as committed |
+| `make flat-timing` | compares flat timing of the array with the top's model-based timing, and gives the array's clock latency and skew |
+| `make scan-sim-top`, `make fourstate-netlist` | run the shift through the whole array's chains and the four-state check on the databases of a chosen stage |
+| `make -f flow/top/top.mk top-eco` | runs the top's ECO stage on its routed database. SRAM clocks come first, then slew and hold repair against the committed SDC and a sign-off run's extraction, then an incremental route. It was started once on the third pass and stopped, and has not yet run to the end |
 | `make self-tests` | shows the project's own checks failing on a planted fault |
 
 `build/` holds every result and is never committed. `views/` holds the tile's
-abstract and Liberty as the top's flow reads them; they are generated by
-`make views-update` (the Liberty alone by `make views-update-lib`).
+abstract and Liberty as the top's flow reads them. `make views-update` generates them,
+and `make views-update-lib` the Liberty alone.
