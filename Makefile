@@ -1,13 +1,13 @@
-# gaspeite-cgra: cases, tests, flows and sign-off, run from the project's root
+# gaspeite-cgra top-level targets
 
 SHELL  := /bin/bash
 PYTHON ?= python3
-# Jobs for sign-off, which builds nothing: runs signoff_tile_1 (6 jobs) and
+# Sign-off jobs. The count changes no figure, since runs signoff_tile_1 (6 jobs) and
 # signoff_tile_2 (4 jobs) read the same figures from one database.
 CORES  ?= 4
 
 TILE_RESULTS := build/flow_tile/results/asap7/cgra_tile/base
-# The routed tile after its ECO stage, which every later step reads
+# Routed tile after its ECO
 TILE_FINAL   := build/flow_tile/results/asap7/cgra_tile/eco
 TOP_RESULTS  := build/flow_top/results/asap7/cgra_top/base
 
@@ -18,12 +18,12 @@ TOP_RESULTS  := build/flow_top/results/asap7/cgra_top/base
 
 all: test
 
-# Bench cases and the reference model
+# Bench cases and model
 
 cases:
 	$(PYTHON) model/cases.py tests/cases
 
-# The committed cases must be what the generator writes today.
+# Committed cases against the generator
 cases-check:
 	rm -rf build/cases
 	mkdir -p build/cases
@@ -33,7 +33,7 @@ cases-check:
 model-test:
 	$(PYTHON) -m pytest -q tests
 
-# Sign-off of the sources: lock, design, bench and mutants at both levels
+# Source sign-off at both levels
 
 bench: bench-top bench-tile
 
@@ -51,7 +51,7 @@ tile-place:
 tile-check: tile-place
 	$(MAKE) -C flow tile-check
 
-# CI's tile ends at global placement, where the chains are stitched, and skips the
+# CI's tile stops at global placement, where the chains are stitched, and skips the
 # metrics reports. Repair and detailed placement are left to the full flow.
 TILE_GLOBAL_PLACE := $(TILE_RESULTS)/3_3_place_gp.odb
 
@@ -70,7 +70,7 @@ top-place:
 top-check: top-place
 	$(MAKE) -f flow/top/top.mk top-check
 
-# Constraints and taps before routing: the placed tile and the synthesized top
+# Early sign-off before routing
 
 early: early-tile early-top
 
@@ -80,8 +80,7 @@ early-tile: tile-place
 early-top: top-netlist
 	signoff run signoff/cgra_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -D views=views -j $(CORES)
 
-# Project checks that sign-off does not make: a four-state simulation in which no
-# control output is unknown after reset, and a shift through every scan chain
+# Four-state and scan simulation
 
 fourstate-rtl:
 	tests/fourstate/run.sh --rtl-only
@@ -92,8 +91,8 @@ fourstate:
 scan-sim: tile-place
 	$(PYTHON) tests/scan/run.py
 
-# The same on the databases as they are, nothing rebuilt: 6_final when present, else
-# 3_place, or as FLOW_STAGE, TILE_FLOW, TOP_FLOW, TILE_ODB and TOP_ODB choose
+# The same on the built databases, nothing rebuilt (6_final, else 3_place, unless
+# FLOW_STAGE, TILE_FLOW, TOP_FLOW, TILE_ODB or TOP_ODB choose others)
 .PHONY: scan-sim-top fourstate-netlist
 scan-sim-top:
 	$(PYTHON) tests/scan/run.py --top
@@ -101,14 +100,12 @@ scan-sim-top:
 fourstate-netlist:
 	tests/fourstate/run.sh --netlist-only
 
-# Toggle rates of each tile in the top's workload, from an RTL run of its bench, over the
-# whole run, the kernel and the steady window that sign-off takes the power over
+# Tile toggle rates
 .PHONY: tile-activity
 tile-activity:
 	$(PYTHON) scripts/tile_activity.py --threads $(CORES)
 
-# Each check is seen to fail on a bad input: these runs plant one and pass when the
-# check fails.
+# Self-tests: each plants a fault and passes when its check fails
 self-tests:
 	tests/fourstate/run.sh --self-test
 	$(PYTHON) tests/scan/run.py --self-test
@@ -120,9 +117,7 @@ self-tests:
 		--tile-netlist $(VIEWS_WORK)/cgra_tile.v --tile-spef $(VIEWS_WORK)/cgra_tile_ss.spef \
 		--tile-lib $(VIEWS_WORK)/cgra_tile_ss.lib
 
-# Tile hand-off views: the abstract with the M6 band open, and Liberty at SS, TT and
-# FF, each written in a session of its own with its data arcs timed from the routed
-# tile; then flat timing of the array against the top's model-based timing
+# Tile views and flat timing
 
 PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 VIEWS_STAGE   ?= 6_final
@@ -148,10 +143,9 @@ tile-lef: $(VIEWS_ODB)
 
 tile-lib: $(addprefix tile-lib-,$(VIEWS_CORNERS))
 
-# write_timing_model gives the pins and their capacitance. Its checks are scalars, it
-# writes one clock-to-output arc (the latest) and the insertion delay of an ideal clock
-# edge, so the clock pin's and every data pin's arcs are replaced by tables of the
-# tile's own timing.
+# Every arc of the model is replaced by tables of the tile's own timing, keeping only
+# its pins and capacitances. write_timing_model gives scalar checks, one clock-to-output
+# arc (the latest) and the insertion delay of an ideal clock edge.
 $(addprefix tile-lib-,$(VIEWS_CORNERS)): tile-lib-%: $(VIEWS_ODB)
 	$(VIEWS_ENV) VIEWS_CORNER=$* $(if $(VIEWS_SPEF),VIEWS_SPEF=$(VIEWS_SPEF)) \
 		openroad -no_splash -exit flow/views/liberty.tcl > $(VIEWS_WORK)/liberty_$*.log 2>&1 \
@@ -180,8 +174,8 @@ $(addprefix flat-timing-,$(FLAT_CORNERS)): flat-timing-%:
 		--tile-netlist $(VIEWS_WORK)/cgra_tile.v --tile-spef $(VIEWS_WORK)/cgra_tile_$*.spef \
 		--tile-lib $(VIEWS_WORK)/cgra_tile_$*.lib
 
-# Committed views: the top's flow reads these unless TILE_VIEWS names others.
-# views-update-lib renews the Liberty alone and leaves the abstract as committed.
+# Committed views
+# views-update-lib renews the Liberty alone.
 .PHONY: views-update-lib
 
 views-update: views views-update-lib
@@ -192,24 +186,18 @@ views-update-lib: tile-lib
 	$(foreach corner,$(VIEWS_CORNERS),cp $(VIEWS_WORK)/cgra_tile_$(corner).lib views/cgra_tile_$(corner).lib;)
 
 # Full build and sign-off
-# Both levels from RTL to GDS, the tile's views, sign-off of each level, the project's
-# own checks, then the hand-off views and their re-timing. Two chains run side by side
-# so that the rebuild fits a working day: the tile's (flow, ECO, then its sign-off
-# beside its views) and the top's, whose flow reads the committed tile views from its
-# first step. views-check then requires the views written from the rebuilt tile to
-# equal the committed ones, so that the top was built on this tile; the top's sign-off
-# and flat timing read the rebuilt views. Each step leaves a stamp in build/signoff_steps
-# when it ends, failed or not, so every step runs even when an earlier one fails, and
-# the target fails at the end with the list of failed steps. The tile's chain runs at a
-# lower priority, since the top's is the longer one; thread counts are pinned per stage,
-# so priority changes times and not results.
+# The tile's chain and the top's run side by side so the rebuild fits a working day,
+# and the top's flow reads the committed tile views. views-check then requires the
+# rebuilt tile's views to equal them, so the top was built on this tile. Each step
+# leaves a stamp when it ends, failed or not, so every step runs and the target fails
+# at the end with the list. The tile's chain runs at a lower priority, which changes
+# times only, because thread counts are pinned per stage.
 SIGNOFF_VIEWS := $(CURDIR)/build/views/6_final
 SIGNOFF_LOG   := build/signoff_steps.txt
 S             := build/signoff_steps
 TILE_NICE     := nice -n 10
 
-# $(call signoff_step,NAME,COMMAND): run COMMAND, note NAME as failed if it fails, with
-# each step's start and end times in build/signoff_steps/NAME
+# $(call signoff_step,NAME,COMMAND)
 signoff_step = @echo "[$$(date +%T)] start $(1)"; date +%s > $(S)/$(1).start; \
 	{ $(2); } > $(S)/$(1).log 2>&1 || echo $(1) >> $(SIGNOFF_LOG); \
 	date +%s > $@; echo "[$$(date +%T)] end $(1) ($$(( $$(cat $@) - $$(cat $(S)/$(1).start) )) s)"
@@ -239,7 +227,7 @@ $(S)/signoff-tile: $(S)/tile-eco
 $(S)/views: $(S)/tile-eco
 	$(call signoff_step,views,$(TILE_NICE) $(MAKE) -j 3 views VIEWS_STAGE=6_final)
 
-# The rebuilt tile's views against the committed ones, which the top's flow read
+# Rebuilt views against committed ones
 $(S)/views-check: $(S)/views
 	$(call signoff_step,views-check,$(PYTHON) scripts/check_views_equal.py views $(SIGNOFF_VIEWS))
 
@@ -252,7 +240,7 @@ $(S)/signoff-top: $(S)/top-final $(S)/views
 $(S)/project-checks: $(S)/top-final $(S)/tile-eco $(S)/views
 	$(call signoff_step,project-checks,$(MAKE) project-checks TILE_VIEWS=$(SIGNOFF_VIEWS))
 
-# Flat timing reads the top's netlist and SPEF from its sign-off run
+# Needs the top's sign-off SPEF
 $(S)/flat-timing: $(S)/signoff-top
 	$(call signoff_step,flat-timing,$(MAKE) -j 2 flat-timing VIEWS_STAGE=6_final)
 
@@ -262,7 +250,7 @@ $(S)/handoff: $(S)/signoff-top $(S)/signoff-tile
 $(S)/handoff-retime: $(S)/handoff
 	$(call signoff_step,handoff-retime,$(MAKE) handoff-retime)
 
-# Project checks on the finished layouts, which sign-off does not make
+# Checks on final layouts
 project-checks:
 	$(MAKE) -C flow tile-check ODB=$(CURDIR)/$(TILE_FINAL)/6_final.odb
 	$(MAKE) -C flow tile-vt ODB=$(CURDIR)/$(TILE_FINAL)/6_final.odb
@@ -272,8 +260,7 @@ project-checks:
 	$(MAKE) scan-sim-top FLOW_STAGE=6_final TILE_ODB=$(CURDIR)/$(TILE_FINAL)/6_final.odb
 	$(MAKE) fourstate-netlist FLOW_STAGE=6_final TILE_ODB=$(CURDIR)/$(TILE_FINAL)/6_final.odb
 
-# Layout pictures for the README: the tile from the flow's own routing image, scaled
-# down to a 64-colour PNG
+# Layout pictures for the README
 TILE_REPORTS := build/flow_tile/reports/asap7/cgra_tile/eco
 
 tile-picture:
@@ -284,9 +271,7 @@ TOP_REPORTS := build/flow_top/reports/asap7/cgra_top/base
 top-route-picture:
 	convert $(TOP_REPORTS)/final_routing.webp.png -resize 900x -colors 64 PNG8:doc/images/cgra_top_route.png
 
-# Hand-off views of each level, from the databases that the last sign-off runs
-# judged: the tile's LEF, GDS and Liberty at SS, TT and FF, and for both levels the
-# GDS, netlist, SPEF per corner and SDC per mode and corner, with a manifest.
+# Hand-off views from the last sign-off runs
 # HANDOFF_BUILD may name another build folder, which is only read.
 HANDOFF_BUILD ?= build
 HANDOFF       ?= build/handoff
@@ -294,7 +279,7 @@ HANDOFF       ?= build/handoff
 handoff:
 	HANDOFF_BUILD=$(HANDOFF_BUILD) HANDOFF_OUT=$(HANDOFF) PROJECT_ROOT=$(CURDIR) tclsh scripts/handoff.tcl
 
-# The top re-timed on the handed-off views alone, func and shift at SS, TT and FF
+# Re-timing on the hand-off views
 RETIME_CORNERS ?= ss tt ff
 RETIME_MODES   ?= func shift
 RETIME_OUT     ?= build/handoff_retime
@@ -311,11 +296,11 @@ handoff-retime:
 		grep '^retime' $(RETIME_OUT)/$${mode}_$$corner.log || true; \
 	done; done; exit $$status
 
-# Continuous integration: the README's test command
+# Continuous integration
 
-# The tile's placement and its checks come first, beside the two function runs, since
-# together they take longest. The fourth job runs the top's early check and the short
-# checks until the tile's checks need it.
+# The tile's placement and checks start first, beside the two bench runs, since they
+# take longest. The fourth job runs the top's early check and the short checks until
+# the tile's checks need it.
 test ci:
 	$(MAKE) -j 4 --output-sync=target ci-checks
 

@@ -1,4 +1,4 @@
-# Physical flow of the hardened tile, run from the project's root as make -C flow TARGET
+# cgra_tile physical flow (make -C flow TARGET)
 
 FLOW_HOME    ?= /opt/orfs/flow
 PROJECT_ROOT := $(realpath $(CURDIR)/..)
@@ -6,19 +6,19 @@ TILE_WORK    ?= $(PROJECT_ROOT)/build/flow_tile
 TILE_VARIANT ?= base
 
 # Thread counts
-# Global placement and detailed routing come out differently on another thread count,
-# and every later stage inherits the difference. So each stage that writes the tile's
-# database runs on the count of the recorded runs (tile_route_2 and tile_eco_2), and a
-# count given by the caller is ignored. Reports write no database and take CHECK_THREADS.
+# Stages that write the database run on the counts of runs tile_route_2 and
+# tile_eco_2 whatever the caller gives, because global placement and detailed routing
+# change with the count and every later stage inherits the difference. Reports write
+# no database and take CHECK_THREADS.
 override TILE_THREADS     := 8
 override TILE_ECO_THREADS := 4
 CHECK_THREADS ?= 4
 
-# The platform sets its own list, so ours goes on the command line. DFFHQx4 has no
-# scan twin, and clock gates come only from the RTL's wrapper.
+# Don't-use list on the command line, since the platform sets its own. DFFHQx4 has
+# no scan twin, and clock gates come only from the RTL's wrapper.
 TILE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
 
-# ORFS's own makefile does not build stages in parallel, whatever -j the caller has.
+# ORFS runs on one job whatever -j the caller has, since its stages do not build in parallel
 # $(call tile_orfs,VARIANT,THREADS)
 tile_orfs = $(MAKE) -j 1 -C $(FLOW_HOME) --no-print-directory \
 	DESIGN_CONFIG=$(PROJECT_ROOT)/flow/tile/config.mk \
@@ -57,7 +57,7 @@ tile-route:
 tile-final:
 	$(TILE_ORFS) finish
 
-# ECO on the routed tile, as a variant of its own that starts from the final database
+# ECO from the final database
 TILE_ECO_RESULTS = $(TILE_WORK)/results/asap7/cgra_tile/eco
 TILE_ORFS_ECO = $(call tile_orfs,eco,$(TILE_ECO_THREADS))
 
@@ -85,6 +85,6 @@ tile-clock:
 	$(TILE_ORFS_CHECK) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/clock_report.tcl \
 		CHECK_ODB=$(or $(ODB),$(TILE_RESULTS)/4_cts.odb) $(if $(ROUTED),ROUTED=$(ROUTED))
 
-# STAGE=synth, floorplan, place, cts or route cleans that stage and what follows it in ORFS
+# STAGE=synth, floorplan, place, cts or route cleans that stage and the later ones
 tile-clean:
 	$(TILE_ORFS) clean_$(or $(STAGE),all)

@@ -1,4 +1,4 @@
-# Floorplan and scan check of the placed tile, run through make -C flow tile-check
+# Tile floorplan and scan check
 
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
@@ -32,7 +32,7 @@ result [expr {[on_grid $height 2.16] && [on_grid $width 0.432]}] \
 set aspect [expr {$width / $height}]
 result [expr {abs($aspect - 2.0) <= 0.1}] [format "aspect %.3f (2 within 5%%)" $aspect]
 
-# Starting utilization: cell area with scan, as the outline took it, over the core
+# Starting utilization
 set start [odb::dbDoubleProperty_find $block cgra_start_cell_area]
 if {$start eq "NULL"} {
     result 0 "starting cell area recorded in the database"
@@ -41,7 +41,7 @@ if {$start eq "NULL"} {
     result [expr {abs($utilization - 56.0) <= 1.0}] [format "starting utilization %.2f%% (56 within 1)" $utilization]
 }
 
-# M6 band: blocked over the middle third, with no supply or pin on M6 inside it
+# M6 band
 set m6 [$tech findLayer M6]
 set band_low [expr {[$die yMin] + [$die dy] / 3}]
 set band_high [expr {[$die yMin] + 2 * [$die dy] / 3}]
@@ -72,7 +72,7 @@ foreach bterm [$block getBTerms] {
 }
 result [expr {$intruders == 0}] "no M6 supply wire or pin in the band ($intruders found)"
 
-# Pins: edge, layer and place of every signal port
+# Pins
 proc pin_box {bterm} {
     set boxes {}
     foreach bpin [$bterm getBPins] { lappend boxes {*}[$bpin getBoxes] }
@@ -118,7 +118,7 @@ for {set i 0} {$i < 32} {incr i} {
 }
 result [expr {[llength $misaligned] == 0}] "lane partners on one track ([llength $misaligned] apart: [lrange $misaligned 0 3])"
 
-# Scan: every flop a scan flop, four chains traced from scan_in to scan_out
+# Scan chains
 set scan_flops {}
 set plain {}
 foreach inst [$block getInsts] {
@@ -128,7 +128,7 @@ foreach inst [$block getInsts] {
 }
 result [expr {[llength $plain] == 0}] "no flop without scan ([llength $plain]: [lrange $plain 0 3])"
 
-# The next SI or scan port behind a net, through buffers and inverters only
+# Next SI or scan port
 proc next_in_chain {net} {
     set seen {}
     set todo [list $net]

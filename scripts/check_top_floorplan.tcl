@@ -1,4 +1,4 @@
-# Floorplan rules of cgra_top on a placed database: tiles, SRAMs, spine, pins, grid and layers
+# cgra_top floorplan check
 
 set project [file dirname [file dirname [file normalize [info script]]]]
 source $project/flow/top/geometry.tcl
@@ -87,7 +87,7 @@ foreach row [list $upper $lower] {
   }
 }
 
-# Spine between the rows, at least the height that its busiest cut needs
+# Spine height
 set spine_bottom [$bbox(u_tile7) yMax]
 set spine_top [$bbox(u_tile0) yMin]
 set spine [um [expr {$spine_top - $spine_bottom}]]
@@ -95,7 +95,7 @@ lassign [top_geometry::spine_height $top_geometry::m6_strap_share] needed wires
 check [expr {$spine >= $needed - 0.01 && $spine >= 48.0}] \
   [format "spine %.3f um tall, at least %.2f for %d wires at 60%% and 48" $spine $needed $wires]
 
-# North edges face the spine: each tile's clk pin lies on the edge next to the spine
+# North edges face the spine
 foreach name [concat $upper $lower] {
   set clk [[$tile($name) findITerm clk] getBBox]
   if {$name in $upper} {
@@ -106,7 +106,7 @@ foreach name [concat $upper $lower] {
   check $ok "$name pin edge faces the spine"
 }
 
-# Mirrored rows: every pin of an upper tile has its lower partner at the same x
+# Mirrored rows
 foreach top_name $upper bottom_name $lower {
   set worst 0
   foreach iterm [signal_iterms $tile($top_name)] {
@@ -183,7 +183,7 @@ foreach {role side band orient} [top_geometry::sram_slots] {
   lassign [dict get $bands $band] low high
   check [expr {[$box yMin] >= $low && [$box yMax] <= $high}] "$role level with the $band band"
 
-  # pin edge towards the array, with room for hold buffers in front of it
+  # pin edge towards the array
   set pins_west 1e12
   set pins_east -1e12
   foreach iterm [signal_iterms $sram($role)] {
@@ -210,7 +210,7 @@ foreach {role side band orient} [top_geometry::sram_slots] {
   check [expr {$room >= 5.0 * $dbu}] [format "%s has %.2f um free in front of its pins (5)" $role [um $room]]
 }
 
-# Pins: streams at the spine's height, clk in the middle channel of the north edge
+# Top pins
 set middle_west [$bbox(u_tile1) xMax]
 set middle_east [$bbox(u_tile2) xMin]
 set misplaced {}
@@ -231,7 +231,7 @@ foreach bterm [$block getBTerms] {
 }
 check [expr {[llength $misplaced] == 0}] "pin sides ([llength $misplaced] misplaced: [lrange $misplaced 0 5])"
 
-# Grid: mesh on M8 and M9, tiles joined through M7, nothing of the top on M6 over a tile
+# Power grid
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   set layers {}
@@ -269,8 +269,8 @@ foreach net_name {VDD VSS} {
     check [expr {$count > 0}] "$name $net_name pins joined to M7 ($count vias)"
   }
 }
-# Before global routing the tiles' outer thirds are closed on M6 (tile_cover.tcl);
-# no M6 obstruction may reach into a tile's band, the middle third of its height.
+# M6 band left open
+# tile_cover.tcl closes only the tiles' outer thirds on M6.
 set band_blocked 0
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]

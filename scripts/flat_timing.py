@@ -296,8 +296,7 @@ def main():
     lonely = [r for r in results if r[5] is None]
     over = [r for r in compared if abs(r[5]) > args.limit]
 
-    # Each tile's clock pin: the insertion delay the model states against its registers
-    # in the flat session
+    # Tile clock pins, model insertion delay against the flat registers
     tree = [(tile, side, flat, model, model - flat) for tile, side, flat, model in insertion]
     tree_over = [r for r in tree if abs(r[4]) > args.limit]
 

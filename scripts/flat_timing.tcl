@@ -1,4 +1,4 @@
-# Slack at every tile-boundary pin of cgra_top, flat or on the tile's models (sta)
+# Tile-boundary slack of cgra_top, flat or on models (sta)
 
 foreach name {FLAT_VIEW FLAT_CORNER FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_OUT FLAT_REFERENCE_OUT PLATFORM_DIR PROJECT_ROOT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -50,9 +50,8 @@ report_parasitic_annotation
 
 # Clock reconvergence pessimism removal is off in both views. With it on, the
 # pins' own slack beyond a tile output read 60 to 70 ps above the worst path
-# through them in both views, and timing 800 outputs as paths took hours flat.
-# The common clock path of a boundary path lies in the top's tree in either view,
-# so both lose the same credit.
+# through them, and timing 800 outputs as paths took hours flat. Both views lose
+# the same credit, since a boundary path's common clock path lies in the top's tree.
 set ::sta_crpr_enabled 0
 
 # Constraints as sign-off reads them after the tree
@@ -64,9 +63,8 @@ foreach clock [all_clocks] {
 }
 
 # Array clock tree
-# Flat, every register of the top and of the tiles is a sink of clk, so latency
-# and skew are those of the whole array. The latency is midway between early and
-# late, which are written too for the tiles' insertion delay.
+# Flat, latency and skew are the whole array's. Early and late arrivals are
+# written too, for the tiles' insertion delay.
 proc extreme {vertex edge side clock} {
     set found {}
     dict for {key seconds} [::clock_arrival::edges $vertex $edge $side] {
@@ -95,10 +93,10 @@ if {$view eq "flat"} {
 
 # Clock references
 # The top's port delays count from the register nearest the mean clock arrival,
-# which flat timing takes over the tiles' registers too. Each view writes the
-# reference it took, and on the models each tile's clock pin, so the comparison
-# can take the difference of the references out and set each tile's insertion
-# delay against its registers in the flat session.
+# which the flat view takes over the tiles' registers too. Each view writes its
+# reference, and the models each tile's clock pin, so the comparison can take the
+# difference out and check each tile's insertion delay against its registers
+# in the flat view.
 proc arrivals {pin clock} {
     set vertex [lindex [$pin vertices] 0]
     set found {}
@@ -130,10 +128,9 @@ if {$view eq "model"} {
 close $reference_out
 
 # Boundary pins
-# The worst path through an input pin is the worst over the pins beyond it inside
-# the tile (on the models, the pin itself), and through an output the worst over
-# the pins beyond it outside. A sample of pins in two tiles is timed as paths
-# through the pin too, and must agree.
+# A pin's worst path is the worst over the pins beyond it, inside the tile for an
+# input (on the models, the pin itself) and outside for an output. A sample in two
+# tiles is timed as paths through the pin too, and must agree.
 proc vertex_slack {pins side} {
     set worst ""
     foreach pin $pins {
@@ -161,8 +158,7 @@ proc connected {net} {
     return $pins
 }
 
-# Walk back from a net through buffers and inverters: "port" for a top input
-# port, the register instance that launches it, or "" for anything else
+# Source of a net through buffers and inverters: "port", a register, or ""
 proc source_of {net} {
     for {set depth 0} {$depth < 8} {incr depth} {
         set driver ""

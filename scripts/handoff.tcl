@@ -1,4 +1,4 @@
-# Hand-off views of both levels, collected from a sign-off build, and their manifest (tclsh)
+# Hand-off views and manifest (tclsh)
 
 package require json
 
@@ -13,13 +13,12 @@ set root [file normalize $::env(PROJECT_ROOT)]
 set corners {SS TT FF}
 set modes {func shift}
 
-# An earlier hand-off goes first, so that a failed run leaves none behind
+# Old hand-off removed first, so a failed run leaves none
 file delete -force $out
 
 # Sign-off runs
-# Each level's report.json names the databases and views that its run judged, with
-# their sha256. The GDS, LEF and Liberty are taken from exactly those paths and must
-# still hash the same, so a view rebuilt since the run is refused.
+# The GDS, LEF and Liberty come from the paths in each level's report.json and must
+# still match its sha256, so a view rebuilt since the run is refused.
 proc read_report {level} {
     set path $::build/signoff/$level/report.json
     if {![file exists $path]} {
@@ -51,8 +50,7 @@ foreach level {cgra_tile cgra_top} {
 set tile_report [dict get $reports cgra_tile]
 set top_report [dict get $reports cgra_top]
 
-# File table: level, name, source under the build, sign-off report that hashed it
-# (or none), what the file is, and the basis of the figures that rest on it
+# File table: level, name, source, hashing report or none, description, basis
 set files {}
 set tile_gds [judged $tile_report build/flow_tile/*/6_final.gds]
 lappend files [list cgra_tile cgra_tile.lef [judged $top_report build/views/*/cgra_tile.lef] cgra_top \
@@ -94,7 +92,7 @@ foreach mode $modes {
     }
 }
 
-# Every source present before anything is copied
+# All sources present
 set missing {}
 foreach entry $files {
     lassign $entry level name source
@@ -107,7 +105,7 @@ if {[llength $missing]} {
     exit 1
 }
 
-# Views that a report hashed must be the ones it judged
+# Hashes unchanged since sign-off
 set stale {}
 foreach entry $files {
     lassign $entry level name source hashed_by
@@ -123,9 +121,9 @@ if {[llength $stale]} {
 }
 
 # Copy
-# Sign-off writes its constraints in ns, fF and kohm without saying so, while the
-# kit's Liberty is in ps. Each SDC gets a set_units line, so that a timer with other
-# units refuses it instead of reading 1.017 ns as 1.017 ps.
+# Each SDC gets a set_units line, because sign-off writes ns, fF and kohm without
+# saying so while the kit's Liberty is in ps. A timer with other units then refuses
+# it instead of reading 1.017 ns as 1.017 ps.
 foreach level {cgra_tile cgra_top} { file mkdir $out/$level }
 foreach entry $files {
     lassign $entry level name source
@@ -143,7 +141,7 @@ foreach entry $files {
     }
 }
 
-# Checkout and the sources each run judged
+# Checkout and judged sources
 set commit [exec git -C $root rev-parse HEAD]
 set dirty [exec git -C $root status --porcelain --untracked-files=no]
 set checkout [expr {$dirty eq "" ? "$commit, clean" : "$commit, with uncommitted changes"}]

@@ -1,4 +1,4 @@
-# cgra_top re-timed from the hand-off views alone: setup and hold of one mode at one corner (sta)
+# cgra_top re-timed on the hand-off views (sta)
 
 foreach name {RETIME_DIR RETIME_MODE RETIME_CORNER PLATFORM_DIR} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -33,8 +33,8 @@ if {![link_design cgra_top]} {
 }
 
 # Parasitics
-# A net left without parasitics would be timed as a bare pin, so every driver of a
-# net must be annotated. The clock tree's dummy loads (clkload*) drive no net.
+# Every driver of a net must be annotated, since a net without parasitics would be
+# timed as a bare pin. The clock tree's dummy loads (clkload*) drive no net.
 read_spef $top/cgra_top_$corner.spef
 sta::with_output_to_variable annotation_report { report_parasitic_annotation -report_unannotated }
 if {![regexp {Found (\d+) unannotated drivers} $annotation_report]} {
@@ -57,7 +57,7 @@ if {[llength $unannotated]} {
 }
 puts "retime: every driven net annotated, $floating driver pins without a net"
 
-# Constraints as sign-off applied them, with its analysis settings
+# Sign-off's constraints and settings
 set_cmd_units -time ns -capacitance fF -resistance kohm
 read_sdc $top/cgra_top_${mode}_$corner.sdc
 sta::set_analysis_type_cmd on_chip_variation

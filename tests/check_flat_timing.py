@@ -50,7 +50,7 @@ def shifted_setup(text, pin, amount):
     return text
 
 
-# One model session against the saved flat one
+# One model run against the saved flat one
 
 def run(args, name, lib_text=None, spoil=None):
     work = tempfile.mkdtemp(prefix=f"flat_{name}_", dir=args.scratch)

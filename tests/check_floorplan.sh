@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Floorplan check: passes on the placed tile, fails on a wrong setting and on a database without chains
+# Self-test of the tile floorplan check
 set -u
 cd "$(dirname "$0")/.."
 results=build/flow_tile/results/asap7/cgra_tile/${TILE_VARIANT:-base}

@@ -1,6 +1,5 @@
 #!/usr/bin/env bash
-# Top floorplan check: passes on the globally routed top, whose tiles' outer thirds are
-# closed on M6, and fails once an M6 obstruction reaches into a tile's band
+# Self-test of the top floorplan check
 set -u
 cd "$(dirname "$0")/.."
 results=build/flow_top/results/asap7/cgra_top/${TOP_VARIANT:-base}

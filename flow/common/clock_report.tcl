@@ -1,4 +1,4 @@
-# Clock latency and skew at the tile's flops, from the clk pin
+# Tile clock latency and skew
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -13,7 +13,7 @@ if {[info exists ::env(ROUTED)] && $::env(ROUTED) eq "1"} {
     estimate_parasitics -placement
 }
 
-# Latency of each flop's clock pin, midway between early and late, per corner
+# Flop latency per corner
 set misses 0
 dict for {clock pins} [::clock_arrival::latencies] {
     set by_corner {}

@@ -1,4 +1,4 @@
-# Placed or routed tile timing by mode, as sign-off reads the constraints
+# Tile timing report by mode
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -28,7 +28,7 @@ foreach corner $::env(CORNERS) {
 report_tns -digits 1
 report_wns -digits 1
 
-# Worst setup paths: start, end, slack and cell levels
+# Worst setup paths
 set paths [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack]
 foreach path $paths {
     set levels 0

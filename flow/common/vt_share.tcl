@@ -1,4 +1,4 @@
-# Threshold-voltage mix of a tile database
+# Threshold-voltage mix of a database
 
 read_db $::env(CHECK_ODB)
 

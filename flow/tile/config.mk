@@ -7,7 +7,7 @@ export DESIGN_NICKNAME = cgra_tile
 PROJECT_ROOT := $(realpath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 TILE_DIR     := $(PROJECT_ROOT)/flow/tile
 
-# Sources, as the tile's design file lists them
+# Sources
 ifndef TILE_RTL
 TILE_RTL := $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_ROOT)/designs/cgra_tile.json))
 endif
@@ -44,9 +44,9 @@ export PDN_TCL            = $(TILE_DIR)/pdn.tcl
 export POST_PDN_TCL       = $(TILE_DIR)/pins.tcl
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M6
-# Clocks keep M4 with M6 for their horizontal runs: on M5 and M6 alone, the tree's
-# double-spaced nets shared M6 with the reserved band and left 30 rounds of global
-# routing in overflow.
+# Clocks route from M4, so their horizontal runs have M4 beside M6. On M5 and M6
+# alone, the tree's double-spaced nets shared M6 with the reserved band and global
+# routing stayed in overflow for 30 rounds.
 export MIN_CLK_ROUTING_LAYER = M4
 
 # Placement
@@ -65,7 +65,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/clear_ndr.tcl
 export HOLD_SLACK_MARGIN      = 12
 export SETUP_SLACK_MARGIN     = 0
 # Repair after the tree and at global routing works on the worst tenth of the
-# failing endpoints. The full list took over an hour after the tree.
+# failing endpoints, because the full list took over an hour after the tree.
 export TNS_END_PERCENT        = 10
 export TILE_CTS_SETUP_ITERATIONS = 200
 export CTS_SNAPSHOTS          = 1

@@ -1,4 +1,4 @@
-# Repair after the tree, against port budgets taken at the tree's mean arrival
+# Repair after the clock tree
 
 set ::clock_tree_built 1
 source $::env(TILE_SDC)
@@ -7,8 +7,8 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Setup, then hold
-# Setup repair is bounded: after the tree it moved between -20 and -37 ps for
-# 40 minutes without settling, and hold repair must still follow.
+# Setup repair is capped at TILE_CTS_SETUP_ITERATIONS, because after the tree it
+# wandered between -20 and -37 ps for 40 minutes, and hold repair must still follow.
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
     -max_iterations $::env(TILE_CTS_SETUP_ITERATIONS) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose

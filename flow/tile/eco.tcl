@@ -1,12 +1,11 @@
-# ECO on the routed tile: port buffers on bare outputs, setup repair on the extracted
-# database, then an incremental route
+# ECO on the routed tile
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 source $::env(LAYER_PARASITICS_FILE)
 set block [ord::get_db_block]
 
-# Cells as routed, to find what the ECO adds or resizes
+# Masters before the ECO
 set routed_masters {}
 foreach inst [$block getInsts] { dict set routed_masters [$inst getName] [[$inst getMaster] getName] }
 
@@ -14,8 +13,8 @@ remove_fillers
 global_route -start_incremental
 
 # Bare output ports
-# Chains whose scan_out had no port buffer before stitching end on a flop's QN that
-# runs straight to the pin. Each gets a buffer beside the pin, as every other port has.
+# A chain whose scan_out had no port buffer before stitching ends on a flop's QN
+# wired straight to the pin. It gets the buffer that every other port has.
 set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set core [$block getCoreArea]
 set margin [expr {2 * [$block getDbUnitsPerMicron]}]
@@ -47,29 +46,29 @@ foreach bterm [$block getBTerms] {
 }
 global_connect
 
-# Setup repair against the final report's extraction
-# The flow's final report on its extraction gave -7.06 ps at SS in one run of the
-# tile (spine_q[3] to west_out[20]) and +2.97 ps in another; sign-off judges the
-# same paths within a few ps of it. Repair reads that extraction and keeps a margin.
-# Extracting again in this session left wires that the router could not read
-# (923,725 violations, then a crash on the clock net), so the SPEF is read instead.
+# Setup repair on the final extraction
+# The flow's final report read -7.06 ps at SS in one tile run (spine_q[3] to
+# west_out[20]) and +2.97 ps in another, and sign-off lands within a few ps of it,
+# so repair works on that SPEF with a 5 ps margin. The SPEF is read because
+# extracting again here left wires that the router could not read (923,725
+# violations, then a crash on the clock net).
 read_spef $::env(RESULTS_DIR)/6_final.spef
 report_worst_slack -max
 report_worst_slack -min
-# Pin swaps, clones and removed buffers rewire nets of cells that keep their master,
-# which the reroute below would not see, so repair only sizes and adds buffers.
+# Sizing and buffering only. Pin swaps, clones and removed buffers rewire nets of
+# cells that keep their master, which the reroute below would miss.
 repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
 report_worst_slack -max
 report_worst_slack -min
 
-# Slew repair on the same extraction
-# Sign-off of the rebuilt tile read 202.6 to 202.8 ps on six pins against the 200 ps
-# limit, where the flow's own check had none over; repair keeps 10% off the limit.
+# Slew repair, 10% under the limit
+# Sign-off of the rebuilt tile read 202.6 to 202.8 ps on six pins (limit 200 ps)
+# where the flow's own check found none over.
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 report_worst_slack -max
 report_worst_slack -min
 
-# Every new or resized cell is legalized and its nets rerouted; the rest stays
+# New and resized cells
 set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -83,7 +82,7 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 992 "[llength $changed] cells added or resized"
 
-# Legalize the new and resized cells only
+# Legalize changed cells only
 set locked {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $changed} {

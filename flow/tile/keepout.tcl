@@ -1,7 +1,7 @@
 # M6 band for the top's buses
 
-# The middle third of the height on M6 belongs to the top, which runs the input
-# buffers' buses over the tile rows there. Neither signals nor the grid may use it.
+# The top runs the input buffers' buses over the tile on M6 in the middle third of
+# its height, so the tile's own signals and grid stay out of it.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set third [expr {([$die yMax] - [$die yMin]) / 3}]

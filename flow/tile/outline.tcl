@@ -1,7 +1,7 @@
 # Tile outline from the cell area with scan
 
-# The starting area counts every flop as its scan twin, so that the core
-# keeps the set utilization after the swap.
+# Every flop counts as its scan twin, so the core keeps the set utilization
+# after the swap.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -15,7 +15,7 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 
-# Die on a 2.16 um by 0.432 um grid, core 1.08 um inside it
+# Die on a 0.432 by 2.16 um grid, core 1.08 um inside
 set utilization [expr {$::env(TILE_UTILIZATION) / 100.0}]
 set aspect $::env(TILE_ASPECT)
 set margin 1.08
@@ -36,5 +36,5 @@ set start_util [expr {100.0 * $cell_area / (($width - 2 * $margin) * ($height - 
 utl::info FLW 901 [format "tile outline %.3f x %.3f um, cell area with scan %.1f um2, utilization %.2f%%" \
     $width $height $cell_area $start_util]
 
-# Kept in the database for the floorplan check
+# Kept for the floorplan check
 odb::dbDoubleProperty_create $block cgra_start_cell_area $cell_area

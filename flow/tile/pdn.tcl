@@ -5,8 +5,8 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Rails on M1 and M2, M5 straps over the whole height, M6 straps and pins
-# outside the band (the band's obstruction keeps M6 out of it)
+# Rails, straps and M6 pins
+# The band's obstruction keeps the M6 straps and pins out of the middle third.
 define_pdn_grid -name tile -voltage_domains CORE -pins M6
 add_pdn_stripe -grid tile -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid tile -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins

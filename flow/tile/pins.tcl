@@ -1,4 +1,4 @@
-# Tile pins: lanes on M4 at the west and east edges, the rest on M5 at the north edge
+# Tile pin placement
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -13,7 +13,7 @@ proc bus {name width} {
     return $bits
 }
 
-# Every port must be listed exactly once
+# Each port listed exactly once
 proc check_listed {block names} {
     set ports {}
     foreach bterm [$block getBTerms] {
@@ -33,7 +33,7 @@ proc check_listed {block names} {
     }
 }
 
-# Pin groups, west to east along the north edge, with clk between the halves
+# North edge, west to east
 set north_west [concat \
     [bus scan_in 4] scan_en test_mode rst_n run stall \
     [bus ctx_we 4] [bus ctx_slot 5] [bus ctx_ii 5] [bus ctx_count 16] [bus ctx_data 32] \
@@ -41,8 +41,9 @@ set north_west [concat \
 set north_east [concat \
     [bus spine_cf 128] [bus spine_out 32] spine_out_valid [bus scan_out 4]]
 
-# Lane pairs, south to north: west_in[i] and east_out[i] share a track, as do
-# west_out[i] and east_in[i], because east_out of one tile feeds west_in of the next.
+# Lane pairs, south to north
+# west_in[i] shares a track with east_out[i], and west_out[i] with east_in[i],
+# because east_out of one tile feeds west_in of the next.
 set lane_pairs {}
 for {set i 0} {$i < 32} {incr i} {
     lappend lane_pairs [list "west_in\[$i\]" "east_out\[$i\]"] [list "west_out\[$i\]" "east_in\[$i\]"]
@@ -50,8 +51,7 @@ for {set i 0} {$i < 32} {incr i} {
 set lane_names [concat {*}$lane_pairs]
 check_listed $block [concat $north_west clk $north_east $lane_names]
 
-# Free M5 tracks on the north edge
-# Tracks under a supply strap, or within 0.2 um of one, and 2 um at each corner stay empty.
+# Free north M5 tracks
 set m5 [$tech findLayer M5]
 set blocked {}
 foreach net [$block getNets] {
@@ -74,7 +74,7 @@ foreach x [[$block findTrackGrid $m5] getGridX] {
     if {$clear} { lappend free $x }
 }
 
-# clk on the free track nearest the middle, each half spread evenly over its side
+# clk in the middle, halves spread
 set middle [expr {([$die xMin] + [$die xMax]) / 2}]
 set centre 0
 for {set i 1} {$i < [llength $free]} {incr i} {
@@ -101,7 +101,7 @@ foreach {name x} [concat [spread $north_west $west_tracks] clk [lindex $free $ce
     place_pin -pin_name $name -layer M5 -location [list [um $x] $top] -pin_size {0.024 0.192} -force_to_die_boundary
 }
 
-# Lane pairs on M4, spread over the height with 2 um clear at each corner
+# Lane pairs on M4
 set m4 [$tech findLayer M4]
 set rows {}
 foreach y [[$block findTrackGrid $m4] getGridY] {

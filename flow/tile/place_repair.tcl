@@ -1,7 +1,7 @@
 # Setup repair after detailed placement
 
-# ORFS repairs setup only after the tree. Repairing here as well puts the
-# slow-corner slack of the placed tile near its final value.
+# ORFS repairs setup only after the tree. Repairing here too brings the placed
+# tile's slow-corner slack near its final value.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -repair_tns 50 -verbose
 detailed_placement

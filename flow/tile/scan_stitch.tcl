@@ -1,9 +1,8 @@
 # Scan chains stitched by location
 
-# The flops are split into vertical strips of equal count, one strip a chain.
-# A chain runs south through the west half of its strip and back north
-# through the east half, in bands of one row pair, so that it starts and ends
-# near the north edge where the scan pins are.
+# Each chain takes a vertical strip of flops, south through its west half and back
+# north through its east half in bands of one row pair, so that it starts and ends
+# near the scan pins on the north edge.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set chains $::env(TILE_SCAN_CHAINS)
@@ -15,7 +14,7 @@ proc centre {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Rows of bands, each band in alternating x direction
+# Serpentine walk by band
 proc snake {insts band north_first} {
     set keyed {}
     foreach inst $insts {
@@ -45,7 +44,7 @@ proc output_net {block inst pin} {
     return $net
 }
 
-# The net that a scan input port feeds, past a lone port buffer
+# Net behind a scan input port
 proc scan_input_net {block name} {
     set net [[$block findBTerm $name] getNet]
     set loads [lsearch -all -inline -not -exact [lmap iterm [$net getITerms] {
@@ -56,9 +55,9 @@ proc scan_input_net {block name} {
             return [output_net $block $inst Y]
         }
     }
-    # The port read nothing before stitching, so the flow gave it no port buffer.
-    # Add one at the pin, as the flow does for the other inputs: the chain's hold
-    # repair can only insert delay behind a cell, never at a port.
+    # The flow gave the port no buffer, since it read nothing before stitching. We
+    # add one at the pin because hold repair on the chain can only insert delay
+    # behind a cell, never at a port.
     set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
     set buffer [odb::dbInst_create $block $master "scan_port_buffer_[regsub -all {[^0-9]} $name {}]"]
     set pin [lindex [[$block findBTerm $name] getBPins] 0]
@@ -72,8 +71,8 @@ proc scan_input_net {block name} {
     return [output_net $block $buffer Y]
 }
 
-# The input that drives a scan output port, past a lone port buffer. The RTL
-# ties scan_out low, and that tie cell goes.
+# Input behind a scan output port
+# The RTL ties scan_out low, so the tie cell is removed.
 proc scan_output_input {block name} {
     set bterm [$block findBTerm $name]
     set net [$bterm getNet]
@@ -120,7 +119,7 @@ foreach lib [[ord::get_db] getLibs] {
     }
 }
 
-# Flops, with synchronizer first stages kept off the chain ends
+# Scan flops by x
 set flops {}
 foreach inst [$block getInsts] {
     if {[string match SDF* [[$inst getMaster] getName]]} { lappend flops $inst }
@@ -139,7 +138,7 @@ for {set k 0} {$k < $chains} {incr k} {
     set half [expr {[llength $strip] / 2}]
     set order [concat [snake [lrange $strip 0 [expr {$half - 1}]] $band 1] [snake [lrange $strip $half end] $band 0]]
 
-    # A chain never ends on a synchronizer's first stage
+    # No synchronizer at the chain end
     set j [expr {[llength $order] - 1}]
     while {$j >= 0 && [string match -nocase *sync* [[lindex $order $j] getName]]} {
         incr j -1
@@ -162,5 +161,5 @@ for {set k 0} {$k < $chains} {incr k} {
 }
 utl::info FLW 931 "scan chains of [join $lengths {, }] flops stitched"
 
-# Chain lengths are kept for the floorplan check
+# Kept for the floorplan check
 odb::dbStringProperty_create $block cgra_scan_chains [join $lengths " "]

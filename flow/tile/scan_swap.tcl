@@ -1,7 +1,6 @@
-# Scan flops: every DFFHQN becomes its SDFH twin
+# Scan flop swap
 
-# Each twin keeps D, CLK and QN, and gets SE from scan_en. SI stays open until
-# the chains are stitched by location after global placement.
+# SI stays open until the chains are stitched after global placement.
 set db [ord::get_db]
 set block [ord::get_db_block]
 
@@ -28,7 +27,7 @@ foreach inst [$block getInsts] {
         utl::error FLW 911 "[$inst getName]: $name has no scan twin"
     }
 
-    # The twin has more pins, so the instance is made again under its own name
+    # Recreated under its name, since the twin has more pins
     set flop [$inst getName]
     set nets {}
     foreach pin {D CLK QN} {
@@ -43,7 +42,7 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 
-# Clock gates are sequential too, and stay as they are
+# Clock gates stay as they are
 set plain [lsearch -all -inline -not -regexp $plain {\(ICG}]
 if {[llength $plain]} {
     utl::error FLW 912 "flops without a scan twin: [join [lrange $plain 0 9] {, }]"

@@ -1,13 +1,12 @@
-# Far sinks of the tree's leaves get a buffer of their own
+# Buffers for far sinks of the tree's leaves
 
-# The tree builder clusters sinks by location but not around the macros, so some of
-# its leaves span a tile or an SRAM: one leaf drove two tiles' clock pins 112 um apart,
-# another ten feeder flops over 137 um. Those sinks saw 110 to 170 ps of slew with
-# placement parasitics (the clock pins' limit is 60 ps), and the routed top's sign-off
-# found 218 ps on one such leaf. Here every sink more than ::split_reach from its
-# leaf's buffer is grouped with the far sinks near it, and each group gets a buffer at
-# its centre, driven from the leaf. The group's sinks come later by about one buffer
-# delay; repair after the tree sees that.
+# Sinks farther than split_reach from their leaf buffer are grouped, and each group
+# gets a buffer at its centre. The tree builder clusters sinks by location but not
+# around the macros, so some leaves spanned a tile or an SRAM (two tiles' clock pins
+# 112 um apart, ten feeder flops over 137 um). Those sinks saw 110 to 170 ps of slew
+# with placement parasitics against the clock pins' 60 ps limit, and sign-off of the
+# routed top found 218 ps on one such leaf. A group's sinks come about one buffer delay
+# later, which repair after the tree sees.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set split_reach [expr {int(30.0 * $dbu)}]
@@ -49,7 +48,7 @@ foreach net $leaves {
     }
     if {[llength $far] == 0} continue
     incr nets_split
-    # Greedy groups: each far sink joins the first group whose seed is within reach
+    # Greedy groups around seeds
     set groups {}
     foreach item $far {
         lassign $item x y iterm

@@ -1,21 +1,16 @@
-# Scripted clk trunk to the tile clock pins and to the taps of the top's own trees
+# Scripted clk trunk
 
-# The trunk is an H-tree of BUFx12f with the same stage count and matched wire on every
-# branch of a level, so that the tile pins stay together at SS and at FF alike:
+# The trunk is an H-tree of BUFx12f with matched wire on every branch of a level, so
+# the tile pins stay together at SS and FF alike. A root buffer sits below the clk pin
+# and a center buffer on the spine's axis. On the axis a half buffer each side stands
+# midway between the center and the pair buffer, a pair buffer midway between two tile
+# columns, and a column buffer at each column drives both tiles' clock pins.
 #
-#   root      beside the clk pin on the north edge
-#   center    on the spine's axis below the pin, at the end of the center channel
-#   half      a quarter of the array's width out, west and east
-#   pair      midway between two tile columns
-#   column    on the spine's axis at each tile column, driving the upper and lower
-#             tiles' clock pins
-#
-# The top's registers and clock gates hang on taps of the column buffers, one pair for
-# each column's region, and the tree builder builds only below the taps (its list of
-# nets is set here). Left to itself on the whole clock, it balanced the gates against
-# the registers and the tiles' insertion delay with chains of up to 14 delay buffers.
-# The stage count sets the top's registers at the tiles' mean flop arrival (clock
-# budget in the specification) with the trunk's own cells.
+# The top's registers and clock gates hang on taps of the column buffers, and the tree
+# builder builds only below the taps (its net list is set here). Left to itself on the
+# whole clock, it balanced the gates against the registers and the tiles' insertion
+# delay with chains of up to 14 delay buffers. The tap stages put the top's registers
+# at the tiles' mean flop arrival (the specification, section Budget).
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -25,8 +20,8 @@ if {$::trunk_master eq "NULL"} {
     utl::error FLW 970 "no BUFx12f_ASAP7_75t_L"
 }
 
-# Trunk buffers keep the netlist source type: the builder skips a net that a TIMING
-# buffer of its list drives (CTS-0105), and the taps' nets are its to build.
+# Trunk buffers keep the netlist source type, because the builder skips a net that a
+# TIMING buffer of its list drives (CTS-0105) and the taps' nets are its to build.
 proc trunk_buffer {name x y input} {
     set inst [odb::dbInst_create $::trunk_block $::trunk_master $name]
     set output [odb::dbNet_create $::trunk_block "clknet_$name"]
@@ -47,7 +42,7 @@ set port_box [[lindex [[lindex [$clk_net getBTerms] 0] getBPins] 0] getBBox]
 set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
 set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
 
-# Sinks leave clk: tile pins for the trunk, clock gates and registers for the taps
+# Sinks off clk, by kind
 set tile_pins {}
 set gate_pins {}
 set register_pins {}
@@ -92,12 +87,10 @@ set half(1) [trunk_buffer trunk_half_e [expr {($center_x + $pair_e) / 2}] $axis 
 set pair(0) [trunk_buffer trunk_pair_w $pair_w $axis $half(0)]
 set pair(1) [trunk_buffer trunk_pair_e $pair_e $axis $half(1)]
 
-# Columns and their regions' taps
-# Each column's region runs halfway to the next column. Its registers and clock gates
-# hang on two taps after TRUNK_TAP_STAGES buffers (one count for each column, since the
-# builder's trees below differ in depth with the regions' sink counts). The gates' tap
-# leaves the row TRUNK_GATE_ADVANCE stages early (again one count for each column),
-# since a gate's own delay and its small tree come before its registers' edge.
+# Column regions and taps
+# Each column has its own stage count, because the builder's trees below differ in
+# depth with the regions' sink counts. The gates' tap leaves the row early, since a
+# gate's own delay and its small tree come before its registers' edge.
 set stage_counts $::env(TRUNK_TAP_STAGES)
 set advances $::env(TRUNK_GATE_ADVANCE)
 if {[llength $stage_counts] != 4 || [llength $advances] != 4} {
@@ -112,8 +105,8 @@ proc region_of {iterm bounds} {
     return 3
 }
 
-# A region with a handful of registers joins the neighbour nearest to them, rather than
-# getting a tap of its own whose tree would be far shallower than the others'.
+# A region with under 16 registers joins the neighbour nearest to them, because a tap
+# of its own would have a far shallower tree than the others.
 for {set column 0} {$column < 4} {incr column} {
     set region_registers($column) {}
     set region_gates($column) {}
@@ -168,7 +161,7 @@ for {set column 0} {$column < 4} {incr column} {
         utl::error FLW 977 "column $column: $stages tap stages with $advance early for gates"
     }
 
-    # The stages stand in a small block beside the column buffer, five to a row
+    # Tap stages, five a row
     set tap $net
     for {set stage 1} {$stage <= $stages} {incr stage} {
         set tx [expr {$x + (($stage - 1) % 5 + 1) * $pitch}]
@@ -194,6 +187,7 @@ for {set column 0} {$column < 4} {incr column} {
         $column [llength $region_registers($column)] $stages [llength $region_gates($column)] [expr {$stages - $advance}]]
 }
 
+# Nets for the tree builder
 lappend nets reg_clk
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue

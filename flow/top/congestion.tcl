@@ -1,4 +1,4 @@
-# Global route of the placed top with ideal clocks, for a first look at congestion
+# Early congestion estimate of the placed top
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc

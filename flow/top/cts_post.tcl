@@ -1,8 +1,8 @@
-# SRAM clocks on the register tree, then repair against the built tree
+# SRAM clocks and repair after the tree
 
-# Each SRAM clock pin joins the leaf net of the nearest register cluster, so the SRAM is
-# clocked with the flops that feed and read it. Leaves behind a clock gate are refused,
-# because the SRAM would then see only the gated edges.
+# Each SRAM clock pin joins the nearest register leaf, so the SRAM is clocked with the
+# flops that feed and read it. Leaves behind a clock gate are refused, because the SRAM
+# would see only the gated edges.
 set block [ord::get_db_block]
 proc drives_registers {net} {
   foreach pin [$net getITerms] {
@@ -14,8 +14,7 @@ proc drives_registers {net} {
   return 0
 }
 
-# Walk from a leaf up through the tree's buffers to the clock port, and return the
-# port's name, or "" behind a clock gate
+# Clock port of a leaf, or "" behind a gate
 proc ungated {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
     set driver [$net getFirstOutput]
@@ -57,9 +56,9 @@ foreach inst [$block getInsts] {
   if {$property eq "NULL"} {
     utl::error FLW 963 "[$inst getName] has no recorded clock net"
   }
-  # The SRAM stays on the clock it had before the tree: the port of its recorded net.
-  # Run top_cts_4 hung the context image's SRAM, a clk memory, on a reg_clk leaf 3.6 um
-  # away, which sign-off's equiv and crossings checks found (run signoff_top_2).
+  # The SRAM stays on the port of its recorded net. Run top_cts_4 hung the context
+  # image's SRAM, a clk memory, on a reg_clk leaf 3.6 um away, which sign-off's equiv
+  # and crossings checks found (run signoff_top_2).
   set recorded [$block findNet [$property getValue]]
   if {$recorded eq "NULL" || [llength [$recorded getBTerms]] == 0} {
     utl::error FLW 965 "[$inst getName]: recorded clock net [$property getValue] is not on a port"
@@ -88,12 +87,12 @@ foreach inst [$block getInsts] {
   odb::dbProperty_destroy $property
 }
 
-# Far sinks of long leaves get their own buffers, then scan segments follow the leaves
+# Far sinks, scan order, spine repeaters
 source $::env(TOP_DIR)/clock_split.tcl
 source $::env(TOP_DIR)/scan_reorder.tcl
 source $::env(TOP_DIR)/spine_repeaters.tcl
 
-# Repair against port budgets taken at the tree's mean arrival
+# Repair against the built tree
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
 estimate_parasitics -placement

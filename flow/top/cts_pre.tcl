@@ -1,8 +1,8 @@
 # Take the SRAM clock pins off the tree builder's macro tree
 
-# The tree builder puts SRAMs on the tiles' macro tree, which clocks them far ahead of the
-# top's registers and costs hold buffers on every SRAM input. They are hung on the register
-# tree after it is built (cts_post.tcl), and their net is kept in a property until then.
+# The SRAMs join the register tree once it is built (cts_post.tcl), and their net is
+# kept in a property until then. The tree builder would put them on the tiles' macro
+# tree, far ahead of the top's registers, which costs hold buffers on every SRAM input.
 set block [ord::get_db_block]
 set detached 0
 foreach inst [$block getInsts] {
@@ -19,11 +19,10 @@ foreach inst [$block getInsts] {
 utl::info FLW 961 "$detached SRAM clock pins detached"
 
 # Clock gates beside their registers
-# Placement left some gates next to their enable logic, up to 52 um from the registers
-# they clock, and the tree behind such a gate came late: the routed third pass missed
-# setup on 18 gate enables, the gates' clock 200 ps and more ahead of the launching
-# registers'. Each gate moves to the centroid of its registers; the enable's wire gets
-# longer instead, and legalizing follows the tree.
+# A gate more than 10 um off moves to the centroid of its registers, and legalizing
+# after the tree settles it. Placement left some gates next to their enable logic, up
+# to 52 um from their registers, and the routed third pass missed setup on 18 gate
+# enables, with the gates' clock 200 ps and more ahead of the launching registers'.
 set moved 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
@@ -50,4 +49,5 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 962 "$moved clock gates moved beside their registers"
 
+# Clock trunk
 source $::env(TOP_DIR)/clock_trunk.tcl

@@ -1,21 +1,14 @@
-# ECO on the routed top: SRAM clocks back on their own clock, then slew and hold
-# repair against the sign-off constraints and extraction, then an incremental route
-#
-# A first version of this stage only swapped threshold-voltage flavours, which moves
-# no wire. On the global-route database of run top_grt_3 it changed five cells and
-# left the worst setup path at -36.4 ps: the misses are clock-gate enables whose
-# paths are SL already. Run signoff_top_2 then found the context image's SRAM on a
-# reg_clk leaf (the tree's post-step picked the nearest register leaf of either
-# clock; mended in cts_post.tcl for later runs), 206 pins over the slew limit at SS,
-# and hold misses from in_data and on scan inputs. This stage mends those on the
-# routed database.
+# ECO on the routed top
 
+# The first form of this stage only swapped Vt flavours, which moves no wire. On run
+# top_grt_3's database it changed five cells and left the worst setup path at -36.4 ps,
+# because the misses are clock-gate enables already on SL.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 source $::env(LAYER_PARASITICS_FILE)
 set block [ord::get_db_block]
 
-# Cells as routed, to find what the ECO adds or resizes
+# Masters before the ECO
 set routed_masters {}
 foreach inst [$block getInsts] { dict set routed_masters [$inst getName] [[$inst getMaster] getName] }
 
@@ -24,8 +17,10 @@ global_route -start_incremental
 set touched {}
 
 # SRAM clocks
-# Every SRAM of the top is clocked by clk (cgra_top's RTL). One whose clock pin sits on
-# a leaf of another port's tree moves to the nearest ungated register leaf of clk.
+# Every SRAM is clocked by clk in cgra_top's RTL, so one whose clock pin sits on a leaf
+# of another port's tree moves to the nearest ungated register leaf of clk. Run
+# signoff_top_2 found the context image's SRAM on a reg_clk leaf, since mended in
+# cts_post.tcl.
 proc root_port {net} {
     for {set depth 0} {$depth < 64} {incr depth} {
         set driver [$net getFirstOutput]
@@ -86,9 +81,8 @@ foreach inst [$block getInsts] {
 }
 
 # Sign-off's constraints and extraction
-# The flow's SDC adds 25 ps of minimum input delay on clk inputs and leaves the test
-# inputs live; sign-off reads neither, so repair reads the committed SDC as sign-off
-# does, after the tree, with sign-off's extraction of this database per corner.
+# Repair reads the SDC as sign-off does (test inputs held, not live as in the flow),
+# after the tree, with sign-off's extraction of this database per corner.
 set ::env(CGRA_FLOW) 0
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
@@ -97,16 +91,20 @@ read_spef -corner fast $::env(ECO_SPEF_FAST)
 report_worst_slack -max
 report_worst_slack -min
 
-# Slew: 206 pins over 200 ps at SS in sign-off, tile inputs at the ends of long
-# broadcasts; repair keeps 15% off the limit.
+# Slew repair, 15% under the limit
+# Run signoff_top_2 found 206 pins over 200 ps at SS, tile inputs at the ends of long
+# broadcasts. The margin is smaller than the flow's SLEW_MARGIN of 35% because it
+# applies to sign-off's extraction of the routed database, not to an estimate.
 repair_design -slew_margin 15 -cap_margin 10 -verbose
-# Hold, with setup guarded; pin swaps, clones and removed buffers rewire nets of cells
-# that keep their master, which the reroute below would not see.
+# Hold repair
+# Run signoff_top_2 missed hold from in_data and on scan inputs. Pin swaps, clones and
+# removed buffers are off, because they rewire nets of cells that keep their master,
+# which the reroute below would miss.
 repair_timing -hold -hold_margin 8 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
 report_worst_slack -max
 report_worst_slack -min
 
-# Every new or resized cell is legalized and its nets rerouted; the rest stays
+# New and resized cells
 set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -120,6 +118,7 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 932 "[llength $changed] cells added or resized"
 
+# Legalize changed cells only
 set locked {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $changed} {

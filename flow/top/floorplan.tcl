@@ -1,7 +1,7 @@
 # Soft blockages over the channels between tiles
 
-# The channels carry the lanes straight across on M4 and the clock trunk in the middle one.
-# Bulk logic stays out of them, while tree and repair buffers may still land there.
+# The channels carry the lanes across on M4, and the middle one the clock trunk. Soft
+# blockages keep bulk logic out while tree and repair buffers may still land there.
 source $::env(TOP_DIR)/geometry.tcl
 array set box [top_geometry::compute $::env(TILE_LEF) $::env(SRAM_LEF)]
 
@@ -19,5 +19,5 @@ foreach row {lower upper} {
   }
 }
 
-# Scan flops, before the power grid and placement
+# Scan flop swap
 source $::env(TOP_DIR)/scan_swap.tcl

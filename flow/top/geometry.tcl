@@ -1,4 +1,4 @@
-# cgra_top floorplan geometry for the flow's hooks, the Makefile and the floorplan check
+# cgra_top floorplan geometry
 # (tclsh geometry.tcl die|core|all|bumps|sources TILE_LEF SRAM_LEF)
 
 namespace eval top_geometry {
@@ -11,7 +11,7 @@ namespace eval top_geometry {
   variable pin_channel 12.96
   variable tile_channel 6.48
 
-  # busiest cut of the spine: a vertical line just beside the feeders and the central file
+  # wires at the spine's busiest cut
   variable spine_buses {
     feed_and_cf_upper_row 256
     feed_and_cf_lower_row 256
@@ -24,28 +24,28 @@ namespace eval top_geometry {
   }
   variable m4_pitch 0.048
   variable m6_pitch 0.064
-  # The buses above are counted at 45% of the M4 and M6 tracks, inside the plan's 60%:
-  # the count leaves out the spine's own logic (the spine context, the central file,
-  # the FIFOs), whose local wiring shares those tracks. At 60% (51.84 um) the top on
-  # the routed tile's abstract overflowed global routing in the spine's west half at
-  # the platform's derate (725 left after five rounds, run top_grt_2), routed only at
-  # a derate of 0.15, and its detailed routing left 27,179 violations after the first
-  # iteration, most on M2 to M4 (run top_route_2).
+  # The buses are counted at 45% of the M4 and M6 tracks, under the 60% limit, because
+  # the count leaves out the local wiring of the spine's own logic (the spine context,
+  # the central file, the FIFOs) on the same tracks. At 60% (51.84 um) the top on the
+  # routed tile's abstract left 725 overflows in the spine's west half after five
+  # rounds at the platform's derate (run top_grt_2), routed only at a derate of 0.15,
+  # and left 27,179 violations after the first detailed-routing iteration, most on M2
+  # to M4 (run top_route_2).
   variable spine_use 0.45
   variable spine_min 48.0
 
-  # M6 straps of the top grid, 2 x 0.288 um with their spacing in every 10.8 um
+  # share of M6 under the top's straps
   variable m6_strap_share [expr {2 * (0.288 + 0.096) / 10.8}]
 
-  # supply bumps: VSS rows and VDD rows alternate every 25 um, each rail on a 50 um square
-  # lattice. VSS bumps sit 5 um east of the VDD columns, on the neighbouring M9 strap, so
-  # that both rails have bumps over the SRAM columns at the die's ends.
+  # supply bumps
+  # VDD and VSS rows alternate every 25 um, each rail on a 50 um square lattice. VSS
+  # bumps sit 5 um east of the VDD columns, on the next M9 strap, so that both rails
+  # have bumps over the SRAM columns at the die's ends.
   variable bump_pitch 50.0
   variable bump_pad 16.0
   variable bump_rail_shift 5.0
 
-  # SRAM roles by instance name in the synthesized netlist
-  # Each pattern must match exactly one fakeram_256x64 instance.
+  # SRAM roles by instance name
   variable sram_roles {
     IB0 {^gen_feed\[0\][./]u_input[./]}
     IB1 {^gen_feed\[1\][./]u_input[./]}
@@ -71,8 +71,7 @@ proc top_geometry::snap_up {value grid} {
   return [expr {ceil($value / $grid - 1e-6) * $grid}]
 }
 
-# Top M6 supply straps take a share of the spine's M6 tracks, so they are counted out
-# before the 60% limit is applied.
+# Spine height from the bus count
 proc top_geometry::spine_height {m6_strap_share} {
   variable spine_buses
   variable m4_pitch
@@ -135,7 +134,7 @@ proc top_geometry::compute {tile_lef sram_lef} {
   return [array get box]
 }
 
-# Supply bumps as {net x y}, centred on the middle of the spine
+# Supply bumps as {net x y}
 proc top_geometry::bumps {} {
   variable box
   variable bump_pitch
@@ -219,7 +218,7 @@ if {[info exists argv0] && [file tail $argv0] eq "geometry.tcl"} {
     all  { foreach key [lsort [array names box]] { puts "$key $box($key)" } }
     bumps { foreach bump [top_geometry::bumps] { puts $bump } }
     sources {
-      # feed points for sign-off: every 2 um along the M9 strap under each pad
+      # sign-off feed points under each pad
       foreach net {VDD VSS} {
         set points {}
         foreach bump [top_geometry::bumps] {

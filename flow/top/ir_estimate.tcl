@@ -1,8 +1,8 @@
-# Static drop of the placed top with the planned power, fed at the bumps
-# Each tile draws its share of the tiles' power, each SRAM 3 mW, and the top's cells the rest by area.
+# Static IR drop of the placed top
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
+# Power: each tile its share of the tiles' total, each SRAM 3 mW, the cells the rest by area
 set total_mw [expr {[info exists ::env(TOP_POWER_MW)] ? $::env(TOP_POWER_MW) : 100.0}]
 set tiles_mw [expr {[info exists ::env(TILES_POWER_MW)] ? $::env(TILES_POWER_MW) : 73.0}]
 set sram_mw 3.0
@@ -41,8 +41,9 @@ foreach inst $cells {
   set_pdnsim_inst_power -inst [$inst getName] -power [expr {$cells_mw * $share * 1e-3}]
 }
 
-# Sources at our own bumps. PSM takes an octagonal bump by its edge length, so a pad of
-# 16 um across has an edge of 16 / (1 + sqrt 2) um.
+# Sources at the bumps
+# PSM takes an octagonal bump by its edge length, so a pad 16 um across has an edge
+# of 16 / (1 + sqrt 2) um.
 source $::env(TOP_DIR)/geometry.tcl
 array set box [top_geometry::compute $::env(TILE_LEF) $::env(SRAM_LEF)]
 set edge [expr {$top_geometry::bump_pad / (1.0 + sqrt(2.0))}]

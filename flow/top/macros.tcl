@@ -15,7 +15,7 @@ proc instances_of {block master} {
   return $found
 }
 
-# Tiles by their plan names
+# Tiles by instance name
 set tiles [instances_of $block cgra_tile]
 if {[llength $tiles] != 8} {
   utl::error FLW 940 "expected 8 cgra_tile instances, found [llength $tiles]"

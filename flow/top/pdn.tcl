@@ -1,4 +1,4 @@
-# Top power grid: rails and M5/M6 straps for the top's cells, a mesh on M7 to M9 fed at the bumps
+# Top power grid
 
 source $::env(TOP_DIR)/geometry.tcl
 array set box [top_geometry::compute $::env(TILE_LEF) $::env(SRAM_LEF)]
@@ -8,17 +8,18 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# M9 straps pass through the bumps: VDD bumps sit on multiples of 10 um from the die's
-# centre and VSS bumps 5 um beside them, so one 10 um pair pitch serves both rails.
-# pdngen counts an offset to the first strap's centre.
+# M9 straps under the bumps
+# VDD bumps sit on multiples of 10 um from the die's centre and VSS bumps 5 um east of
+# them, so one 10 um pair pitch serves both rails. pdngen takes the offset to the
+# first strap's centre.
 set m9_width 1.6
 set m9_pitch 10.0
 lassign $box(core) core_x0 core_y0
 set first_vdd [expr {$box(centre_x) - $m9_pitch * floor(($box(centre_x) - $core_x0 - $m9_width) / $m9_pitch)}]
 set m9_offset [expr {$first_vdd - $core_x0}]
 
-# The tiles' middle third on M6 is the top's bus band, so no top strap may cross a tile on M6.
-# These obstructions hold the core grid's M6 off the tiles and are removed after pdngen.
+# No M6 strap of the top may cross a tile, whose middle third on M6 is the top's bus
+# band. These obstructions come off again after pdngen (pdn_post.tcl).
 set block [ord::get_db_block]
 set m6 [[ord::get_db_tech] findLayer M6]
 foreach inst [$block getInsts] {
@@ -49,9 +50,9 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name tile -macro -cells cgra_tile -voltage_domains CORE -grid_over_boundary
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch 0.078
 
-# SRAMs: dense M5 straps cross the M4 supply pins
+# SRAMs: dense M5 straps over the M4 supply pins
 # The drop analysis draws a macro's whole current from one node near its centre, so the
-# straps over an SRAM stand four times closer than the cells' own.
+# straps over an SRAM stand 2.5 times closer than the cells' own (2.16 um against 5.4 um).
 define_pdn_grid -name sram -macro -cells fakeram_256x64 -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.5
 add_pdn_connect -grid sram -layers {M4 M5}

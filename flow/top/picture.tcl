@@ -1,4 +1,4 @@
-# Shapes for the layout picture: macros, placed cells, pins and the M8/M9 mesh, one per line in dbu
+# Shapes for the layout picture, in dbu
 
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]

@@ -1,4 +1,4 @@
-# Top pins: streams on the west and east edges at the spine, clk in the middle of the north edge
+# Top pin placement
 
 source $::env(TOP_DIR)/geometry.tcl
 array set box [top_geometry::compute $::env(TILE_LEF) $::env(SRAM_LEF)]
@@ -25,7 +25,7 @@ set west_pins [concat \
 set east_pins [concat out_valid out_ready [bus out_data 64]]
 set north_pins {clk}
 
-# Every signal port is placed exactly once
+# Each port placed once
 set ports {}
 foreach bterm [$block getBTerms] {
   if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
@@ -48,7 +48,7 @@ if {[llength $missing] || [llength $unknown]} {
   utl::error FLW 930 "pin plan and ports differ: missing {$missing}, unknown {$unknown}"
 }
 
-# M4 tracks inside the spine, 2 um clear of the tile rows
+# Spine M4 tracks
 set m4 [$tech findLayer M4]
 set low [expr {round(($box(spine_bottom) + 2.0) * $dbu)}]
 set high [expr {round(($box(spine_top) - 2.0) * $dbu)}]
@@ -59,7 +59,7 @@ foreach y [[$block findTrackGrid $m4] getGridY] {
   }
 }
 
-# Spread a group evenly over the tracks, first name at the top
+# Even spread, first name on top
 proc spread {names tracks} {
   set count [llength $names]
   set room [llength $tracks]
@@ -84,7 +84,7 @@ foreach {name y} [spread $east_pins $rows] {
     -pin_size {0.192 0.024} -force_to_die_boundary
 }
 
-# clk on the M5 track nearest the centre of the middle channel
+# clk at the centre of the north edge
 set m5 [$tech findLayer M5]
 set centre [expr {round($box(centre_x) * $dbu)}]
 set best ""

@@ -2,9 +2,11 @@
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# The platform leaves M8 and M9 without resistance, which stops the drop analysis.
+# M8 and M9 get a resistance, since the platform leaves them without one, which
+# stops the drop analysis.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
-# The top's tree runs on M5 to M7, far below the platform's clock estimate.
+# Clocks route on M4 to M7 (MIN_CLK_ROUTING_LAYER), whose resistance is far below
+# the platform's clock estimate. M6 stands for them.
 set_wire_rc -clock -layer M6

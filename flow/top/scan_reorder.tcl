@@ -1,18 +1,15 @@
-# The top's scan segments reordered by clock leaf, once the tree is built
+# Scan segments reordered by clock leaf
 
-# Stitched after global placement (scan_stitch.tcl), each segment walks its band out
-# and back by location, so consecutive flops often hang on different leaves of the
-# tree or on different clock gates. Each such hop is timed against the skew and the
-# derated clock paths below the leaves' common point, and the first routed top needed
-# one hold buffer for nearly every scan flop; with a margin of 20 ps the repair ran
-# out of buffers (RSZ-0060). Here each segment keeps its flops, its first flop and its
-# last flop, and the flops in between are grouped by the net at their clock pin: the
-# groups follow the old walk by their mean position in it, and each group keeps the
-# walk's order inside. Hops then stay on one leaf except between groups.
+# Each segment keeps its flops and its first and last flop, and the flops between are
+# grouped by the net at their clock pin, in the order of their mean position along
+# the old walk. The walk by location (scan_stitch.tcl) hopped between leaves and clock
+# gates, each hop timed against the skew and the derated clock paths below the common
+# point. The first routed top needed a hold buffer for nearly every scan flop, and with
+# a margin of 20 ps repair ran out of buffers (RSZ-0060).
 set block [ord::get_db_block]
 set chains 4
 
-# Loads of a net that are scan inputs of scan flops, looking through buffers
+# SI loads of a net, through buffers
 proc scan_loads {net} {
     set found {}
     set ports {}
@@ -89,7 +86,7 @@ for {set k 0} {$k < $chains} {incr k} {
         continue
     }
 
-    # Group the middle flops by clock net, groups in the walk's order of their mean index
+    # Middle flops by clock net
     set middle [lrange $order 1 end-1]
     set groups {}
     set index 0
@@ -112,7 +109,7 @@ for {set k 0} {$k < $chains} {incr k} {
         utl::error FLW 986 "segment $k: reordering lost flops"
     }
 
-    # Old hops between clock nets, before and after
+    # Clock-net hops before and after
     set before 0
     set after 0
     for {set i 1} {$i < $count} {incr i} {
@@ -120,7 +117,7 @@ for {set k 0} {$k < $chains} {incr k} {
         if {[clock_net_name [lindex $new $i]] ne [clock_net_name [lindex $new [expr {$i - 1}]]]} { incr after }
     }
 
-    # Reconnect each SI from the second flop to the last one
+    # Reconnect the SI pins
     for {set i 1} {$i < $count} {incr i} {
         set inst [lindex $new $i]
         set previous [lindex $new [expr {$i - 1}]]
@@ -135,7 +132,7 @@ for {set k 0} {$k < $chains} {incr k} {
     lappend summary "$k: $count flops, hops between clock nets $before -> $after"
 }
 
-# Buffers left without loads by the reconnection
+# Unloaded buffers removed
 set removed 0
 set again 1
 while {$again} {

@@ -1,12 +1,10 @@
-# The top's own scan segments, stitched by location after global placement
+# The top's scan segments, stitched by location
 
-# Chain k runs through chain k of u_tile0 to u_tile7 in the netlist. Here the top's
-# scan flops are split into four bands of equal count by y, and band k goes into
-# chain k between u_tile7's scan_out[k] and the top's scan_out[k] port. u_tile7 and
-# the scan ports both sit at the west end, so each band is walked out and back: one
-# half of it (split at its median y) eastward, the other westward, each in columns
-# of 2.16 um with y alternating inside a column. Strips by x, as first built, sent
-# the far strip's first hop 532 um across the die and its last 571 um back.
+# Chain k runs through chain k of u_tile0 to u_tile7, then through one of four bands
+# of the top's flops (equal counts, split by y) to the scan_out[k] port. u_tile7 and
+# the scan ports both sit at the west end, so each band is walked out along one half
+# and back along the other, in 2.16 um columns. Strips by x, as first built, sent the
+# far strip's first hop 532 um across the die and its last 571 um back.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set chains 4
@@ -17,7 +15,7 @@ proc centre {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Flops in x order, in columns of ::column, y alternating from column to column
+# Column walk, y alternating
 proc walk {insts eastward} {
     set keyed {}
     foreach inst $insts {
@@ -66,7 +64,7 @@ if {$count < $chains} {
 }
 set by_y [lsort -integer -index 0 [lmap inst $flops { list [lindex [centre $inst] 1] $inst }]]
 
-# Bands go to chains in the y order of u_tile7's scan_out pins
+# Bands in the y order of u_tile7's scan_out pins
 set pins {}
 for {set k 0} {$k < $chains} {incr k} {
     set tile_pin [$tile7 findITerm "scan_out\[$k\]"]
@@ -86,7 +84,7 @@ foreach item [lsort -integer -index 0 $pins] {
 set lengths {}
 set hops {}
 for {set k 0} {$k < $chains} {incr k} {
-    # The tile's chain output and the port that ends the chain
+    # Chain head and tail
     set tile_pin [$tile7 findITerm "scan_out\[$k\]"]
     set chain_net [$tile_pin getNet]
     if {$chain_net eq "NULL"} {
@@ -121,8 +119,7 @@ for {set k 0} {$k < $chains} {incr k} {
     set half [expr {[llength $band] / 2}]
     set lower [lrange $band 0 [expr {$half - 1}]]
     set upper [lrange $band $half end]
-    # Out along one half and back along the other, whichever order makes the
-    # shorter first and last hops
+    # Walk with the shortest end hops
     lassign [$tile_pin getAvgXY] found px py
     set port_box [$port getBBox]
     set port_xy [list [expr {([$port_box xMin] + [$port_box xMax]) / 2}] [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
@@ -143,7 +140,7 @@ for {set k 0} {$k < $chains} {incr k} {
         [expr {[distance [list $px $py] [centre [lindex $order 0]]] / double($dbu)}] \
         [expr {[distance [centre [lindex $order end]] $port_xy] / double($dbu)}]]
 
-    # A chain never ends on a synchronizer's first stage
+    # No synchronizer at the chain end
     set j [expr {[llength $order] - 1}]
     while {$j >= 0 && [string match -nocase *sync* [[lindex $order $j] getName]]} {
         incr j -1

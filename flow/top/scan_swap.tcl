@@ -1,10 +1,9 @@
-# Scan flops of the top: every DFFHQN on clk becomes its SDFH twin
+# Scan flop swap on clk
 
-# Each twin keeps D, CLK and QN, and gets SE from scan_en; SI stays open until
-# scan_stitch.tcl links the top's own segment into the tiles' chains after global
-# placement. Flops on reg_clk stay out of the chains, because the register port's
-# tree is balanced apart from clk's; so do the reset synchronizers' flops, which
-# have an asynchronous reset and no scan twin.
+# SI stays open until scan_stitch.tcl links the top's segments into the tiles' chains
+# after global placement. Flops on reg_clk stay out, because the register port's tree
+# is balanced apart from clk's. So do the reset synchronizers' flops, which have an
+# asynchronous reset and no scan twin.
 set db [ord::get_db]
 set block [ord::get_db_block]
 
@@ -18,7 +17,7 @@ if {$scan_en eq "NULL"} {
     $scan_en_port connect $scan_en
 }
 
-# The clock port behind a clock pin, through clock gates and buffers
+# Clock port behind a clock pin
 proc clock_source {net} {
     for {set depth 0} {$depth < 32} {incr depth} {
         set bterms [$net getBTerms]
@@ -66,7 +65,7 @@ foreach inst [$block getInsts] {
         utl::error FLW 911 "[$inst getName]: $name has no scan twin"
     }
 
-    # The twin has more pins, so the instance is made again under its own name
+    # Recreated under its name, since the twin has more pins
     set flop [$inst getName]
     set nets {}
     foreach pin {D CLK QN} {

@@ -1,12 +1,11 @@
 # Repeaters for the spine's broadcasts to the tiles
 
-# A bus from the top to all eight tiles reaches each column's pair of pins (upper and
-# lower tile, same x since the rows are mirrored). Placement's repair strung its
-# buffers along whatever route it estimated, and some ended over the tiles, where the
-# legalizer moved them up to 1,200 sites; the routed third pass had 206 tile inputs over
-# the slew limit at SS, the worst 444 ps on a broadcast. Here each broadcast that only
-# tiles read below its driver gets one repeater per column on the spine's axis, chained
-# out from the driver in both directions, and placement's buffers on it go.
+# Each broadcast that only tiles read below its driver gets one repeater per column on
+# the spine's axis, chained out from the driver both ways, in place of placement's
+# buffers (the upper and lower tile of a column share each pin's x, the rows being
+# mirrored). Placement's repair strung its buffers along its estimated routes, some
+# over the tiles, where the legalizer moved them up to 1,200 sites, and the routed
+# third pass had 206 tile inputs over the slew limit at SS, the worst 444 ps.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set repeater_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
@@ -33,7 +32,7 @@ if {[llength $rows] != 2} {
 }
 set axis [expr {([lindex $rows 0] + [lindex $rows 1]) / 2}]
 
-# Trees of placement's buffers from each root net down to tile inputs
+# Placement's buffer trees to tile inputs
 set tile_sinks [dict create]
 set tree_buffers [dict create]
 foreach inst [$block getInsts] {
@@ -69,7 +68,7 @@ foreach root [lsort [dict keys $tile_sinks]] {
     set xs [lsort -integer -unique $xs]
     if {[llength $xs] < 2} continue
 
-    # Only tiles below the root's own sinks
+    # Only tiles below the buffers
     set buffers {}
     set names {}
     if {[dict exists $tree_buffers $root]} {
@@ -91,7 +90,7 @@ foreach root [lsort [dict keys $tile_sinks]] {
         continue
     }
 
-    # Placement's buffers go, then a chain each way from the driver
+    # Repeater chains for placement's buffers
     set root_net [$block findNet $root]
     foreach iterm $pins { $iterm disconnect }
     foreach buffer $buffers {

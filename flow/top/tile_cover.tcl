@@ -1,13 +1,10 @@
 # Routing obstructions over the tiles' interiors
 
-# The top's wires reach every tile pin from the spine side, and only the tile's M6
-# band (the middle third of its height) is planned for the top's wires over the tiles.
-# The abstract leaves gaps between the tile's own wires on M2 to M6, and the top's
-# router used them: the first routed top was built on the clock-tree abstract, whose
-# gaps the routed tile fills, and sign-off's lvs found 28 shorts, most on tile pins.
-# Here M1 to M5 are closed over each tile, and M6 outside its band, inset by
-# ::cover_inset from the tile's edge so that the pins stay open. The top's wires then
-# never depend on where the tile's own router put its wires.
+# M1 to M5 are closed over each tile, and M6 outside its band, inset by cover_inset
+# so the pins stay open. The abstract leaves gaps between the tile's own wires on M2
+# to M6, and the top's router used them. The first routed top, built on the clock-tree
+# abstract whose gaps the routed tile fills, had 28 shorts in sign-off's lvs, most on
+# tile pins.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]

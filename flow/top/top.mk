@@ -1,4 +1,4 @@
-# Physical flow of cgra_top, included by flow/Makefile or run as make -f flow/top/top.mk TARGET
+# cgra_top physical flow (make -f flow/top/top.mk TARGET)
 
 FLOW_HOME    ?= /opt/orfs/flow
 PROJECT_ROOT ?= $(realpath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
@@ -6,18 +6,17 @@ TOP_WORK     ?= $(PROJECT_ROOT)/build/flow_top
 TOP_VARIANT  ?= base
 
 # Thread counts
-# As in the tile, global placement and detailed routing come out differently on another
-# thread count, and every later stage inherits the difference. Each stage that writes
-# the top's database, and the congestion and drop estimates, run on the count of the
-# third pass (runs top_place_6 to top_route_3), and a count given by the caller is
-# ignored. The floorplan and Vt checks write no database and take TOP_CHECK_THREADS.
+# Stages that write the database, and the congestion and drop estimates, run on the
+# count of runs top_place_6 to top_route_3 whatever the caller gives. As in the tile,
+# global placement and detailed routing change with the count, and every later stage
+# inherits the difference. The checks write no database and take TOP_CHECK_THREADS.
 override TOP_THREADS := 14
 TOP_CHECK_THREADS ?= 4
 
-# The platform sets its own list, so ours goes on the command line, as for the tile.
+# Don't-use list on the command line, since the platform sets its own
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
 
-# ORFS's own makefile does not build stages in parallel, whatever -j the caller has.
+# ORFS runs on one job whatever -j the caller has, since its stages do not build in parallel
 # $(call top_orfs,VARIANT,THREADS)
 top_orfs = $(MAKE) -j 1 -C $(FLOW_HOME) --no-print-directory \
 	DESIGN_CONFIG=$(PROJECT_ROOT)/flow/top/config.mk \
@@ -58,9 +57,8 @@ top-route:
 top-final:
 	$(TOP_ORFS) finish
 
-# ECO on the routed top, as a variant of its own that starts from the final database:
-# SRAM clocks, slew and hold against sign-off's constraints and extraction (ECO_SPEF_*,
-# copied from a sign-off run on the base variant), then an incremental route
+# ECO from the final database
+# It reads the extraction of a sign-off run on the base variant (ECO_SPEF_FROM).
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/cgra_top/eco
 TOP_ORFS_ECO = $(call top_orfs,eco,$(TOP_THREADS))
 ECO_SPEF_FROM ?= $(PROJECT_ROOT)/build/signoff/cgra_top/parasitics

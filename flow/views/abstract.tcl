@@ -1,4 +1,4 @@
-# Tile abstract with the M6 band open, its netlist, and the facts its check compares
+# Tile abstract, netlist and facts
 
 foreach name {VIEWS_ODB VIEWS_OUT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -16,8 +16,8 @@ proc um {value} { return [format %.4f [expr {double($value) / $::dbu}]] }
 set ::dbu $dbu
 
 # Band keep-out
-# The tile's own keep-out on M6 stands over the band. It keeps the tile's wires
-# out, and must not reach the abstract, where the top routes its buses there.
+# The tile's M6 keep-out over the band is removed, since the top routes its buses
+# there.
 set band {}
 foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
@@ -32,8 +32,7 @@ if {[llength $band] != 1} {
 lassign [lindex $band 0] band_low band_high
 
 # Abstract
-# Shapes are bloated as the writer does by default; covering whole layers would
-# close the band.
+# Default bloat, because covering whole layers would close the band
 write_abstract_lef $out/cgra_tile.lef
 
 # Netlist for flat timing

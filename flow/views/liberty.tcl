@@ -1,4 +1,4 @@
-# Tile timing model at one corner: its pins and capacitances, and the extraction for the tables
+# Tile timing model at one corner
 
 foreach name {VIEWS_ODB VIEWS_OUT VIEWS_CORNER PLATFORM_DIR PROJECT_ROOT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -11,10 +11,10 @@ set stem $out/cgra_tile_$corner
 file mkdir $out
 
 # One corner's cells
-# Only this corner is loaded: with several, every view gets the slow corner's
+# Only this corner is loaded, because with several every view got the slow corner's
 # clock-to-output.
 set process [dict get {ss SS tt TT ff FF} $corner]
-# The releases are those the platform names: the FF corner holds a second SIMPLE RVT.
+# Releases as the platform names them, since the FF corner holds a second SIMPLE RVT
 set libraries {}
 foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
     foreach vt {LVT RVT SLVT} {
@@ -29,8 +29,7 @@ foreach library $libraries { read_liberty $library }
 read_db $::env(VIEWS_ODB)
 
 # Parasitics
-# A routed tile is extracted with the platform's rules. Before routing the
-# placement estimate stands in, and the source file says so.
+# Before routing, the placement estimate stands in and the source file says so.
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} { set routed 1; break }
@@ -51,12 +50,11 @@ if {[info exists ::env(VIEWS_SPEF)] && $::env(VIEWS_SPEF) ne ""} {
 }
 
 # Constraints
-# CGRA_VIEWS leaves the clock pin without a driving cell, which the model would
-# count into every arc. The SDC's OCV derates are taken off again: the model is
-# written plain, and flow/views/liberty_tables.tcl then times every data pin's arcs
-# with them. scan_en is left free as in the flow, so that the view keeps the arcs
-# from scan_in through the first scan flop of each chain: the top times the hops
-# between tiles in shift from this one view.
+# CGRA_VIEWS drops the clock pin's driving cell, which the model would count into
+# every arc. The derates come off, because liberty_tables.tcl times the data arcs
+# with them. scan_en stays free as in the flow, so the view keeps the arcs from
+# scan_in to each chain's first flop, which the top needs to time the hops between
+# tiles in shift from this one view.
 set ::env(CGRA_VIEWS) 1
 set ::env(CGRA_FLOW) 1
 set ::env(CGRA_MODE) func

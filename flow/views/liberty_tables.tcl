@@ -1,4 +1,4 @@
-# Tile timing tables at one corner, from the routed tile's own timing
+# Tile timing tables at one corner
 
 foreach name {VIEWS_ODB VIEWS_OUT VIEWS_CORNER PLATFORM_DIR} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -28,13 +28,11 @@ read_db $::env(VIEWS_ODB)
 set_cmd_units -time ps -capacitance fF
 
 # Constraints
-# An ideal edge at clk and at every data pin at time 0, each with the slew of the
-# grid point, and no clock uncertainty. Then the setup slack at an input is the
-# period less the model's setup value, its hold slack the negative hold value,
-# and the slacks at an output give its latest and earliest clock-to-output. The
-# derates are those of both levels' constraints, so the input checks carry the
-# OCV of the paths inside as flat timing sees it. test_mode and scan_en are set
-# as in the model's session.
+# Ideal edges at time 0 on clk and every data pin, and no uncertainty. The setup
+# slack at an input is then the period less its setup value, the hold slack the
+# negative hold value, and an output's slacks give its latest and earliest
+# clock-to-output. The derates are both levels' own, so the input checks carry the
+# OCV inside as flat timing sees it. test_mode and scan_en are set as for the model.
 set period 10000
 create_clock -name clk -period $period [get_ports clk]
 set_propagated_clock [get_clocks clk]
@@ -57,8 +55,7 @@ set_input_delay 0 -clock clk [get_ports $inputs]
 set_output_delay 0 -clock clk [get_ports $outputs]
 
 # Grid
-# Clock slew at clk, data slew at the inputs and load at the outputs. The ranges
-# reach past what the top's tree and wires give at the tile's pins.
+# The ranges reach past what the top's tree and wires give at the tile's pins.
 set clock_slews {5 20 40 80 160}
 set data_slews {5 15 30 60 120 240 480}
 set loads {1 3 6 12 24 48 96}
@@ -66,8 +63,8 @@ if {[llength $data_slews] != [llength $loads]} {
     error "liberty_tables.tcl: the data slew and load axes must have the same length"
 }
 
-# A pin that reaches no check (no load, case analysis, false path) reads slack 0
-# rather than none, so the timed pins are found once by their paths.
+# Timed pins are found once by their paths, because a pin that reaches no check (no
+# load, case analysis, false path) reads slack 0 rather than none.
 proc timed {port side} {
     set option [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
     return [expr {[llength [find_timing_paths $option $port -path_delay $side]] > 0}]
@@ -90,9 +87,8 @@ foreach pin [concat $inputs $outputs] {
     }
 }
 
-# Clock tree
-# The earliest and latest arrival of each clock edge at the tile's registers,
-# without derates, for the clock pin's insertion delay
+# Clock insertion delay
+# Earliest and latest arrival at the registers, derates taken out
 set registers [all_registers -clock_pins]
 set tree [open $stem.clock.tsv w]
 puts $tree "clock_slew\tmin_rise\tmax_rise\tmin_fall\tmax_fall"
@@ -115,13 +111,12 @@ foreach clock_slew $clock_slews {
 close $tree
 
 # Tables
-# One row per pin and grid point. The outputs are written without derates, because
-# the top derates the model's arcs as those of a cell: max by the late and min by
-# the early factor, exactly as the whole path inside is derated here.
+# Outputs are written without derates, because the top derates the model's arcs as a
+# cell's (max by the late, min by the early factor), as the path inside is here.
 set table [open $stem.tables.tsv w]
 puts $table "direction\tpin\tclock_slew\tdata_slew_or_load\tsetup_rise\tsetup_fall\thold_rise\thold_fall\tmax_rise\tmax_fall\tmin_rise\tmin_fall\tmax_rise_slew\tmax_fall_slew\tmin_rise_slew\tmin_fall_slew"
 foreach data_slew $data_slews load $loads {
-    # OpenSTA times a load set after the parasitics wrongly until they are read again
+    # SPEF read again, since OpenSTA mistimes a load set after the parasitics until then
     set_input_transition $data_slew [get_ports $inputs]
     set_load $load [get_ports $outputs]
     read_spef $stem.spef

@@ -1,4 +1,4 @@
-# Netlist and placement-estimated SPEF of a placed database, for flat timing before routing
+# Netlist and estimated SPEF of a placed database
 
 foreach name {VIEWS_ODB VIEWS_OUT VIEWS_NAME VIEWS_CORNER PLATFORM_DIR} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -8,7 +8,7 @@ foreach name {VIEWS_ODB VIEWS_OUT VIEWS_NAME VIEWS_CORNER PLATFORM_DIR} {
 set out $::env(VIEWS_OUT)
 file mkdir $out
 
-# Standard cells of the corner, then the macros' views (VIEWS_LIBS)
+# Corner cells and macro views
 set process [dict get {ss SS tt TT ff FF} $::env(VIEWS_CORNER)]
 foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
     foreach vt {LVT RVT SLVT} {

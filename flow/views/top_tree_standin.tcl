@@ -1,5 +1,4 @@
-# Stand-in clock tree on a copy of the placed top, so that flat timing can be tried
-# before the top has its own tree. Nothing here reaches the top's flow.
+# Stand-in clock tree on a copy of the placed top, for flat timing
 
 foreach name {VIEWS_ODB VIEWS_SDC VIEWS_TILE_LIB VIEWS_OUT PLATFORM_DIR} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Four-state reset check of cgra_top in Icarus, on the RTL and on the placed or routed netlists
+# Four-state reset check of cgra_top
 set -euo pipefail
 
 usage="usage: $0 [--rtl-only | --netlist-only | --self-test | --self-test-netlist]
@@ -24,7 +24,7 @@ case "${1:-}" in
   *) echo "$usage" >&2; exit 2 ;;
 esac
 
-# A database of a flow's work folder at the chosen stage
+# Database at the chosen stage
 database() {
   local explicit=$1 flow=$2 design=$3 stage=${FLOW_STAGE:-auto}
   local results=$flow/results/asap7/$design/base
@@ -51,7 +51,7 @@ for tool in "${tools[@]}"; do
   fi
 done
 
-# Sources as the design files list them
+# Sources from the design files
 design_files() {
   python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$1"
 }
@@ -65,9 +65,9 @@ fi
 mkdir -p "$build"
 tests/models/kit_cells.sh "$build/asap7_cells.v"
 
-# Icarus can't elaborate a whole unpacked-array assignment (cgra_sequencer), so
-# Yosys elaborates the RTL first, with no optimization beyond removing unused
-# wires. An if becomes a mux there, which passes X where Icarus's if would pick a branch.
+# Yosys elaborates the RTL first, with no optimization beyond removing unused wires,
+# because Icarus can't elaborate a whole unpacked-array assignment (cgra_sequencer).
+# An if becomes a mux there, which passes X where Icarus's if would pick a branch.
 cat >"$build/blackboxes.v" <<'EOF'
 (* blackbox *)
 module ICGx1_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK);

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Run-time copy of the kit's cell models for Icarus: usage kit_cells.sh OUTPUT.v
+# Kit cell models for Icarus (kit_cells.sh OUTPUT.v)
 set -euo pipefail
 
 out=${1:?usage: kit_cells.sh OUTPUT.v}
