@@ -48,3 +48,4 @@ top_cts_6,cgra_top,7b92df1,cts,0.00,0.0,14.1,,,,taps after 7 9 and 9 stages: arr
 top_grt_4,cgra_top,7b92df1,grt,-19.82,-121.6,15.0,0,,66623,812124 um; 14.90%; 765 slew misses buffered (1113 buffers); 275 hold buffers
 top_route_4,cgra_top,7b92df1,final,0.44,0.0,,0,0,66623,router clean in 2 h 31 min on 14 threads (20211 violations after the first iteration); 179 slew pins; flat timing at SS: array 402.7 to 547.4 ps (skew 144.8 ps); 60 of 7808 checks over 10 ps
 signoff_top_4,cgra_top,c8fa6da,signoff,0.44,0.0,-11.5,0,0,106832,SIGNOFF FAIL: slack (hold on in_data only: -10.2 ps SS -11.5 ps FF) and clocks (stale pending rows); electrical slew open (179 pins); crossings equiv rtl gatesim power (100.0 mW) ir (0.86%) drc lvs port skew and clock slew pass
+ci_time_2,both,f0c8739,ci,,,,,,,CI dry run on a fresh clone with empty HOME on four cores at nice 19 beside the full rebuild: passed in 22 min 43 s; the top's mutant run (1358 s) sets the length
