@@ -96,6 +96,13 @@ report_worst_slack -min
 # broadcasts. The margin is smaller than the flow's SLEW_MARGIN of 35% because it
 # applies to sign-off's extraction of the routed database, not to an estimate.
 repair_design -slew_margin 15 -cap_margin 10 -verbose
+
+# Setup repair
+# The fifth pass's final report read -18 ps at SS from the input writer to the east
+# feeders' SRAMs, a path of some 500 um that shares its first hold buffers with the
+# west SRAMs' branch. Repair only sizes and adds buffers, as for hold below.
+repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+
 # Hold repair
 # Run signoff_top_2 missed hold from in_data and on scan inputs. Pin swaps, clones and
 # removed buffers are off, because they rewire nets of cells that keep their master,
