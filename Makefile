@@ -112,6 +112,7 @@ self-tests:
 	tests/check_floorplan.sh
 	tests/check_top_floorplan.sh
 	$(PYTHON) scripts/check_views_equal.py --self-test views
+	$(PYTHON) scripts/check_ir_total.py --self-test
 	$(PYTHON) tests/check_flat_timing.py --corner ss --out $(FLAT_WORK) \
 		--top-netlist $(FLAT_TOP_NETLIST) --top-spef $(FLAT_TOP_SPEF_ss) \
 		--tile-netlist $(VIEWS_WORK)/cgra_tile.v --tile-spef $(VIEWS_WORK)/cgra_tile_ss.spef \
@@ -213,7 +214,7 @@ signoff:
 		printf '%-16s %6d s\n' $$n $$(( $$(cat $(S)/$$n) - $$(cat $$f) )); done
 	@if [ -s $(SIGNOFF_LOG) ]; then echo "failed steps:"; cat $(SIGNOFF_LOG); exit 1; fi
 
-signoff-steps: $(S)/handoff-retime $(S)/views-check $(S)/project-checks $(S)/flat-timing
+signoff-steps: $(S)/handoff-retime $(S)/views-check $(S)/project-checks $(S)/flat-timing $(S)/ir-total
 
 $(S)/tile-final:
 	$(call signoff_step,tile-final,$(TILE_NICE) $(MAKE) -C flow tile-final)
@@ -232,9 +233,13 @@ $(S)/views-check: $(S)/views
 	$(call signoff_step,views-check,$(PYTHON) scripts/check_views_equal.py views $(SIGNOFF_VIEWS))
 
 $(S)/top-final:
-	$(call signoff_step,top-final,$(MAKE) -f flow/top/top.mk top-final)
+	$(call signoff_step,top-final,$(MAKE) -f flow/top/top.mk top-report)
 
-$(S)/signoff-top: $(S)/top-final $(S)/views
+# The top's GDS holds the tile's, so its merge waits for the tile's ECO stage
+$(S)/top-gds: $(S)/top-final $(S)/tile-eco
+	$(call signoff_step,top-gds,$(MAKE) -f flow/top/top.mk top-gds)
+
+$(S)/signoff-top: $(S)/top-gds $(S)/views
 	$(call signoff_step,signoff-top,signoff run signoff/cgra_top.toml -j 8)
 
 $(S)/project-checks: $(S)/top-final $(S)/tile-eco $(S)/views
@@ -244,11 +249,19 @@ $(S)/project-checks: $(S)/top-final $(S)/tile-eco $(S)/views
 $(S)/flat-timing: $(S)/signoff-top
 	$(call signoff_step,flat-timing,$(MAKE) -j 2 flat-timing VIEWS_STAGE=6_final)
 
+$(S)/ir-total: $(S)/signoff-top $(S)/signoff-tile
+	$(call signoff_step,ir-total,$(MAKE) ir-total)
+
 $(S)/handoff: $(S)/signoff-top $(S)/signoff-tile
 	$(call signoff_step,handoff,$(MAKE) handoff)
 
 $(S)/handoff-retime: $(S)/handoff
 	$(call signoff_step,handoff-retime,$(MAKE) handoff-retime)
+
+# The two levels' worst drops add, and together must stay within 3% of the supply
+.PHONY: ir-total
+ir-total:
+	$(PYTHON) scripts/check_ir_total.py build/signoff/cgra_tile/report.json build/signoff/cgra_top/report.json
 
 # Checks on final layouts
 project-checks:

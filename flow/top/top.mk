@@ -31,7 +31,7 @@ TOP_ORFS_CHECK = $(call top_orfs,$(TOP_VARIANT),$(TOP_CHECK_THREADS))
 
 TOP_RESULTS = $(TOP_WORK)/results/asap7/cgra_top/$(TOP_VARIANT)
 
-.PHONY: top-synth top-netlist top-floorplan top-place top-cts top-grt top-route top-final top-eco top-check top-vt top-congestion top-ir top-picture top-clean
+.PHONY: top-synth top-netlist top-floorplan top-place top-cts top-grt top-route top-final top-report top-gds top-eco top-check top-vt top-congestion top-ir top-picture top-clean
 
 top-synth:
 	$(TOP_ORFS) synth
@@ -56,6 +56,13 @@ top-route:
 
 top-final:
 	$(TOP_ORFS) finish
+
+# The final stage without the GDS, whose merge needs the tile's GDS
+top-report:
+	$(TOP_ORFS) $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.sdc
+
+top-gds:
+	$(TOP_ORFS) gds
 
 # ECO from the final database
 # It reads the extraction of a sign-off run on the base variant (ECO_SPEF_FROM).
