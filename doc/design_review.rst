@@ -95,11 +95,11 @@ even where the check that covers it passes.
        flops.
      - sign-off slack in ``func`` and ``shift`` at both levels, and the shift
        through every chain of the array (``make scan-sim-top``)
-     - open: run signoff_top_4 fails slack on hold from ``in_data`` alone. No scan
-       path misses there in either mode, and the third pass's hold misses on scan
-       inputs at FF are gone. The tile's slack passes in both modes (run
-       signoff_tile_5). The shift through all four chains passes on the routed
-       databases of both levels (run top_route_4). The ``reg_clk`` flops are not
+     - open: on the fifth pass hold is met at SS, TT and FF in both modes, and no
+       scan path misses, but setup misses by 18.0 ps at SS on two functional
+       endpoints (run signoff_top_5e, timing checks only). The tile's slack passes in
+       both modes (run signoff_tile_5). The shift through all four chains passes on
+       the routed databases of both levels (runs top_route_4 and top_route_5). The ``reg_clk`` flops are not
        scan flops, so no chain leaves ``clk`` and the array has no lockup latch.
    * - R8
      - The tile's M6 band in the south third. Its cells are fed by M5 from one side
@@ -142,8 +142,9 @@ even where the check that covers it passes.
        channel, about 140 ps to the farthest tile pin.
      - the tile's clock script (``make -C flow tile-clock``) and the array's clock in
        ``make flat-timing``
-     - open: the routed array reaches every flop within 595 ps (402.7 to 547.4 ps at
-       SS), but its skew is 144.8 ps against 100 ps (run top_route_4). The tile pins
+     - open: the routed array reaches every flop within 595 ps (395.3 to 515.9 ps at
+       SS), but its skew is 120.6 ps against 100 ps (run top_route_5; 144.8 ps in
+       top_route_4). The tile pins
        sit at 194.6 to 197.0 ps on placement parasitics (run top_cts_6), inside the
        245 ps of the case. The tile's tree is within 350 ps and 80 ps (235.4 to
        295.1 ps, skew 59.8 ps, run signoff_tile_4).
@@ -208,7 +209,7 @@ even where the check that covers it passes.
        earliest clock-to-output against clock slew and load without them (the top
        derates those once), and the clock pin's insertion delay.
      - flat-timing comparison (``make flat-timing``)
-     - open: on the routed fourth pass 60 of 7,808 checks differ by more than 10 ps at
+     - open: on the routed fifth pass 60 of 7,808 checks differ by more than 10 ps at
        SS and 30 at FF, all on the ``scan_out[0]`` and ``scan_out[2]`` hops (worst
-       -31.2 ps), with every other class within 9.7 ps (run top_route_4, models of run
-       flat_timing_2).
+       -31.6 ps), with every other class within 9.7 ps (runs top_route_4 and
+       top_route_5, models of run flat_timing_2).

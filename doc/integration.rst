@@ -9,8 +9,9 @@ and each copy is independent. Its ports, registers and behaviour are given in th
 interface specification, and its floorplan, clocking and budgets in the specification.
 
 The block is not signed off. The tile passes sign-off (run signoff_tile_5). The top's
-fourth pass is routed clean (run top_route_4) and fails sign-off on hold from
-``in_data``, with slew open (run signoff_top_4). The open items are listed at the end
+fifth pass is routed clean (record top_route_5). Sign-off's timing of it misses setup
+on two endpoints by 18.0 ps at SS and finds five pins over the slew limit (run
+signoff_top_5e). The fourth pass's full sign-off run is signoff_top_4. The open items are listed at the end
 of this note. Every figure below names the run that made it. Runs are rows of the run
 table in ``runs/``, with a record of each.
 
@@ -221,7 +222,7 @@ The block builds its own tree from each pin, and its clocks are propagated from 
 pins. Every port budget counts from the mean clock arrival at the registers on that
 port's paths. The SoC's tree must therefore clock the registers on its side of each
 port at that mean arrival, which means matching the block's insertion delay. The
-figures for the fourth pass are:
+figures for the fifth pass are:
 
 .. list-table::
    :header-rows: 1
@@ -231,31 +232,33 @@ figures for the fourth pass are:
      - Limit
      - Run
    * - registers on port paths, spread about their mean (SS)
-     - 41.9 ps
+     - 20.5 ps
      - 50.9 ps (5% of the period)
-     - signoff_top_4
+     - signoff_top_5e
    * - clock slew at the registers' clock pins (TT)
-     - 53.3 ps
+     - 39.6 ps
      - 60 ps
-     - signoff_top_4
+     - signoff_top_5e
    * - array latency from ``clk``, every flop (SS)
-     - 402.7 to 547.4 ps, skew 144.8 ps
+     - 395.3 to 515.9 ps, skew 120.6 ps
      - 595 ps, skew 100 ps
-     - top_route_4
+     - top_route_5
    * - array latency from ``clk``, every flop (FF)
-     - 250.6 to 345.4 ps, skew 94.8 ps
+     - 246.2 to 336.3 ps, skew 90.1 ps
      - 595 ps, skew 100 ps
-     - top_route_4
-   * - top's own registers from ``clk`` (SS)
-     - 425.8 to 547.4 ps
+     - top_route_5
+   * - top's own sinks from ``clk`` (SS)
+     - 418.8 to 515.9 ps
      -
-     - top_route_4
+     - top_route_5
 
-The mean arrival at the port registers of the fourth pass has not been read. Run
+Sign-off read the mean arrival at the port registers of the fifth pass as 441.8 ps
+for ``clk`` and 79.8 ps for ``reg_clk`` at SS, and 276.0 ps and 46.7 ps at FF (run
+signoff_top_5e). Run
 handoff_1 read it on the third pass's views (early and late, with the 5% OCV) as
 551.7 to 639.5 ps for ``clk`` and 71.9 to 86.5 ps for ``reg_clk`` at SS, and 346.3
-to 398.3 ps and 41.8 to 49.2 ps at FF. The fourth pass's tree is faster, so these
-figures do not apply to it. The SoC must take the figure from the views that are
+to 398.3 ps and 41.8 to 49.2 ps at FF. The later passes' trees are faster, so these
+figures do not apply to them. The SoC must take the figure from the views that are
 finally handed off.
 
 Resets
@@ -400,9 +403,9 @@ the clock's mean arrival at the block's port registers, and an output may change
 that arrival on. In func ``scan_en`` and ``test_mode`` are held at 0 and sign-off
 times them as constants.
 
-Hold from ``in_data`` to the input writer misses inside the block by 10.2 ps at SS,
-7.9 ps at TT and 11.5 ps at FF (run signoff_top_4). Until it is mended, ``in_data``
-must stay stable for 11.5 ps after the mean arrival.
+Hold from ``in_data`` to the input writer is met inside the block on the fifth pass
+(run signoff_top_5e), where the block's worst hold slack is +21.8 ps at SS and
++8.4 ps at FF. It missed by up to 11.5 ps on the fourth pass (run signoff_top_4).
 
 The tile's ports are internal to the block. They are listed for a timer that reads
 the tile models (``constraints/cgra_tile.sdc``). Every tile port is registered inside
@@ -590,22 +593,16 @@ Open items
 
 The rows of ``signoff/pending`` give each figure with its cause.
 
-* The top is not signed off (run signoff_top_4). Hold from ``in_data`` misses by
-  10.2 ps at SS (63 endpoints), 7.9 ps at TT (67) and 11.5 ps at FF (117), in func and
-  shift, because the flow gave the ``clk`` inputs 25 ps more minimum delay than
-  sign-off. The constraints no longer do (commit a71639d), and that has not yet run.
-* 179 pins exceed the 200 ps slew limit at SS (10 at TT, 9 at FF), worst
-  ``u_tile7/east_in[20]`` at 243.7 ps, a ring lane between the rows' ends (run
-  signoff_top_4). Their repair needs the ECO stage's incremental route.
-* The array's clock skew is 144.8 ps at SS against 100 ps (run top_route_4). The
-  regions' tap stages are now set from routed flat timing (commit a71639d), not yet
-  run.
+* The top is not signed off. On the fifth pass setup misses by 18.0 ps at SS on two
+  endpoints from the input writer to ``gen_feed[2]``'s SRAM, and five pins exceed the
+  200 ps slew limit at SS by up to 8.5 ps (run signoff_top_5e, timing checks only).
+  Hold is met at every corner. The ECO stage repairs both with 40 cells, but its
+  incremental route has not finished (record top_route_5).
+* The array's clock skew is 120.6 ps at SS against 100 ps (run top_route_5).
 * The tile models miss flat timing on the ``scan_out[0]`` and ``scan_out[2]`` hops, as
-  stated above. The top's flow of the fourth pass read the earlier Liberty, and
-  sign-off read the new one.
+  stated above.
 * The top's run has no row in ``runs/signoff.csv`` until it passes.
-* The ECO stage (``make -f flow/top/top.mk top-eco``) has not been run to the end.
-* ``make signoff`` has not been run end to end from a clean checkout.
+* ``make signoff`` has not run to its end from a clean checkout (record rebuild_1).
 * The array's power as sign-off analyses it is an upper bound, and the figure with
   each tile at its own activity is an estimate (see Power).
 * The 81 flops on ``reg_clk`` and the four reset-synchronizer flops are not on any scan

@@ -853,17 +853,29 @@ Measured clock
      - 425.8 to 547.4 ps, skew 121.6 ps
      - not recorded
      - top_route_4
-   * - array with the counts of commit a71639d
+   * - ``clk`` port to every flop, with the counts of commit a71639d
      - 595 ps, skew 100 ps
-     - not yet measured
-     - not yet measured
+     - 395.3 to 515.9 ps, skew 120.6 ps
+     - 246.2 to 336.3 ps, skew 90.1 ps
+     - top_route_5
+   * - of these, the tiles' flops
      -
+     - 395.3 to 472.6 ps, skew 77.3 ps
+     - 246.2 to 297.4 ps, skew 51.3 ps
+     - top_route_5
+   * - of these, the top's sinks
+     -
+     - 418.8 to 515.9 ps, skew 97.2 ps
+     - 252.2 to 336.3 ps, skew 84.1 ps
+     - top_route_5
 
 On the fourth pass the latency is met at both corners and the skew at FF, but the skew
 at SS misses by 44.8 ps, mainly because the top's registers came 13 to 56 ps after the
 tiles' mean of 448.0 ps. Sign-off's own clock checks pass on the same pass, with port
 skew 41.9 ps at SS (limit 50.9 ps) and clock slew 53.3 ps at TT (limit 60 ps, run
-signoff_top_4).
+signoff_top_4). On the fifth pass, with the counts of commit a71639d, the skew at SS
+is 120.6 ps, and the latest sink is the clock pin of ``gen_feed[2]``'s SRAM at the
+east end. Port skew is 20.5 ps and clock slew 39.6 ps there (run signoff_top_5e).
 
 Scan
 ----

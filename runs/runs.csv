@@ -49,3 +49,7 @@ top_grt_4,cgra_top,7b92df1,grt,-19.82,-121.6,15.0,0,,66623,812124 um; 14.90%; 76
 top_route_4,cgra_top,7b92df1,final,0.44,0.0,,0,0,66623,router clean in 2 h 31 min on 14 threads (20211 violations after the first iteration); 179 slew pins; flat timing at SS: array 402.7 to 547.4 ps (skew 144.8 ps); 60 of 7808 checks over 10 ps
 signoff_top_4,cgra_top,c8fa6da,signoff,0.44,0.0,-11.5,0,0,106832,SIGNOFF FAIL: slack (hold on in_data only: -10.2 ps SS -11.5 ps FF) and clocks (stale pending rows); electrical slew open (179 pins); crossings equiv rtl gatesim power (100.0 mW) ir (0.86%) drc lvs port skew and clock slew pass
 ci_time_2,both,f0c8739,ci,,,,,,,CI dry run on a fresh clone with empty HOME on four cores at nice 19 beside the full rebuild: passed in 22 min 43 s; the top's mutant run (1358 s) sets the length
+rebuild_1,both,135b598,rebuild,,,,,,,make signoff from a clean checkout: tile reproduced (final -7.06 ps; clock and SLVT as signed off; views equal the committed ones); both levels routed in 2 h 56 min side by side; the top's GDS merge failed as the tile's GDS was not yet written; make stopped after 230 min and the rest run by hand
+top_route_5,cgra_top,135b598,final,-18.0,-20.0,,0,0,106832,fifth pass from the clean rebuild: taps 4 6 9 8 and slew margin 35%; route clean in 1 h 51 min; flat timing: array 395.3 to 515.9 ps at SS (skew 120.6 ps) and 246.2 to 336.3 ps at FF (90.1 ps); 60 of 7808 checks over 10 ps; SLVT 1.73%
+signoff_top_5e,cgra_top,135b598,signoff,-18.0,-20.0,8.4,,,,partial run (parasitics slack electrical clocks) on the fifth pass: setup -18.0 ps at SS on 2 endpoints (input writer to gen_feed[2]'s SRAM); hold met at every corner; 5 slew pins (worst 208.5 ps); port skew 20.5 ps and clock slew 39.6 ps pass
+top_eco_1,cgra_top,db7d915,eco,6.58,,8.2,,,,ECO on the fifth pass with sign-off's extraction: 23 slew buffers 3 Vt swaps and 13 hold buffers (40 cells) give +6.58 ps setup and +8.2 ps hold before routing; the incremental route's first iteration took 47 min (945 violations) and it was stopped

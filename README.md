@@ -16,41 +16,46 @@ logic in the spine's west half. `make top-route-picture` draws it from the flow'
 routing image, and `make tile-picture` draws the tile.*
 
 The design is **not signed off**. The tile passes sign-off (`SIGNOFF PASS`, run
-signoff_tile_5), with its power taken at the busiest tile of the array's workload.
-The top's fourth pass is routed clean to GDS (run top_route_4) and fails sign-off (run
-signoff_top_4) on hold from `in_data` (-10.2 ps at SS, -11.5 ps at FF) and on pending
-rows that no longer match a miss. 179 pins over the slew limit stay open. The array's
-clock is within its 595 ps latency, but its skew is 144.8 ps against 100 ps.
+signoff_tile_5), with its power taken at the busiest tile of the array's workload, and
+a rebuild from a clean checkout reproduced it exactly (record rebuild_1). The top's
+fifth pass, from that rebuild, is routed clean (record top_route_5). Sign-off's timing
+of it misses setup by 18.0 ps at SS on two endpoints and leaves five pins up to
+8.5 ps over the slew limit. Hold is met at every corner. The ECO stage repairs both
+misses with 40 cells, but its incremental route did not finish, so no full sign-off
+run has judged the fifth pass yet. The array's clock is within its 595 ps latency,
+and its skew is 120.6 ps against 100 ps at SS and 90.1 ps at FF.
 
 ## Targets and results
 
 Each figure comes from the run in the last column, a row of `runs/runs.csv` with its
 record in `runs/`. The tile's layout comes from its rebuild on commits up to 5889593
-(runs tile_route_2 and signoff_tile_4) and was judged again at commit 8c3924c (run
-signoff_tile_5). The top's figures come from its fourth pass, built from commit
-7b92df1 on the third pass's placement (runs top_cts_6, top_grt_4 and top_route_4) and
-judged at commit c8fa6da (run signoff_top_4). Commit a71639d sets up the next pass
-from these records and has not been run.
+(runs tile_route_2 and signoff_tile_4), judged again at commit 8c3924c (run
+signoff_tile_5), and rebuilt identically from commit 135b598 (record rebuild_1). The
+top's timing, slew, clock and flat-timing figures come from its fifth pass, built from
+commit 135b598 (record top_route_5), whose timing sign-off judged in part (run
+signoff_top_5e). The top's other sign-off figures (crossings, equiv, power, ir, drc,
+lvs and the rest) come from the fourth pass (run signoff_top_4) and were not run again
+on the fifth.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, tile | 983.04 MHz (1017.25 ps) at SS, 5% OCV | func setup +5.4 ps at SS and hold +8.6 ps at FF, shift setup +3.73 ns and hold +8.6 ps | signoff_tile_5 |
-| core clock, top | as the tile | func setup +0.44 ps at SS. Hold missed on `in_data` only, -10.2 ps at SS (63 endpoints), -7.9 ps at TT and -11.5 ps at FF (117). Shift setup +5.55 ns, hold the same | signoff_top_4 |
+| core clock, top | as the tile | func setup missed at SS by 18.0 ps on 2 of 16,984 endpoints (TNS -20.0 ps), +146.5 ps at TT and +208.7 ps at FF. Hold met, +21.8 ps at SS, +12.7 ps at TT and +8.4 ps at FF. Shift setup +5.58 ns, hold the same | signoff_top_5e |
 | throughput | at most 8 cycles an iteration, 122.88 Msps | 8.000 cycles, 122.88 Msps (workload run) | signoff_top_4 |
 | tile size | about 25,000 cells (ceiling 50,000) | 23,996 at synthesis with scan | signoff_tile_5 |
 | top size | about 30,000 cells (ceiling 32,000) | 29,898 at synthesis, the tiles and SRAMs included | signoff_top_4 |
 | tile outline | 2:1 at 56% starting utilization, at most 6,853 um2 | 117.504 x 58.320 um (6,853 um2), with 4,330 um2 of cells | signoff_tile_5 |
 | top outline | two rows facing the spine, channels at most 10 um, at most 106,832 um2 | 562.032 x 190.080 um (106,831 um2), 6.48 um channels, 69.12 um spine | signoff_top_4 |
-| SLVT share | at most 28% at each level | tile 7.77%, top 1.32% (own count, `make top-vt`) | signoff_tile_4, top_route_4 |
-| tile clock | pin to flop 350 ps, skew 80 ps | 235.4 to 295.1 ps at SS, skew 59.8 ps (own script on the routed tile) | signoff_tile_4 |
-| array clock | port to flop 595 ps, skew 100 ps | latency met and skew missed at SS. Flat timing of the routed array gives 402.7 to 547.4 ps with skew 144.8 ps (tile flops 402.7 to 481.1 ps, the top's registers 425.8 to 547.4 ps), and 250.6 to 345.4 ps with skew 94.8 ps at FF. Sign-off's port skew 41.9 ps (limit 50.9) and clock slew 53.3 ps (limit 60) pass | top_route_4, signoff_top_4 |
-| slew | 200 ps | tile met, top 179 pins over at SS (10 at TT, 9 at FF), worst 243.7 ps | signoff_top_4 |
+| SLVT share | at most 28% at each level | tile 7.77%, top 1.73% (own count, `make top-vt`) | rebuild_1, top_route_5 |
+| tile clock | pin to flop 350 ps, skew 80 ps | 235.4 to 295.1 ps at SS, skew 59.8 ps (own script on the routed tile) | signoff_tile_4, rebuild_1 |
+| array clock | port to flop 595 ps, skew 100 ps | latency met and skew missed at SS. Flat timing of the routed array gives 395.3 to 515.9 ps with skew 120.6 ps (tile flops 395.3 to 472.6 ps, the top's sinks 418.8 to 515.9 ps), and 246.2 to 336.3 ps with skew 90.1 ps at FF. Sign-off's port skew 20.5 ps (limit 50.9) and clock slew 39.6 ps (limit 60) pass | top_route_5, signoff_top_5e |
+| slew | 200 ps | tile met, top 5 pins over at SS, worst 208.5 ps (179 on the fourth pass) | signoff_top_5e |
 | static IR drop | 1% tile, 2% top | tile 0.49% VDD and 0.52% VSS, top 0.86% VDD and 0.73% VSS with each tile's current at its pins | signoff_tile_5, signoff_top_4 |
 | power at the workload | about 100 mW (estimate in the plan) | 100.04 mW analysed with every tile at the busiest tile's 6.158 mW (an upper bound), about 75 mW with each tile at its own activity (estimate) | signoff_top_4, power_workload_1 |
 | coverage | 90% of lines and branches | pass at both levels | signoff_top_4, signoff_tile_5 |
 | mutants | 26 of 30, 14 of 20 in control | pass at both levels | signoff_top_4, signoff_tile_5 |
-| tile models against flat timing | within 10 ps at every tile-boundary endpoint | missed. 60 of 7,808 checks are over 10 ps at SS and 30 at FF, all on the hops from `scan_out[0]` and `scan_out[2]` (worst -31.2 ps). Every other class is within 9.7 ps (2,845 were over on the third pass, before the models were rewritten) | top_route_4, flat_timing_2 |
-| sign-off | SIGNOFF PASS at both levels | tile **SIGNOFF PASS** (`--record`). Top **SIGNOFF FAIL**, with slack (hold on `in_data`) and clocks (stale pending rows only) failed and electrical (slew) and record open. Crossings, equiv, rtl, gatesim, power, ir, drc (228 of 1,140 windows), lvs, levels and goals pass | signoff_tile_5, signoff_top_4 |
+| tile models against flat timing | within 10 ps at every tile-boundary endpoint | missed. 60 of 7,808 checks are over 10 ps at SS and 30 at FF, all on the hops from `scan_out[0]` and `scan_out[2]` (worst -31.6 ps). Every other class is within 9.7 ps (2,845 were over on the third pass, before the models were rewritten) | top_route_5, flat_timing_2 |
+| sign-off | SIGNOFF PASS at both levels | tile **SIGNOFF PASS** (`--record`). Top not signed off: on the fifth pass only parasitics, slack, electrical and clocks were run (slack fails on setup, electrical open on slew, clocks pass). On the fourth pass crossings, equiv, rtl, gatesim, power, ir, drc (228 of 1,140 windows), lvs, levels and goals passed | signoff_tile_5, signoff_top_5e, signoff_top_4 |
 
 ## Closed and open
 
@@ -79,33 +84,40 @@ Closed:
   broadcast to the tiles. With them and the new tree, setup at SS went from -32.4 ps
   (clock-gate enables) to +0.44 ps, and the worst slew from 443.9 ps to 243.7 ps.
 - The whole array's scan shift (four chains of 10,635 to 10,644 flops) and the
-  four-state reset check pass on the routed databases of both levels (run
-  top_route_4).
+  four-state reset check pass on the routed databases of both levels (runs
+  top_route_4 and top_route_5).
+- Hold at the top. The flow now repairs `in_data` against sign-off's minimum delay,
+  and hold is met at SS, TT and FF on the fifth pass (run signoff_top_5e).
+- A rebuild from a clean checkout. The tile came out identical to its signed-off
+  database, its views equal the committed ones, and both levels route in under three
+  hours side by side (record rebuild_1). `make signoff` now runs the two levels as
+  parallel chains.
 - `make handoff` and `make handoff-retime` (run handoff_1), the thread counts of every
-  flow stage fixed per level, and CI through global placement of the tile (record
-  ci_time_1).
+  flow stage fixed per level, and CI through global placement of the tile (records
+  ci_time_1 and ci_time_2).
 
 Open:
 
-- The top is not signed off (run signoff_top_4). Hold from `in_data` misses by up to
-  11.5 ps, because the flow gave the `clk` inputs 25 ps more minimum delay than
-  sign-off did. The constraints no longer do (commit a71639d, not yet run). 179 pins
-  at SS stay over the slew limit. The worst are a ring lane between the rows' ends and
-  buffers that the flow's repair put on long nets. `signoff/pending` lists each miss
-  with its figure.
-- The array's clock skew is 144.8 ps against 100 ps. The regions' tap stages were set
-  on placement parasitics, and routing made the top's registers some 50 ps later than
-  the tiles'. The stage counts now come from the routed flat timing (commit a71639d,
-  not yet run).
+- The top is not signed off. On the fifth pass setup misses by 18.0 ps at SS on two
+  endpoints, the input writer's data to the east feeders' SRAM over some 500 um, and
+  five pins are up to 8.5 ps over the slew limit (record top_route_5). The ECO stage
+  closes both on sign-off's extraction with 40 cells, but its incremental route took
+  47 minutes for its first iteration and was stopped. A route that keeps the other
+  nets fixed is still to be written. `signoff/pending` lists each miss with its figure.
+- No full sign-off run has judged the fifth pass. Its drc, lvs, power, ir and
+  function checks were last run on the fourth pass (run signoff_top_4).
+- The array's clock skew is 120.6 ps against 100 ps at SS (144.8 ps on the fourth
+  pass, 301.2 ps on the third). The latest sink is the clock pin of the SRAM at the
+  east end.
 - The tile models miss flat timing on the `scan_out[0]` and `scan_out[2]` hops, whose
-  pins sit behind 3.1 and 0.55 kOhm of the tile's own wire (run flat_timing_2). The
-  top's flow of the fourth pass still read the earlier Liberty, while sign-off read the
-  new one.
-- The ECO stage (`make -f flow/top/top.mk top-eco`) has not been run to the end, and
-  its incremental route is not yet bounded.
-- `make signoff` has not been run end to end from a clean checkout. The top's detailed
-  route alone takes 2 h 31 min on 14 threads, so the whole rebuild does not yet fit a
-  working session.
+  pins hang on the chain's last wire inside the tile (runs flat_timing_2 and
+  top_route_5). A port buffer at each `scan_out` pin is the fix, and it changes the
+  tile, so it waits for the next pass of both levels.
+- `make signoff` has not run to its end. The first clean rebuild stopped at the top's
+  GDS merge, which needed the tile's GDS before the tile's chain had written it. That
+  step now waits for the tile (record rebuild_1).
+- Sign-off's ir check feeds the top's grid at every M9 strap, not at the bumps, so
+  the drop along M9 between bumps is not in its figure.
 - Sign-off's power figure counts every tile at the busiest tile's power. The array's
   power with each tile at its own activity (about 75 mW) is an estimate.
 - The 81 flops on `reg_clk` and the four reset-synchronizer flops are not on any scan
@@ -154,7 +166,8 @@ It runs the following, four jobs at a time:
 | `make signoff` | rebuilds both levels to GDS and signs them off. Two chains run side by side, the tile's (flow, ECO stage, sign-off and views) and the top's (flow on the committed views in `views/`). `views-check` then requires the rebuilt tile's views to equal the committed ones. The top's sign-off, the project checks and the hand-off views follow. The failed steps are listed at the end, and each step's log and time is kept in `build/signoff_steps/` |
 | `make handoff` | collects the tile's LEF, GDS and Liberty at SS, TT and FF, and both levels' GDS, netlist, SPEF per corner and SDC per mode and corner, from the databases that the last sign-off runs judged. They go into `build/handoff/` with a manifest of each file's source, sha256 and sign-off verdict. `HANDOFF_BUILD` may name another build folder |
 | `make handoff-retime` | times the top from those views alone in OpenSTA (func and shift at SS, TT and FF) and prints worst slack and TNS of setup and hold, to compare with the table above (run handoff_1) |
-| `make project-checks` | floorplan, Vt share, clock tree, flat timing, scan shift of the whole array and the four-state check on the finished layouts |
+| `make project-checks` | floorplan, Vt share, clock tree, scan shift of the whole array and the four-state check on the finished layouts |
+| `make ir-total` | the worst drops of the tile's and the top's sign-off runs added, against the 3% of the requirements |
 | `make cases` | regenerates the bench cases in `tests/cases/` from the reference model |
 | `make tile-place`, `make top-place` | runs the flow of a level through placement under `build/` |
 | `make early` | checks constraints and taps of both levels before routing |
