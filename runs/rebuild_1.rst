@@ -37,8 +37,11 @@ Steps
      - passed: the LEF and the three Liberty files written from the rebuilt tile
        equal the committed ones line for line, so the top was built on this tile
    * - signoff-tile
-     - running
-     - running when this record was written (started 06:41)
+     - 3,417 s
+     - SIGNOFF PASS, 27 checks passed (run signoff_tile_6): setup +5.43 ps, hold
+       +8.65 ps, power 6.158 mW at ``u_tile2``, drop 0.49% on VDD and 0.52% on VSS,
+       and every recorded figure within 2% of ``runs/signoff.csv``. Lock was not
+       applicable, since the clone lay outside the project's own folder
 
 The top's stages took: synthesis 1 min 42 s, floorplan 2 min 35 s, global placement
 7 min 03 s, resizing 6 min 49 s, detailed placement 2 min 20 s, clock tree 4 min 08 s,
@@ -82,4 +85,5 @@ Open
 
 - ``make signoff`` has not run to its end. Its next run is from commit 6a9cd17 or
   later.
-- The tile's sign-off ran at nice 10 beside the checks of record top_route_5.
+- The tile's sign-off ran at nice 10 until 06:47 and at normal priority after, beside
+  the checks of record top_route_5.

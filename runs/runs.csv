@@ -53,3 +53,4 @@ rebuild_1,both,135b598,rebuild,,,,,,,make signoff from a clean checkout: tile re
 top_route_5,cgra_top,135b598,final,-18.0,-20.0,,0,0,106832,fifth pass from the clean rebuild: taps 4 6 9 8 and slew margin 35%; route clean in 1 h 51 min; flat timing: array 395.3 to 515.9 ps at SS (skew 120.6 ps) and 246.2 to 336.3 ps at FF (90.1 ps); 60 of 7808 checks over 10 ps; SLVT 1.73%
 signoff_top_5e,cgra_top,135b598,signoff,-18.0,-20.0,8.4,,,,partial run (parasitics slack electrical clocks) on the fifth pass: setup -18.0 ps at SS on 2 endpoints (input writer to gen_feed[2]'s SRAM); hold met at every corner; 5 slew pins (worst 208.5 ps); port skew 20.5 ps and clock slew 39.6 ps pass
 top_eco_1,cgra_top,db7d915,eco,6.58,,8.2,,,,ECO on the fifth pass with sign-off's extraction: 23 slew buffers 3 Vt swaps and 13 hold buffers (40 cells) give +6.58 ps setup and +8.2 ps hold before routing; the incremental route's first iteration took 47 min (945 violations) and it was stopped
+signoff_tile_6,cgra_tile,135b598,signoff,5.43,0.0,8.65,0,0,6853,SIGNOFF PASS on the rebuilt tile (record rebuild_1): the same figures as signoff_tile_5 and every recorded figure within 2%; lock not applicable in a clone outside the project folder

@@ -184,7 +184,8 @@ ECO database and the top's ``6_final``):
    * - four-state reset check (``fourstate-netlist``)
      - PASS
    * - shift through the array's four chains (``scan-sim-top``)
-     - running when this record was written
+     - PASS, chains of 10,635, 10,636, 10,636 and 10,644 flops, 96 bits checked on
+       each, none wrong (1,780 s)
 
 Open
 ----
