@@ -109,9 +109,11 @@ even where the check that covers it passes.
      - The band moves to the middle third, with M5 straps over the whole height and
        M6 straps in the outer thirds.
      - tile sign-off ir (1%), top sign-off ir (2%)
-     - open at the top: ir passes at 0.86% on VDD and 0.73% on VSS with each tile's
-       current at its pins (run signoff_top_4), a run that fails on other checks. The
-       tile's drop is 0.49% and 0.52% (run signoff_tile_5).
+     - open at the top: ir passes at 1.88% on VDD and 1.79% on VSS fed at the bumps,
+       with each tile's current at its pins (run ir_bumps_1, power and ir only), and at
+       0.86% and 0.73% fed at every M9 strap (run signoff_top_4, which fails on other
+       checks). The tile's drop is 0.49% and 0.52% (runs signoff_tile_5 and
+       signoff_tile_6).
    * - R9
      - A depth-16 kernel with the spine context also in the image. The 32 x 16 unit
        words fill all 256 rows, so the spine context does not fit.

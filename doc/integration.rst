@@ -438,8 +438,9 @@ rows alternating every 25 um (``tclsh flow/top/geometry.tcl bumps``, run
 top_place_1).
 
 The specification's 3% static drop is split into 1% inside a tile and 2% at the top.
-Sign-off feeds the top's analysis at every M9 strap, so the SoC's drop to those
-straps and along them comes on top of the figures below. Power is counted at TT over
+Sign-off feeds the top's analysis at those bumps, 264 points a rail along the M9
+straps under the pads (record ir_bumps_1), so the SoC's drop to the bumps comes on top
+of the figures below. Power is counted at TT over
 the workload's steady window (512 iterations at II = 8). The tile's run counts the
 busiest tile (``u_tile2``), and the top counts every tile copy at that figure, with
 each tile's current placed at its supply pins. Each SRAM counts at its Liberty power
@@ -468,12 +469,12 @@ plus the specification's 3 mW.
      - 0.49% / 0.52%
      - 1%
      - signoff_tile_5
-   * - top drop, ``VDD`` / ``VSS``
-     - 0.86% / 0.73%
+   * - top drop fed at the bumps, ``VDD`` / ``VSS``
+     - 1.88% / 1.79%
      - 2%
-     - signoff_top_4
+     - ir_bumps_1
 
-The two levels add to at most 1.35% on ``VDD`` and 1.25% on ``VSS`` against 3%. The
+The two levels add to at most 2.37% on ``VDD`` and 2.31% on ``VSS`` against 3%. The
 estimate of about 75 mW measured two tiles on their netlists (``u_tile2`` and
 ``u_tile5``), interpolated the other six over the RTL's toggle rates and took the top's
 own cells from the third pass. The plan's figure is 100 mW. Activity comes from

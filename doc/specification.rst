@@ -623,9 +623,11 @@ is 100 / 0.7 = 143 mA a rail, 4.3 mA a bump. The flow's own estimate fed at thes
 (``make -f flow/top/top.mk top-ir``) gave 1.59% on ``VDD`` and 1.75% on ``VSS`` on the
 first placement (run top_place_1, estimate). The drop grows with the square of the
 pitch, so 55 um would give about 1.75 x (55 / 50)^2 = 2.1%, and 50 um is the coarsest
-round pitch within the share. The sign-off configuration names no feed points, so
-sign-off's ir check feeds ideal supplies at every M9 strap, and the drop along M9
-between bumps is not in its figure.
+round pitch within the share. Sign-off feeds the same bumps, a point every 2 um along
+the M9 strap under each pad (``power.sources``, written by ``tclsh
+flow/top/geometry.tcl sources``). On the fifth pass that gave 1.88% on ``VDD`` and
+1.79% on ``VSS`` with 100.07 mW analysed (run ir_bumps_1), against 0.86% and 0.73%
+with every M9 strap held at the supply (run signoff_top_4).
 
 The top's analysis must carry the tiles' current. Each tile's own run power is placed
 at its supply pins, and the analysed total is checked against the array's power, so
@@ -647,15 +649,15 @@ figure, so the quieter tiles are covered with a margin.
      - 0.49%
      - 0.52% (3.61 mV)
      - signoff_tile_5
-   * - top (100.04 mW analysed, every tile at 6.158 mW)
+   * - top fed at the bumps (100.07 mW analysed, every tile at 6.158 mW)
      - 2% (14 mV)
-     - 0.86%
-     - 0.73%
-     - signoff_top_4
+     - 1.88%
+     - 1.79%
+     - ir_bumps_1
    * - sum, an upper bound
      - 3% (21 mV)
-     - 1.35%
-     - 1.25%
+     - 2.37%
+     - 2.31%
      -
 
 Clocking

@@ -54,3 +54,4 @@ top_route_5,cgra_top,135b598,final,-18.0,-20.0,,0,0,106832,fifth pass from the c
 signoff_top_5e,cgra_top,135b598,signoff,-18.0,-20.0,8.4,,,,partial run (parasitics slack electrical clocks) on the fifth pass: setup -18.0 ps at SS on 2 endpoints (input writer to gen_feed[2]'s SRAM); hold met at every corner; 5 slew pins (worst 208.5 ps); port skew 20.5 ps and clock slew 39.6 ps pass
 top_eco_1,cgra_top,db7d915,eco,6.58,,8.2,,,,ECO on the fifth pass with sign-off's extraction: 23 slew buffers 3 Vt swaps and 13 hold buffers (40 cells) give +6.58 ps setup and +8.2 ps hold before routing; the incremental route's first iteration took 47 min (945 violations) and it was stopped
 signoff_tile_6,cgra_tile,135b598,signoff,5.43,0.0,8.65,0,0,6853,SIGNOFF PASS on the rebuilt tile (record rebuild_1): the same figures as signoff_tile_5 and every recorded figure within 2%; lock not applicable in a clone outside the project folder
+ir_bumps_1,cgra_top,c28db47,signoff,,,,,,,power and ir of the fifth pass with the bumps as sources (264 points a rail) and each tile at its run's 6.158 mW: 100.07 mW; drop 1.88% VDD and 1.79% VSS against 2% (0.86% and 0.73% fed at every M9 strap); with the tile 2.39% against 3%

@@ -17,7 +17,8 @@ routing image, and `make tile-picture` draws the tile.*
 
 The design is **not signed off**. The tile passes sign-off (`SIGNOFF PASS`, run
 signoff_tile_5), with its power taken at the busiest tile of the array's workload, and
-a rebuild from a clean checkout reproduced it exactly (record rebuild_1). The top's
+a rebuild from a clean checkout reproduced it exactly and passed sign-off again (record
+rebuild_1, run signoff_tile_6). The top's
 fifth pass, from that rebuild, is routed clean (record top_route_5). Sign-off's timing
 of it misses setup by 18.0 ps at SS on two endpoints and leaves five pins up to
 8.5 ps over the slew limit. Hold is met at every corner. The ECO stage repairs both
@@ -50,12 +51,12 @@ on the fifth.
 | tile clock | pin to flop 350 ps, skew 80 ps | 235.4 to 295.1 ps at SS, skew 59.8 ps (own script on the routed tile) | signoff_tile_4, rebuild_1 |
 | array clock | port to flop 595 ps, skew 100 ps | latency met and skew missed at SS. Flat timing of the routed array gives 395.3 to 515.9 ps with skew 120.6 ps (tile flops 395.3 to 472.6 ps, the top's sinks 418.8 to 515.9 ps), and 246.2 to 336.3 ps with skew 90.1 ps at FF. Sign-off's port skew 20.5 ps (limit 50.9) and clock slew 39.6 ps (limit 60) pass | top_route_5, signoff_top_5e |
 | slew | 200 ps | tile met, top 5 pins over at SS, worst 208.5 ps (179 on the fourth pass) | signoff_top_5e |
-| static IR drop | 1% tile, 2% top | tile 0.49% VDD and 0.52% VSS, top 0.86% VDD and 0.73% VSS with each tile's current at its pins | signoff_tile_5, signoff_top_4 |
+| static IR drop | 1% tile, 2% top, 3% together | tile 0.49% VDD and 0.52% VSS. Top fed at its bumps 1.88% VDD and 1.79% VSS with each tile's current at its pins (0.86% and 0.73% fed at every M9 strap on the fourth pass). Together 2.39% | ir_bumps_1, signoff_tile_5, signoff_top_4 |
 | power at the workload | about 100 mW (estimate in the plan) | 100.04 mW analysed with every tile at the busiest tile's 6.158 mW (an upper bound), about 75 mW with each tile at its own activity (estimate) | signoff_top_4, power_workload_1 |
 | coverage | 90% of lines and branches | pass at both levels | signoff_top_4, signoff_tile_5 |
 | mutants | 26 of 30, 14 of 20 in control | pass at both levels | signoff_top_4, signoff_tile_5 |
 | tile models against flat timing | within 10 ps at every tile-boundary endpoint | missed. 60 of 7,808 checks are over 10 ps at SS and 30 at FF, all on the hops from `scan_out[0]` and `scan_out[2]` (worst -31.6 ps). Every other class is within 9.7 ps (2,845 were over on the third pass, before the models were rewritten) | top_route_5, flat_timing_2 |
-| sign-off | SIGNOFF PASS at both levels | tile **SIGNOFF PASS** (`--record`). Top not signed off: on the fifth pass only parasitics, slack, electrical and clocks were run (slack fails on setup, electrical open on slew, clocks pass). On the fourth pass crossings, equiv, rtl, gatesim, power, ir, drc (228 of 1,140 windows), lvs, levels and goals passed | signoff_tile_5, signoff_top_5e, signoff_top_4 |
+| sign-off | SIGNOFF PASS at both levels | tile **SIGNOFF PASS** (`--record`), again on the rebuilt tile. Top not signed off: on the fifth pass only parasitics, slack, electrical and clocks were run (slack fails on setup, electrical open on slew, clocks pass). On the fourth pass crossings, equiv, rtl, gatesim, power, ir, drc (228 of 1,140 windows), lvs, levels and goals passed | signoff_tile_5, signoff_tile_6, signoff_top_5e, signoff_top_4 |
 
 ## Closed and open
 
@@ -116,8 +117,9 @@ Open:
 - `make signoff` has not run to its end. The first clean rebuild stopped at the top's
   GDS merge, which needed the tile's GDS before the tile's chain had written it. That
   step now waits for the tile (record rebuild_1).
-- Sign-off's ir check feeds the top's grid at every M9 strap, not at the bumps, so
-  the drop along M9 between bumps is not in its figure.
+- The top's drop fed at its bumps leaves 0.12 percentage points of its 2% share on
+  VDD (record ir_bumps_1). The bumps are now sign-off's sources, so the top's next
+  full sign-off run judges them.
 - Sign-off's power figure counts every tile at the busiest tile's power. The array's
   power with each tile at its own activity (about 75 mW) is an estimate.
 - The 81 flops on `reg_clk` and the four reset-synchronizer flops are not on any scan
