@@ -153,8 +153,25 @@ The latency is met at both corners, and the skew is met at FF and missed at SS b
 20.6 ps. The latest sink at SS is the clock pin of ``gen_feed[2]``'s SRAM at the east
 end, which hangs on a leaf of column 3's region (8 stages); the earliest is a tile
 flop of ``u_tile5``. With the new tap stages the top's latest sink came 31.5 ps
-earlier than in the fourth pass, and the tiles' flops 7 to 9 ps earlier. Where each
-region's sinks now lie against the tiles' mean has not been broken down.
+earlier than in the fourth pass, and the tiles' flops 7 to 9 ps earlier.
+
+Grouped by instance (``clock_ss.tsv`` of the flat run), the tiles of the two west
+columns arrive about 21 ps after those of the two east columns, although every tile
+has the same tree::
+
+    u_tile0, u_tile1, u_tile6, u_tile7   mean 449.6 to 450.9 ps, latest 472.6 ps
+    u_tile2, u_tile3, u_tile4, u_tile5   mean 427.8 to 430.8 ps, earliest 395.3 ps
+    gen_feed[2].u_input SRAM clock pin   515.9 ps
+    gen_feed[0].u_input SRAM clock pin   493.5 ps
+    u_sequencer                          431.8 to 494.2 ps
+
+So the trunk's west half is slower than its east half. Its pair buffer drives two
+columns with region taps, where the east pair drives one column with taps and one
+(column 2) with tile pins only, so the halves are not loaded alike. With the halves
+matched, the tiles' flops would spread over about 56 ps, and the top's sinks up to
+516 ps would lie within 100 ps of the earliest. Matching the loads of each trunk
+level (the region taps on buffers of their own, or a matching load in column 2) is
+the next change to the tree.
 
 The models still differ from flat timing on the same 60 checks at SS (worst
 -31.62 ps at ``u_tile4/scan_out[0]`` setup) and 30 at FF (worst -26.32 ps), all on
