@@ -168,8 +168,9 @@ has the same tree::
 So the trunk's west half is slower than its east half. Its pair buffer drives two
 columns with region taps, where the east pair drives one column with taps and one
 (column 2) with tile pins only, so the halves are not loaded alike. With the halves
-matched, the tiles' flops would spread over about 56 ps, and the top's sinks up to
-516 ps would lie within 100 ps of the earliest. Matching the loads of each trunk
+matched the tiles' flops would spread over about 56 ps, and the skew would then be
+set by the top's latest sinks, the east SRAMs' clock pins, at about 100 ps, the limit
+itself. Those pins need an earlier leaf as well. Matching the loads of each trunk
 level (the region taps on buffers of their own, or a matching load in column 2) is
 the next change to the tree.
 
