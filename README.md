@@ -10,7 +10,7 @@ a central file or two output buffers. At II = 8 and 983.04 MHz the array complet
 
 ![cgra_top after routing](doc/images/cgra_top_route.png)
 
-*The routed top of the fourth pass (run top_route_4), 562.0 x 190.1 um. The eight
+*The routed top of the fifth pass (record top_route_5), 562.0 x 190.1 um. The eight
 tiles sit in two rows facing the spine, with the SRAMs at the ends and the top's own
 logic in the spine's west half. `make top-route-picture` draws it from the flow's
 routing image, and `make tile-picture` draws the tile.*
