@@ -165,7 +165,7 @@ It runs the following, four jobs at a time:
 
 | target | what it does |
 |---|---|
-| `make signoff` | rebuilds both levels to GDS and signs them off. Two chains run side by side, the tile's (flow, ECO stage, sign-off and views) and the top's (flow on the committed views in `views/`). `views-check` then requires the rebuilt tile's views to equal the committed ones. The top's sign-off, the project checks and the hand-off views follow. The failed steps are listed at the end, and each step's log and time is kept in `build/signoff_steps/` |
+| `make signoff` | rebuilds both levels to GDS and signs them off. Two chains run side by side, the tile's (flow, ECO stage, sign-off and views) and the top's (flow on the committed views in `views/`). `views-check` then requires the rebuilt tile's views to equal the committed ones, and the top's GDS merge waits for the tile's GDS. The top's sign-off, the project checks, flat timing, `ir-total` and the hand-off views follow. The failed steps are listed at the end, and each step's log and time is kept in `build/signoff_steps/` |
 | `make handoff` | collects the tile's LEF, GDS and Liberty at SS, TT and FF, and both levels' GDS, netlist, SPEF per corner and SDC per mode and corner, from the databases that the last sign-off runs judged. They go into `build/handoff/` with a manifest of each file's source, sha256 and sign-off verdict. `HANDOFF_BUILD` may name another build folder |
 | `make handoff-retime` | times the top from those views alone in OpenSTA (func and shift at SS, TT and FF) and prints worst slack and TNS of setup and hold, to compare with the table above (run handoff_1) |
 | `make project-checks` | floorplan, Vt share, clock tree, scan shift of the whole array and the four-state check on the finished layouts |
