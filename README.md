@@ -18,8 +18,8 @@ routing image, and `make tile-picture` draws the tile.*
 The design is **not signed off**. The tile passes sign-off (`SIGNOFF PASS`, run
 signoff_tile_5), with its power taken at the busiest tile of the array's workload, and
 a rebuild from a clean checkout reproduced it exactly and passed sign-off again (record
-rebuild_1, run signoff_tile_6). The top's
-fifth pass, from that rebuild, is routed clean (record top_route_5). Sign-off's timing
+rebuild_1, run signoff_tile_6). The top's fifth pass, from that rebuild, is routed
+clean (record top_route_5). Sign-off's timing
 of it misses setup by 18.0 ps at SS on two endpoints and leaves five pins up to
 8.5 ps over the slew limit. Hold is met at every corner. The ECO stage repairs both
 misses with 40 cells, but its incremental route did not finish, so no full sign-off
@@ -34,9 +34,10 @@ record in `runs/`. The tile's layout comes from its rebuild on commits up to 588
 signoff_tile_5), and rebuilt identically from commit 135b598 (record rebuild_1). The
 top's timing, slew, clock and flat-timing figures come from its fifth pass, built from
 commit 135b598 (record top_route_5), whose timing sign-off judged in part (run
-signoff_top_5e). The top's other sign-off figures (crossings, equiv, power, ir, drc,
-lvs and the rest) come from the fourth pass (run signoff_top_4) and were not run again
-on the fifth.
+signoff_top_5e), and its power and drop fed at the bumps from run ir_bumps_1 on the
+same database. The top's other sign-off figures (crossings, equiv, drc, lvs and the
+rest) come from the fourth pass (run signoff_top_4) and were not run again on the
+fifth.
 
 | target | specification | measured | run |
 |---|---|---|---|
