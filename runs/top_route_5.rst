@@ -165,12 +165,24 @@ has the same tree::
     gen_feed[0].u_input SRAM clock pin   493.5 ps
     u_sequencer                          431.8 to 494.2 ps
 
-So the trunk's west half is slower than its east half. Its pair buffer drives two
-columns with region taps, where the east pair drives one column with taps and one
-(column 2) with tile pins only, so the halves are not loaded alike. With the halves
-matched the tiles' flops would spread over about 56 ps, and the skew would then be
-set by the top's latest sinks, the east SRAMs' clock pins, at about 100 ps, the limit
-itself. Those pins need an earlier leaf as well. Matching the loads of each trunk
+So the trunk's west half is slower than its east half. Its buffers stand where the
+script put them, mirrored about the centre within 0.3 um, but the router made the west
+nets longer than their east mirrors (read from the routed database, and the arrivals
+at the buffers' outputs at SS on sign-off's extraction)::
+
+    trunk_half_w   113 um  out 107.1 ps      trunk_half_e    99 um  out 105.7 ps
+    trunk_pair_w   168 um  out 155.5 ps      trunk_pair_e   129 um  out 144.1 ps
+    trunk_column0  171 um  out 214.1 ps      trunk_column3  106 um  out 188.0 ps
+    trunk_column1  108 um  out 211.3 ps      trunk_column2   69 um  out 187.2 ps
+    tile clk pins, columns 0 and 1: 220.9 to 222.4 ps; columns 2 and 3: 197.7 to 200.4 ps
+
+The region taps are not the cause, since column 3 carries one and is as fast as
+column 2, which has none. The west nets run through the spine's west half, where the
+top's own logic lies, and the router gave them detours there. With the halves matched
+the tiles' flops would spread over about 56 ps, and the skew would then be set by the
+top's latest sinks, the east SRAMs' clock pins, at about 100 ps, the limit itself.
+Routing the trunk on fixed tracks before the signal nets (or on its own layer), and an
+earlier leaf for those SRAM pins, are the next changes to the tree. Matching the loads of each trunk
 level (the region taps on buffers of their own, or a matching load in column 2) is
 the next change to the tree.
 
