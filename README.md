@@ -110,7 +110,9 @@ Open:
   function checks were last run on the fourth pass (run signoff_top_4).
 - The array's clock skew is 120.6 ps against 100 ps at SS (144.8 ps on the fourth
   pass, 301.2 ps on the third). The latest sink is the clock pin of the SRAM at the
-  east end.
+  east end. The west columns' tile pins come 22 ps after the east columns', since the
+  router gave the trunk's west nets detours through the spine's west half (record
+  top_route_5).
 - The tile models miss flat timing on the `scan_out[0]` and `scan_out[2]` hops, whose
   pins hang on the chain's last wire inside the tile (runs flat_timing_2 and
   top_route_5). A port buffer at each `scan_out` pin is the fix, and it changes the
