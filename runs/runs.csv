@@ -3,7 +3,7 @@ tile_place_1,cgra_tile,47e93ea,place,-28.9,-1044.5,-9.0,,,3708,first placement; 
 tile_place_2,cgra_tile,47e93ea,place,-200.0,-98492.1,-8.9,,,3791,mapping without SLVT leaves 41% RVT
 tile_place_3,cgra_tile,47e93ea,place,-0.5,-0.6,-9.8,,,3766,LVT mapping and setup repair at placement; SLVT 1.47%
 tile_cts_1,cgra_tile,47e93ea,cts,-164.6,-8906.1,-71.4,,,3989,scan_en free in the flow; repair of all endpoints stopped at -20.1 ps after 17 min
-tile_cts_2,cgra_tile,47e93ea,cts,-164.6,-8906.1,-71.4,,,3989,scan_en free in the flow; 10% TNS repair stopped at -20 to -37 ps after 40 min; func view before repair -66.5 ps, skew 55.6 ps
+tile_cts_2,cgra_tile,47e93ea,cts,-164.6,-8906.1,-71.4,,,3989,"scan_en free in the flow; 10% TNS repair stopped at -20 to -37 ps after 40 min; func view before repair -66.5 ps, skew 55.6 ps"
 tile_place_4,cgra_tile,47e93ea,place,-0.1,-0.1,-9.3,,,3711,test inputs held in the flow; SLVT 0.71%
 tile_cts_3,cgra_tile,47e93ea,cts,16.4,0.0,5.3,,,4309,after repair; latency 234-287 ps and skew 53.3 ps at SS; 5112 hold buffers; SLVT 5.18%
 tile_grt_1,cgra_tile,47e93ea,grt,,,,,,,stopped: scan_en unbuffered (4625 terminals); no overflow figure
@@ -22,7 +22,7 @@ tile_route_1,cgra_tile,c77716b,final,3.0,0.0,6.8,0,,4354,router clean after 45 m
 tile_eco_1,cgra_tile,03a4d82,final,2.85,0.0,,0,0,4329,port buffers on scan_out[1] and [3]; incremental route clean
 signoff_tile_1,cgra_tile,03a4d82,signoff,2.9,0.0,6.8,0,0,4329,every check passes but record (no row yet); IR 0.36%; latency 258 ps and skew 54 ps
 top_route_1,cgra_top,ced9b77,final,-49.2,-587.4,,0,0,66948,router clean after 2 h 44 min; flow's report: worst path a reg_clk to clk crossing; test_mode unbuffered to the tiles (1.8 ns slew)
-signoff_top_1,cgra_top,621a4e9,signoff,-49.2,-594.1,-11.3,0,,66948,fails macros (clock-tree abstract), electrical (test_mode unbuffered), slack, clocks and lvs (28 shorts); ir 0.85%; drc, mutants and levels not reported when recorded
+signoff_top_1,cgra_top,621a4e9,signoff,-49.2,-594.1,-11.3,0,,66948,"fails macros (clock-tree abstract), electrical (test_mode unbuffered), slack, clocks and lvs (28 shorts); ir 0.85%; drc, mutants and levels not reported when recorded"
 signoff_tile_2,cgra_tile,03a4d82,signoff,2.85,0.0,6.75,0,0,4329,SIGNOFF PASS with --record; runs/signoff.csv written
 top_place_5,cgra_top,a7a0759,place,-76.7,-1309.9,,,,66118,routed tile views; scan out and back from the west edge (hops 5 to 55 um); test_mode live in the flow; 5557 repair buffers at a 15% slew margin
 top_cts_3,cgra_top,a7a0759,cts,0.0,0.0,14.2,,,,scan reordered by clock leaf after the tree; far leaf sinks buffered; 2811 hold buffers (6576 in top_cts_2); the attempt without reordering ran out of buffers (RSZ-0060)
@@ -35,8 +35,8 @@ signoff_tile_4,cgra_tile,5889593,signoff,5.4,0.0,8.6,0,0,4330,SIGNOFF PASS with 
 top_place_6,cgra_top,1a44ca3,place,-177.2,-2855.0,,,,66234,spine 69.12 um (buses at 45% of M4/M6 tracks); die 562.032 x 190.080 um; scan hops 21 to 64 um
 top_cts_4,cgra_top,1a44ca3,cts,-37.19,-366.5,-103.4,,,,207 delay buffers; 611 hold buffers; repair stopped on setup (clock-gate enables) and hold (scan inputs between leaves 140 ps apart at FF and 16 ps at SS)
 top_grt_3,cgra_top,1a44ca3,grt,-48.15,-1765.5,15.0,0,,66952,derate 0.20 met in one extra round; 807048 um; 14.75% usage; 1001 hold buffers; worst a feeder FIFO's clock-gate enable
-top_route_3,cgra_top,1a44ca3,final,-37.32,-628.5,,0,0,66952,router clean in 2 h 12 min on 14 threads (18730 violations after the first iteration); 206 slew pins in the flow's report; flat timing: 2845 of 7800 checks over 10 ps at SS, array clock 478.6 to 779.8 ps
-signoff_top_2,cgra_top,7af1eb7,signoff,-32.4,-196,-28.1,0,,66952,stopped in drc (67 of 228 windows); context image's SRAM on a reg_clk leaf fails crossings, equiv, rtl and gatesim (power and ir cannot run); macros and lvs pass
+top_route_3,cgra_top,1a44ca3,final,-37.32,-628.5,,0,0,66952,"router clean in 2 h 12 min on 14 threads (18730 violations after the first iteration); 206 slew pins in the flow's report; flat timing: 2845 of 7800 checks over 10 ps at SS, array clock 478.6 to 779.8 ps"
+signoff_top_2,cgra_top,7af1eb7,signoff,-32.4,-196,-28.1,0,,66952,"stopped in drc (67 of 228 windows); context image's SRAM on a reg_clk leaf fails crossings, equiv, rtl and gatesim (power and ir cannot run); macros and lvs pass"
 signoff_top_3,cgra_top,62de185,signoff,-32.4,-196,-28.1,0,0,66952,SIGNOFF FAIL: power and ir cannot run (workload fails on the final netlist); drc (228 of 1140 windows) lvs routing macros and levels pass; gatesim equiv rtl crossings electrical slack clocks and record open
 handoff_1,cgra_top,17d5e48,handoff,-32.4,-196.0,-28.1,,,,views of the third pass (signoff_tile_4 and signoff_top_3) with their manifest; make handoff-retime on them gives sign-off's func slack at SS TT and FF; shift differs (scan_en held at 1 turns off the scan flops' D checks in OpenSTA)
 rtl_partners_1,cgra_top,4dcad8f,signoff,,,,,,,rtl on the third pass: the 198 registers without a partner are renames recoding merges and clones of synthesis; rtl passes on 3_place and (with equiv) on 6_final with only the image SRAM's clock moved to a clk leaf
