@@ -115,6 +115,9 @@ skips nets that keep their wires in its first three iterations, but it still vis
 every region: its first iteration took 47 min (945 violations), longer than the full
 route's first, with the tile's sign-off and views running beside it. We stopped it
 in the second iteration, to leave the cores and memory (28 GB) to the checks below.
+A second try on an otherwise idle machine, with the same repair, reached half of its
+first iteration after 19 min 22 s (484 violations), the same pace, and was stopped
+too, so the load was not what made the route slow.
 The ECO's database was not written, so it has no sign-off. A bounded route (held
 nets made special in a scratch session, only the touched nets routed and spliced
 back) is still to be written.
