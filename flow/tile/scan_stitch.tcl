@@ -44,6 +44,16 @@ proc output_net {block inst pin} {
     return $net
 }
 
+# Cell at a port pin, kept inside the core
+proc place_at_pin {inst pin} {
+    set box [$pin getBBox]
+    set core [[ord::get_db_block] getCoreArea]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 2 * $::band)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 2 * $::band)}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
 # Net behind a scan input port
 proc scan_input_net {block name} {
     set net [[$block findBTerm $name] getNet]
@@ -60,13 +70,7 @@ proc scan_input_net {block name} {
     # behind a cell, never at a port.
     set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
     set buffer [odb::dbInst_create $block $master "scan_port_buffer_[regsub -all {[^0-9]} $name {}]"]
-    set pin [lindex [[$block findBTerm $name] getBPins] 0]
-    set box [$pin getBBox]
-    set core [$block getCoreArea]
-    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 2 * $::band)}]
-    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 2 * $::band)}]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    place_at_pin $buffer [lindex [[$block findBTerm $name] getBPins] 0]
     [$buffer findITerm A] connect $net
     return [output_net $block $buffer Y]
 }
@@ -88,11 +92,19 @@ proc scan_output_input {block name} {
         remove_ties $source
         return $input
     }
+    # A bare port would hang on the last flop's QN wherever the chain ends, up to
+    # 100 um from the pin, and the tile's Liberty tables then read the hop some
+    # 30 ps away from flat timing. The buffer goes at the pin, so the long wire
+    # stays inside the tile and repair can buffer it.
     $bterm disconnect
     remove_ties $net
-    set spare [odb::dbNet_create $block "${name}_chain"]
-    $bterm connect $spare
-    return $bterm
+    set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+    set buffer [odb::dbInst_create $block $master "scan_out_buffer_[regsub -all {[^0-9]} $name {}]"]
+    place_at_pin $buffer [lindex [$bterm getBPins] 0]
+    set port_net [odb::dbNet_create $block "${name}_port"]
+    $bterm connect $port_net
+    [$buffer findITerm Y] connect $port_net
+    return [$buffer findITerm A]
 }
 
 proc remove_ties {net} {
