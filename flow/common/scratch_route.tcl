@@ -1,0 +1,20 @@
+# Detailed route of a scratch session (flow/top/eco_route.py, flow/top/trunk_route.py)
+#
+# The scratch design comes as DEF (SCRATCH_DEF) with every net that is not to be
+# routed made special. The route runs here, in a Tcl session, because the detailed
+# router of a design opened from Python kept to one thread (run top_eco_2: pin access
+# 4 min 35 s of CPU in 4 min 35 s). With SCRATCH_GUIDES the nets follow those guides;
+# without, they are routed globally first, alone.
+foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+    read_lef $lef
+}
+read_def $::env(SCRATCH_DEF)
+if {[info exists ::env(SCRATCH_GUIDES)] && $::env(SCRATCH_GUIDES) ne ""} {
+    read_guides $::env(SCRATCH_GUIDES)
+} else {
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+        -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+    global_route -verbose
+}
+detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(SCRATCH_DRC)
+write_db $::env(SCRATCH_OUT)

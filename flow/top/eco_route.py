@@ -1,0 +1,134 @@
+# Bounded route of the top's ECO (run by ORFS's run target with -python)
+#
+# The router given the whole routed top visits every region, however few nets have
+# changed: in run top_eco_1 its first iteration took 47 min. Here the route runs in a
+# scratch session read from the ECO's DEF, where every net that keeps its wires is
+# made special, with its shapes as special wires, so the router sees them as fixed
+# and routes only the nets that eco.tcl changed, on the guides that eco.tcl's
+# incremental global route gave them. Their wires are then copied into the ECO's
+# database, whose other nets are never rerouted.
+#
+# ECO_ROUTE_STEP=prepare reads eco.tcl's eco_placed.def, eco_nets.txt (the changed
+# nets) and eco.guide from RESULTS_DIR, and writes the scratch design eco_scratch.def
+# with eco_nets.guide for flow/common/scratch_route.tcl, which routes it into
+# eco_scratch_routed.odb. ECO_ROUTE_STEP=copy copies the routed nets' wires into
+# eco.tcl's eco_placed.odb and writes 6_1_fill.odb. Any difference between the
+# scratch wires and the copies stops the stage.
+
+import os
+import sys
+import time
+
+import odb
+from openroad import Design, Tech
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "common"))
+import wires  # noqa: E402
+
+env = os.environ
+results = env["RESULTS_DIR"]
+reports = env["REPORTS_DIR"]
+started = time.time()
+
+# Margin of the route's window around the changed nets' guides
+MARGIN_UM = 4.0
+
+
+def log(text):
+    print(f"[eco_route {time.time() - started:7.1f} s] {text}", flush=True)
+
+
+def fail(text):
+    print(f"[ERROR eco_route] {text}", flush=True)
+    sys.exit(1)
+
+
+step = env.get("ECO_ROUTE_STEP", "")
+if step not in ("prepare", "copy"):
+    fail(f"ECO_ROUTE_STEP is '{step}', not prepare or copy")
+eco_nets = open(os.path.join(results, "eco_nets.txt")).read().split()
+if not eco_nets:
+    fail("eco_nets.txt names no net")
+wanted = set(eco_nets)
+
+if step == "prepare":
+    # Scratch session from the DEF
+    tech = Tech()
+    lefs = [env["TECH_LEF"]] + env["SC_LEF"].split() + env.get("ADDITIONAL_LEFS", "").split()
+    for lef in lefs:
+        tech.readLef(lef)
+    design = Design(tech)
+    design.readDef(os.path.join(results, "eco_placed.def"))
+    block = design.getBlock()
+    log(f"read {len(lefs)} LEFs and eco_placed.def")
+
+    for name in eco_nets:
+        net = block.findNet(name)
+        if net is None:
+            fail(f"changed net {name} is not in eco_placed.def")
+        if net.getWire() is not None:
+            fail(f"changed net {name} still has wires")
+
+    # Guides of the changed nets only
+    guides = wires.read_guides(os.path.join(results, "eco.guide"), wanted)
+    if len(guides) != len(wanted):
+        fail(f"eco.guide holds guides for {len(guides)} of the {len(wanted)} changed nets")
+    wires.write_guides(os.path.join(results, "eco_nets.guide"), guides)
+
+    # Window of the route
+    # The router's first iteration visits every region of the die and loads what lies
+    # there. Given the whole top with only the changed nets to route (run top_eco_2) it
+    # reached a tenth of the die in 6 min 40 s. Everything that no changed net's guide
+    # comes within MARGIN_UM of is therefore dropped from the scratch session: cells,
+    # fill, supply shapes and the held nets' shapes. Dropped cells touch no changed net,
+    # and kept shapes are whole, so the router sees every shape near the changed nets.
+    window = wires.Window(block, [box[:4] for boxes in guides.values() for box in boxes], MARGIN_UM)
+    needed = {iterm.getInst().getName() for name in eco_nets for iterm in block.findNet(name).getITerms()}
+    cells, boxes = wires.crop(block, window, needed)
+    log(f"window {100 * window.share:.1f}% of the die: {cells} cells and {boxes} supply shapes dropped")
+
+    # Held nets become special
+    held = 0
+    kept = 0
+    for net in block.getNets():
+        if net.isSpecial() or net.getName() in wanted or net.getWire() is None:
+            continue
+        kept += wires.hold_as_special(net, window)
+        held += 1
+    log(f"{held} nets held as special wires ({kept} shapes in the window), {len(eco_nets)} to route")
+
+    design.writeDef(os.path.join(results, "eco_scratch.def"))
+    log("eco_scratch.def written")
+
+else:
+    # Copy into the ECO's database
+    routed_db = odb.dbDatabase.create()
+    odb.read_db(routed_db, os.path.join(results, "eco_scratch_routed.odb"))
+    block = routed_db.getChip().getBlock()
+    unrouted = [name for name in eco_nets if block.findNet(name).getWire() is None
+                and block.findNet(name).getITermCount() + block.findNet(name).getBTermCount() > 1]
+    if unrouted:
+        fail(f"{len(unrouted)} changed nets left unrouted, first {unrouted[:5]}")
+    main_db = odb.dbDatabase.create()
+    odb.read_db(main_db, os.path.join(results, "eco_placed.odb"))
+    main = main_db.getChip().getBlock()
+    copied = 0
+    length = 0
+    try:
+        for name in eco_nets:
+            source = block.findNet(name)
+            target = main.findNet(name)
+            if target is None:
+                fail(f"changed net {name} is not in eco_placed.odb")
+            if target.getWire() is not None:
+                fail(f"changed net {name} has wires in eco_placed.odb")
+            if source.getWire() is None:
+                continue
+            length += wires.copy_wire(source, target, main).getLength()
+            copied += 1
+    except wires.Fail as error:
+        fail(str(error))
+    log(f"{copied} nets copied, {length / main.getDbUnitsPerMicron():.1f} um of wire")
+
+    odb.write_db(main_db, os.path.join(results, "6_1_fill.odb"))
+    log("6_1_fill.odb written")
