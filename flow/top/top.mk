@@ -31,7 +31,7 @@ TOP_ORFS_CHECK = $(call top_orfs,$(TOP_VARIANT),$(TOP_CHECK_THREADS))
 
 TOP_RESULTS = $(TOP_WORK)/results/asap7/cgra_top/$(TOP_VARIANT)
 
-.PHONY: top-synth top-netlist top-floorplan top-place top-cts top-grt top-route top-final top-report top-gds top-eco top-check top-vt top-congestion top-ir top-picture top-clean
+.PHONY: top-synth top-netlist top-floorplan top-place top-cts top-grt top-route top-final top-trunk top-report top-gds top-eco top-check top-vt top-congestion top-ir top-picture top-clean
 
 top-synth:
 	$(TOP_ORFS) synth
@@ -57,8 +57,27 @@ top-route:
 top-final:
 	$(TOP_ORFS) finish
 
+# The clk trunk is routed alone after the global route and held as special wires
+# through the detailed route (trunk_route.py)
+TOP_TRUNK_SCRATCH = SCRATCH_DEF=$(TOP_RESULTS)/trunk_scratch.def SCRATCH_GUIDES= \
+	SCRATCH_OUT=$(TOP_RESULTS)/trunk_routed.odb SCRATCH_DRC=$(TOP_WORK)/reports/asap7/cgra_top/$(TOP_VARIANT)/trunk_route_drc.rpt
+
+# A stamp newer than 5_1_grt.odb marks it as holding the trunk.
+TOP_TRUNK_STAMP = $(TOP_RESULTS)/5_1_trunk.done
+
+top-trunk:
+	$(TOP_ORFS) $(TOP_RESULTS)/5_1_grt.odb
+	if [ ! $(TOP_TRUNK_STAMP) -nt $(TOP_RESULTS)/5_1_grt.odb ]; then \
+		TRUNK_STEP=prepare $(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/trunk_route.py RUN_LOG_NAME_STEM=5_1_trunk_prepare && \
+		$(TOP_TRUNK_SCRATCH) $(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/scratch_route.tcl RUN_LOG_NAME_STEM=5_1_trunk_route && \
+		TRUNK_STEP=hold $(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/trunk_route.py RUN_LOG_NAME_STEM=5_1_trunk_hold && \
+		touch $(TOP_TRUNK_STAMP); \
+	fi
+
 # The final stage without the GDS, whose merge needs the tile's GDS
-top-report:
+top-report: top-trunk
+	$(TOP_ORFS) $(TOP_RESULTS)/5_route.odb
+	TRUNK_STEP=restore $(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/trunk_route.py RUN_LOG_NAME_STEM=5_3_trunk_restore
 	$(TOP_ORFS) $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.sdc
 
 top-gds:
@@ -76,7 +95,14 @@ top-eco:
 	cp $(ECO_SPEF_FROM)/SS.spef $(TOP_ECO_RESULTS)/signoff_ss.spef
 	cp $(ECO_SPEF_FROM)/FF.spef $(TOP_ECO_RESULTS)/signoff_ff.spef
 	ECO_SPEF_SLOW=$(TOP_ECO_RESULTS)/signoff_ss.spef ECO_SPEF_FAST=$(TOP_ECO_RESULTS)/signoff_ff.spef \
-		$(TOP_ORFS_ECO) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/eco.tcl
+		$(TOP_ORFS_ECO) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	ECO_ROUTE_STEP=prepare $(TOP_ORFS_ECO) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/eco_route.py \
+		RUN_LOG_NAME_STEM=6_eco_prepare
+	SCRATCH_DEF=$(TOP_ECO_RESULTS)/eco_scratch.def SCRATCH_GUIDES=$(TOP_ECO_RESULTS)/eco_nets.guide \
+		SCRATCH_OUT=$(TOP_ECO_RESULTS)/eco_scratch_routed.odb SCRATCH_DRC=$(TOP_WORK)/reports/asap7/cgra_top/eco/eco_route_drc.rpt \
+		$(TOP_ORFS_ECO) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/scratch_route.tcl RUN_LOG_NAME_STEM=6_eco_route
+	ECO_ROUTE_STEP=copy $(TOP_ORFS_ECO) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/eco_route.py \
+		RUN_LOG_NAME_STEM=6_eco_copy
 	$(TOP_ORFS_ECO) do-6_final.sdc do-6_report do-gds
 
 top-check:
