@@ -81,9 +81,33 @@ foreach inst [$block getInsts] {
   if {$best eq ""} {
     utl::error FLW 966 "[$inst getName]: no register leaf of $own_port found"
   }
-  $pin connect $best
-  utl::info FLW 964 [format "%s clk on %s, %.1f um from its buffer" [$inst getName] [$best getName] \
-    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  # The SRAM gets a buffer of its own beside its clock pin, in parallel with the
+  # leaf's buffer, so it sees the leaf's registers' arrival. Hung on the leaf itself
+  # (run top_route_5), gen_feed[2]'s SRAM came at 515.9 ps at SS, 62 ps after the
+  # top's registers' 90th percentile, and set the array's skew (flat timing).
+  set leaf_buffer [[$best getFirstOutput] getInst]
+  set parent [[$leaf_buffer findITerm A] getNet]
+  set tag [regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "clkbuf_sram_$tag"]
+  set own [odb::dbNet_create $block "clknet_sram_$tag"]
+  $own setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $own
+  $pin connect $own
+  # Beside the pin's edge of the SRAM, within the core; the legalizer below settles it
+  set box [$inst getBBox]
+  set core [$block getCoreArea]
+  set gap [expr {2 * [$block getDbUnitsPerMicron]}]
+  set width [[$buffer getMaster] getWidth]
+  if {$x < ([$box xMin] + [$box xMax]) / 2} {
+    set bx [expr {max([$core xMin], [$box xMin] - $width - $gap)}]
+  } else {
+    set bx [expr {min([$core xMax] - $width, [$box xMax] + $gap)}]
+  }
+  $buffer setLocation $bx [expr {max([$core yMin], min($y, [$core yMax] - [[$buffer getMaster] getHeight]))}]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 964 [format "%s clk on its own buffer off %s's driver, %.1f um from the leaf's buffer" \
+    [$inst getName] [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
   odb::dbProperty_destroy $property
 }
 
