@@ -239,10 +239,20 @@ $(S)/top-final:
 $(S)/top-gds: $(S)/top-final $(S)/tile-eco
 	$(call signoff_step,top-gds,$(MAKE) -f flow/top/top.mk top-gds)
 
-$(S)/signoff-top: $(S)/top-gds $(S)/views
-	$(call signoff_step,signoff-top,signoff run signoff/cgra_top.toml -j 8)
+# The ECO stage repairs on sign-off's own extraction of the routed top
+TOP_ECO := build/flow_top/results/asap7/cgra_top/eco
+ECO_PARASITICS := build/signoff_base/cgra_top
 
-$(S)/project-checks: $(S)/top-final $(S)/tile-eco $(S)/views
+$(S)/top-parasitics: $(S)/top-gds
+	$(call signoff_step,top-parasitics,signoff run signoff/cgra_top.toml --only parasitics -j 4 --out $(ECO_PARASITICS))
+
+$(S)/top-eco: $(S)/top-parasitics
+	$(call signoff_step,top-eco,$(MAKE) -f flow/top/top.mk top-eco ECO_SPEF_FROM=$(CURDIR)/$(ECO_PARASITICS)/parasitics)
+
+$(S)/signoff-top: $(S)/top-eco $(S)/views
+	$(call signoff_step,signoff-top,signoff run signoff/cgra_top.toml -D variant=eco -j 8)
+
+$(S)/project-checks: $(S)/top-eco $(S)/tile-eco $(S)/views
 	$(call signoff_step,project-checks,$(MAKE) project-checks TILE_VIEWS=$(SIGNOFF_VIEWS))
 
 # Needs the top's sign-off SPEF
@@ -263,15 +273,15 @@ $(S)/handoff-retime: $(S)/handoff
 ir-total:
 	$(PYTHON) scripts/check_ir_total.py build/signoff/cgra_tile/report.json build/signoff/cgra_top/report.json
 
-# Checks on final layouts
+# Checks on final layouts (the top after its ECO stage)
 project-checks:
 	$(MAKE) -C flow tile-check ODB=$(CURDIR)/$(TILE_FINAL)/6_final.odb
 	$(MAKE) -C flow tile-vt ODB=$(CURDIR)/$(TILE_FINAL)/6_final.odb
 	$(MAKE) -C flow tile-clock ODB=$(CURDIR)/$(TILE_FINAL)/6_final.odb ROUTED=1
-	$(MAKE) -f flow/top/top.mk top-check ODB=$(CURDIR)/$(TOP_RESULTS)/6_final.odb
-	$(MAKE) -f flow/top/top.mk top-vt ODB=$(CURDIR)/$(TOP_RESULTS)/6_final.odb
-	$(MAKE) scan-sim-top FLOW_STAGE=6_final TILE_ODB=$(CURDIR)/$(TILE_FINAL)/6_final.odb
-	$(MAKE) fourstate-netlist FLOW_STAGE=6_final TILE_ODB=$(CURDIR)/$(TILE_FINAL)/6_final.odb
+	$(MAKE) -f flow/top/top.mk top-check ODB=$(CURDIR)/$(TOP_ECO)/6_final.odb
+	$(MAKE) -f flow/top/top.mk top-vt ODB=$(CURDIR)/$(TOP_ECO)/6_final.odb
+	$(MAKE) scan-sim-top FLOW_STAGE=6_final TILE_ODB=$(CURDIR)/$(TILE_FINAL)/6_final.odb TOP_ODB=$(CURDIR)/$(TOP_ECO)/6_final.odb
+	$(MAKE) fourstate-netlist FLOW_STAGE=6_final TILE_ODB=$(CURDIR)/$(TILE_FINAL)/6_final.odb TOP_ODB=$(CURDIR)/$(TOP_ECO)/6_final.odb
 
 # Layout pictures for the README
 TILE_REPORTS := build/flow_tile/reports/asap7/cgra_tile/eco
@@ -279,7 +289,7 @@ TILE_REPORTS := build/flow_tile/reports/asap7/cgra_tile/eco
 tile-picture:
 	convert $(TILE_REPORTS)/final_routing.webp.png -resize 640x -colors 64 PNG8:doc/images/cgra_tile_route.png
 
-TOP_REPORTS := build/flow_top/reports/asap7/cgra_top/base
+TOP_REPORTS := build/flow_top/reports/asap7/cgra_top/eco
 
 top-route-picture:
 	convert $(TOP_REPORTS)/final_routing.webp.png -resize 900x -colors 64 PNG8:doc/images/cgra_top_route.png

@@ -5,6 +5,7 @@
 # router of a design opened from Python kept to one thread (run top_eco_2: pin access
 # 4 min 35 s of CPU in 4 min 35 s). With SCRATCH_GUIDES the nets follow those guides;
 # without, they are routed globally first, alone.
+file delete -force $::env(SCRATCH_DRC) $::env(SCRATCH_OUT)
 foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
     read_lef $lef
 }
@@ -16,5 +17,7 @@ if {[info exists ::env(SCRATCH_GUIDES)] && $::env(SCRATCH_GUIDES) ne ""} {
         -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
     global_route -verbose
 }
-detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(SCRATCH_DRC)
+# SCRATCH_END_ITER bounds the router's iterations (64 by default)
+set end_iter [expr {[info exists ::env(SCRATCH_END_ITER)] ? $::env(SCRATCH_END_ITER) : 64}]
+detailed_route -droute_end_iter $end_iter -verbose 1 -output_drc $::env(SCRATCH_DRC)
 write_db $::env(SCRATCH_OUT)

@@ -154,6 +154,5 @@ set names [open $::env(RESULTS_DIR)/eco_nets.txt w]
 foreach net $touched { puts $names [$net getName] }
 close $names
 write_guides $::env(RESULTS_DIR)/eco.guide
-write_def $::env(RESULTS_DIR)/eco_placed.def
 orfs_write_db $::env(RESULTS_DIR)/eco_placed.odb
 file copy -force $::env(RESULTS_DIR)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -8,12 +8,13 @@
 # incremental global route gave them. Their wires are then copied into the ECO's
 # database, whose other nets are never rerouted.
 #
-# ECO_ROUTE_STEP=prepare reads eco.tcl's eco_placed.def, eco_nets.txt (the changed
+# ECO_ROUTE_STEP=prepare reads eco.tcl's eco_placed.odb, eco_nets.txt (the changed
 # nets) and eco.guide from RESULTS_DIR, and writes the scratch design eco_scratch.def
 # with eco_nets.guide for flow/common/scratch_route.tcl, which routes it into
-# eco_scratch_routed.odb. ECO_ROUTE_STEP=copy copies the routed nets' wires into
-# eco.tcl's eco_placed.odb and writes 6_1_fill.odb. Any difference between the
-# scratch wires and the copies stops the stage.
+# eco_scratch_routed.odb. ECO_ROUTE_STEP=release reads the route's violations and
+# releases the held nets that they name for another round. ECO_ROUTE_STEP=copy
+# copies the routed nets' wires into eco_placed.odb and writes 6_1_fill.odb. Any
+# difference between the scratch wires and the copies stops the stage.
 
 import os
 import sys
@@ -44,28 +45,25 @@ def fail(text):
 
 
 step = env.get("ECO_ROUTE_STEP", "")
-if step not in ("prepare", "copy"):
-    fail(f"ECO_ROUTE_STEP is '{step}', not prepare or copy")
+if step not in ("prepare", "release", "copy"):
+    fail(f"ECO_ROUTE_STEP is '{step}', not prepare, release or copy")
 eco_nets = open(os.path.join(results, "eco_nets.txt")).read().split()
 if not eco_nets:
     fail("eco_nets.txt names no net")
 wanted = set(eco_nets)
 
 if step == "prepare":
-    # Scratch session from the DEF
+    # Scratch session
     tech = Tech()
-    lefs = [env["TECH_LEF"]] + env["SC_LEF"].split() + env.get("ADDITIONAL_LEFS", "").split()
-    for lef in lefs:
-        tech.readLef(lef)
     design = Design(tech)
-    design.readDef(os.path.join(results, "eco_placed.def"))
+    design.readDb(os.path.join(results, "eco_placed.odb"))
     block = design.getBlock()
-    log(f"read {len(lefs)} LEFs and eco_placed.def")
+    log("read eco_placed.odb")
 
     for name in eco_nets:
         net = block.findNet(name)
         if net is None:
-            fail(f"changed net {name} is not in eco_placed.def")
+            fail(f"changed net {name} is not in eco_placed.odb")
         if net.getWire() is not None:
             fail(f"changed net {name} still has wires")
 
@@ -99,6 +97,49 @@ if step == "prepare":
 
     design.writeDef(os.path.join(results, "eco_scratch.def"))
     log("eco_scratch.def written")
+
+elif step == "release":
+    # Held nets that the route shorted or crowded
+    # The router cannot move a held net, so a changed net that needs its track stays
+    # in violation: in run top_eco_2, 4 shorts on M2 between changed nets and held
+    # ones stayed through 64 iterations. The held nets named in the route's
+    # violations join the nets to route, their wires removed from eco_placed.odb, and
+    # the route runs again. A clean route leaves eco_route.clean.
+    report = os.path.join(reports, "eco_route_drc.rpt")
+    if not os.path.exists(report):
+        fail(f"no route report {report}")
+    named = set()
+    markers = 0
+    for line in open(report):
+        text = line.strip()
+        if text.startswith("violation type:"):
+            markers += 1
+        elif text.startswith("srcs:"):
+            for source in text.split()[1:]:
+                if source.startswith("net:"):
+                    named.add(source[4:])
+    if markers == 0:
+        open(os.path.join(results, "eco_route.clean"), "w").close()
+        log("route clean")
+        sys.exit(0)
+    main_db = odb.dbDatabase.create()
+    odb.read_db(main_db, os.path.join(results, "eco_placed.odb"))
+    main = main_db.getChip().getBlock()
+    released = []
+    for name in sorted(named - wanted):
+        net = main.findNet(name)
+        if net is None or net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
+            continue
+        if net.getWire() is not None:
+            odb.dbWire.destroy(net.getWire())
+        released.append(name)
+    if not released:
+        fail(f"{markers} violations left among the changed nets alone")
+    odb.write_db(main_db, os.path.join(results, "eco_placed.odb"))
+    with open(os.path.join(results, "eco_nets.txt"), "a") as names:
+        for name in released:
+            names.write(name + "\n")
+    log(f"{markers} violations: {len(released)} held nets released to the route: {' '.join(released)}")
 
 else:
     # Copy into the ECO's database

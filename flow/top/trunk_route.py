@@ -116,6 +116,12 @@ elif step == "hold":
         sys.exit(0)
     if any(net.isSpecial() or net.getWire() is not None for net in nets):
         fail("5_1_grt.odb holds part of the trunk, or trunk wires")
+    report = os.path.join(reports, "trunk_route_drc.rpt")
+    if not os.path.exists(report):
+        fail(f"no route report {report}")
+    markers = sum(1 for line in open(report) if line.strip().startswith("violation type:"))
+    if markers:
+        fail(f"the trunk's route left {markers} violations ({report})")
     routed_db, routed = read(os.path.join(results, "trunk_routed.odb"))
     try:
         for net in nets:
