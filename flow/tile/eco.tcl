@@ -2,6 +2,10 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
+# The flow's stages each set the don't-use list; loading a database does not. Without
+# it, repair in run top_eco_2 buffered long spine nets with HB1xp67 delay cells (23 of
+# them, up to 561 ps of slew at SS in the final report).
+set_dont_use $::env(DONT_USE_CELLS)
 source $::env(LAYER_PARASITICS_FILE)
 set block [ord::get_db_block]
 
@@ -64,6 +68,10 @@ report_worst_slack -min
 # Slew repair, 10% under the limit
 # Sign-off of the rebuilt tile read 202.6 to 202.8 ps on six pins (limit 200 ps)
 # where the flow's own check found none over.
+# It works on placement estimates: on the tile with port buffers at stitching (run
+# tile_route_3) it stopped on the first net with RSZ-0074, since net3818's global
+# route, loaded for the incremental route, reached 2 of its 11 pins.
+estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 report_worst_slack -max
 report_worst_slack -min

@@ -5,6 +5,10 @@
 # because the misses are clock-gate enables already on SL.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
+# The flow's stages each set the don't-use list; loading a database does not. Without
+# it, repair in run top_eco_2 buffered long spine nets with HB1xp67 delay cells (23 of
+# them, up to 561 ps of slew at SS in the final report).
+set_dont_use $::env(DONT_USE_CELLS)
 source $::env(LAYER_PARASITICS_FILE)
 set block [ord::get_db_block]
 
