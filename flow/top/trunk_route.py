@@ -111,7 +111,7 @@ elif step == "hold":
     grt_path = os.path.join(results, "5_1_grt.odb")
     main_db, main = read(grt_path)
     nets = trunk_nets(main)
-    if all(net.isSpecial() for net in nets):
+    if all(net.isSpecial() and not net.getGuides() for net in nets):
         log("5_1_grt.odb holds the trunk already")
         sys.exit(0)
     if any(net.isSpecial() or net.getWire() is not None for net in nets):
@@ -131,6 +131,9 @@ elif step == "hold":
             log(describe(source))
             wires.copy_wire(source, net, main)
             wires.hold_as_special(net)
+            # A special net's global route crashes the router's loading of the
+            # guides (mergeSegments, signal 11, in run top_route_6)
+            net.clearGuides()
             if wires.special_geometry(net) != wires.geometry(source.getWire()):
                 fail(f"special wires of {net.getName()} differ from its route")
     except wires.Fail as error:
