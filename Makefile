@@ -105,8 +105,13 @@ fourstate-netlist:
 tile-activity:
 	$(PYTHON) scripts/tile_activity.py --threads $(CORES)
 
+# The wire helpers of the top's bounded routes, on a small drawn wire
+.PHONY: wires-test
+wires-test:
+	openroad -python -no_splash -exit tests/wires/run.py
+
 # Self-tests: each plants a fault and passes when its check fails
-self-tests:
+self-tests: wires-test
 	tests/fourstate/run.sh --self-test
 	$(PYTHON) tests/scan/run.py --self-test
 	tests/check_floorplan.sh
@@ -328,7 +333,7 @@ test ci:
 	$(MAKE) -j 4 --output-sync=target ci-checks
 
 ci-checks: ci-tile-check ci-scan-sim ci-early-tile bench-top bench-tile early-top \
-           model-test cases-check fourstate-rtl
+           model-test cases-check fourstate-rtl wires-test
 
 .PHONY: tile-global-place top-netlist ci-tile-check ci-scan-sim ci-early-tile
 

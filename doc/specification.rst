@@ -795,17 +795,34 @@ Before the trunk is built, each clock gate more than 10 um from the centroid of 
 registers is moved there (118 gates in run top_cts_6), so its small tree is short and
 the gate's clock is only its own delay and that tree ahead of its registers. The SRAMs'
 clock pins are taken off the clock before the tree builder runs, because it would put
-them on the tiles' macro tree far ahead of the top's registers. After the tree each is
-hung on the nearest ungated register leaf of its own clock port
-(``flow/top/cts_post.tcl``), so that it is clocked with the flops that feed and read
-it. Then every sink more than 30 um from its leaf's buffer is grouped with the far sinks
+them on the tiles' macro tree far ahead of the top's registers. After the tree each
+gets a BUFx12f of its own beside its clock pin, driven by the driver of the nearest
+ungated register leaf of its own clock port (``flow/top/cts_post.tcl``), so that it is
+clocked with the flops that feed and read it. Hung on the leaf itself, as in the fifth
+pass, the SRAM's pin came after the leaf's registers: ``gen_feed[2]``'s SRAM at
+515.9 ps at SS, 62 ps after the 90th percentile of the top's registers, and it set
+the array's skew (record top_route_5). it. Then every sink more than 30 um from its leaf's buffer is grouped with the far sinks
 within 20 um of it, and each group gets a BUFx12f at its centre
 (``flow/top/clock_split.tcl``). The top's scan segments are then reordered by clock leaf
 (``flow/top/scan_reorder.tcl``).
 
 Clock nets route on M4 to M6 in the tile, never in its band, and on M4 to M7 at the
 top, at the default rule at both levels (``flow/common/clear_ndr.tcl``), because the
-builder's double-spaced root nets kept global routing in overflow. The project's own
+builder's double-spaced root nets kept global routing in overflow.
+
+The trunk's ten nets, from the root buffer to the column buffers, are routed before
+the signal nets (``flow/top/trunk_route.py``). After the global route, a scratch copy
+of the design in which every other net is set aside routes the trunk alone, globally
+and in detail, and the flow's database takes those wires as fixed special wires, which
+the detailed router leaves in place while it routes the signal nets around them.
+After the detailed route they become regular wires again, checked shape by shape
+against the trunk's own route. Routed with the signal nets, as in the fifth pass, the
+west half's nets made detours up to free M6 tracks where the east nets ran straight
+on M4 (89.1 against 62.4 um from the half buffers, 156.6 against 125.4 um from the
+pair buffers), and the west tiles' clock pins came about 22 ps after the east ones'.
+Routed alone on the same placement, the mirrored nets are within 1.1 um of each other
+(62.5 and 61.4 um, 125.3 and 124.7 um), almost all on M4, and the column nets 69 to
+73 um on M5. The project's own
 scripts measure latency and skew at both levels, and flat timing of the whole array
 measures them across all sinks.
 

@@ -209,20 +209,15 @@ def copy_wire(source_net, target_net, target_block):
         code = decoder.next()
         if code == odb.dbWireDecoder.END_DECODE:
             break
-        if code in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION,
-                    odb.dbWireDecoder.SHORT, odb.dbWireDecoder.VWIRE):
+        if code == odb.dbWireDecoder.PATH:
             kind = decoder.getWireType()
-            start = None if code == odb.dbWireDecoder.PATH else junctions[decoder.getJunctionValue()]
             found = rule()
-            extra = [] if found is None else [found]
-            if code == odb.dbWireDecoder.PATH:
-                encoder.newPath(layer(), kind, *extra)
-            elif code == odb.dbWireDecoder.JUNCTION:
-                encoder.newPath(start, kind, *extra)
-            elif code == odb.dbWireDecoder.SHORT:
-                encoder.newPathShort(start, layer(), kind, *extra)
-            else:
-                encoder.newPathVirtualWire(start, layer(), kind, *extra)
+            encoder.newPath(layer(), kind, *([] if found is None else [found]))
+        elif code in (odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT, odb.dbWireDecoder.VWIRE):
+            # The detailed router writes every path as a path of its own. A branch
+            # from a junction is decoded with the junction's point first, which the
+            # encoder writes by itself, so it is refused rather than copied wrongly.
+            raise Fail(f"{name} branches from a junction, which the copy does not handle")
         elif code == odb.dbWireDecoder.POINT:
             x, y = decoder.getPoint()
             junctions[decoder.getJunctionId()] = encoder.addPoint(x, y)
