@@ -55,3 +55,5 @@ signoff_top_5e,cgra_top,135b598,signoff,-18.0,-20.0,8.4,,,,partial run (parasiti
 top_eco_1,cgra_top,db7d915,eco,6.58,,8.2,,,,ECO on the fifth pass with sign-off's extraction: 23 slew buffers 3 Vt swaps and 13 hold buffers (40 cells) give +6.58 ps setup and +8.2 ps hold before routing; the incremental route's first iteration took 47 min (945 violations) and it was stopped
 signoff_tile_6,cgra_tile,135b598,signoff,5.43,0.0,8.65,0,0,6853,SIGNOFF PASS on the rebuilt tile (record rebuild_1): the same figures as signoff_tile_5 and every recorded figure within 2%; lock not applicable in a clone outside the project folder
 ir_bumps_1,cgra_top,c28db47,signoff,,,,,,,power and ir of the fifth pass with the bumps as sources (264 points a rail) and each tile at its run's 6.158 mW: 100.07 mW; drop 1.88% VDD and 1.79% VSS against 2% (0.86% and 0.73% fed at every M9 strap); with the tile 2.39% against 3%
+top_eco_2,cgra_top,cdcd947,eco,,,,,4,,"bounded ECO route on the fifth pass (record top_eco_2): scratch design cropped to 18.3% of the die with the other nets held as special wires; 64 iterations left 4 shorts against held nets; rounds with release gave 0 violations in round 2 (86 nets, 4,813 um); the repair had used 23 HB1xp67 delay cells (don't-use list not set), so this database was dropped"
+top_route_6,cgra_top,d09c004,grt,1.66,0.0,,0,,,sixth pass with the trunk routed first and each SRAM on its own clock buffer (record top_route_6): no overflow; trunk mirrored nets within 1.1 um; detailed route crashed on the held trunk's guides (fixed) and was stopped at 30% of its first iteration for cores
