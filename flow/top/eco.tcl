@@ -99,7 +99,15 @@ report_worst_slack -min
 # Run signoff_top_2 found 206 pins over 200 ps at SS, tile inputs at the ends of long
 # broadcasts. The margin is smaller than the flow's SLEW_MARGIN of 35% because it
 # applies to sign-off's extraction of the routed database, not to an estimate.
+#
+# Its buffers are BUFx6f and larger. In run top_eco_3 it put BUFx2 cells on spine nets
+# of up to 133 um, which it judged on wire estimates (EST-0027); routed, their loads
+# read up to 258.7 ps at SS in the final report, against 208.5 ps before the ECO.
+set small_buffers [get_lib_cells {*/BUFx2_* */BUFx3_* */BUFx4_* */BUFx4f_* */BUFx5_*}]
+set_dont_use $small_buffers
 repair_design -slew_margin 15 -cap_margin 10 -verbose
+unset_dont_use $small_buffers
+set_dont_use $::env(DONT_USE_CELLS)
 
 # Setup repair
 # The fifth pass's final report read -18 ps at SS from the input writer to the east
