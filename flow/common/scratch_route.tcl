@@ -10,14 +10,17 @@ foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
     read_lef $lef
 }
 read_def $::env(SCRATCH_DEF)
+# The flow's layers bound the detailed router too: left to itself it took M8 and V8
+# for three nets of run top_eco_3, above the top's M7.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 if {[info exists ::env(SCRATCH_GUIDES)] && $::env(SCRATCH_GUIDES) ne ""} {
     read_guides $::env(SCRATCH_GUIDES)
 } else {
-    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-        -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
     global_route -verbose
 }
 # SCRATCH_END_ITER bounds the router's iterations (64 by default)
 set end_iter [expr {[info exists ::env(SCRATCH_END_ITER)] ? $::env(SCRATCH_END_ITER) : 64}]
-detailed_route -droute_end_iter $end_iter -verbose 1 -output_drc $::env(SCRATCH_DRC)
+detailed_route -droute_end_iter $end_iter -verbose 1 -output_drc $::env(SCRATCH_DRC) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER)
 write_db $::env(SCRATCH_OUT)
