@@ -146,7 +146,9 @@ even where the check that covers it passes.
        ``make flat-timing``
      - open: the routed array reaches every flop within 595 ps (395.3 to 515.9 ps at
        SS), but its skew is 120.6 ps against 100 ps (run top_route_5; 144.8 ps in
-       top_route_4). The tile pins
+       top_route_4). The trunk routed alone ahead of the signal nets and a clock
+       buffer for each SRAM are built but not yet measured on a routed array (record
+       top_route_6). The tile pins
        sit at 194.6 to 197.0 ps on placement parasitics (run top_cts_6), inside the
        245 ps of the case. The tile's tree is within 350 ps and 80 ps (235.4 to
        295.1 ps, skew 59.8 ps, run signoff_tile_4).
@@ -214,4 +216,7 @@ even where the check that covers it passes.
      - open: on the routed fifth pass 60 of 7,808 checks differ by more than 10 ps at
        SS and 30 at FF, all on the ``scan_out[0]`` and ``scan_out[2]`` hops (worst
        -31.6 ps), with every other class within 9.7 ps (runs top_route_4 and
-       top_route_5, models of run flat_timing_2).
+       top_route_5, models of run flat_timing_2). With a port buffer at each
+       ``scan_out`` pin, none of the 7,808 differs by more than 10 ps at SS (worst
+       9.86 ps) or FF (record tile_route_3), on views from the tile's database before
+       its ECO stage, which has not yet finished with the buffers.

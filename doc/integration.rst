@@ -9,9 +9,10 @@ and each copy is independent. Its ports, registers and behaviour are given in th
 interface specification, and its floorplan, clocking and budgets in the specification.
 
 The block is not signed off. The tile passes sign-off (run signoff_tile_5). The top's
-fifth pass is routed clean (record top_route_5). Sign-off's timing of it misses setup
-on two endpoints by 18.0 ps at SS and finds five pins over the slew limit (run
-signoff_top_5e). The fourth pass's full sign-off run is signoff_top_4. The open items are listed at the end
+fifth pass is routed clean (record top_route_5), and after its ECO stage sign-off's
+full run meets setup and hold at every corner but fails on slew (9 pins at SS, up to
+258.7 ps) and on 31 routing faults that the ECO's route left (run signoff_top_6,
+record top_eco_3). The open items are listed at the end
 of this note. Every figure below names the run that made it. Runs are rows of the run
 table in ``runs/``, with a record of each.
 
@@ -594,14 +595,16 @@ Open items
 
 The rows of ``signoff/pending`` give each figure with its cause.
 
-* The top is not signed off. On the fifth pass setup misses by 18.0 ps at SS on two
-  endpoints from the input writer to ``gen_feed[2]``'s SRAM, and five pins exceed the
-  200 ps slew limit at SS by up to 8.5 ps (run signoff_top_5e, timing checks only).
-  Hold is met at every corner. The ECO stage repairs both with 40 cells, but its
-  incremental route has not finished (record top_route_5).
+* The top is not signed off. After the fifth pass's ECO stage, setup and hold are met
+  at every corner, but 9 pins exceed the 200 ps slew limit at SS (up to 258.7 ps),
+  3 nets run on M8 and V8 above the top's M7, and 28 corner-spacing faults remain
+  between nets that the ECO routed and nets that it held (run signoff_top_6, record
+  top_eco_3).
 * The array's clock skew is 120.6 ps at SS against 100 ps (run top_route_5).
 * The tile models miss flat timing on the ``scan_out[0]`` and ``scan_out[2]`` hops, as
-  stated above.
+  stated above. Views of a tile with a port buffer at each ``scan_out`` pin agree
+  within 10 ps at every check (record tile_route_3), but that tile is not yet signed
+  off and the committed views are the earlier ones.
 * The top's run has no row in ``runs/signoff.csv`` until it passes.
 * ``make signoff`` has not run to its end from a clean checkout (record rebuild_1).
 * The array's power as sign-off analyses it is an upper bound, and the figure with

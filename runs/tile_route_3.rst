@@ -61,9 +61,48 @@ Views from the pass's final database
 
 To measure the port buffers before the ECO stage is mended, views were written from
 this pass's final database before its ECO stage (``make views
-VIEWS_FROM=build/flow_tile/results/asap7/cgra_tile/base``), and flat timing compared
-them on the fifth pass's top (record top_route_5), whose tile pins are the same. The
-result is in the table of the next section.
+VIEWS_FROM=build/flow_tile/results/asap7/cgra_tile/base``, 25 min), and flat timing
+compared them on the fifth pass's top (``make flat-timing`` with that top's sign-off
+netlist and extraction from ``signoff run --only parasitics``), whose tile pins are
+the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class (model - flat)
+     - SS, this pass
+     - FF, this pass
+     - SS, fifth pass with the signed-off tile (top_route_5)
+   * - input setup, 3,064
+     - -8.32 ps worst, 0 over
+     - -3.76 ps, 0 over
+     - within 9.73 ps, 0 over
+   * - input hold, 3,064
+     - +9.86 ps, 0 over
+     - +5.45 ps, 0 over
+     - 0 over
+   * - output setup and hold, 776 each
+     - -8.32 and +9.86 ps, 0 over
+     - -3.76 and +5.45 ps, 0 over
+     - 0 over
+   * - scan setup and hold, 64 each
+     - +2.16 and +3.29 ps, 0 over
+     - +1.33 and +1.79 ps, 0 over
+     - -31.62 and +31.34 ps, 30 and 30 over
+   * - all checks over 10 ps
+     - 0 of 7,808
+     - 0 of 7,808
+     - 60 of 7,808 (30 at FF)
+
+The scan_out hops now agree within 3.3 ps. The worst check of any class is 9.86 ps,
+a hold check from ``east_out[0]`` to the next tile's ``west_in[0]``, which leaves
+0.14 ps to the 10 ps target. These views come from a database before the ECO stage
+that the tile's sign-off judges, so the figure is to be taken again on the signed-off
+tile.
+
+The same run gives the array's clock with this tile on the fifth pass's top: 398.5 to
+516.5 ps at SS (skew 118.0 ps; the tiles' flops 398.5 to 472.1 ps) and 247.6 to
+336.4 ps at FF (skew 88.9 ps). The latest sink is still ``gen_feed[2]``'s SRAM.
 
 Next
 ----

@@ -18,13 +18,18 @@ routing image, and `make tile-picture` draws the tile.*
 The design is **not signed off**. The tile passes sign-off (`SIGNOFF PASS`, run
 signoff_tile_5), with its power taken at the busiest tile of the array's workload, and
 a rebuild from a clean checkout reproduced it exactly and passed sign-off again (record
-rebuild_1, run signoff_tile_6). The top's fifth pass, from that rebuild, is routed
-clean (record top_route_5). Sign-off's timing
-of it misses setup by 18.0 ps at SS on two endpoints and leaves five pins up to
-8.5 ps over the slew limit. Hold is met at every corner. The ECO stage repairs both
-misses with 40 cells, but its incremental route did not finish, so no full sign-off
-run has judged the fifth pass yet. The array's clock is within its 595 ps latency,
-and its skew is 120.6 ps against 100 ps at SS and 90.1 ps at FF.
+rebuild_1, run signoff_tile_6). The top's fifth pass, routed clean from that rebuild
+(record top_route_5), has been through the ECO stage with a bounded route (record
+top_eco_3). Sign-off's full run on the result (run signoff_top_6) meets setup
+(+12.0 ps at SS) and hold at every corner, and passes lvs, ir fed at the bumps,
+power, equiv, crossings and the function checks. It fails on slew (9 pins up to
+258.7 ps at SS, made worse by the ECO's own buffers) and on 31 routing faults that
+the ECO's route left (28 corner-spacing faults against nets it held, and 3 nets
+above M7). Both causes are mended in the flow and not yet run. The array's clock is
+within its 595 ps latency, and its skew is 120.6 ps against 100 ps at SS and 90.1 ps
+at FF. With a port buffer at each `scan_out` pin the tile's models agree with flat
+timing within 10 ps at every check (record tile_route_3), but the tile's ECO stage
+stopped on that pass, so the committed views do not carry the fix yet.
 
 ## Targets and results
 
@@ -32,17 +37,17 @@ Each figure comes from the run in the last column, a row of `runs/runs.csv` with
 record in `runs/`. The tile's layout comes from its rebuild on commits up to 5889593
 (runs tile_route_2 and signoff_tile_4), judged again at commit 8c3924c (run
 signoff_tile_5), and rebuilt identically from commit 135b598 (record rebuild_1). The
-top's timing, slew, clock and flat-timing figures come from its fifth pass, built from
-commit 135b598 (record top_route_5), whose timing sign-off judged in part (run
-signoff_top_5e), and its power and drop fed at the bumps from run ir_bumps_1 on the
-same database. The top's other sign-off figures (crossings, equiv, drc, lvs and the
-rest) come from the fourth pass (run signoff_top_4) and were not run again on the
-fifth.
+top's figures come from its fifth pass, built from commit 135b598 (record
+top_route_5), after its ECO stage at commit 0d65f08 (record top_eco_3), which
+sign-off judged in full (run signoff_top_6). The array's clock and the flat-timing
+figures of the committed views come from the fifth pass before its ECO stage. The
+flat-timing figures with the `scan_out` port buffers come from the tile's third pass
+at commit a2a9796 (record tile_route_3).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, tile | 983.04 MHz (1017.25 ps) at SS, 5% OCV | func setup +5.4 ps at SS and hold +8.6 ps at FF, shift setup +3.73 ns and hold +8.6 ps | signoff_tile_5 |
-| core clock, top | as the tile | func setup missed at SS by 18.0 ps on 2 of 16,984 endpoints (TNS -20.0 ps), +146.5 ps at TT and +208.7 ps at FF. Hold met, +21.8 ps at SS, +12.7 ps at TT and +8.4 ps at FF. Shift setup +5.58 ns, hold the same | signoff_top_5e |
+| core clock, top | as the tile | func setup met, +12.0 ps at SS, +149.9 ps at TT and +208.0 ps at FF (-18.0 ps at SS before the ECO stage). Hold met, +25.4 ps at SS, +15.4 ps at TT and +8.2 ps at FF. Shift setup +5.58 ns, hold the same | signoff_top_6 |
 | throughput | at most 8 cycles an iteration, 122.88 Msps | 8.000 cycles, 122.88 Msps (workload run) | signoff_top_4 |
 | tile size | about 25,000 cells (ceiling 50,000) | 23,996 at synthesis with scan | signoff_tile_5 |
 | top size | about 30,000 cells (ceiling 32,000) | 29,898 at synthesis, the tiles and SRAMs included | signoff_top_4 |
@@ -51,13 +56,13 @@ fifth.
 | SLVT share | at most 28% at each level | tile 7.77%, top 1.73% (own count, `make top-vt`) | rebuild_1, top_route_5 |
 | tile clock | pin to flop 350 ps, skew 80 ps | 235.4 to 295.1 ps at SS, skew 59.8 ps (own script on the routed tile) | signoff_tile_4, rebuild_1 |
 | array clock | port to flop 595 ps, skew 100 ps | latency met and skew missed at SS. Flat timing of the routed array gives 395.3 to 515.9 ps with skew 120.6 ps (tile flops 395.3 to 472.6 ps, the top's sinks 418.8 to 515.9 ps), and 246.2 to 336.3 ps with skew 90.1 ps at FF. Sign-off's port skew 20.5 ps (limit 50.9) and clock slew 39.6 ps (limit 60) pass | top_route_5, signoff_top_5e |
-| slew | 200 ps | tile met, top 5 pins over at SS, worst 208.5 ps (179 on the fourth pass) | signoff_top_5e |
-| static IR drop | 1% tile, 2% top, 3% together | tile 0.49% VDD and 0.52% VSS. Top fed at its bumps 1.88% VDD and 1.79% VSS with each tile's current at its pins (0.86% and 0.73% fed at every M9 strap on the fourth pass). Together 2.39% | ir_bumps_1, signoff_tile_5, signoff_top_4 |
+| slew | 200 ps | tile met. Top 9 pins over at SS, worst 258.7 ps, and 2 at TT, after the ECO stage, whose BUFx2 buffers on long spine nets made it worse (5 pins, worst 208.5 ps, before it) | signoff_top_6 |
+| static IR drop | 1% tile, 2% top, 3% together | tile 0.49% VDD and 0.52% VSS. Top fed at its bumps 1.88% VDD and 1.79% VSS with each tile's current at its pins. Together 2.39% | signoff_top_6, ir_bumps_1, signoff_tile_5 |
 | power at the workload | about 100 mW (estimate in the plan) | 100.04 mW analysed with every tile at the busiest tile's 6.158 mW (an upper bound), about 75 mW with each tile at its own activity (estimate) | signoff_top_4, power_workload_1 |
 | coverage | 90% of lines and branches | pass at both levels | signoff_top_4, signoff_tile_5 |
 | mutants | 26 of 30, 14 of 20 in control | pass at both levels | signoff_top_4, signoff_tile_5 |
-| tile models against flat timing | within 10 ps at every tile-boundary endpoint | missed. 60 of 7,808 checks are over 10 ps at SS and 30 at FF, all on the hops from `scan_out[0]` and `scan_out[2]` (worst -31.6 ps). Every other class is within 9.7 ps (2,845 were over on the third pass, before the models were rewritten) | top_route_5, flat_timing_2 |
-| sign-off | SIGNOFF PASS at both levels | tile **SIGNOFF PASS** (`--record`), again on the rebuilt tile. Top not signed off: on the fifth pass only parasitics, slack, electrical and clocks were run (slack fails on setup, electrical open on slew, clocks pass). On the fourth pass crossings, equiv, rtl, gatesim, power, ir, drc (228 of 1,140 windows), lvs, levels and goals passed | signoff_tile_5, signoff_tile_6, signoff_top_5e, signoff_top_4 |
+| tile models against flat timing | within 10 ps at every tile-boundary endpoint | met with the `scan_out` port buffers: 0 of 7,808 checks over 10 ps at SS (worst 9.86 ps) and at FF (worst 5.45 ps), on views from the tile's third pass before its ECO stage. Missed with the committed views: 60 over at SS and 30 at FF, all on the `scan_out[0]` and `scan_out[2]` hops (worst -31.6 ps) | tile_route_3, top_route_5 |
+| sign-off | SIGNOFF PASS at both levels | tile **SIGNOFF PASS** (`--record`), again on the rebuilt tile. Top not signed off: electrical (slew) open and routing failed on the ECO database, every other check run passes (run signoff_top_6) | signoff_tile_5, signoff_tile_6, signoff_top_6 |
 
 ## Closed and open
 
@@ -97,32 +102,42 @@ Closed:
 - `make handoff` and `make handoff-retime` (run handoff_1), the thread counts of every
   flow stage fixed per level, and CI through global placement of the tile (records
   ci_time_1 and ci_time_2).
+- The top's setup at SS. The ECO stage now routes only the nets it changes, in a
+  scratch design that holds every other net as fixed wires and keeps only what lies
+  near the changed nets (`flow/top/eco_route.py`, records top_eco_2 and top_eco_3).
+  On the fifth pass it took 76 minutes in all, where the whole-top route had taken
+  47 minutes for one iteration, and sign-off's setup went from -18.0 ps to +12.0 ps
+  at SS (run signoff_top_6).
 
 Open:
 
-- The top is not signed off. On the fifth pass setup misses by 18.0 ps at SS on two
-  endpoints, the input writer's data to the east feeders' SRAM over some 500 um, and
-  five pins are up to 8.5 ps over the slew limit (record top_route_5). The ECO stage
-  closes both on sign-off's extraction with 40 cells, but its incremental route took
-  47 minutes for its first iteration and was stopped. A route that keeps the other
-  nets fixed is still to be written. `signoff/pending` lists each miss with its figure.
-- No full sign-off run has judged the fifth pass. Its drc, lvs, power, ir and
-  function checks were last run on the fourth pass (run signoff_top_4).
+- The top is not signed off (run signoff_top_6, the fifth pass after its ECO stage).
+  Slew: 9 pins over 200 ps at SS, worst 258.7 ps, because the ECO's slew repair put
+  BUFx2 cells on spine nets of up to 133 um, judged on wire estimates. It now uses
+  BUFx6f and larger. Routing: 3 of the ECO's nets went to M8 and V8, since its
+  scratch route had no layer bound (now set), and 28 corner-spacing faults lie
+  between nets that it routed and nets that it held, which its router did not report.
+  A design-rule check of the merged database that releases the nets it names is the
+  next step. `signoff/pending` lists each miss with its figure.
 - The array's clock skew is 120.6 ps against 100 ps at SS (144.8 ps on the fourth
-  pass, 301.2 ps on the third). The latest sink is the clock pin of the SRAM at the
-  east end. The west columns' tile pins come 22 ps after the east columns', since the
-  router gave the trunk's west nets detours through the spine's west half (record
-  top_route_5).
-- The tile models miss flat timing on the `scan_out[0]` and `scan_out[2]` hops, whose
-  pins hang on the chain's last wire inside the tile (runs flat_timing_2 and
-  top_route_5). A port buffer at each `scan_out` pin is the fix, and it changes the
-  tile, so it waits for the next pass of both levels.
-- `make signoff` has not run to its end. The first clean rebuild stopped at the top's
-  GDS merge, which needed the tile's GDS before the tile's chain had written it. That
-  step now waits for the tile (record rebuild_1).
+  pass, 301.2 ps on the third). The west columns' tile pins came 22 ps after the east
+  columns' because the router gave the trunk's west nets detours, and the latest sink
+  is the SRAM at the east end. The trunk is now routed alone ahead of the signal nets
+  (its mirrored nets then within 1.1 um) and each SRAM has a clock buffer of its own,
+  but the sixth pass with both was stopped before its detailed route (record
+  top_route_6), so neither has been measured on a routed array.
+- The committed tile views miss flat timing on the `scan_out[0]` and `scan_out[2]`
+  hops (60 checks over 10 ps at SS). The tile's third pass with a port buffer at each
+  `scan_out` pin brings every check within 10 ps (record tile_route_3), but its ECO
+  stage stopped twice: first on a net whose loaded global route was broken (mended),
+  then on a pin without access point on a net it had not touched (DRT-1231). The
+  tile's ECO route is to be bounded as the top's is. Until then the tile is signed
+  off without the port buffers, and the signed-off tile holds one HB1xp67 delay cell
+  that its ECO stage placed before the don't-use list was set there.
+- `make signoff` has not run to its end. It now includes the top's ECO stage on
+  sign-off's extraction of the routed top, and signs off the ECO database.
 - The top's drop fed at its bumps leaves 0.12 percentage points of its 2% share on
-  VDD (record ir_bumps_1). The bumps are now sign-off's sources, so the top's next
-  full sign-off run judges them.
+  VDD. Sign-off's ir check passes with the bumps as its sources (run signoff_top_6).
 - Sign-off's power figure counts every tile at the busiest tile's power. The array's
   power with each tile at its own activity (about 75 mW) is an estimate.
 - The 81 flops on `reg_clk` and the four reset-synchronizer flops are not on any scan
@@ -168,7 +183,7 @@ It runs the following, four jobs at a time:
 
 | target | what it does |
 |---|---|
-| `make signoff` | rebuilds both levels to GDS and signs them off. Two chains run side by side, the tile's (flow, ECO stage, sign-off and views) and the top's (flow on the committed views in `views/`). `views-check` then requires the rebuilt tile's views to equal the committed ones, and the top's GDS merge waits for the tile's GDS. The top's sign-off, the project checks, flat timing, `ir-total` and the hand-off views follow. The failed steps are listed at the end, and each step's log and time is kept in `build/signoff_steps/` |
+| `make signoff` | rebuilds both levels to GDS and signs them off. Two chains run side by side, the tile's (flow, ECO stage, sign-off and views) and the top's (flow on the committed views in `views/`, sign-off's extraction of it, then its ECO stage). `views-check` then requires the rebuilt tile's views to equal the committed ones, and the top's GDS merge waits for the tile's GDS. The top's sign-off of its ECO database, the project checks, flat timing, `ir-total` and the hand-off views follow. The failed steps are listed at the end, and each step's log and time is kept in `build/signoff_steps/` |
 | `make handoff` | collects the tile's LEF, GDS and Liberty at SS, TT and FF, and both levels' GDS, netlist, SPEF per corner and SDC per mode and corner, from the databases that the last sign-off runs judged. They go into `build/handoff/` with a manifest of each file's source, sha256 and sign-off verdict. `HANDOFF_BUILD` may name another build folder |
 | `make handoff-retime` | times the top from those views alone in OpenSTA (func and shift at SS, TT and FF) and prints worst slack and TNS of setup and hold, to compare with the table above (run handoff_1) |
 | `make project-checks` | floorplan, Vt share, clock tree, scan shift of the whole array and the four-state check on the finished layouts |
@@ -181,7 +196,7 @@ It runs the following, four jobs at a time:
 | `make views-update-lib` | renews the Liberty in `views/` alone and leaves the abstract as committed |
 | `make flat-timing` | compares flat timing of the array with the top's model-based timing, and gives the array's clock latency and skew |
 | `make scan-sim-top`, `make fourstate-netlist` | run the shift through the whole array's chains and the four-state check on the databases of a chosen stage |
-| `make -f flow/top/top.mk top-eco` | runs the top's ECO stage on its routed database. SRAM clocks come first, then slew and hold repair against the committed SDC and a sign-off run's extraction, then an incremental route. It was started once on the third pass and stopped, and has not yet run to the end |
+| `make -f flow/top/top.mk top-eco` | runs the top's ECO stage on its routed database: slew, setup and hold repair against the committed SDC and a sign-off run's extraction (`ECO_SPEF_FROM`), then a route of the changed nets alone in up to three rounds (records top_eco_2 and top_eco_3) |
 | `make self-tests` | shows the project's own checks failing on a planted fault |
 
 `build/` holds every result and is never committed. `views/` holds the tile's
