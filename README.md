@@ -10,10 +10,11 @@ a central file or two output buffers. At II = 8 and 983.04 MHz the array complet
 
 ![cgra_top after routing](doc/images/cgra_top_route.png)
 
-*The routed top of the fifth pass (record top_route_5), 562.0 x 190.1 um. The eight
-tiles sit in two rows facing the spine, with the SRAMs at the ends and the top's own
-logic in the spine's west half. `make top-route-picture` draws it from the flow's
-routing image, and `make tile-picture` draws the tile.*
+*The routed top of the fifth pass after its ECO stage (records top_route_5 and
+top_eco_3), 562.0 x 190.1 um. The eight tiles sit in two rows facing the spine, with
+the SRAMs at the ends and the top's own logic in the spine's west half.
+`make top-route-picture` draws it from the ECO stage's routing image, and
+`make tile-picture` draws the tile.*
 
 The design is **not signed off**. The tile passes sign-off (`SIGNOFF PASS`, run
 signoff_tile_5), with its power taken at the busiest tile of the array's workload, and
@@ -27,9 +28,8 @@ power, equiv, crossings and the function checks. It fails on slew (9 pins up to
 the ECO's route left (28 corner-spacing faults against nets it held, and 3 nets
 above M7). The slew repair's buffers and the route's layer bound are mended in the
 flow and not yet run; a check that catches the corner-spacing faults is not yet
-written. The array's clock is
-within its 595 ps latency, and its skew is 120.6 ps against 100 ps at SS and 90.1 ps
-at FF. With a port buffer at each `scan_out` pin the tile's models agree with flat
+written. The array's clock is within its 595 ps latency, and its skew is 120.6 ps
+against 100 ps at SS and 90.1 ps at FF. With a port buffer at each `scan_out` pin the tile's models agree with flat
 timing within 10 ps at every check (record tile_route_3), but the tile's ECO stage
 stopped on that pass, so the committed views do not carry the fix yet.
 
