@@ -59,5 +59,5 @@ top_eco_2,cgra_top,cdcd947,eco,,,,,4,,"bounded ECO route on the fifth pass (reco
 top_route_6,cgra_top,d09c004,grt,1.66,0.0,,0,,,sixth pass with the trunk routed first and each SRAM on its own clock buffer (record top_route_6): no overflow; trunk mirrored nets within 1.1 um; detailed route crashed on the held trunk's guides (fixed) and was stopped at 30% of its first iteration for cores
 tile_route_3,cgra_tile,a2a9796,route,-8.56,-8.56,2.82,0,0,,"scan_out port buffers at stitching (record tile_route_3): routed clean; ECO stage stopped on RSZ-0074 and then DRT-1231; views from the final database before the ECO: flat timing on the fifth pass 0 of 7,808 checks over 10 ps at SS (worst 9.86 ps) and FF (5.45 ps)"
 top_eco_3,cgra_top,0d65f08,eco,12.01,0.0,,,,,"ECO stage with the bounded route on the fifth pass (record top_eco_3): 40 cells, two route rounds (82 then 91 nets), 76 min; final report +12.01 ps setup, 9 slew violations up to 258.7 ps"
-signoff_top_6,cgra_top,0d65f08,signoff,12.0,0.0,8.2,,,106831,"full sign-off of the ECO database (record top_eco_3): setup and hold met at every corner; electrical open (9 slew pins, worst 258.7 ps); routing failed (28 corner-spacing faults, 3 nets on M8 and V8); lvs, ir (bumps, 1.88% and 1.79%), power, equiv, crossings, gatesim, bench, coverage and mutants pass; drc, rtl, levels, goals and faults had not reported when recorded"
+signoff_top_6,cgra_top,0d65f08,signoff,12.0,0.0,8.2,,,106831,"full sign-off of the ECO database (record top_eco_3): setup and hold met at every corner; electrical open (9 slew pins, worst 258.7 ps); routing failed (28 corner-spacing faults, 3 nets on M8 and V8); SIGNOFF FAIL: drc 27 corner-to-corner faults (M2.S.6, M3.S.6) in 228 windows; lvs, ir (bumps, 1.88% and 1.79%), power, equiv, crossings, rtl, gatesim, bench, coverage, mutants, levels and goals pass; 85 min 50 s"
 ci_time_3,both,65df9a5,ci,,,,,,,"make test through .ci/run on a clean clone with an empty HOME: pass in 1,980 s at nice 19 beside the top's sign-off and the tile's views (a first try was stopped by a command that ended the tile's sign-off, whose pattern matched CI's early tile run)"

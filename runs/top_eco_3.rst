@@ -70,14 +70,19 @@ Sign-off (run signoff_top_6)
      - pass; ir with the bumps as sources
    * - mutants
      - pass
-   * - drc, rtl, levels, goals, faults
-     - had not reported when this record was written (drc at about 130 windows
-       after 58 min); they are left open here
+   * - drc
+     - fail: 7 M2.S.6 and 20 M3.S.6 corner-to-corner spacing faults in 228 of 1,140
+       windows, the same faults as the routing check's; 220,524 markers in 22 rules
+       that stock blocks break too are not judged
+   * - rtl, levels, goals
+     - pass; faults not applicable
    * - record
      - open (pending row)
 
-The run took longer than the 50 min of run signoff_top_4 because it shared the
-machine with the tile's views and flat timing and with CI.
+Verdict: SIGNOFF FAIL, 24 checks passed; failed routing, drc and slack (the last only
+for the stale pending row); open electrical and record. The run took 85 min 50 s,
+longer than run signoff_top_4, because it shared the machine with the tile's views
+and flat timing and with CI.
 
 Next
 ----

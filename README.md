@@ -25,8 +25,8 @@ top_eco_3). Sign-off's full run on the result (run signoff_top_6) meets setup
 (+12.0 ps at SS) and hold at every corner, and passes lvs, ir fed at the bumps,
 power, equiv, crossings and the function checks. It fails on slew (9 pins up to
 258.7 ps at SS, made worse by the ECO's own buffers) and on 31 routing faults that
-the ECO's route left (28 corner-spacing faults against nets it held, and 3 nets
-above M7). The slew repair's buffers and the route's layer bound are mended in the
+the ECO's route left (28 corner-spacing faults against nets it held, which drc
+finds too, and 3 nets above M7). The slew repair's buffers and the route's layer bound are mended in the
 flow and not yet run; a check that catches the corner-spacing faults is not yet
 written. The array's clock is within its 595 ps latency, and its skew is 120.6 ps
 against 100 ps at SS and 90.1 ps at FF. With a port buffer at each `scan_out` pin the tile's models agree with flat
@@ -64,7 +64,7 @@ at commit a2a9796 (record tile_route_3).
 | coverage | 90% of lines and branches | pass at both levels | signoff_top_4, signoff_tile_5 |
 | mutants | 26 of 30, 14 of 20 in control | pass at both levels | signoff_top_4, signoff_tile_5 |
 | tile models against flat timing | within 10 ps at every tile-boundary endpoint | met with the `scan_out` port buffers: 0 of 7,808 checks over 10 ps at SS (worst 9.86 ps) and at FF (worst 5.45 ps), on views from the tile's third pass before its ECO stage. Missed with the committed views: 60 over at SS and 30 at FF, all on the `scan_out[0]` and `scan_out[2]` hops (worst -31.6 ps) | tile_route_3, top_route_5 |
-| sign-off | SIGNOFF PASS at both levels | tile **SIGNOFF PASS** (`--record`), again on the rebuilt tile. Top not signed off: electrical (slew) open and routing failed on the ECO database; every other check that reported passes, and drc, rtl, levels, goals and faults had not reported when the run was recorded (run signoff_top_6) | signoff_tile_5, signoff_tile_6, signoff_top_6 |
+| sign-off | SIGNOFF PASS at both levels | tile **SIGNOFF PASS** (`--record`), again on the rebuilt tile. Top **SIGNOFF FAIL** on the ECO database: electrical (slew) open, routing and drc failed on the ECO route's 27 corner-spacing faults, slack failed only on its removed pending row; the other 24 checks pass (run signoff_top_6) | signoff_tile_5, signoff_tile_6, signoff_top_6 |
 
 ## Closed and open
 
