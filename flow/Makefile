@@ -31,7 +31,9 @@ TILE_ORFS_CHECK = $(call tile_orfs,$(TILE_VARIANT),$(CHECK_THREADS))
 
 TILE_RESULTS = $(TILE_WORK)/results/asap7/cgra_tile/$(TILE_VARIANT)
 
-.PHONY: tile-synth tile-floorplan tile-place tile-global-place tile-cts tile-grt tile-route tile-final tile-eco tile-check tile-vt tile-timing tile-clock tile-clean
+include $(PROJECT_ROOT)/flow/common/eco.mk
+
+.PHONY: tile-synth tile-floorplan tile-place tile-global-place tile-cts tile-grt tile-route tile-final tile-eco tile-eco-route tile-check tile-vt tile-timing tile-clock tile-clean
 
 tile-synth:
 	$(TILE_ORFS) synth
@@ -64,7 +66,12 @@ TILE_ORFS_ECO = $(call tile_orfs,eco,$(TILE_ECO_THREADS))
 tile-eco:
 	mkdir -p $(TILE_ECO_RESULTS)
 	cp $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.sdc $(TILE_RESULTS)/6_final.spef $(TILE_RESULTS)/5_route.sdc $(TILE_ECO_RESULTS)/
-	$(TILE_ORFS_ECO) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/tile/eco.tcl
+	$(TILE_ORFS_ECO) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/tile/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	$(MAKE) tile-eco-route
+
+# The bounded route and the final steps alone, from eco.tcl's hand-over
+tile-eco-route:
+	$(call eco_rounds,$(TILE_ORFS_ECO),$(TILE_ECO_RESULTS),$(TILE_WORK)/reports/asap7/cgra_tile/eco,2)
 	$(TILE_ORFS_ECO) do-6_final.sdc do-6_report do-gds
 
 tile-check:

@@ -10,7 +10,8 @@ foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
     read_lef $lef
 }
 read_def $::env(SCRATCH_DEF)
-# The flow's layers bound the detailed router too: left to itself it took M8 and V8
+# The flow's layers bound the detailed router too (set_routing_layers, since the
+# router's own -top_routing_layer is refused as deprecated, DRT-0510): left to itself it took M8 and V8
 # for three nets of run top_eco_3, above the top's M7.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -21,6 +22,5 @@ if {[info exists ::env(SCRATCH_GUIDES)] && $::env(SCRATCH_GUIDES) ne ""} {
 }
 # SCRATCH_END_ITER bounds the router's iterations (64 by default)
 set end_iter [expr {[info exists ::env(SCRATCH_END_ITER)] ? $::env(SCRATCH_END_ITER) : 64}]
-detailed_route -droute_end_iter $end_iter -verbose 1 -output_drc $::env(SCRATCH_DRC) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER)
+detailed_route -droute_end_iter $end_iter -verbose 1 -output_drc $::env(SCRATCH_DRC)
 write_db $::env(SCRATCH_OUT)

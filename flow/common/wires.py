@@ -274,3 +274,85 @@ def write_guides(path, guides):
             for x0, y0, x1, y1, layer in boxes:
                 sink.write(f"{x0} {y0} {x1} {y1} {layer}\n")
             sink.write(")\n")
+
+
+def check_boxes(block, guides, row_um=20.0, margin_um=2.0, gap_um=5.0):
+    """Boxes for the router's rule check around the routed nets' guides
+
+    The guides, widened by margin_um, are cut into rows row_um tall; in each row the
+    spans that lie within gap_um of each other are merged. Rows overlap by margin_um
+    so that a fault on a row's edge lies inside a box. Returns (x0, y0, x1, y1) in
+    database units, clipped to the die."""
+    dbu = block.getDbUnitsPerMicron()
+    die = block.getDieArea()
+    row = int(row_um * dbu)
+    margin = int(margin_um * dbu)
+    gap = int(gap_um * dbu)
+    spans = {}
+    for boxes in guides.values():
+        for x0, y0, x1, y1, *_ in boxes:
+            x0, x1 = max(die.xMin(), x0 - margin), min(die.xMax(), x1 + margin)
+            y0, y1 = max(die.yMin(), y0 - margin), min(die.yMax(), y1 + margin)
+            for index in range((y0 - die.yMin()) // row, (y1 - die.yMin()) // row + 1):
+                spans.setdefault(index, []).append((x0, x1))
+    found = []
+    for index in sorted(spans):
+        merged = []
+        for x0, x1 in sorted(spans[index]):
+            if merged and x0 <= merged[-1][1] + gap:
+                merged[-1][1] = max(merged[-1][1], x1)
+            else:
+                merged.append([x0, x1])
+        y0 = max(die.yMin(), die.yMin() + index * row - margin)
+        y1 = min(die.yMax(), die.yMin() + (index + 1) * row + margin)
+        found.extend((x0, y0, x1, y1) for x0, x1 in merged)
+    return found
+
+
+def read_markers(path):
+    """Markers of a detailed-router report (detailed_route -output_drc, check_drc):
+    [(type, layer, (x0, y0, x1, y1) in um, (net names))]. A marker that is not in the
+    report's three-line form stops the reading."""
+    found = []
+    marker = None
+    with open(path) as source:
+        for number, line in enumerate(source, 1):
+            text = line.strip()
+            if not text:
+                continue
+            if text.startswith("violation type:"):
+                if marker is not None:
+                    raise Fail(f"{path}:{number}: marker without a box")
+                marker = [text.split(":", 1)[1].strip(), ()]
+            elif text.startswith("srcs:") and marker is not None:
+                marker[1] = tuple(sorted(source_name[4:].replace("\\", "")
+                                         for source_name in text.split()[1:]
+                                         if source_name.startswith("net:")))
+            elif text.startswith("bbox =") and marker is not None:
+                fields = text.replace("(", " ").replace(")", " ").replace(",", " ").split()
+                # bbox = x0 y0 - x1 y1 on Layer NAME
+                if len(fields) != 10 or fields[4] != "-" or fields[7:9] != ["on", "Layer"]:
+                    raise Fail(f"{path}:{number}: box not understood: {text}")
+                box = tuple(round(float(value), 4) for value in (fields[2], fields[3], fields[5], fields[6]))
+                found.append((marker[0], fields[9], box, marker[1]))
+                marker = None
+            else:
+                raise Fail(f"{path}:{number}: line not understood: {text}")
+    if marker is not None:
+        raise Fail(f"{path}: last marker without a box")
+    return found
+
+
+def new_markers(changed, base):
+    """Markers of the changed database at a place, layer and type where the base
+    database has none (both checked on the same boxes)"""
+    known = {(kind, layer, box) for kind, layer, box, _ in base}
+    seen = set()
+    found = []
+    for marker in changed:
+        key = marker[:3]
+        if key in known or key in seen:
+            continue
+        seen.add(key)
+        found.append(marker)
+    return found

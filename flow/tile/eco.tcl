@@ -106,13 +106,20 @@ foreach net $touched {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 global_route -end_incremental
-detailed_route -droute_end_iter 64 -verbose 1 \
-    -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt
 
+# Fill before the route, so the route sees the final placement
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 utl::info FLW 991 "ECO touched [llength $touched] nets"
 
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+# Hand-over to the bounded route (flow/common/eco_route.py), which routes only these
+# nets on these guides and writes 6_1_fill.odb. The whole-tile incremental route
+# that stood here stopped on DRT-1231 in run tile_route_3: no access point on
+# spine_q[76]'s SI, a net that the ECO had not touched.
+set names [open $::env(RESULTS_DIR)/eco_nets.txt w]
+foreach net $touched { puts $names [$net getName] }
+close $names
+write_guides $::env(RESULTS_DIR)/eco.guide
+orfs_write_db $::env(RESULTS_DIR)/eco_placed.odb
 file copy -force $::env(RESULTS_DIR)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -31,7 +31,9 @@ TOP_ORFS_CHECK = $(call top_orfs,$(TOP_VARIANT),$(TOP_CHECK_THREADS))
 
 TOP_RESULTS = $(TOP_WORK)/results/asap7/cgra_top/$(TOP_VARIANT)
 
-.PHONY: top-synth top-netlist top-floorplan top-place top-cts top-grt top-route top-final top-trunk top-report top-gds top-eco top-check top-vt top-congestion top-ir top-picture top-clean
+include $(PROJECT_ROOT)/flow/common/eco.mk
+
+.PHONY: top-synth top-netlist top-floorplan top-place top-cts top-grt top-route top-final top-trunk top-report top-gds top-eco top-eco-route top-check top-vt top-congestion top-ir top-picture top-clean
 
 top-synth:
 	$(TOP_ORFS) synth
@@ -89,13 +91,6 @@ TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/cgra_top/eco
 TOP_ORFS_ECO = $(call top_orfs,eco,$(TOP_THREADS))
 ECO_SPEF_FROM ?= $(PROJECT_ROOT)/build/signoff/cgra_top/parasitics
 
-# Each round of the bounded route stops after 20 iterations: in run top_eco_2, 4
-# shorts against held nets stayed from the 10th to the 64th. The held nets that a
-# round's violations name are routed again in the next.
-TOP_ECO_SCRATCH = SCRATCH_DEF=$(TOP_ECO_RESULTS)/eco_scratch.def SCRATCH_GUIDES=$(TOP_ECO_RESULTS)/eco_nets.guide \
-	SCRATCH_OUT=$(TOP_ECO_RESULTS)/eco_scratch_routed.odb SCRATCH_END_ITER=20 \
-	SCRATCH_DRC=$(TOP_WORK)/reports/asap7/cgra_top/eco/eco_route_drc.rpt
-
 top-eco:
 	mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/
@@ -103,19 +98,11 @@ top-eco:
 	cp $(ECO_SPEF_FROM)/FF.spef $(TOP_ECO_RESULTS)/signoff_ff.spef
 	ECO_SPEF_SLOW=$(TOP_ECO_RESULTS)/signoff_ss.spef ECO_SPEF_FAST=$(TOP_ECO_RESULTS)/signoff_ff.spef \
 		$(TOP_ORFS_ECO) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/eco.tcl RUN_LOG_NAME_STEM=6_eco
-	rm -f $(TOP_ECO_RESULTS)/eco_route.clean
-	for round in 1 2 3; do \
-		ECO_ROUTE_STEP=prepare $(TOP_ORFS_ECO) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/eco_route.py \
-			RUN_LOG_NAME_STEM=6_eco_prepare_$$round && \
-		$(TOP_ECO_SCRATCH) $(TOP_ORFS_ECO) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/scratch_route.tcl \
-			RUN_LOG_NAME_STEM=6_eco_route_$$round && \
-		ECO_ROUTE_STEP=release $(TOP_ORFS_ECO) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/eco_route.py \
-			RUN_LOG_NAME_STEM=6_eco_release_$$round || exit 1; \
-		if [ -f $(TOP_ECO_RESULTS)/eco_route.clean ]; then break; fi; \
-	done; \
-	[ -f $(TOP_ECO_RESULTS)/eco_route.clean ] || { echo "top-eco: route not clean after 3 rounds"; exit 1; }
-	ECO_ROUTE_STEP=copy $(TOP_ORFS_ECO) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/eco_route.py \
-		RUN_LOG_NAME_STEM=6_eco_copy
+	$(MAKE) -f $(PROJECT_ROOT)/flow/top/top.mk top-eco-route
+
+# The bounded route and the final steps alone, from eco.tcl's hand-over
+top-eco-route:
+	$(call eco_rounds,$(TOP_ORFS_ECO),$(TOP_ECO_RESULTS),$(TOP_WORK)/reports/asap7/cgra_top/eco,7)
 	$(TOP_ORFS_ECO) do-6_final.sdc do-6_report do-gds
 
 top-check:

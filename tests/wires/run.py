@@ -3,7 +3,9 @@
 # Builds a small wire on the kit's technology (three paths, a via and a patch), then checks that copy_wire reproduces it in a second database, that
 # hold_as_special keeps every shape, patch included, and that the geometry
 # comparison that guards both fails on a planted fault: a shifted point, a lost
-# patch, a lost via. Exits 1 on any failure.
+# patch, a lost via. It also checks the rule-check boxes around guides, and that
+# router reports are read, compared with a base, and refused on a line not understood.
+# Exits 1 on any failure.
 
 import os
 import sys
@@ -96,6 +98,42 @@ check("special wires equal the wire", wires.special_geometry(target) == expected
 window = wires.Window(source_block, [(30000, 30000, 31000, 31000)], 1.0)
 check("window covers its box", window.covers(30500, 30500, 30600, 30600))
 check("window misses a far box", not window.covers(1000, 1000, 2000, 2000))
+
+# Check boxes: a guide is inside a box, rows overlap, a far corner is not boxed
+boxes = wires.check_boxes(source_block, {"a": [(1000, 1000, 3000, 25000, "M2")],
+                                         "b": [(33000, 1000, 34000, 2000, "M3")]})
+inside = lambda x, y: any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in boxes)
+check("check boxes cover the guides", inside(2000, 24000) and inside(33500, 1500) and inside(2000, 20000))
+check("check boxes leave a far corner out", not inside(20000, 35000))
+
+# Router markers: read, compared with a base, and a bad line refused
+import tempfile  # noqa: E402
+report = """violation type: Corner Spacing
+\tsrcs: net:_10865_ net:spine_cf\\[99\\]
+\tbbox = (15.8320, 66.7800) - (15.8350, 66.7980) on Layer M2
+violation type: Metal Spacing
+\tsrcs: net:_02976_
+\tbbox = (8.4110, 67.8420) - (8.4190, 67.8600) on Layer M2
+"""
+base_report = report.split("violation type: Metal")[0]
+folder = tempfile.mkdtemp()
+for name, text in (("changed.rpt", report), ("base.rpt", base_report),
+                   ("bad.rpt", report.replace("on Layer M2\n", "on M2\n", 1)),
+                   ("stray.rpt", report + "total 2\n")):
+    with open(os.path.join(folder, name), "w") as sink:
+        sink.write(text)
+changed_markers = wires.read_markers(os.path.join(folder, "changed.rpt"))
+check("markers read", len(changed_markers) == 2 and changed_markers[0][3] == ("_10865_", "spine_cf[99]")
+      and changed_markers[0][2] == (15.832, 66.78, 15.835, 66.798))
+fresh = wires.new_markers(changed_markers, wires.read_markers(os.path.join(folder, "base.rpt")))
+check("a marker absent from the base is new, a shared one is not",
+      [marker[0] for marker in fresh] == ["Metal Spacing"])
+for name in ("bad.rpt", "stray.rpt"):
+    try:
+        wires.read_markers(os.path.join(folder, name))
+        check(f"{name} refused", False)
+    except wires.Fail:
+        check(f"{name} refused", True)
 
 print(f"wires self-test: {len(failures)} failed")
 sys.exit(1 if failures else 0)

@@ -1,20 +1,34 @@
-# Bounded route of the top's ECO (run by ORFS's run target with -python)
+# Bounded route of an ECO (run by ORFS's run target with -python), at both levels
 #
 # The router given the whole routed top visits every region, however few nets have
 # changed: in run top_eco_1 its first iteration took 47 min. Here the route runs in a
 # scratch session read from the ECO's DEF, where every net that keeps its wires is
 # made special, with its shapes as special wires, so the router sees them as fixed
-# and routes only the nets that eco.tcl changed, on the guides that eco.tcl's
+# and routes only the nets that the ECO changed, on the guides that the ECO's
 # incremental global route gave them. Their wires are then copied into the ECO's
-# database, whose other nets are never rerouted.
+# database, whose other nets are never rerouted. The tile's ECO uses it too: there a
+# whole-tile incremental route stopped on DRT-1231, a pin without access point on a
+# net that the ECO had not touched (run tile_route_3), and held nets need no access.
 #
-# ECO_ROUTE_STEP=prepare reads eco.tcl's eco_placed.odb, eco_nets.txt (the changed
+# ECO_ROUTE_STEP=prepare reads the ECO's eco_placed.odb, eco_nets.txt (the changed
 # nets) and eco.guide from RESULTS_DIR, and writes the scratch design eco_scratch.def
 # with eco_nets.guide for flow/common/scratch_route.tcl, which routes it into
-# eco_scratch_routed.odb. ECO_ROUTE_STEP=release reads the route's violations and
-# releases the held nets that they name for another round. ECO_ROUTE_STEP=copy
+# eco_scratch_routed.odb, and eco_check_boxes.txt, the boxes around those guides
+# for the rule check. ECO_ROUTE_STEP=release reads the route's violations and
+# releases the held nets that they name for another round, or leaves eco_scratch.clean
+# if there are none. ECO_ROUTE_STEP=copy
 # copies the routed nets' wires into eco_placed.odb and writes 6_1_fill.odb. Any
 # difference between the scratch wires and the copies stops the stage.
+# ECO_ROUTE_STEP=compare reads the router's rule check (flow/common/eco_check.tcl)
+# of 6_1_fill.odb and of the ECO's input 6_final.odb on the same boxes: the held nets
+# that a new marker names are released for another round; with no new marker that
+# names a held net, the route is done (eco_route.clean).
+#
+# The compare step exists because the scratch route does not see every fault
+# against a held net: after run top_eco_3's route came out clean, sign-off found 28
+# corner-spacing faults between nets that it routed and nets that it held, and
+# the router's own check of the merged database found the same ones, each absent
+# from the database before the ECO.
 
 import os
 import sys
@@ -45,12 +59,38 @@ def fail(text):
 
 
 step = env.get("ECO_ROUTE_STEP", "")
-if step not in ("prepare", "release", "copy"):
-    fail(f"ECO_ROUTE_STEP is '{step}', not prepare, release or copy")
+if step not in ("prepare", "release", "copy", "compare"):
+    fail(f"ECO_ROUTE_STEP is '{step}', not prepare, release, copy or compare")
 eco_nets = open(os.path.join(results, "eco_nets.txt")).read().split()
 if not eco_nets:
     fail("eco_nets.txt names no net")
 wanted = set(eco_nets)
+
+
+
+def release(named):
+    """Remove the wires of the held nets among named from eco_placed.odb and add them
+    to eco_nets.txt; returns their names"""
+    main_db = odb.dbDatabase.create()
+    odb.read_db(main_db, os.path.join(results, "eco_placed.odb"))
+    main = main_db.getChip().getBlock()
+    released = []
+    for name in sorted(named - wanted):
+        net = main.findNet(name)
+        if net is None:
+            fail(f"net {name} named by the router is not in eco_placed.odb")
+        if net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
+            continue
+        if net.getWire() is not None:
+            odb.dbWire.destroy(net.getWire())
+        released.append(name)
+    if released:
+        odb.write_db(main_db, os.path.join(results, "eco_placed.odb"))
+        with open(os.path.join(results, "eco_nets.txt"), "a") as names:
+            for name in released:
+                names.write(name + "\n")
+    return released
+
 
 if step == "prepare":
     # Scratch session
@@ -72,6 +112,11 @@ if step == "prepare":
     if len(guides) != len(wanted):
         fail(f"eco.guide holds guides for {len(guides)} of the {len(wanted)} changed nets")
     wires.write_guides(os.path.join(results, "eco_nets.guide"), guides)
+    check_boxes = wires.check_boxes(block, guides)
+    with open(os.path.join(results, "eco_check_boxes.txt"), "w") as sink:
+        for box in check_boxes:
+            sink.write(" ".join(map(str, box)) + "\n")
+    log(f"{len(check_boxes)} boxes for the rule check")
 
     # Window of the route
     # The router's first iteration visits every region of the die and loads what lies
@@ -104,42 +149,51 @@ elif step == "release":
     # in violation: in run top_eco_2, 4 shorts on M2 between changed nets and held
     # ones stayed through 64 iterations. The held nets named in the route's
     # violations join the nets to route, their wires removed from eco_placed.odb, and
-    # the route runs again. A clean route leaves eco_route.clean.
+    # the route runs again. A clean route goes on to the copy and the rule check.
     report = os.path.join(reports, "eco_route_drc.rpt")
     if not os.path.exists(report):
         fail(f"no route report {report}")
-    named = set()
-    markers = 0
-    for line in open(report):
-        text = line.strip()
-        if text.startswith("violation type:"):
-            markers += 1
-        elif text.startswith("srcs:"):
-            for source in text.split()[1:]:
-                if source.startswith("net:"):
-                    named.add(source[4:])
-    if markers == 0:
-        open(os.path.join(results, "eco_route.clean"), "w").close()
+    try:
+        markers = wires.read_markers(report)
+    except wires.Fail as error:
+        fail(str(error))
+    if not markers:
+        open(os.path.join(results, "eco_scratch.clean"), "w").close()
         log("route clean")
         sys.exit(0)
-    main_db = odb.dbDatabase.create()
-    odb.read_db(main_db, os.path.join(results, "eco_placed.odb"))
-    main = main_db.getChip().getBlock()
-    released = []
-    for name in sorted(named - wanted):
-        net = main.findNet(name)
-        if net is None or net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
-            continue
-        if net.getWire() is not None:
-            odb.dbWire.destroy(net.getWire())
-        released.append(name)
+    released = release({name for marker in markers for name in marker[3]})
     if not released:
-        fail(f"{markers} violations left among the changed nets alone")
-    odb.write_db(main_db, os.path.join(results, "eco_placed.odb"))
-    with open(os.path.join(results, "eco_nets.txt"), "a") as names:
-        for name in released:
-            names.write(name + "\n")
-    log(f"{markers} violations: {len(released)} held nets released to the route: {' '.join(released)}")
+        fail(f"{len(markers)} violations left among the changed nets alone")
+    log(f"{len(markers)} violations: {len(released)} held nets released to the route: {' '.join(released)}")
+
+elif step == "compare":
+    # Faults of the merged database
+    # Markers at the same place, layer and type in the database before the ECO are
+    # not the ECO's: the checker, run on boxes, also marks shapes cut by a box's edge
+    # and rules that the kit's cells break (in run top_eco_3's database, 424 markers
+    # in the west third of the die before the ECO, 458 after it, 34 of them new).
+    reports_in = {}
+    for name in ("eco_check_drc.rpt", "eco_check_base.rpt"):
+        path = os.path.join(reports, name)
+        if not os.path.exists(path):
+            fail(f"no rule check report {path}")
+        try:
+            reports_in[name] = wires.read_markers(path)
+        except wires.Fail as error:
+            fail(str(error))
+    fresh = wires.new_markers(reports_in["eco_check_drc.rpt"], reports_in["eco_check_base.rpt"])
+    with open(os.path.join(reports, "eco_check_new.rpt"), "w") as sink:
+        for kind, layer, box, names in fresh:
+            sink.write(f"{kind}/{layer}: {' and '.join(names) or '(no net)'} at {box[0]:.3f} {box[1]:.3f} um\n")
+    log(f"rule check: {len(reports_in['eco_check_drc.rpt'])} markers after the ECO, "
+        f"{len(reports_in['eco_check_base.rpt'])} before it, {len(fresh)} new (eco_check_new.rpt)")
+    released = release({name for marker in fresh for name in marker[3]})
+    if released:
+        log(f"{len(released)} held nets released to the route: {' '.join(released)}")
+    else:
+        # New markers that name no held net are left to sign-off, listed
+        open(os.path.join(results, "eco_route.clean"), "w").close()
+        log(f"route done: {len(fresh)} new markers name no held net")
 
 else:
     # Copy into the ECO's database
