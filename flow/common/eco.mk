@@ -6,10 +6,11 @@
 # (flow/common/scratch_route.tcl, 20 iterations at most) and reads its violations. If
 # the route left violations, the held nets that they name are released into the next
 # round. If it was clean, the wires are copied into 6_1_fill.odb, which the router's
-# rule check reads beside the ECO's input 6_final.odb on the same boxes (two runs of
-# CHECK_THREADS side by side); held nets named by markers that the ECO added are
-# released into the next round, and with none the route is done. Four rounds at most:
-# in run top_eco_3, the route's second round was clean.
+# rule check reads beside the ECO's input 6_final.odb in the same boxes
+# (flow/common/eco_check.sh, two sessions of CHECK_THREADS at a time); held nets
+# named by markers that the ECO added are released into the next round, and with
+# none the route is done. Four rounds at most: in run top_eco_3, the route's second
+# round was clean.
 #
 # Each round of the route stops after 20 iterations: in run top_eco_2, 4 shorts
 # against held nets stayed from the 10th to the 64th.
@@ -25,13 +26,7 @@ define eco_rounds
 		ECO_ROUTE_STEP=release $(1) run RUN_SCRIPT=$(ECO_ROUTE) RUN_LOG_NAME_STEM=6_eco_release_$$round || exit 1; \
 		[ -f $(2)/eco_scratch.clean ] || continue; \
 		ECO_ROUTE_STEP=copy $(1) run RUN_SCRIPT=$(ECO_ROUTE) RUN_LOG_NAME_STEM=6_eco_copy_$$round || exit 1; \
-		ECO_CHECK_ODB=$(2)/6_final.odb ECO_CHECK_BOXES=$(2)/eco_check_boxes.txt ECO_CHECK_RPT=$(3)/eco_check_base.rpt \
-			$(1) NUM_CORES=$(4) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco_check.tcl \
-			RUN_LOG_NAME_STEM=6_eco_check_base_$$round & base=$$!; \
-		ECO_CHECK_ODB=$(2)/6_1_fill.odb ECO_CHECK_BOXES=$(2)/eco_check_boxes.txt ECO_CHECK_RPT=$(3)/eco_check_drc.rpt \
-			$(1) NUM_CORES=$(4) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco_check.tcl \
-			RUN_LOG_NAME_STEM=6_eco_check_$$round || { wait $$base; exit 1; }; \
-		wait $$base || exit 1; \
+		$(PROJECT_ROOT)/flow/common/eco_check.sh $(2) $(3) $(4) 2 || exit 1; \
 		ECO_ROUTE_STEP=compare $(1) run RUN_SCRIPT=$(ECO_ROUTE) RUN_LOG_NAME_STEM=6_eco_compare_$$round || exit 1; \
 		[ -f $(2)/eco_route.clean ] && break; \
 	done; \

@@ -19,8 +19,8 @@
 # if there are none. ECO_ROUTE_STEP=copy
 # copies the routed nets' wires into eco_placed.odb and writes 6_1_fill.odb. Any
 # difference between the scratch wires and the copies stops the stage.
-# ECO_ROUTE_STEP=compare reads the router's rule check (flow/common/eco_check.tcl)
-# of 6_1_fill.odb and of the ECO's input 6_final.odb on the same boxes: the held nets
+# ECO_ROUTE_STEP=compare reads the router's rule check (flow/common/eco_check.sh)
+# of 6_1_fill.odb and of the ECO's input 6_final.odb in the same boxes: the held nets
 # that a new marker names are released for another round; with no new marker that
 # names a held net, the route is done (eco_route.clean).
 #
@@ -59,8 +59,8 @@ def fail(text):
 
 
 step = env.get("ECO_ROUTE_STEP", "")
-if step not in ("prepare", "release", "copy", "compare"):
-    fail(f"ECO_ROUTE_STEP is '{step}', not prepare, release, copy or compare")
+if step not in ("prepare", "release", "copy", "compare", "boxes"):
+    fail(f"ECO_ROUTE_STEP is '{step}', not prepare, release, copy, compare or boxes")
 eco_nets = open(os.path.join(results, "eco_nets.txt")).read().split()
 if not eco_nets:
     fail("eco_nets.txt names no net")
@@ -92,6 +92,23 @@ def release(named):
     return released
 
 
+def write_check_boxes(block, guides):
+    check_boxes = wires.check_boxes(block, guides)
+    with open(os.path.join(results, "eco_check_boxes.txt"), "w") as sink:
+        for box in check_boxes:
+            sink.write(" ".join(map(str, box)) + "\n")
+    area = sum((x1 - x0) * (y1 - y0) for x0, y0, x1, y1 in check_boxes) / block.getDbUnitsPerMicron() ** 2
+    log(f"{len(check_boxes)} boxes for the rule check, {area:.0f} um2")
+
+
+if step == "boxes":
+    # The rule check's boxes alone, from eco_nets.guide (to check a round again)
+    boxes_db = odb.dbDatabase.create()
+    odb.read_db(boxes_db, os.path.join(results, "6_final.odb"))
+    write_check_boxes(boxes_db.getChip().getBlock(),
+                      wires.read_guides(os.path.join(results, "eco_nets.guide"), wanted))
+    sys.exit(0)
+
 if step == "prepare":
     # Scratch session
     tech = Tech()
@@ -112,11 +129,7 @@ if step == "prepare":
     if len(guides) != len(wanted):
         fail(f"eco.guide holds guides for {len(guides)} of the {len(wanted)} changed nets")
     wires.write_guides(os.path.join(results, "eco_nets.guide"), guides)
-    check_boxes = wires.check_boxes(block, guides)
-    with open(os.path.join(results, "eco_check_boxes.txt"), "w") as sink:
-        for box in check_boxes:
-            sink.write(" ".join(map(str, box)) + "\n")
-    log(f"{len(check_boxes)} boxes for the rule check")
+    write_check_boxes(block, guides)
 
     # Window of the route
     # The router's first iteration visits every region of the die and loads what lies
@@ -172,21 +185,28 @@ elif step == "compare":
     # not the ECO's: the checker, run on boxes, also marks shapes cut by a box's edge
     # and rules that the kit's cells break (in run top_eco_3's database, 424 markers
     # in the west third of the die before the ECO, 458 after it, 34 of them new).
-    reports_in = {}
-    for name in ("eco_check_drc.rpt", "eco_check_base.rpt"):
-        path = os.path.join(reports, name)
-        if not os.path.exists(path):
-            fail(f"no rule check report {path}")
-        try:
-            reports_in[name] = wires.read_markers(path)
-        except wires.Fail as error:
-            fail(str(error))
-    fresh = wires.new_markers(reports_in["eco_check_drc.rpt"], reports_in["eco_check_base.rpt"])
+    folder = os.path.join(reports, "eco_check")
+    boxes = [line for line in open(os.path.join(results, "eco_check_boxes.txt")) if line.strip()]
+    fresh = []
+    counts = [0, 0]
+    for index in range(1, len(boxes) + 1):
+        markers = []
+        for kind in ("base", "eco"):
+            path = os.path.join(folder, f"{kind}_{index}.rpt")
+            if not os.path.exists(path):
+                fail(f"no rule check report {path}")
+            try:
+                markers.append(wires.read_markers(path))
+            except wires.Fail as error:
+                fail(str(error))
+        counts[0] += len(markers[0])
+        counts[1] += len(markers[1])
+        fresh.extend(marker for marker in wires.new_markers(markers[1], markers[0]) if marker not in fresh)
     with open(os.path.join(reports, "eco_check_new.rpt"), "w") as sink:
         for kind, layer, box, names in fresh:
             sink.write(f"{kind}/{layer}: {' and '.join(names) or '(no net)'} at {box[0]:.3f} {box[1]:.3f} um\n")
-    log(f"rule check: {len(reports_in['eco_check_drc.rpt'])} markers after the ECO, "
-        f"{len(reports_in['eco_check_base.rpt'])} before it, {len(fresh)} new (eco_check_new.rpt)")
+    log(f"rule check in {len(boxes)} boxes: {counts[1]} markers after the ECO, {counts[0]} before it, "
+        f"{len(fresh)} new (eco_check_new.rpt)")
     released = release({name for marker in fresh for name in marker[3]})
     if released:
         log(f"{len(released)} held nets released to the route: {' '.join(released)}")

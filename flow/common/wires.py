@@ -276,37 +276,34 @@ def write_guides(path, guides):
             sink.write(")\n")
 
 
-def check_boxes(block, guides, row_um=20.0, margin_um=2.0, gap_um=5.0):
+def check_boxes(block, guides, slice_um=40.0, margin_um=2.0):
     """Boxes for the router's rule check around the routed nets' guides
 
-    The guides, widened by margin_um, are cut into rows row_um tall; in each row the
-    spans that lie within gap_um of each other are merged. Rows overlap by margin_um
-    so that a fault on a row's edge lies inside a box. Returns (x0, y0, x1, y1) in
-    database units, clipped to the die."""
+    The die is cut into columns slice_um wide; each column's box holds the guides in
+    it, widened by margin_um, and reaches margin_um into its neighbours, so that a
+    fault on a column's edge lies inside a box. Columns without a guide get none. The
+    checker's memory grows with a box's area (about 1.6 GB and 2 GB for every
+    1,000 um2 on the top), so a column is the unit of one check. Returns (x0, y0, x1, y1) in database
+    units, clipped to the die."""
     dbu = block.getDbUnitsPerMicron()
     die = block.getDieArea()
-    row = int(row_um * dbu)
+    width = int(slice_um * dbu)
     margin = int(margin_um * dbu)
-    gap = int(gap_um * dbu)
-    spans = {}
+    columns = {}
+    last = (die.xMax() - die.xMin() - 1) // width
     for boxes in guides.values():
         for x0, y0, x1, y1, *_ in boxes:
             x0, x1 = max(die.xMin(), x0 - margin), min(die.xMax(), x1 + margin)
             y0, y1 = max(die.yMin(), y0 - margin), min(die.yMax(), y1 + margin)
-            for index in range((y0 - die.yMin()) // row, (y1 - die.yMin()) // row + 1):
-                spans.setdefault(index, []).append((x0, x1))
-    found = []
-    for index in sorted(spans):
-        merged = []
-        for x0, x1 in sorted(spans[index]):
-            if merged and x0 <= merged[-1][1] + gap:
-                merged[-1][1] = max(merged[-1][1], x1)
-            else:
-                merged.append([x0, x1])
-        y0 = max(die.yMin(), die.yMin() + index * row - margin)
-        y1 = min(die.yMax(), die.yMin() + (index + 1) * row + margin)
-        found.extend((x0, y0, x1, y1) for x0, x1 in merged)
-    return found
+            for index in range((x0 - die.xMin()) // width, min(last, (x1 - die.xMin()) // width) + 1):
+                left = die.xMin() + index * width
+                low, high = max(x0, left - margin), min(x1, left + width + margin)
+                if low > high:
+                    continue
+                box = columns.get(index)
+                columns[index] = (low, y0, high, y1) if box is None else (
+                    min(box[0], low), min(box[1], y0), max(box[2], high), max(box[3], y1))
+    return [columns[index] for index in sorted(columns)]
 
 
 def read_markers(path):
@@ -325,8 +322,8 @@ def read_markers(path):
                     raise Fail(f"{path}:{number}: marker without a box")
                 marker = [text.split(":", 1)[1].strip(), ()]
             elif text.startswith("srcs:") and marker is not None:
-                marker[1] = tuple(sorted(source_name[4:].replace("\\", "")
-                                         for source_name in text.split()[1:]
+                # Names as the database holds them, escapes included
+                marker[1] = tuple(sorted(source_name[4:] for source_name in text.split()[1:]
                                          if source_name.startswith("net:")))
             elif text.startswith("bbox =") and marker is not None:
                 fields = text.replace("(", " ").replace(")", " ").replace(",", " ").split()

@@ -105,6 +105,9 @@ boxes = wires.check_boxes(source_block, {"a": [(1000, 1000, 3000, 25000, "M2")],
 inside = lambda x, y: any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in boxes)
 check("check boxes cover the guides", inside(2000, 24000) and inside(33500, 1500) and inside(2000, 20000))
 check("check boxes leave a far corner out", not inside(20000, 35000))
+sliced = wires.check_boxes(source_block, {"long": [(1000, 1000, 39000, 2000, "M2")]}, slice_um=10.0)
+check("a long guide is cut into overlapping columns", len(sliced) == 4
+      and all(sliced[k][2] > sliced[k + 1][0] for k in range(3)))
 
 # Router markers: read, compared with a base, and a bad line refused
 import tempfile  # noqa: E402
@@ -123,7 +126,7 @@ for name, text in (("changed.rpt", report), ("base.rpt", base_report),
     with open(os.path.join(folder, name), "w") as sink:
         sink.write(text)
 changed_markers = wires.read_markers(os.path.join(folder, "changed.rpt"))
-check("markers read", len(changed_markers) == 2 and changed_markers[0][3] == ("_10865_", "spine_cf[99]")
+check("markers read", len(changed_markers) == 2 and changed_markers[0][3] == ("_10865_", "spine_cf\\[99\\]")
       and changed_markers[0][2] == (15.832, 66.78, 15.835, 66.798))
 fresh = wires.new_markers(changed_markers, wires.read_markers(os.path.join(folder, "base.rpt")))
 check("a marker absent from the base is new, a shared one is not",
