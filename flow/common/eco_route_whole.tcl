@@ -33,6 +33,17 @@ append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 
+# An ECO of threshold swaps alone changes no net, and the database keeps its wires
+set source [open $::env(RESULTS_DIR)/eco_nets.txt]
+set changed [llength [read $source]]
+close $source
+if {$changed == 0} {
+    utl::info FLW 951 "no net changed: the routed wires stand"
+    if {![design_is_routed]} { error "eco_route_whole.tcl: the design has unrouted nets" }
+    orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+    exit
+}
+
 for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {

@@ -59,9 +59,17 @@ global_connect
 read_spef $::env(RESULTS_DIR)/6_final.spef
 report_worst_slack -max
 report_worst_slack -min
-# Sizing and buffering only. Pin swaps, clones and removed buffers rewire nets of
-# cells that keep their master, which the reroute below would miss.
-repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+# Threshold swaps first: they keep every cell's footprint and pins, so the routed
+# wires stay as they are. Sizing and buffering follow only if swaps alone leave setup
+# short of the margin. In run tile_eco_3 a cell sized up beside spine_q[76]'s flop
+# left its SI pin without access point (DRT-1231) in both routes over the whole
+# tile. Pin swaps, clones and removed buffers rewire nets of cells that keep their
+# master, which the reroute below would miss, so they stay off.
+repair_timing -setup -setup_margin 5 -sequence vt_swap -verbose
+report_worst_slack -max
+if {[sta::worst_slack -max] < 5} {
+    repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+}
 report_worst_slack -max
 report_worst_slack -min
 
