@@ -59,12 +59,16 @@ global_connect
 read_spef $::env(RESULTS_DIR)/6_final.spef
 report_worst_slack -max
 report_worst_slack -min
-# Threshold swaps first: they keep every cell's footprint and pins, so the routed
-# wires stay as they are. Sizing and buffering follow only if swaps alone leave setup
-# short of the margin. In run tile_eco_3 a cell sized up beside spine_q[76]'s flop
-# left its SI pin without access point (DRT-1231) in both routes over the whole
-# tile. Pin swaps, clones and removed buffers rewire nets of cells that keep their
-# master, which the reroute below would miss, so they stay off.
+
+# Threshold swaps first: they keep every cell's footprint and pins. Sizing and
+# buffering follow only if swaps alone leave setup short of the margin. In run
+# tile_eco_3 a cell sized up beside spine_q[76]'s flop left its SI pin without
+# access point (DRT-1231) in both routes over the whole tile. The swaps run inside
+# the incremental global route, which takes the wires of their nets (224 nets for
+# 76 swaps in that run; outside it, the global router's callback crashed on the
+# first swap), so those nets are routed again below. Pin swaps, clones and removed
+# buffers rewire nets of cells that keep their master, which the reroute would miss,
+# so they stay off.
 repair_timing -setup -setup_margin 5 -sequence vt_swap -verbose
 report_worst_slack -max
 if {[sta::worst_slack -max] < 5} {
@@ -87,8 +91,9 @@ report_worst_slack -min
 # New and resized cells
 # A swap between threshold flavours keeps the cell's footprint, pins and blockages
 # (the kit's three cell LEFs differ only in the implant layers' names), so it keeps
-# its place and its nets keep their wires; only other changes go to the route. In
-# run tile_eco_3's repair, 69 of 76 resized cells were such swaps.
+# its place and is not legalized again; its nets go to the route only if the
+# incremental global route took their wires (below). In run tile_eco_3's first
+# repair, 69 of 76 resized cells were such swaps.
 set changed {}
 set swapped 0
 foreach inst [$block getInsts] {
@@ -125,6 +130,17 @@ foreach net $touched {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 global_route -end_incremental
+
+# Nets that the incremental global route left without wires (it takes them from every
+# cell whose master changed inside it) are routed too
+set unwired 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+    if {[$net getITermCount] + [$net getBTermCount] < 2 || $net in $touched} continue
+    lappend touched $net
+    incr unwired
+}
+utl::info FLW 935 "$unwired more nets without wires join the route"
 
 # Fill before the route, so the route sees the final placement
 filler_placement $::env(FILL_CELLS)

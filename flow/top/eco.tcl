@@ -126,8 +126,9 @@ report_worst_slack -min
 # New and resized cells
 # A swap between threshold flavours keeps the cell's footprint, pins and blockages
 # (the kit's three cell LEFs differ only in the implant layers' names), so it keeps
-# its place and its nets keep their wires; only other changes go to the route. In
-# run tile_eco_3's repair, 69 of 76 resized cells were such swaps.
+# its place and is not legalized again; its nets go to the route only if the
+# incremental global route took their wires (below). In run tile_eco_3's first
+# repair, 69 of 76 resized cells were such swaps.
 set changed {}
 set swapped 0
 foreach inst [$block getInsts] {
@@ -164,6 +165,17 @@ foreach net $touched {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 global_route -end_incremental
+
+# Nets that the incremental global route left without wires (it takes them from every
+# cell whose master changed inside it) are routed too
+set unwired 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+    if {[$net getITermCount] + [$net getBTermCount] < 2 || $net in $touched} continue
+    lappend touched $net
+    incr unwired
+}
+utl::info FLW 935 "$unwired more nets without wires join the route"
 
 # Fill before the route, so the route sees the final placement
 filler_placement $::env(FILL_CELLS)
