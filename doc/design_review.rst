@@ -95,9 +95,9 @@ even where the check that covers it passes.
        flops.
      - sign-off slack in ``func`` and ``shift`` at both levels, and the shift
        through every chain of the array (``make scan-sim-top``)
-     - open: on the fifth pass hold is met at SS, TT and FF in both modes, and no
-       scan path misses, but setup misses by 18.0 ps at SS on two functional
-       endpoints (run signoff_top_5e, timing checks only). The tile's slack passes in
+     - closed: on the fifth pass after its ECO stage setup and hold are met at SS,
+       TT and FF in both modes (run signoff_top_7: setup +10.6 ps at SS in func,
+       +5.58 ns in shift; hold +8.4 ps at FF). The tile's slack passes in
        both modes (run signoff_tile_5). The shift through all four chains passes on
        the routed databases of both levels (runs top_route_4 and top_route_5). The ``reg_clk`` flops are not
        scan flops, so no chain leaves ``clk`` and the array has no lockup latch.

@@ -8,11 +8,10 @@ central spine, and seven 256 x 64 SRAMs. The SoC places four copies, one per car
 and each copy is independent. Its ports, registers and behaviour are given in the
 interface specification, and its floorplan, clocking and budgets in the specification.
 
-The block is not signed off. The tile passes sign-off (run signoff_tile_5). The top's
-fifth pass is routed clean (record top_route_5), and after its ECO stage sign-off's
-full run meets setup and hold at every corner but fails on slew (9 pins at SS, up to
-258.7 ps) and on 31 routing faults that the ECO's route left (run signoff_top_6,
-record top_eco_3). The open items are listed at the end
+Both levels pass sign-off. The tile passes as run signoff_tile_5, and the top's
+fifth pass after its ECO stage passes as run signoff_top_7 (record top_eco_4), with
+setup +10.6 ps at SS, hold +8.4 ps at FF, routing, drc and LVS clean. The open items
+are listed at the end
 of this note. Every figure below names the run that made it. Runs are rows of the run
 table in ``runs/``, with a record of each.
 
@@ -233,13 +232,13 @@ figures for the fifth pass are:
      - Limit
      - Run
    * - registers on port paths, spread about their mean (SS)
-     - 20.5 ps
+     - 21.6 ps
      - 50.9 ps (5% of the period)
-     - signoff_top_5e
+     - signoff_top_7
    * - clock slew at the registers' clock pins (TT)
      - 39.6 ps
      - 60 ps
-     - signoff_top_5e
+     - signoff_top_7
    * - array latency from ``clk``, every flop (SS)
      - 395.3 to 515.9 ps, skew 120.6 ps
      - 595 ps, skew 100 ps
@@ -253,9 +252,9 @@ figures for the fifth pass are:
      -
      - top_route_5
 
-Sign-off read the mean arrival at the port registers of the fifth pass as 441.8 ps
-for ``clk`` and 79.8 ps for ``reg_clk`` at SS, and 276.0 ps and 46.7 ps at FF (run
-signoff_top_5e). Run
+Sign-off read the mean arrival at the port registers of the fifth pass after its
+ECO stage as 443.4 ps for ``clk`` and 79.8 ps for ``reg_clk`` at SS, and 277.0 ps and
+46.7 ps at FF (run signoff_top_7). Run
 handoff_1 read it on the third pass's views (early and late, with the 5% OCV) as
 551.7 to 639.5 ps for ``clk`` and 71.9 to 86.5 ps for ``reg_clk`` at SS, and 346.3
 to 398.3 ps and 41.8 to 49.2 ps at FF. The later passes' trees are faster, so these
@@ -405,8 +404,8 @@ that arrival on. In func ``scan_en`` and ``test_mode`` are held at 0 and sign-of
 times them as constants.
 
 Hold from ``in_data`` to the input writer is met inside the block on the fifth pass
-(run signoff_top_5e), where the block's worst hold slack is +21.8 ps at SS and
-+8.4 ps at FF. It missed by up to 11.5 ps on the fourth pass (run signoff_top_4).
+after its ECO stage (run signoff_top_7), where the block's worst hold slack is
++25.4 ps at SS and +8.4 ps at FF. It missed by up to 11.5 ps on the fourth pass (run signoff_top_4).
 
 The tile's ports are internal to the block. They are listed for a timer that reads
 the tile models (``constraints/cgra_tile.sdc``). Every tile port is registered inside
@@ -595,18 +594,13 @@ Open items
 
 The rows of ``signoff/pending`` give each figure with its cause.
 
-* The top is not signed off. After the fifth pass's ECO stage, setup and hold are met
-  at every corner, but 9 pins exceed the 200 ps slew limit at SS (up to 258.7 ps),
-  3 nets run on M8 and V8 above the top's M7, and 28 corner-spacing faults remain
-  between nets that the ECO routed and nets that it held (run signoff_top_6, record
-  top_eco_3).
+* ``make signoff`` has not reproduced the signed-off top from a clean checkout; the
+  final steps after its ECO route were run by hand (record top_eco_4).
 * The array's clock skew is 120.6 ps at SS against 100 ps (run top_route_5).
 * The tile models miss flat timing on the ``scan_out[0]`` and ``scan_out[2]`` hops, as
   stated above. Views of a tile with a port buffer at each ``scan_out`` pin agree
   within 10 ps at every check (record tile_route_3), but that tile is not yet signed
   off and the committed views are the earlier ones.
-* The top's run has no row in ``runs/signoff.csv`` until it passes.
-* ``make signoff`` has not run to its end from a clean checkout (record rebuild_1).
 * The array's power as sign-off analyses it is an upper bound, and the figure with
   each tile at its own activity is an estimate (see Power).
 * The 81 flops on ``reg_clk`` and the four reset-synchronizer flops are not on any scan

@@ -61,3 +61,5 @@ tile_route_3,cgra_tile,a2a9796,route,-8.56,-8.56,2.82,0,0,,"scan_out port buffer
 top_eco_3,cgra_top,0d65f08,eco,12.01,0.0,,,,,"ECO stage with the bounded route on the fifth pass (record top_eco_3): 40 cells, two route rounds (82 then 91 nets), 76 min; final report +12.01 ps setup, 9 slew violations up to 258.7 ps"
 signoff_top_6,cgra_top,0d65f08,signoff,12.0,0.0,8.2,,,106831,"full sign-off of the ECO database (record top_eco_3): setup and hold met at every corner; electrical open (9 slew pins, worst 258.7 ps); routing failed (28 corner-spacing faults, 3 nets on M8 and V8); SIGNOFF FAIL: drc 27 corner-to-corner faults (M2.S.6, M3.S.6) in 228 windows; lvs, ir (bumps, 1.88% and 1.79%), power, equiv, crossings, rtl, gatesim, bench, coverage, mutants, levels and goals pass; 85 min 50 s"
 ci_time_3,both,65df9a5,ci,,,,,,,"make test through .ci/run on a clean clone with an empty HOME: pass in 1,980 s at nice 19 beside the top's sign-off and the tile's views (a first try was stopped by a command that ended the tile's sign-off, whose pattern matched CI's early tile run)"
+top_eco_4,cgra_top,36dcc3d,eco,10.61,0.0,,,0,,"ECO stage on the fifth pass with the route over the whole die (record top_eco_4): 40 cells (slew buffers BUFx6f); route 1 h 38 min on 14 threads, 887 violations after the first iteration then 0 after the fourth; the bounded route's rule check did not fit the top in memory"
+signoff_top_7,cgra_top,36dcc3d,signoff,10.6,0.0,8.4,,0,106831,"SIGNOFF PASS on the ECO database (record top_eco_4), 29 checks, --record: setup +10.6 ps SS, hold +8.4 ps FF; worst slew 171.9 ps; routing and drc clean; ir 1.88% VDD; power 100.07 mW"

@@ -11,27 +11,25 @@ a central file or two output buffers. At II = 8 and 983.04 MHz the array complet
 ![cgra_top after routing](doc/images/cgra_top_route.png)
 
 *The routed top of the fifth pass after its ECO stage (records top_route_5 and
-top_eco_3), 562.0 x 190.1 um. The eight tiles sit in two rows facing the spine, with
+top_eco_4), 562.0 x 190.1 um. The eight tiles sit in two rows facing the spine, with
 the SRAMs at the ends and the top's own logic in the spine's west half.
 `make top-route-picture` draws it from the ECO stage's routing image, and
 `make tile-picture` draws the tile.*
 
-The design is **not signed off**. The tile passes sign-off (`SIGNOFF PASS`, run
-signoff_tile_5), with its power taken at the busiest tile of the array's workload, and
-a rebuild from a clean checkout reproduced it exactly and passed sign-off again (record
+Both levels pass sign-off (`SIGNOFF PASS`). The tile passed as signoff_tile_5, and a
+rebuild from a clean checkout reproduced it exactly and passed again (record
 rebuild_1, run signoff_tile_6). The top's fifth pass, routed clean from that rebuild
-(record top_route_5), has been through the ECO stage with a bounded route (record
-top_eco_3). Sign-off's full run on the result (run signoff_top_6) meets setup
-(+12.0 ps at SS) and hold at every corner, and passes lvs, ir fed at the bumps,
-power, equiv, crossings and the function checks. It fails on slew (9 pins up to
-258.7 ps at SS, made worse by the ECO's own buffers) and on 31 routing faults that
-the ECO's route left (28 corner-spacing faults against nets it held, which drc
-finds too, and 3 nets above M7). The slew repair's buffers and the route's layer bound are mended in the
-flow and not yet run; a check that catches the corner-spacing faults is not yet
-written. The array's clock is within its 595 ps latency, and its skew is 120.6 ps
-against 100 ps at SS and 90.1 ps at FF. With a port buffer at each `scan_out` pin the tile's models agree with flat
-timing within 10 ps at every check (record tile_route_3), but the tile's ECO stage
-stopped on that pass, so the committed views do not carry the fix yet.
+(record top_route_5), passed after its ECO stage (record top_eco_4, run
+signoff_top_7): setup +10.6 ps at SS and hold +8.4 ps at FF, no slew over 200 ps,
+routing and drc clean, LVS clean, drop 1.88% fed at the bumps, 100.07 mW at the
+workload, and its figures recorded. The ECO stage now routes over the whole die; its
+earlier bounded route had left 28 corner-spacing faults against the nets that it held
+(run signoff_top_6). Not yet closed: `make signoff` from a clean checkout has not
+reproduced the signed-off top, whose final steps after the route were run by hand;
+the array's clock skew is 120.6 ps against 100 ps at SS (run top_route_5); and the
+committed tile views miss flat timing on two scan hops, which a port buffer at each
+`scan_out` pin fixes (record tile_route_3) in a tile whose ECO stage is not yet
+finished (record tile_eco_3).
 
 ## Targets and results
 
@@ -40,16 +38,16 @@ record in `runs/`. The tile's layout comes from its rebuild on commits up to 588
 (runs tile_route_2 and signoff_tile_4), judged again at commit 8c3924c (run
 signoff_tile_5), and rebuilt identically from commit 135b598 (record rebuild_1). The
 top's figures come from its fifth pass, built from commit 135b598 (record
-top_route_5), after its ECO stage at commit 0d65f08 (record top_eco_3), which
-sign-off judged in full (run signoff_top_6). The array's clock and the flat-timing
-figures of the committed views come from the fifth pass before its ECO stage. The
-flat-timing figures with the `scan_out` port buffers come from the tile's third pass
-at commit a2a9796 (record tile_route_3).
+top_route_5), after its ECO stage with the route of commit 36dcc3d (record
+top_eco_4), which sign-off judged in full (run signoff_top_7). The array's clock and
+the flat-timing figures of the committed views come from the fifth pass before its
+ECO stage. The flat-timing figures with the `scan_out` port buffers come from the
+tile's third pass at commit a2a9796 (record tile_route_3).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, tile | 983.04 MHz (1017.25 ps) at SS, 5% OCV | func setup +5.4 ps at SS and hold +8.6 ps at FF, shift setup +3.73 ns and hold +8.6 ps | signoff_tile_5 |
-| core clock, top | as the tile | func setup met, +12.0 ps at SS, +149.9 ps at TT and +208.0 ps at FF (-18.0 ps at SS before the ECO stage). Hold met, +25.4 ps at SS, +15.4 ps at TT and +8.2 ps at FF. Shift setup +5.58 ns, hold the same | signoff_top_6 |
+| core clock, top | as the tile | func setup met, +10.6 ps at SS, +147.5 ps at TT and +208.7 ps at FF (-18.0 ps at SS before the ECO stage). Hold met, +25.4 ps at SS, +15.4 ps at TT and +8.4 ps at FF. Shift setup +5.58 ns, hold the same | signoff_top_7 |
 | throughput | at most 8 cycles an iteration, 122.88 Msps | 8.000 cycles, 122.88 Msps (workload run) | signoff_top_4 |
 | tile size | about 25,000 cells (ceiling 50,000) | 23,996 at synthesis with scan | signoff_tile_5 |
 | top size | about 30,000 cells (ceiling 32,000) | 29,898 at synthesis, the tiles and SRAMs included | signoff_top_4 |
@@ -58,13 +56,13 @@ at commit a2a9796 (record tile_route_3).
 | SLVT share | at most 28% at each level | tile 7.77%, top 1.73% (own count, `make top-vt`) | rebuild_1, top_route_5 |
 | tile clock | pin to flop 350 ps, skew 80 ps | 235.4 to 295.1 ps at SS, skew 59.8 ps (own script on the routed tile) | signoff_tile_4, rebuild_1 |
 | array clock | port to flop 595 ps, skew 100 ps | latency met and skew missed at SS. Flat timing of the routed array gives 395.3 to 515.9 ps with skew 120.6 ps (tile flops 395.3 to 472.6 ps, the top's sinks 418.8 to 515.9 ps), and 246.2 to 336.3 ps with skew 90.1 ps at FF. Sign-off's port skew 20.5 ps (limit 50.9) and clock slew 39.6 ps (limit 60) pass | top_route_5, signoff_top_5e |
-| slew | 200 ps | tile met. Top 9 pins over at SS, worst 258.7 ps, and 2 at TT, after the ECO stage, whose BUFx2 buffers on long spine nets made it worse (5 pins, worst 208.5 ps, before it) | signoff_top_6 |
-| static IR drop | 1% tile, 2% top, 3% together | tile 0.49% VDD and 0.52% VSS. Top fed at its bumps 1.88% VDD and 1.79% VSS with each tile's current at its pins. Together 2.39% | signoff_top_6, ir_bumps_1, signoff_tile_5 |
-| power at the workload | about 100 mW (estimate in the plan) | 100.04 mW analysed with every tile at the busiest tile's 6.158 mW (an upper bound), about 75 mW with each tile at its own activity (estimate) | signoff_top_4, power_workload_1 |
+| slew | 200 ps | met at both levels. Top worst 171.9 ps at SS (`in_ready`), 162.3 ps at TT and 166.5 ps at FF, after the ECO stage buffered long spine nets with BUFx6f (9 pins over, up to 258.7 ps, with its earlier BUFx2 buffers) | signoff_top_7, signoff_top_6 |
+| static IR drop | 1% tile, 2% top, 3% together | tile 0.49% VDD and 0.52% VSS. Top fed at its bumps 1.88% VDD and 1.79% VSS with each tile's current at its pins. Together 2.39% | signoff_top_7, ir_bumps_1, signoff_tile_5 |
+| power at the workload | about 100 mW (estimate in the plan) | 100.07 mW analysed with every tile at the busiest tile's 6.158 mW (an upper bound), about 75 mW with each tile at its own activity (estimate) | signoff_top_7, power_workload_1 |
 | coverage | 90% of lines and branches | pass at both levels | signoff_top_4, signoff_tile_5 |
 | mutants | 26 of 30, 14 of 20 in control | pass at both levels | signoff_top_4, signoff_tile_5 |
 | tile models against flat timing | within 10 ps at every tile-boundary endpoint | met with the `scan_out` port buffers: 0 of 7,808 checks over 10 ps at SS (worst 9.86 ps) and at FF (worst 5.45 ps), on views from the tile's third pass before its ECO stage. Missed with the committed views: 60 over at SS and 30 at FF, all on the `scan_out[0]` and `scan_out[2]` hops (worst -31.6 ps) | tile_route_3, top_route_5 |
-| sign-off | SIGNOFF PASS at both levels | tile **SIGNOFF PASS** (`--record`), again on the rebuilt tile. Top **SIGNOFF FAIL** on the ECO database: electrical (slew) open, routing and drc failed on the ECO route's 27 corner-spacing faults, slack failed only on its removed pending row; the other 24 checks pass (run signoff_top_6) | signoff_tile_5, signoff_tile_6, signoff_top_6 |
+| sign-off | SIGNOFF PASS at both levels | tile **SIGNOFF PASS** (`--record`), again on the rebuilt tile. Top **SIGNOFF PASS** (`--record`) on the ECO database, 29 checks: routing and drc clean, LVS clean | signoff_tile_5, signoff_tile_6, signoff_top_7 |
 
 ## Closed and open
 
@@ -104,23 +102,23 @@ Closed:
 - `make handoff` and `make handoff-retime` (run handoff_1), the thread counts of every
   flow stage fixed per level, and CI through global placement of the tile (records
   ci_time_1 and ci_time_2).
-- The top's setup at SS. The ECO stage now routes only the nets it changes, in a
-  scratch design that holds every other net as fixed wires and keeps only what lies
-  near the changed nets (`flow/top/eco_route.py`, records top_eco_2 and top_eco_3).
-  On the fifth pass it took 76 minutes in all, where the whole-top route had taken
-  47 minutes for one iteration, and sign-off's setup went from -18.0 ps to +12.0 ps
-  at SS (run signoff_top_6).
+- The top, signed off (run signoff_top_7). Its ECO stage repairs slew, setup and
+  hold on sign-off's extraction of the routed top and routes the result over the
+  whole die (`flow/common/eco_route_whole.tcl`, record top_eco_4): setup went from
+  -18.0 ps to +10.6 ps at SS and the worst slew from 208.5 ps to 171.9 ps, with
+  routing and drc clean. The bounded route of records top_eco_2 and top_eco_3, which
+  routed only the changed nets against the others held as fixed wires, was left: its
+  router judges no corner spacing against the held wires (28 faults on the top, 70 on
+  the tile), and the router's own rule check of the merged top did not fit in memory.
 
 Open:
 
-- The top is not signed off (run signoff_top_6, the fifth pass after its ECO stage).
-  Slew: 9 pins over 200 ps at SS, worst 258.7 ps, because the ECO's slew repair put
-  BUFx2 cells on spine nets of up to 133 um, judged on wire estimates. It now uses
-  BUFx6f and larger. Routing: 3 of the ECO's nets went to M8 and V8, since its
-  scratch route had no layer bound (now set), and 28 corner-spacing faults lie
-  between nets that it routed and nets that it held, which its router did not report.
-  A design-rule check of the merged database that releases the nets it names is the
-  next step. `signoff/pending` lists each miss with its figure.
+- `make signoff` has not run to its end from a clean checkout, so it has not yet
+  reproduced the signed-off top. It includes the top's ECO stage on sign-off's
+  extraction of the routed top and signs off the ECO database. In the signed-off
+  database (record top_eco_4) the route script was moved while it ran, and the
+  final steps after it (final report, GDS merge) were run by hand with the stage's
+  own arguments.
 - The array's clock skew is 120.6 ps against 100 ps at SS (144.8 ps on the fourth
   pass, 301.2 ps on the third). The west columns' tile pins came 22 ps after the east
   columns' because the router gave the trunk's west nets detours, and the latest sink
@@ -130,16 +128,15 @@ Open:
   top_route_6), so neither has been measured on a routed array.
 - The committed tile views miss flat timing on the `scan_out[0]` and `scan_out[2]`
   hops (60 checks over 10 ps at SS). The tile's third pass with a port buffer at each
-  `scan_out` pin brings every check within 10 ps (record tile_route_3), but its ECO
-  stage stopped twice: first on a net whose loaded global route was broken (mended),
-  then on a pin without access point on a net it had not touched (DRT-1231). The
-  tile's ECO route is to be bounded as the top's is. Until then the tile is signed
-  off without the port buffers, and the signed-off tile holds one HB1xp67 delay cell
-  that its ECO stage placed before the don't-use list was set there.
-- `make signoff` has not run to its end. It now includes the top's ECO stage on
-  sign-off's extraction of the routed top, and signs off the ECO database.
+  `scan_out` pin brings every check within 10 ps (record tile_route_3). Its ECO stage
+  (record tile_eco_3) meets setup with 76 threshold swaps alone (+5.13 ps in the
+  flow), but its routes stopped on a pin without access point (DRT-1231 on
+  `spine_q[76]`'s SI) three times, with the ECO's fill in place; the route now takes
+  the fill out and puts it back after. Until that stage ends and the tile is signed
+  off again, the committed views are the earlier tile's, which holds one HB1xp67
+  delay cell that its ECO stage placed before the don't-use list was set there.
 - The top's drop fed at its bumps leaves 0.12 percentage points of its 2% share on
-  VDD. Sign-off's ir check passes with the bumps as its sources (run signoff_top_6).
+  VDD. Sign-off's ir check passes with the bumps as its sources (run signoff_top_7).
 - Sign-off's power figure counts every tile at the busiest tile's power. The array's
   power with each tile at its own activity (about 75 mW) is an estimate.
 - The 81 flops on `reg_clk` and the four reset-synchronizer flops are not on any scan
