@@ -24,6 +24,12 @@ read_guides $::env(RESULTS_DIR)/eco.guide
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+# Fill comes out for the route and goes back after it, as in the flow, where the
+# route runs before fill. With the ECO's fill in place, spine_q[76]'s SI pin in the
+# tile had no access point (DRT-1231) in three routes, with and without moved cells
+# (record tile_eco_3).
+remove_fillers
+
 # The flow's own arguments (detail_route.tcl), with the iteration bound of a full route
 set arguments {}
 append_env_var arguments OR_SEED -or_seed 1
@@ -40,6 +46,8 @@ close $source
 if {$changed == 0} {
     utl::info FLW 951 "no net changed: the routed wires stand"
     if {![design_is_routed]} { error "eco_route_whole.tcl: the design has unrouted nets" }
+    filler_placement $::env(FILL_CELLS)
+    global_connect
     orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
     exit
 }
@@ -70,4 +78,7 @@ for {set attempt 1} {1} {incr attempt} {
 set violations [detailed_route_num_drvs]
 if {$violations > 0} { error "eco_route_whole.tcl: $violations violations left after the route" }
 if {![design_is_routed]} { error "eco_route_whole.tcl: the design has unrouted nets" }
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -1,4 +1,4 @@
-# Detailed route of a scratch session (flow/top/eco_route.py, flow/top/trunk_route.py)
+# Detailed route of a scratch session (flow/common/eco_route.py, flow/top/trunk_route.py)
 #
 # The scratch design comes as DEF (SCRATCH_DEF) with every net that is not to be
 # routed made special. The route runs here, in a Tcl session, because the detailed
