@@ -69,8 +69,10 @@ tile-eco:
 	$(TILE_ORFS_ECO) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/tile/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	$(MAKE) tile-eco-route
 
-# The route and the final steps alone, from eco.tcl's hand-over. The route runs over
-# the whole tile (flow/common/eco_route_whole.tcl). TILE_ECO_ROUTE=bounded takes the
+# The route and the final steps alone, from eco.tcl's hand-over. An ECO of threshold
+# swaps alone applies them to the routed database and keeps every wire
+# (flow/common/eco_swaps.py); any other runs a route over the whole tile
+# (flow/common/eco_route_whole.tcl). TILE_ECO_ROUTE=bounded takes the
 # bounded route with its rule check (flow/common/eco.mk), whose router judges no
 # corner spacing against held nets (record tile_eco_3).
 TILE_ECO_ROUTE ?= whole
@@ -78,7 +80,11 @@ tile-eco-route:
 ifeq ($(TILE_ECO_ROUTE),bounded)
 	$(call eco_rounds,$(TILE_ORFS_ECO),$(TILE_ECO_RESULTS),$(TILE_WORK)/reports/asap7/cgra_tile/eco,2)
 else
-	$(TILE_ORFS_ECO) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco_route_whole.tcl RUN_LOG_NAME_STEM=6_eco_route
+	if [ -f $(TILE_ECO_RESULTS)/eco_swaps_only ]; then \
+		$(TILE_ORFS_ECO) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco_swaps.py RUN_LOG_NAME_STEM=6_eco_swaps; \
+	else \
+		$(TILE_ORFS_ECO) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco_route_whole.tcl RUN_LOG_NAME_STEM=6_eco_route; \
+	fi
 endif
 	$(TILE_ORFS_ECO) do-6_final.sdc do-6_report do-gds
 

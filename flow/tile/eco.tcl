@@ -96,6 +96,7 @@ report_worst_slack -min
 # repair, 69 of 76 resized cells were such swaps.
 set changed {}
 set swapped 0
+set swaps [open $::env(RESULTS_DIR)/eco_swaps.txt w]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
@@ -103,6 +104,7 @@ foreach inst [$block getInsts] {
     if {[dict exists $routed_masters $name] &&
         [regsub {_ASAP7_75t_(L|R|SL)$} [dict get $routed_masters $name] {}] eq [regsub {_ASAP7_75t_(L|R|SL)$} $master {}]} {
         incr swapped
+        puts $swaps "$name [dict get $routed_masters $name] $master"
         continue
     }
     lappend changed $inst
@@ -111,8 +113,20 @@ foreach inst [$block getInsts] {
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $net ni $touched} { lappend touched $net }
     }
 }
+close $swaps
 utl::info FLW 934 "$swapped cells swapped to another threshold flavour in place"
 utl::info FLW 992 "[llength $changed] cells added or resized"
+
+# Swaps alone
+# With no other change, flow/common/eco_swaps.py applies the swaps to the routed
+# database outside any router, so every wire stays. Inside the incremental global
+# route below the swaps cost 224 nets their wires (run tile_eco_3), and their route
+# stopped twice on a pin without access point (DRT-1231 on spine_q[76]'s SI).
+file delete -force $::env(RESULTS_DIR)/eco_swaps_only
+if {[llength $changed] == 0 && [llength $touched] == 0} {
+    close [open $::env(RESULTS_DIR)/eco_swaps_only w]
+    utl::info FLW 936 "only threshold swaps: the routed wires stand (eco_swaps.py)"
+}
 
 # Legalize changed cells only
 set locked {}
