@@ -213,10 +213,9 @@ even where the check that covers it passes.
        earliest clock-to-output against clock slew and load without them (the top
        derates those once), and the clock pin's insertion delay.
      - flat-timing comparison (``make flat-timing``)
-     - open: on the routed fifth pass 60 of 7,808 checks differ by more than 10 ps at
-       SS and 30 at FF, all on the ``scan_out[0]`` and ``scan_out[2]`` hops (worst
-       -31.6 ps), with every other class within 9.7 ps (runs top_route_4 and
-       top_route_5, models of run flat_timing_2). With a port buffer at each
-       ``scan_out`` pin, none of the 7,808 differs by more than 10 ps at SS (worst
-       9.86 ps) or FF (record tile_route_3), on views from the tile's database before
-       its ECO stage, which has not yet finished with the buffers.
+     - closed: with the views of the port-buffered tile (run signoff_tile_7), none
+       of the 7,808 checks differs by more than 10 ps at SS (worst 9.86 ps) or FF
+       (worst 5.45 ps) on the signed-off top's netlist and extraction (run
+       flat_timing_3). The earlier views missed on the ``scan_out[0]`` and
+       ``scan_out[2]`` hops (60 at SS, 30 at FF, worst -31.6 ps, runs top_route_4 and
+       top_route_5), whose pins hung on the chain's last wire inside the tile.

@@ -8,9 +8,12 @@ central spine, and seven 256 x 64 SRAMs. The SoC places four copies, one per car
 and each copy is independent. Its ports, registers and behaviour are given in the
 interface specification, and its floorplan, clocking and budgets in the specification.
 
-Both levels pass sign-off. The tile passes as run signoff_tile_5, and the top's
-fifth pass after its ECO stage passes as run signoff_top_7 (record top_eco_4), with
-setup +10.6 ps at SS, hold +8.4 ps at FF, routing, drc and LVS clean. The open items
+Both levels pass sign-off. The tile with a port buffer at each ``scan_out`` pin
+passes as run signoff_tile_7 (record tile_eco_3), and its views are the committed
+ones. The top's fifth pass after its ECO stage passes as run signoff_top_7 (record
+top_eco_4), with setup +10.6 ps at SS, hold +8.4 ps at FF, routing, drc and LVS
+clean; it was built on the earlier tile's views and holds that tile (run
+signoff_tile_5). The open items
 are listed at the end
 of this note. Every figure below names the run that made it. Runs are rows of the run
 table in ``runs/``, with a record of each.
@@ -507,9 +510,11 @@ all three corners to the 0.1 ps (run handoff_1). In shift the two differ. The
 handed-off SDC holds ``scan_en`` at 1, which in OpenSTA turns off the D-pin checks of
 every scan flop, while sign-off's shift hold equals its func hold at each corner.
 
-The models do not yet agree with flat timing within the specification's 10 ps on
-every tile-boundary endpoint. ``make flat-timing`` compares the two on sign-off's
-netlist and extraction:
+The committed models, of the port-buffered tile (run signoff_tile_7), agree with flat
+timing within the specification's 10 ps at every tile-boundary endpoint. ``make
+flat-timing`` compares the two on sign-off's netlist and extraction (run
+flat_timing_3, the signed-off top with this tile's netlist and extraction in each
+tile's place):
 
 .. list-table::
    :header-rows: 1
@@ -519,25 +524,19 @@ netlist and extraction:
      - Worst difference
      - Run
    * - SS
-     - 60 of 7,808
-     - -31.2 ps, ``u_tile4/scan_out[0]`` setup
-     - top_route_4
+     - 0 of 7,808
+     - +9.86 ps, ``u_tile2/west_in[0]`` hold
+     - flat_timing_3
    * - FF
-     - 30 of 7,808
-     - -26.1 ps
-     - top_route_4
-   * - TT (third pass)
-     - 36 of 7,808
-     - -29.6 ps
-     - flat_timing_2
+     - 0 of 7,808
+     - +5.45 ps, ``u_tile2/west_in[0]`` hold
+     - flat_timing_3
 
-Every miss is on a hop from ``scan_out[0]`` or ``scan_out[2]`` into the next tile or
-the top's segment, and every other class is within 9.7 ps (run top_route_4). Those
-two pins are driven through 3.1 and 0.55 kOhm of the tile's own wire, and a table
-against a lumped load cannot split that RC net at the pin. The models read these
-hops late, so setup there is pessimistic and hold optimistic, up to 30.5 ps at SS on
-the third pass (run flat_timing_2). Output hold elsewhere is read 0 to 8.6 ps
-optimistic at SS (run flat_timing_2).
+The earlier tile's models missed on every hop from ``scan_out[0]`` or
+``scan_out[2]`` (60 of 7,808 checks at SS, worst -31.6 ps, run flat_timing_3): those
+two pins hung on 3.1 and 0.55 kOhm of the tile's own wire, which a table against a
+lumped load cannot split. A BUFx2 at each ``scan_out`` pin, placed at stitching,
+removed the cause. The TT models were not compared.
 
 Scan
 ----
@@ -596,11 +595,11 @@ The rows of ``signoff/pending`` give each figure with its cause.
 
 * ``make signoff`` has not reproduced the signed-off top from a clean checkout; the
   final steps after its ECO route were run by hand (record top_eco_4).
-* The array's clock skew is 120.6 ps at SS against 100 ps (run top_route_5).
-* The tile models miss flat timing on the ``scan_out[0]`` and ``scan_out[2]`` hops, as
-  stated above. Views of a tile with a port buffer at each ``scan_out`` pin agree
-  within 10 ps at every check (record tile_route_3), but that tile is not yet signed
-  off and the committed views are the earlier ones.
+* The array's clock skew is 118.1 ps at SS against 100 ps with the port-buffered
+  tile (run flat_timing_3).
+* The signed-off top holds the earlier tile. A top built on the committed views of
+  the port-buffered tile, with which the models agree with flat timing within 10 ps
+  at every check (run flat_timing_3), has not been run.
 * The array's power as sign-off analyses it is an upper bound, and the figure with
   each tile at its own activity is an estimate (see Power).
 * The 81 flops on ``reg_clk`` and the four reset-synchronizer flops are not on any scan

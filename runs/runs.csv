@@ -63,3 +63,7 @@ signoff_top_6,cgra_top,0d65f08,signoff,12.0,0.0,8.2,,,106831,"full sign-off of t
 ci_time_3,both,65df9a5,ci,,,,,,,"make test through .ci/run on a clean clone with an empty HOME: pass in 1,980 s at nice 19 beside the top's sign-off and the tile's views (a first try was stopped by a command that ended the tile's sign-off, whose pattern matched CI's early tile run)"
 top_eco_4,cgra_top,36dcc3d,eco,10.61,0.0,,,0,,"ECO stage on the fifth pass with the route over the whole die (record top_eco_4): 40 cells (slew buffers BUFx6f); route 1 h 38 min on 14 threads, 887 violations after the first iteration then 0 after the fourth; the bounded route's rule check did not fit the top in memory"
 signoff_top_7,cgra_top,36dcc3d,signoff,10.6,0.0,8.4,,0,106831,"SIGNOFF PASS on the ECO database (record top_eco_4), 29 checks, --record: setup +10.6 ps SS, hold +8.4 ps FF; worst slew 171.9 ps; routing and drc clean; ir 1.88% VDD; power 100.07 mW"
+tile_eco_3,cgra_tile,3adba9d,eco,5.13,0.0,2.82,,0,,"ECO of the port-buffered tile (record tile_eco_3): the bounded route left 70 corner-spacing faults against held nets; routes over the whole tile stopped on DRT-1231 at spine_q[76]'s SI; 76 threshold swaps alone (+5.13 ps) applied outside any router keep every wire"
+signoff_tile_7,cgra_tile,3adba9d,signoff,5.13,0.0,5.63,,0,6853,"SIGNOFF PASS on the port-buffered tile (record tile_eco_3), 27 checks, --record: setup +5.13 ps SS, hold +5.63 ps FF, ir 0.52%, 6.170 mW; its views committed"
+flat_timing_3,both,3adba9d,flat,,,,,,,"flat timing of run signoff_top_7's top: committed views before: 60/30 of 7808 over 10 ps at SS/FF, array 395.3 to 516.0 ps (skew 120.7) at SS; with signoff_tile_7's tile and views: 0/0 over 10 ps, array 398.4 to 516.5 ps (skew 118.1) at SS and 247.6 to 336.4 ps (88.9) at FF"
+ci_time_4,both,a2abb8e,ci,,,,,,,"make test through .ci/run on a clean clone with an empty HOME: pass in 13 min 42 s at nice 10 beside the tile's ECO stage and flat timing"

@@ -2,18 +2,18 @@ name,figure,value
 cgra_tile,bench_cycles_per_iteration,8
 cgra_tile,bench_steady_end_ns,18202.8
 cgra_tile,bench_steady_start_ns,14037.1
-cgra_tile,cell_area_um2,4330.14
+cgra_tile,cell_area_um2,4329.31
 cgra_tile,core_area_um2,6477.72
 cgra_tile,die_area_um2,6852.83
 cgra_tile,excepted_endpoints,0
 cgra_tile,exceptions,2
-cgra_tile,hold_slack_ns,0.008649
+cgra_tile,hold_slack_ns,0.005628
 cgra_tile,period_ns,1.01725
-cgra_tile,power_mw,6.15784
-cgra_tile,setup_slack_ns,0.00543
+cgra_tile,power_mw,6.17018
+cgra_tile,setup_slack_ns,0.005127
 cgra_tile,synth_cells,23996
 cgra_tile,timed_endpoints,18424
-cgra_tile,wire_length_um,149077
+cgra_tile,wire_length_um,149436
 cgra_top,bench_cycles_per_iteration,8
 cgra_top,bench_steady_end_ns,18202.8
 cgra_top,bench_steady_start_ns,14037.1

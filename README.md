@@ -16,53 +16,55 @@ the SRAMs at the ends and the top's own logic in the spine's west half.
 `make top-route-picture` draws it from the ECO stage's routing image, and
 `make tile-picture` draws the tile.*
 
-Both levels pass sign-off (`SIGNOFF PASS`). The tile passed as signoff_tile_5, and a
-rebuild from a clean checkout reproduced it exactly and passed again (record
-rebuild_1, run signoff_tile_6). The top's fifth pass, routed clean from that rebuild
-(record top_route_5), passed after its ECO stage (record top_eco_4, run
-signoff_top_7): setup +10.6 ps at SS and hold +8.4 ps at FF, no slew over 200 ps,
-routing and drc clean, LVS clean, drop 1.88% fed at the bumps, 100.07 mW at the
-workload, and its figures recorded. The ECO stage now routes over the whole die; its
-earlier bounded route had left 28 corner-spacing faults against the nets that it held
-(run signoff_top_6). Not yet closed: `make signoff` from a clean checkout has not
-reproduced the signed-off top, whose final steps after the route were run by hand;
-the array's clock skew is 120.6 ps against 100 ps at SS (run top_route_5); and the
-committed tile views miss flat timing on two scan hops, which a port buffer at each
-`scan_out` pin fixes (record tile_route_3) in a tile whose ECO stage is not yet
-finished (record tile_eco_3).
+Both levels pass sign-off (`SIGNOFF PASS`). The tile with a port buffer at each
+`scan_out` pin, after an ECO stage of threshold swaps, passes as run signoff_tile_7
+(record tile_eco_3), and its views are the committed ones: with them the tile models
+agree with flat timing within 10 ps at all 7,808 tile-boundary checks at SS and FF
+(run flat_timing_3). The top's fifth pass, routed clean from the clean rebuild
+(records rebuild_1 and top_route_5), passed after its ECO stage (record top_eco_4,
+run signoff_top_7): setup +10.6 ps at SS and hold +8.4 ps at FF, no slew over
+200 ps, routing and drc clean, LVS clean, drop 1.88% fed at the bumps, 100.07 mW at
+the workload, and its figures recorded. That top was built on the earlier tile's
+views and holds the earlier tile, signed off as signoff_tile_5 and signoff_tile_6.
+Not yet closed: a top built on the committed views; `make signoff` from a clean
+checkout, which has not reproduced either signed-off database (the top's final steps
+after its ECO route were run by hand); and the array's clock skew, 118.1 ps against
+100 ps at SS (run flat_timing_3).
 
 ## Targets and results
 
 Each figure comes from the run in the last column, a row of `runs/runs.csv` with its
-record in `runs/`. The tile's layout comes from its rebuild on commits up to 5889593
-(runs tile_route_2 and signoff_tile_4), judged again at commit 8c3924c (run
-signoff_tile_5), and rebuilt identically from commit 135b598 (record rebuild_1). The
-top's figures come from its fifth pass, built from commit 135b598 (record
+record in `runs/`. The tile's figures come from its third pass, built from commit
+a2a9796 (record tile_route_3), after its ECO stage at commit 3adba9d (record
+tile_eco_3), which sign-off judged in full (run signoff_tile_7). The earlier tile, which
+the signed-off top holds, was built on commits up to 5889593 (runs tile_route_2 and
+signoff_tile_4), judged again at commit 8c3924c (run signoff_tile_5), and rebuilt
+identically from commit 135b598 (record rebuild_1). The top's figures come from its fifth pass, built from commit 135b598 (record
 top_route_5), after its ECO stage with the route of commit 36dcc3d (record
 top_eco_4), which sign-off judged in full (run signoff_top_7). The array's clock and
 the flat-timing figures of the committed views come from the fifth pass before its
-ECO stage. The flat-timing figures with the `scan_out` port buffers come from the
-tile's third pass at commit a2a9796 (record tile_route_3).
+ECO stage, and with the signed-off port-buffered tile in the tiles' place from run
+flat_timing_3.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, tile | 983.04 MHz (1017.25 ps) at SS, 5% OCV | func setup +5.4 ps at SS and hold +8.6 ps at FF, shift setup +3.73 ns and hold +8.6 ps | signoff_tile_5 |
+| core clock, tile | 983.04 MHz (1017.25 ps) at SS, 5% OCV | func setup +5.13 ps at SS and hold +5.63 ps at FF, shift setup +3.72 ns and hold as func (earlier tile: +5.4 ps and +8.6 ps) | signoff_tile_7, signoff_tile_5 |
 | core clock, top | as the tile | func setup met, +10.6 ps at SS, +147.5 ps at TT and +208.7 ps at FF (-18.0 ps at SS before the ECO stage). Hold met, +25.4 ps at SS, +15.4 ps at TT and +8.4 ps at FF. Shift setup +5.58 ns, hold the same | signoff_top_7 |
 | throughput | at most 8 cycles an iteration, 122.88 Msps | 8.000 cycles, 122.88 Msps (workload run) | signoff_top_4 |
 | tile size | about 25,000 cells (ceiling 50,000) | 23,996 at synthesis with scan | signoff_tile_5 |
 | top size | about 30,000 cells (ceiling 32,000) | 29,898 at synthesis, the tiles and SRAMs included | signoff_top_4 |
-| tile outline | 2:1 at 56% starting utilization, at most 6,853 um2 | 117.504 x 58.320 um (6,853 um2), with 4,330 um2 of cells | signoff_tile_5 |
+| tile outline | 2:1 at 56% starting utilization, at most 6,853 um2 | 117.504 x 58.320 um (6,853 um2), with 4,329 um2 of cells | signoff_tile_7 |
 | top outline | two rows facing the spine, channels at most 10 um, at most 106,832 um2 | 562.032 x 190.080 um (106,831 um2), 6.48 um channels, 69.12 um spine | signoff_top_4 |
-| SLVT share | at most 28% at each level | tile 7.77%, top 1.73% (own count, `make top-vt`) | rebuild_1, top_route_5 |
-| tile clock | pin to flop 350 ps, skew 80 ps | 235.4 to 295.1 ps at SS, skew 59.8 ps (own script on the routed tile) | signoff_tile_4, rebuild_1 |
-| array clock | port to flop 595 ps, skew 100 ps | latency met and skew missed at SS. Flat timing of the routed array gives 395.3 to 515.9 ps with skew 120.6 ps (tile flops 395.3 to 472.6 ps, the top's sinks 418.8 to 515.9 ps), and 246.2 to 336.3 ps with skew 90.1 ps at FF. Sign-off's port skew 20.5 ps (limit 50.9) and clock slew 39.6 ps (limit 60) pass | top_route_5, signoff_top_5e |
+| SLVT share | at most 28% at each level | tile 7.25% (7.77% before its threshold swaps), top 1.73% (own count, `make tile-vt`, `make top-vt`) | tile_eco_3, top_route_5 |
+| tile clock | pin to flop 350 ps, skew 80 ps | 235.4 to 295.1 ps at SS, skew 59.8 ps on the earlier tile (own script on the routed tile). Port-buffered tile: sign-off's clock skew 50.5 ps, port registers' mean arrival 261.8 ps at SS | signoff_tile_4, rebuild_1, signoff_tile_7 |
+| array clock | port to flop 595 ps, skew 100 ps | latency met and skew missed at SS. Flat timing of the signed-off top with the port-buffered tile gives 398.4 to 516.5 ps with skew 118.1 ps (tile flops 398.4 to 475.0 ps, the latest sink the clock pin of gen_feed[2]'s SRAM), and 247.6 to 336.4 ps with skew 88.9 ps at FF (120.7 ps and 90.1 ps with the earlier tile). Sign-off's port skew 21.6 ps (limit 50.9) and clock slew 39.6 ps (limit 60) pass | flat_timing_3, signoff_top_7 |
 | slew | 200 ps | met at both levels. Top worst 171.9 ps at SS (`in_ready`), 162.3 ps at TT and 166.5 ps at FF, after the ECO stage buffered long spine nets with BUFx6f (9 pins over, up to 258.7 ps, with its earlier BUFx2 buffers) | signoff_top_7, signoff_top_6 |
-| static IR drop | 1% tile, 2% top, 3% together | tile 0.49% VDD and 0.52% VSS. Top fed at its bumps 1.88% VDD and 1.79% VSS with each tile's current at its pins. Together 2.39% | signoff_top_7, ir_bumps_1, signoff_tile_5 |
+| static IR drop | 1% tile, 2% top, 3% together | tile 0.50% VDD and 0.52% VSS. Top fed at its bumps 1.88% VDD and 1.79% VSS with each tile's current at its pins. Together 2.40% | signoff_top_7, ir_bumps_1, signoff_tile_7 |
 | power at the workload | about 100 mW (estimate in the plan) | 100.07 mW analysed with every tile at the busiest tile's 6.158 mW (an upper bound), about 75 mW with each tile at its own activity (estimate) | signoff_top_7, power_workload_1 |
 | coverage | 90% of lines and branches | pass at both levels | signoff_top_4, signoff_tile_5 |
 | mutants | 26 of 30, 14 of 20 in control | pass at both levels | signoff_top_4, signoff_tile_5 |
-| tile models against flat timing | within 10 ps at every tile-boundary endpoint | met with the `scan_out` port buffers: 0 of 7,808 checks over 10 ps at SS (worst 9.86 ps) and at FF (worst 5.45 ps), on views from the tile's third pass before its ECO stage. Missed with the committed views: 60 over at SS and 30 at FF, all on the `scan_out[0]` and `scan_out[2]` hops (worst -31.6 ps) | tile_route_3, top_route_5 |
-| sign-off | SIGNOFF PASS at both levels | tile **SIGNOFF PASS** (`--record`), again on the rebuilt tile. Top **SIGNOFF PASS** (`--record`) on the ECO database, 29 checks: routing and drc clean, LVS clean | signoff_tile_5, signoff_tile_6, signoff_top_7 |
+| tile models against flat timing | within 10 ps at every tile-boundary endpoint | met with the committed views of the signed-off port-buffered tile: 0 of 7,808 checks over 10 ps at SS (worst 9.86 ps) and at FF (worst 5.45 ps). The earlier views missed on the `scan_out[0]` and `scan_out[2]` hops: 60 over at SS and 30 at FF (worst -31.6 ps) | flat_timing_3 |
+| sign-off | SIGNOFF PASS at both levels | tile **SIGNOFF PASS** (`--record`) on the port-buffered tile, and before on the earlier tile and its clean rebuild. Top **SIGNOFF PASS** (`--record`) on the ECO database, 29 checks: routing and drc clean, LVS clean; it holds the earlier tile | signoff_tile_7, signoff_tile_5, signoff_tile_6, signoff_top_7 |
 
 ## Closed and open
 
@@ -74,9 +76,12 @@ Closed:
   (run record rtl_freeze). The bench passes bit-exactly against the reference model,
   the throughput goal is met, and coverage and mutants pass at both levels in CI.
 - The tile from RTL to GDS, signed off (runs tile_route_2, signoff_tile_4 and
-  signoff_tile_5). Its views are committed in `views/`. The abstract comes from the
-  routed ECO database, and the Liberty at SS, TT and FF is written from the routed
-  tile's own timing tables (run flat_timing_2).
+  signoff_tile_5), and again with a port buffer at each `scan_out` pin after an ECO
+  stage of threshold swaps that keeps every wire (record tile_eco_3, run
+  signoff_tile_7). Its views are committed in `views/`: the abstract and the Liberty
+  at SS, TT and FF written from the routed tile's own timing tables (run
+  flat_timing_2), which agree with flat timing within 10 ps at every tile-boundary
+  check (run flat_timing_3).
 - The top's clock as the specification's Clocking section now sets it. A scripted
   H-trunk of BUFx12f runs from the north-centre pin to the eight tile pins. The top's
   registers and clock gates sit on taps of each column's region, and the tree builder
@@ -119,22 +124,22 @@ Open:
   database (record top_eco_4) the route script was moved while it ran, and the
   final steps after it (final report, GDS merge) were run by hand with the stage's
   own arguments.
-- The array's clock skew is 120.6 ps against 100 ps at SS (144.8 ps on the fourth
-  pass, 301.2 ps on the third). The west columns' tile pins came 22 ps after the east
+- The array's clock skew is 118.1 ps against 100 ps at SS with the port-buffered tile
+  (run flat_timing_3; 120.6 ps on the fifth pass, 144.8 ps on the fourth, 301.2 ps on
+  the third). The west columns' tile pins came 22 ps after the east
   columns' because the router gave the trunk's west nets detours, and the latest sink
   is the SRAM at the east end. The trunk is now routed alone ahead of the signal nets
   (its mirrored nets then within 1.1 um) and each SRAM has a clock buffer of its own,
   but the sixth pass with both was stopped before its detailed route (record
   top_route_6), so neither has been measured on a routed array.
-- The committed tile views miss flat timing on the `scan_out[0]` and `scan_out[2]`
-  hops (60 checks over 10 ps at SS). The tile's third pass with a port buffer at each
-  `scan_out` pin brings every check within 10 ps (record tile_route_3). Its ECO stage
-  (record tile_eco_3) meets setup with 76 threshold swaps alone (+5.13 ps in the
-  flow), but its routes stopped on a pin without access point (DRT-1231 on
-  `spine_q[76]`'s SI) three times, with the ECO's fill in place; the route now takes
-  the fill out and puts it back after. Until that stage ends and the tile is signed
-  off again, the committed views are the earlier tile's, which holds one HB1xp67
-  delay cell that its ECO stage placed before the don't-use list was set there.
+- The signed-off top holds the earlier tile and was built on its views. The committed
+  views are now those of the port-buffered tile (run signoff_tile_7), so the next top
+  pass builds on them; it has not been run.
+- The tile's ECO routes over the whole tile stopped on a pin without access point
+  (DRT-1231 on `spine_q[76]`'s SI) whenever the router had to reroute that net; the
+  cause was not found. The stage meets setup with threshold swaps alone, which need
+  no route (record tile_eco_3). An ECO that must size or buffer the tile would meet
+  it again.
 - The top's drop fed at its bumps leaves 0.12 percentage points of its 2% share on
   VDD. Sign-off's ir check passes with the bumps as its sources (run signoff_top_7).
 - Sign-off's power figure counts every tile at the busiest tile's power. The array's
