@@ -201,7 +201,7 @@ It runs the following, four jobs at a time:
 | `make flat-timing` | compares flat timing of the array with the top's model-based timing, and gives the array's clock latency and skew |
 | `make scan-sim-top`, `make fourstate-netlist` | run the shift through the whole array's chains and the four-state check on the databases of a chosen stage |
 | `make -f flow/top/top.mk top-eco` | runs the top's ECO stage on its routed database: slew, setup and hold repair against the committed SDC and a sign-off run's extraction (`ECO_SPEF_FROM`), then a detailed route of the whole die from that hand-over (record top_eco_4). `top-eco-route` starts again from the hand-over |
-| `make -C flow tile-eco` | runs the tile's ECO stage: setup and slew repair on the flow's extraction, then a route of the changed nets alone, with every other net held as fixed wires, and the router's rule check of the result against the database before the ECO; held nets that new faults name go back to the route, up to four rounds (record tile_eco_3). `tile-eco-route` starts again from the hand-over |
+| `make -C flow tile-eco` | runs the tile's ECO stage: setup repair by threshold swaps first, then sizing and buffering only if swaps leave setup short of its margin, and slew repair. Swaps alone are applied to the routed database outside any router, keeping every wire; any other change is routed over the whole tile (record tile_eco_3). `TILE_ECO_ROUTE=bounded` keeps the earlier bounded route with its rule check. `tile-eco-route` starts again from the hand-over |
 | `make self-tests` | shows the project's own checks failing on a planted fault |
 
 `build/` holds every result and is never committed. `views/` holds the tile's
