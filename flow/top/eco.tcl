@@ -99,27 +99,46 @@ report_worst_slack -min
 # Run signoff_top_2 found 206 pins over 200 ps at SS, tile inputs at the ends of long
 # broadcasts. The margin is smaller than the flow's SLEW_MARGIN of 35% because it
 # applies to sign-off's extraction of the routed database, not to an estimate.
+# It runs only if a pin misses its slew or capacitance limit on that extraction,
+# which sign-off judges too; with none, an ECO of threshold swaps keeps every
+# routed wire (below). Run signoff_top_7 read 171.9 ps at worst (limit 200 ps).
 #
 # Its buffers are BUFx6f and larger. In run top_eco_3 it put BUFx2 cells on spine nets
 # of up to 133 um, which it judged on wire estimates (EST-0027); routed, their loads
 # read up to 258.7 ps at SS in the final report, against 208.5 ps before the ECO.
-set small_buffers [get_lib_cells {*/BUFx2_* */BUFx3_* */BUFx4_* */BUFx4f_* */BUFx5_*}]
-set_dont_use $small_buffers
-repair_design -slew_margin 15 -cap_margin 10 -verbose
-unset_dont_use $small_buffers
-set_dont_use $::env(DONT_USE_CELLS)
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses [sta::max_capacitance_violation_count]
+utl::info FLW 937 "$slew_misses slew and $cap_misses capacitance misses on sign-off's extraction"
+if {$slew_misses + $cap_misses > 0} {
+    set small_buffers [get_lib_cells {*/BUFx2_* */BUFx3_* */BUFx4_* */BUFx4f_* */BUFx5_*}]
+    set_dont_use $small_buffers
+    repair_design -slew_margin 15 -cap_margin 10 -verbose
+    unset_dont_use $small_buffers
+    set_dont_use $::env(DONT_USE_CELLS)
+}
 
 # Setup repair
 # The fifth pass's final report read -18 ps at SS from the input writer to the east
 # feeders' SRAMs, a path of some 500 um that shares its first hold buffers with the
-# west SRAMs' branch. Repair only sizes and adds buffers, as for hold below.
-repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+# west SRAMs' branch. Threshold swaps come first, as in the tile's ECO, since they
+# keep every cell's footprint and pins; sizing and buffering follow only if swaps
+# leave setup short of the 5 ps margin. On run top_grt_3's database swaps alone left
+# -36.4 ps, because those misses were clock-gate enables already on SL.
+repair_timing -setup -setup_margin 5 -sequence vt_swap -verbose
+report_worst_slack -max
+if {[sta::worst_slack -max] < 5} {
+    repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+}
 
 # Hold repair
 # Run signoff_top_2 missed hold from in_data and on scan inputs. Pin swaps, clones and
 # removed buffers are off, because they rewire nets of cells that keep their master,
-# which the reroute below would miss.
-repair_timing -hold -hold_margin 8 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+# which the reroute below would miss. It runs only where hold is within 2 ps of a
+# miss on sign-off's extraction (run top_eco_4 ended at +8.21 ps here, and sign-off
+# read +8.4 ps), so that an ECO of threshold swaps alone keeps the routed wires.
+if {[sta::worst_slack -min] < 2} {
+    repair_timing -hold -hold_margin 8 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+}
 report_worst_slack -max
 report_worst_slack -min
 
@@ -131,6 +150,7 @@ report_worst_slack -min
 # repair, 69 of 76 resized cells were such swaps.
 set changed {}
 set swapped 0
+set swaps [open $::env(RESULTS_DIR)/eco_swaps.txt w]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
@@ -138,6 +158,7 @@ foreach inst [$block getInsts] {
     if {[dict exists $routed_masters $name] &&
         [regsub {_ASAP7_75t_(L|R|SL)$} [dict get $routed_masters $name] {}] eq [regsub {_ASAP7_75t_(L|R|SL)$} $master {}]} {
         incr swapped
+        puts $swaps "$name [dict get $routed_masters $name] $master"
         continue
     }
     lappend changed $inst
@@ -146,8 +167,19 @@ foreach inst [$block getInsts] {
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $net ni $touched} { lappend touched $net }
     }
 }
+close $swaps
 utl::info FLW 934 "$swapped cells swapped to another threshold flavour in place"
 utl::info FLW 932 "[llength $changed] cells added or resized"
+
+# Swaps alone
+# With no other change, flow/common/eco_swaps.py applies the swaps to the routed
+# database outside any router, so every wire stays, as in the tile's ECO stage
+# (run tile_eco_3). The whole-die route otherwise takes about 1 h 40 min (run top_eco_4).
+file delete -force $::env(RESULTS_DIR)/eco_swaps_only
+if {[llength $changed] == 0 && [llength $touched] == 0} {
+    close [open $::env(RESULTS_DIR)/eco_swaps_only w]
+    utl::info FLW 936 "only threshold swaps: the routed wires stand (eco_swaps.py)"
+}
 
 # Legalize changed cells only
 set locked {}

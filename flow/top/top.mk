@@ -100,16 +100,22 @@ top-eco:
 		$(TOP_ORFS_ECO) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	$(MAKE) -f $(PROJECT_ROOT)/flow/top/top.mk top-eco-route
 
-# The route and the final steps alone, from eco.tcl's hand-over. The route runs over
-# the whole die (flow/common/eco_route_whole.tcl). TOP_ECO_ROUTE=bounded takes the
-# bounded route with its rule check (flow/common/eco.mk), whose check the top's
-# memory does not hold, and whose router judges no corner spacing against held nets.
+# The route and the final steps alone, from eco.tcl's hand-over. An ECO of threshold
+# swaps alone applies them to the routed database and keeps every wire
+# (flow/common/eco_swaps.py); any other runs a route over the whole die
+# (flow/common/eco_route_whole.tcl, 1 h 38 min in run top_eco_4). TOP_ECO_ROUTE=bounded
+# takes the bounded route with its rule check (flow/common/eco.mk), whose check the
+# top's memory does not hold, and whose router judges no corner spacing against held nets.
 TOP_ECO_ROUTE ?= whole
 top-eco-route:
 ifeq ($(TOP_ECO_ROUTE),bounded)
 	$(call eco_rounds,$(TOP_ORFS_ECO),$(TOP_ECO_RESULTS),$(TOP_WORK)/reports/asap7/cgra_top/eco,4)
 else
-	$(TOP_ORFS_ECO) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco_route_whole.tcl RUN_LOG_NAME_STEM=6_eco_route
+	if [ -f $(TOP_ECO_RESULTS)/eco_swaps_only ]; then \
+		$(TOP_ORFS_ECO) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco_swaps.py RUN_LOG_NAME_STEM=6_eco_swaps; \
+	else \
+		$(TOP_ORFS_ECO) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco_route_whole.tcl RUN_LOG_NAME_STEM=6_eco_route; \
+	fi
 endif
 	$(TOP_ORFS_ECO) do-6_final.sdc do-6_report do-gds
 
