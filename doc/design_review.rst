@@ -11,8 +11,9 @@ Every bench case runs twice in sign-off. The bench check runs it on the RTL, and
 gatesim runs it again on the synthesized and the final netlist. The tile's run uses
 the top's bench, with the tile's netlist in all eight places for gatesim. Both checks
 pass in run signoff_tile_5, which gives SIGNOFF PASS, and in run signoff_top_4. The
-top's run fails on slack and clocks, so a row whose cover needs that run stays open,
-even where the check that covers it passes.
+top's first full pass of sign-off is run signoff_top_7. A row whose cover needs the
+top's sign-off stayed open while the top's run failed on other checks, even where the
+check that covers it passed.
 
 .. list-table::
    :header-rows: 1
@@ -109,11 +110,10 @@ even where the check that covers it passes.
      - The band moves to the middle third, with M5 straps over the whole height and
        M6 straps in the outer thirds.
      - tile sign-off ir (1%), top sign-off ir (2%)
-     - open at the top: ir passes at 1.88% on VDD and 1.79% on VSS fed at the bumps,
-       with each tile's current at its pins (run ir_bumps_1, power and ir only), and at
-       0.86% and 0.73% fed at every M9 strap (run signoff_top_4, which fails on other
-       checks). The tile's drop is 0.49% and 0.52% (runs signoff_tile_5 and
-       signoff_tile_6).
+     - closed: the top's ir passes at 1.88% on VDD and 1.79% on VSS fed at the bumps,
+       with each tile's current at its pins, in run signoff_top_7, which gives SIGNOFF
+       PASS (first in run ir_bumps_1, power and ir only). The tile's drop is 0.50% and
+       0.52% (run signoff_tile_7), so the two levels together reach 2.40% of the 3%.
    * - R9
      - A depth-16 kernel with the spine context also in the image. The 32 x 16 unit
        words fill all 256 rows, so the spine context does not fit.
@@ -159,9 +159,9 @@ even where the check that covers it passes.
      - Power is estimated at about 100 mW, the feed pitch is derived from it, and the
        pitch is corrected from the first measured run.
      - top sign-off power and ir figures in the run record
-     - open: power (100.04 mW with every tile at the busiest tile's 6.158 mW) and ir
-       (0.86% and 0.73% against 2%) pass in run signoff_top_4, which fails on other
-       checks. The array draws about 75 mW with each tile at its own activity
+     - closed: power is 100.07 mW with every tile at the busiest tile's 6.158 mW, and
+       the drop fed at the 50 um bump lattice is 1.88% against 2% (run signoff_top_7,
+       SIGNOFF PASS). The array draws about 75 mW with each tile at its own activity
        (estimate, run power_workload_1).
    * - S1
      - A kernel started before the previous kernel's output drained. Both buffers are
@@ -179,10 +179,10 @@ even where the check that covers it passes.
      - Each tile's own run power is placed at its supply pins in the top's analysis,
        and the analysed total is checked against the array's power.
      - top sign-off ir
-     - open: the top's ir carries every tile at the busiest tile's 6.158 mW (run
-       signoff_tile_5) and passes in run signoff_top_4, which fails on other checks.
-       The ir log's analysed total was read against the power figure only on the
-       mended third pass, where the two agree (run power_workload_1).
+     - closed: the top's ir carries every tile at the busiest tile's 6.158 mW and
+       passes in run signoff_top_7 (SIGNOFF PASS). Its logs give a total power of
+       1.00e-01 W for each rail, against the power check's 100.07 mW in the same run,
+       as on the mended third pass (run power_workload_1).
    * - S3
      - The output buffers and the context image were placed rotated by 90 degrees,
        which cannot be built in a FinFET process.
