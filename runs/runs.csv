@@ -67,3 +67,6 @@ tile_eco_3,cgra_tile,3adba9d,eco,5.13,0.0,2.82,,0,,"ECO of the port-buffered til
 signoff_tile_7,cgra_tile,3adba9d,signoff,5.13,0.0,5.63,,0,6853,"SIGNOFF PASS on the port-buffered tile (record tile_eco_3), 27 checks, --record: setup +5.13 ps SS, hold +5.63 ps FF, ir 0.52%, 6.170 mW; its views committed"
 flat_timing_3,both,3adba9d,flat,,,,,,,"flat timing of run signoff_top_7's top: committed views before: 60/30 of 7808 over 10 ps at SS/FF, array 395.3 to 516.0 ps (skew 120.7) at SS; with signoff_tile_7's tile and views: 0/0 over 10 ps, array 398.4 to 516.5 ps (skew 118.1) at SS and 247.6 to 336.4 ps (88.9) at FF"
 ci_time_4,both,a2abb8e,ci,,,,,,,"make test through .ci/run on a clean clone with an empty HOME: pass in 13 min 42 s at nice 10 beside the tile's ECO stage and flat timing"
+rebuild_2,both,dfc5c9c,rebuild,5.17,0.0,,0,0,,"make signoff from a clean checkout (record rebuild_2): tile chain to SIGNOFF PASS and views equal to the committed ones; top's sixth pass routed clean in 3 h 47 min (detailed route 2 h 15 min), final report +5.17 ps with 5 slew misses; its ECO stage added 30 buffers and was stopped at the start of its whole-die route, so the top's sign-off and the later steps did not run"
+signoff_tile_8,cgra_tile,dfc5c9c,signoff,5.13,0.0,5.63,,0,6853,"SIGNOFF PASS on the tile of the clean rebuild (record rebuild_2), 28 checks with the lock: the same figures as run signoff_tile_7 (hold +14.6 ps at SS, ir 0.516%, 6.170 mW); 1 h 51 min at nice 10 beside the top's detailed route"
+flat_timing_4,both,dfc5c9c,flat,,,,,,,"flat timing of the sixth pass before its ECO stage on sign-off's extraction (record rebuild_2): array 397.8 to 492.2 ps, skew 94.3 ps at SS, 245.7 to 324.2 ps, skew 78.5 ps at FF; 0 of 7808 checks over 10 ps at SS (worst +9.70) and FF (worst +5.26)"

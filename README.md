@@ -18,18 +18,20 @@ the SRAMs at the ends and the top's own logic in the spine's west half.
 
 Both levels pass sign-off (`SIGNOFF PASS`). The tile with a port buffer at each
 `scan_out` pin, after an ECO stage of threshold swaps, passes as run signoff_tile_7
-(record tile_eco_3), and its views are the committed ones: with them the tile models
-agree with flat timing within 10 ps at all 7,808 tile-boundary checks at SS and FF
-(run flat_timing_3). The top's fifth pass, routed clean from the clean rebuild
-(records rebuild_1 and top_route_5), passed after its ECO stage (record top_eco_4,
-run signoff_top_7): setup +10.6 ps at SS and hold +8.4 ps at FF, no slew over
-200 ps, routing and drc clean, LVS clean, drop 1.88% fed at the bumps, 100.07 mW at
-the workload, and its figures recorded. That top was built on the earlier tile's
-views and holds the earlier tile, signed off as signoff_tile_5 and signoff_tile_6.
-Not yet closed: a top built on the committed views; `make signoff` from a clean
-checkout, which has not reproduced either signed-off database (the top's final steps
-after its ECO route were run by hand); and the array's clock skew, 118.1 ps against
-100 ps at SS (run flat_timing_3).
+(record tile_eco_3), and again from a clean checkout with the same figures as run
+signoff_tile_8 (record rebuild_2), whose views equal the committed ones: with them the
+tile models agree with flat timing within 10 ps at all 7,808 tile-boundary checks at
+SS and FF (runs flat_timing_3 and flat_timing_4). The top's fifth pass passed after
+its ECO stage (record top_eco_4, run signoff_top_7): setup +10.6 ps at SS and hold
++8.4 ps at FF, no slew over 200 ps, routing and drc clean, LVS clean, drop 1.88% fed
+at the bumps, 100.07 mW at the workload, and its figures recorded. That top was built
+on the earlier tile's views and holds the earlier tile. The top's sixth pass (trunk
+routed first, a clock buffer for each SRAM) routed clean in the clean rebuild and
+meets the array's clock budget before its ECO stage: skew 94.3 ps at SS and 78.5 ps
+at FF against 100 ps (run flat_timing_4). Not yet closed: `make signoff` to its end
+from a clean checkout, which stopped at the top's ECO stage (the top's chain alone
+takes about 4 h and its whole-die ECO route 1 h 40 min more); the sixth pass's five
+slew misses; and a signed-off top within the array's skew.
 
 ## Targets and results
 
@@ -39,16 +41,18 @@ a2a9796 (record tile_route_3), after its ECO stage at commit 3adba9d (record
 tile_eco_3), which sign-off judged in full (run signoff_tile_7). The earlier tile, which
 the signed-off top holds, was built on commits up to 5889593 (runs tile_route_2 and
 signoff_tile_4), judged again at commit 8c3924c (run signoff_tile_5), and rebuilt
-identically from commit 135b598 (record rebuild_1). The top's figures come from its fifth pass, built from commit 135b598 (record
+identically from commit 135b598 (record rebuild_1). The port-buffered tile was rebuilt
+from commit dfc5c9c with the same figures (record rebuild_2, run signoff_tile_8). The top's figures come from its fifth pass, built from commit 135b598 (record
 top_route_5), after its ECO stage with the route of commit 36dcc3d (record
 top_eco_4), which sign-off judged in full (run signoff_top_7). The array's clock and
 the flat-timing figures of the committed views come from the fifth pass before its
 ECO stage, and with the signed-off port-buffered tile in the tiles' place from run
-flat_timing_3.
+flat_timing_3. The sixth pass's array clock comes from the clean rebuild at commit
+dfc5c9c before its ECO stage (run flat_timing_4).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, tile | 983.04 MHz (1017.25 ps) at SS, 5% OCV | func setup +5.13 ps at SS and hold +5.63 ps at FF, shift setup +3.72 ns and hold as func (earlier tile: +5.4 ps and +8.6 ps) | signoff_tile_7, signoff_tile_5 |
+| core clock, tile | 983.04 MHz (1017.25 ps) at SS, 5% OCV | func setup +5.13 ps at SS and hold +5.63 ps at FF, shift setup +3.72 ns and hold as func (the same from the clean rebuild; earlier tile: +5.4 ps and +8.6 ps) | signoff_tile_7, signoff_tile_8, signoff_tile_5 |
 | core clock, top | as the tile | func setup met, +10.6 ps at SS, +147.5 ps at TT and +208.7 ps at FF (-18.0 ps at SS before the ECO stage). Hold met, +25.4 ps at SS, +15.4 ps at TT and +8.4 ps at FF. Shift setup +5.58 ns, hold the same | signoff_top_7 |
 | throughput | at most 8 cycles an iteration, 122.88 Msps | 8.000 cycles, 122.88 Msps (workload run) | signoff_top_4 |
 | tile size | about 25,000 cells (ceiling 50,000) | 23,996 at synthesis with scan | signoff_tile_5 |
@@ -57,7 +61,7 @@ flat_timing_3.
 | top outline | two rows facing the spine, channels at most 10 um, at most 106,832 um2 | 562.032 x 190.080 um (106,831 um2), 6.48 um channels, 69.12 um spine | signoff_top_4 |
 | SLVT share | at most 28% at each level | tile 7.25% (7.77% before its threshold swaps), top 1.73% (own count, `make tile-vt`, `make top-vt`) | tile_eco_3, top_route_5 |
 | tile clock | pin to flop 350 ps, skew 80 ps | 235.4 to 295.1 ps at SS, skew 59.8 ps on the earlier tile (own script on the routed tile). Port-buffered tile: sign-off's clock skew 50.5 ps, port registers' mean arrival 261.8 ps at SS | signoff_tile_4, rebuild_1, signoff_tile_7 |
-| array clock | port to flop 595 ps, skew 100 ps | latency met and skew missed at SS. Flat timing of the signed-off top with the port-buffered tile gives 398.4 to 516.5 ps with skew 118.1 ps (tile flops 398.4 to 475.0 ps, the latest sink the clock pin of gen_feed[2]'s SRAM), and 247.6 to 336.4 ps with skew 88.9 ps at FF (120.7 ps and 90.1 ps with the earlier tile). Sign-off's port skew 21.6 ps (limit 50.9) and clock slew 39.6 ps (limit 60) pass | flat_timing_3, signoff_top_7 |
+| array clock | port to flop 595 ps, skew 100 ps | met on the sixth pass before its ECO stage, not yet on a signed-off top. Flat timing of the sixth pass on sign-off's extraction gives 397.8 to 492.2 ps with skew 94.3 ps at SS and 245.7 to 324.2 ps with skew 78.5 ps at FF. The signed-off fifth pass gives 398.4 to 516.5 ps with skew 118.1 ps at SS (88.9 ps at FF). In both the latest sink is the clock pin of gen_feed[2]'s SRAM. On the fifth pass sign-off's port skew is 21.6 ps (limit 50.9) and clock slew 39.6 ps (limit 60) | flat_timing_4, flat_timing_3, signoff_top_7 |
 | slew | 200 ps | met at both levels. Top worst 171.9 ps at SS (`in_ready`), 162.3 ps at TT and 166.5 ps at FF, after the ECO stage buffered long spine nets with BUFx6f (9 pins over, up to 258.7 ps, with its earlier BUFx2 buffers) | signoff_top_7, signoff_top_6 |
 | static IR drop | 1% tile, 2% top, 3% together | tile 0.50% VDD and 0.52% VSS. Top fed at its bumps 1.88% VDD and 1.79% VSS with each tile's current at its pins. Together 2.40% | signoff_top_7, ir_bumps_1, signoff_tile_7 |
 | power at the workload | about 100 mW (estimate in the plan) | 100.07 mW analysed with every tile at the busiest tile's 6.158 mW (an upper bound), about 75 mW with each tile at its own activity (estimate) | signoff_top_7, power_workload_1 |
@@ -118,23 +122,26 @@ Closed:
 
 Open:
 
-- `make signoff` has not run to its end from a clean checkout, so it has not yet
-  reproduced the signed-off top. It includes the top's ECO stage on sign-off's
-  extraction of the routed top and signs off the ECO database. In the signed-off
-  database (record top_eco_4) the route script was moved while it ran, and the
-  final steps after it (final report, GDS merge) were run by hand with the stage's
-  own arguments.
-- The array's clock skew is 118.1 ps against 100 ps at SS with the port-buffered tile
-  (run flat_timing_3; 120.6 ps on the fifth pass, 144.8 ps on the fourth, 301.2 ps on
-  the third). The west columns' tile pins came 22 ps after the east
-  columns' because the router gave the trunk's west nets detours, and the latest sink
-  is the SRAM at the east end. The trunk is now routed alone ahead of the signal nets
-  (its mirrored nets then within 1.1 um) and each SRAM has a clock buffer of its own,
-  but the sixth pass with both was stopped before its detailed route (record
-  top_route_6), so neither has been measured on a routed array.
-- The signed-off top holds the earlier tile and was built on its views. The committed
-  views are now those of the port-buffered tile (run signoff_tile_7), so the next top
-  pass builds on them; it has not been run.
+- `make signoff` has not run to its end from a clean checkout. From commit dfc5c9c
+  (record rebuild_2) it rebuilt the tile to SIGNOFF PASS with views equal to the
+  committed ones, and routed the top's sixth pass clean in 3 h 47 min (its detailed
+  route 2 h 15 min). The top's ECO stage then had 5 slew misses and a hold slack of
+  1.87 ps to mend on sign-off's extraction, so it began a route over the whole die,
+  and the run was stopped there: that route (1 h 38 min in record top_eco_4) and the
+  top's sign-off (76 min) would not end within a session. The whole rebuild takes
+  about 5 h 35 min when the top's ECO stage is threshold swaps alone and about 7 h
+  when it routes.
+- The sixth pass's slew misses: the enable of gen_feed[3]'s head clock gate
+  (557.4 ps at SS), whose six repeaters setup repair removed at global route, and
+  column 3's clock leaves (up to 203.4 ps), whose parent net the SRAMs' own clock
+  buffers stretched to 263.6 um. Both are mended in the flow (record rebuild_2), but
+  the seventh pass with the mends has not been routed.
+- The array's clock skew on a signed-off top: 118.1 ps at SS on the signed-off fifth
+  pass (run flat_timing_3), 94.3 ps on the sixth pass before its ECO stage (run
+  flat_timing_4), against 100 ps.
+- The signed-off top holds the earlier tile and was built on its views. The sixth
+  pass is built on the committed views of the port-buffered tile but is not signed
+  off.
 - The tile's ECO routes over the whole tile stopped on a pin without access point
   (DRT-1231 on `spine_q[76]`'s SI) whenever the router had to reroute that net; the
   cause was not found. The stage meets setup with threshold swaps alone, which need
