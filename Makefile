@@ -254,8 +254,11 @@ $(S)/top-parasitics: $(S)/top-gds
 $(S)/top-eco: $(S)/top-parasitics
 	$(call signoff_step,top-eco,$(MAKE) -f flow/top/top.mk top-eco ECO_SPEF_FROM=$(CURDIR)/$(ECO_PARASITICS)/parasitics)
 
+# By then the tile's chain is ending at nice 10 (record rebuild_2: its sign-off ended
+# 19 min after the top's ECO stage began), and the project checks beside it take one
+# job each, so sign-off takes 12 jobs, not the 8 of run signoff_top_7 (76 min)
 $(S)/signoff-top: $(S)/top-eco $(S)/views
-	$(call signoff_step,signoff-top,signoff run signoff/cgra_top.toml -D variant=eco -j 8)
+	$(call signoff_step,signoff-top,signoff run signoff/cgra_top.toml -D variant=eco -j 12)
 
 $(S)/project-checks: $(S)/top-eco $(S)/tile-eco $(S)/views
 	$(call signoff_step,project-checks,$(MAKE) project-checks TILE_VIEWS=$(SIGNOFF_VIEWS))
