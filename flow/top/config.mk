@@ -87,6 +87,12 @@ export PRE_CTS_TCL            = $(TOP_DIR)/cts_pre.tcl
 export TRUNK_TAP_STAGES       = 4 6 9 8
 export TRUNK_GATE_ADVANCE     = 2 1 2 3
 export SKIP_CTS_REPAIR_TIMING = 1
+# Setup repair keeps the repeaters that earlier repair put on long nets. In the sixth
+# pass (record rebuild_2) it removed 13 buffers at global route, six of them the
+# repeaters wire1359 to wire1364 on the enable of gen_feed[3]'s head clock gate, which
+# then hung on one buffer 317 um away: 526.6 ps of slew at SS after global route and
+# 557.4 ps routed, with no repair after it.
+export SKIP_BUFFER_REMOVAL    = 1
 export POST_CTS_TCL           = $(TOP_DIR)/cts_post.tcl
 
 # Global routing

@@ -81,10 +81,15 @@ foreach inst [$block getInsts] {
   if {$best eq ""} {
     utl::error FLW 966 "[$inst getName]: no register leaf of $own_port found"
   }
-  # The SRAM gets a buffer of its own beside its clock pin, in parallel with the
-  # leaf's buffer, so it sees the leaf's registers' arrival. Hung on the leaf itself
-  # (run top_route_5), gen_feed[2]'s SRAM came at 515.9 ps at SS, 62 ps after the
-  # top's registers' 90th percentile, and set the array's skew (flat timing).
+  # The SRAM gets a buffer of its own, in parallel with the leaf's buffer and beside
+  # it, so it sees the leaf's registers' arrival. Hung on the leaf itself (run
+  # top_route_5), gen_feed[2]'s SRAM came at 515.9 ps at SS, 62 ps after the top's
+  # registers' 90th percentile, and set the array's skew (flat timing). The buffer
+  # stands beside the leaf's buffer, not beside the SRAM, so that the leaf's parent
+  # net keeps its length and its own net carries the distance to the pin: placed at
+  # the SRAMs in the sixth pass (record rebuild_2), three buffers up to 46 um away
+  # stretched column 3's parent net to 263.6 um, and its leaves' inputs read up to
+  # 203.4 ps of slew at SS in the final report.
   set leaf_buffer [[$best getFirstOutput] getInst]
   set parent [[$leaf_buffer findITerm A] getNet]
   set tag [regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
@@ -94,17 +99,12 @@ foreach inst [$block getInsts] {
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $own
   $pin connect $own
-  # Beside the pin's edge of the SRAM, within the core; the legalizer below settles it
-  set box [$inst getBBox]
+  # On the leaf's buffer, within the core; the legalizer below settles it beside it
   set core [$block getCoreArea]
-  set gap [expr {2 * [$block getDbUnitsPerMicron]}]
-  set width [[$buffer getMaster] getWidth]
-  if {$x < ([$box xMin] + [$box xMax]) / 2} {
-    set bx [expr {max([$core xMin], [$box xMin] - $width - $gap)}]
-  } else {
-    set bx [expr {min([$core xMax] - $width, [$box xMax] + $gap)}]
-  }
-  $buffer setLocation $bx [expr {max([$core yMin], min($y, [$core yMax] - [[$buffer getMaster] getHeight]))}]
+  lassign [$leaf_buffer getLocation] bx by
+  set bx [expr {max([$core xMin], min($bx, [$core xMax] - [[$buffer getMaster] getWidth]))}]
+  set by [expr {max([$core yMin], min($by, [$core yMax] - [[$buffer getMaster] getHeight]))}]
+  $buffer setLocation $bx $by
   $buffer setPlacementStatus PLACED
   utl::info FLW 964 [format "%s clk on its own buffer off %s's driver, %.1f um from the leaf's buffer" \
     [$inst getName] [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
