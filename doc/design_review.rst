@@ -146,9 +146,10 @@ check that covers it passed.
        ``make flat-timing``
      - open: the routed array reaches every flop within 595 ps (395.3 to 515.9 ps at
        SS), but its skew is 120.6 ps against 100 ps (run top_route_5; 144.8 ps in
-       top_route_4). The trunk routed alone ahead of the signal nets and a clock
-       buffer for each SRAM are built but not yet measured on a routed array (record
-       top_route_6). The tile pins
+       top_route_4). With the trunk routed alone ahead of the signal nets and a clock
+       buffer for each SRAM, the sixth pass gives 397.8 to 492.2 ps, skew 94.3 ps at
+       SS and 78.5 ps at FF, on sign-off's extraction before its ECO stage (run
+       flat_timing_4); no signed-off top has been measured with them. The tile pins
        sit at 194.6 to 197.0 ps on placement parasitics (run top_cts_6), inside the
        245 ps of the case. The tile's tree is within 350 ps and 80 ps (235.4 to
        295.1 ps, skew 59.8 ps, run signoff_tile_4).

@@ -121,10 +121,11 @@ The five slew misses of the final report:
   ``clknet_1_1__leaf_clknet_trunk_tap3_8``, which then spanned 263.6 um with 17
   BUFx12f loads.
 
-Both are mended for the seventh pass (commit after this record): setup repair keeps
-its buffers in the flow (``SKIP_BUFFER_REMOVAL``), as it already did in the ECO
-stages, and each SRAM's clock buffer stands beside the leaf's buffer, so that its own
-net carries the distance to the pin.
+Both are mended for the seventh pass (commit 50266fb, judged at global route in
+record top_grt_5): setup repair keeps its buffers in the flow
+(``SKIP_BUFFER_REMOVAL``), as it already did in the ECO stages, and each SRAM's clock
+buffer stands beside the leaf's buffer, so that its own net carries the distance to
+the pin.
 
 Time
 ----

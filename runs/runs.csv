@@ -70,3 +70,5 @@ ci_time_4,both,a2abb8e,ci,,,,,,,"make test through .ci/run on a clean clone with
 rebuild_2,both,dfc5c9c,rebuild,5.17,0.0,,0,0,,"make signoff from a clean checkout (record rebuild_2): tile chain to SIGNOFF PASS and views equal to the committed ones; top's sixth pass routed clean in 3 h 47 min (detailed route 2 h 15 min), final report +5.17 ps with 5 slew misses; its ECO stage added 30 buffers and was stopped at the start of its whole-die route, so the top's sign-off and the later steps did not run"
 signoff_tile_8,cgra_tile,dfc5c9c,signoff,5.13,0.0,5.63,,0,6853,"SIGNOFF PASS on the tile of the clean rebuild (record rebuild_2), 28 checks with the lock: the same figures as run signoff_tile_7 (hold +14.6 ps at SS, ir 0.516%, 6.170 mW); 1 h 51 min at nice 10 beside the top's detailed route"
 flat_timing_4,both,dfc5c9c,flat,,,,,,,"flat timing of the sixth pass before its ECO stage on sign-off's extraction (record rebuild_2): array 397.8 to 492.2 ps, skew 94.3 ps at SS, 245.7 to 324.2 ps, skew 78.5 ps at FF; 0 of 7808 checks over 10 ps at SS (worst +9.70) and FF (worst +5.26)"
+ci_time_5,both,4eaf320,ci,,,,,,,"make test through .ci/run on a clean clone with an empty HOME: pass in 13 min 15 s at nice 10 beside the seventh pass's global route and a detailed-route trial (a first try with an emptied environment stopped at the four-state check, FLOW_HOME unset)"
+top_grt_5,cgra_top,50266fb,grt,10.05,0.0,15.0,0,,,"seventh pass to global route (record top_grt_5): no clock-gate enable or clock pin over 200 ps (sixth pass: 526.6, 255.2, 245.4 ps), two repeater inputs at 204.8 ps, 351 hold buffers; derates of 0.50 on M2 and 0.35 on M3 on the sixth pass: no overflow, about 40% fewer violations through 80% of the detailed router's first iteration, setup before repair 24 ps worse; not adopted"

@@ -107,7 +107,14 @@ Closed:
 - A rebuild from a clean checkout. The tile came out identical to its signed-off
   database, its views equal the committed ones, and both levels route in under three
   hours side by side (record rebuild_1). `make signoff` now runs the two levels as
-  parallel chains.
+  parallel chains. From commit dfc5c9c its tile chain ended in SIGNOFF PASS with the
+  figures of run signoff_tile_7 and views equal to the committed ones (record
+  rebuild_2, run signoff_tile_8).
+- The top's ECO stage, like the tile's, tries threshold swaps first and applies them
+  to the routed database without a route when they are its only change; slew repair
+  runs only on a pin that misses its limit on sign-off's extraction, and hold repair
+  only within 2 ps of a miss (commit dfc5c9c: 9 min on run signoff_top_7's
+  database, which needed no change).
 - `make handoff` and `make handoff-retime` (run handoff_1), the thread counts of every
   flow stage fixed per level, and CI through global placement of the tile (records
   ci_time_1 and ci_time_2).
@@ -134,8 +141,9 @@ Open:
 - The sixth pass's slew misses: the enable of gen_feed[3]'s head clock gate
   (557.4 ps at SS), whose six repeaters setup repair removed at global route, and
   column 3's clock leaves (up to 203.4 ps), whose parent net the SRAMs' own clock
-  buffers stretched to 263.6 um. Both are mended in the flow (record rebuild_2), but
-  the seventh pass with the mends has not been routed.
+  buffers stretched to 263.6 um. Both are mended in the flow, and at global route
+  the seventh pass has neither (record top_grt_5), but it has not been routed; two
+  repeater inputs read 204.8 ps there.
 - The array's clock skew on a signed-off top: 118.1 ps at SS on the signed-off fifth
   pass (run flat_timing_3), 94.3 ps on the sixth pass before its ECO stage (run
   flat_timing_4), against 100 ps.
