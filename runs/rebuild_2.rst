@@ -1,8 +1,8 @@
 Rebuild 2: make signoff from a clean checkout, the sixth pass of the top
 =====================================================================
 
-We cloned commit fa491bd into a fresh folder with an empty ``build/`` and ran
-``time make signoff`` there from 20:15. Twelve minutes in, before any step that reads
+Commit fa491bd was cloned into a fresh folder with an empty ``build/``, and
+``time make signoff`` ran there from 20:15. Eight minutes in, before any step that reads
 them had started, the clone moved to commit dfc5c9c, which changes only the top's ECO
 stage (``flow/top/eco.tcl`` and its target in ``flow/top/top.mk``): threshold swaps
 first, applied without a route when they are the only change. The run is therefore
@@ -59,8 +59,8 @@ Steps
      - stopped
      - on sign-off's extraction: setup +5.17 ps, hold +1.87 ps, 5 slew misses. Slew
        repair added 27 buffers on 25 nets, hold repair 3, no threshold swap: 31 cells
-       and 63 nets, so the stage began its route over the whole die. We stopped it
-       and ``make`` six minutes later, at 00:18, since that route (1 h 38 min in
+       and 63 nets, so the stage began its route over the whole die. The route and
+       ``make`` were stopped six minutes later, at 00:18, since that route (1 h 38 min in
        record top_eco_4) and the top's sign-off (76 min in run signoff_top_7) would
        not have ended within the session. The tile's sign-off ran on to its end
    * - signoff-top, project-checks, flat-timing, ir-total, handoff, handoff-retime

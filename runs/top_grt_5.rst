@@ -80,7 +80,7 @@ Layer derates
 
 The first iteration of the sixth pass's detailed route left 20,780 violations, 12,172
 on M2 (record rebuild_2). Global routing there used a derate of 0.20 on every layer,
-and M2 carried the most demand (28.6% of its derated tracks). We tried 0.50 on M2,
+and M2 carried the most demand (28.6% of its derated tracks). The trial used 0.50 on M2,
 0.35 on M3 and 0.20 above, as the detailed router then finds more of M2 and M3 free
 for pin access.
 
