@@ -31,7 +31,10 @@ meets the array's clock budget before its ECO stage: skew 94.3 ps at SS and 78.5
 at FF against 100 ps (run flat_timing_4). Not yet closed: `make signoff` to its end
 from a clean checkout, which stopped at the top's ECO stage (the top's chain alone
 takes about 4 h and its whole-die ECO route 1 h 40 min more); the sixth pass's five
-slew misses; and a signed-off top within the array's skew.
+slew misses, mended in the flow and absent at global route in the seventh pass (record
+top_grt_5), which has not been routed; and a signed-off top within the array's skew.
+Figures in this file come from the commits that each record names, up to commit
+50266fb.
 
 ## Targets and results
 
