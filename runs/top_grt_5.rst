@@ -144,7 +144,9 @@ The trial's first iteration had not ended when this record was written: from 00:
 shared the machine with CI and the seventh pass's runs at a lower priority, and its
 times say nothing of the route's own. At each point it had about 40% fewer
 violations. Whether that shortens the route has not been measured. The seventh pass's global-route stage with these derates and its repair
-(``do-5_1_grt`` on the seventh pass's clock-tree database) was still running too.
+(``do-5_1_grt`` on the seventh pass's clock-tree database) ended its setup repair at
+-3.5 ps on one endpoint (``u_input_writer.u_hold``), against +10.05 ps with 0.20
+everywhere; its hold repair was still running when this record was written.
 
 Outcome
 -------
@@ -155,6 +157,6 @@ Outcome
 - The derates of 0.50 on M2 and 0.35 on M3 are not in the flow. They lighten M2 at
   global route without overflow, and the detailed router's first iteration left about
   40% fewer violations as far as it ran. But setup before repair reads 24 ps worse,
-  and neither a whole first iteration nor a repaired global route with them has been
-  seen. Those two runs come first in the next session. The flow's detailed route
+  and setup repair at global route ended at -3.5 ps with them, against +10.05 ps
+  without. A whole first iteration with them has not been seen. The flow's detailed route
   (2 h 15 min) is the longest step of the clean rebuild.
