@@ -133,10 +133,13 @@ if {[sta::worst_slack -max] < 5} {
 # Hold repair
 # Run signoff_top_2 missed hold from in_data and on scan inputs. Pin swaps, clones and
 # removed buffers are off, because they rewire nets of cells that keep their master,
-# which the reroute below would miss. It runs only where hold is within 2 ps of a
-# miss on sign-off's extraction (run top_eco_4 ended at +8.21 ps here, and sign-off
-# read +8.4 ps), so that an ECO of threshold swaps alone keeps the routed wires.
-if {[sta::worst_slack -min] < 2} {
+# which the reroute below would miss. It runs only where hold is within 1 ps of a
+# miss on sign-off's extraction, so that an ECO of threshold swaps alone keeps the
+# routed wires. This stage's timing and sign-off's read the same extraction and
+# differed by 0.19 ps on hold (run top_eco_4 ended at +8.21 ps here, and sign-off read
+# +8.4 ps). At 2 ps, the sixth pass's +1.87 ps (record rebuild_2) would have cost three
+# hold buffers and a route over the whole die.
+if {[sta::worst_slack -min] < 1} {
     repair_timing -hold -hold_margin 8 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
 }
 report_worst_slack -max

@@ -116,8 +116,9 @@ Closed:
 - The top's ECO stage, like the tile's, tries threshold swaps first and applies them
   to the routed database without a route when they are its only change; slew repair
   runs only on a pin that misses its limit on sign-off's extraction, and hold repair
-  only within 2 ps of a miss (commit dfc5c9c: 9 min on run signoff_top_7's
-  database, which needed no change).
+  only within 1 ps of a miss, where its timing and sign-off's read 0.19 ps apart
+  (commit dfc5c9c, then at 2 ps: 9 min on run signoff_top_7's database, which needed
+  no change).
 - `make handoff` and `make handoff-retime` (run handoff_1), the thread counts of every
   flow stage fixed per level, and CI through global placement of the tile (records
   ci_time_1 and ci_time_2).
