@@ -248,8 +248,12 @@ $(S)/top-gds: $(S)/top-final $(S)/tile-eco
 TOP_ECO := build/flow_top/results/asap7/cgra_top/eco
 ECO_PARASITICS := build/signoff_base/cgra_top
 
+# Sign-off's extraction loads the tile's Liberty. It reads the committed views, as the
+# top's flow and its ECO stage do (views-check compares the rebuilt ones with them),
+# since the rebuilt views may still be running: in record rebuild_3 the top's chain
+# ended before the tile's ECO stage, and the step failed on the missing SS Liberty.
 $(S)/top-parasitics: $(S)/top-gds
-	$(call signoff_step,top-parasitics,signoff run signoff/cgra_top.toml --only parasitics -j 4 --out $(ECO_PARASITICS))
+	$(call signoff_step,top-parasitics,signoff run signoff/cgra_top.toml --only parasitics -D views=views -j 4 --out $(ECO_PARASITICS))
 
 $(S)/top-eco: $(S)/top-parasitics
 	$(call signoff_step,top-eco,$(MAKE) -f flow/top/top.mk top-eco ECO_SPEF_FROM=$(CURDIR)/$(ECO_PARASITICS)/parasitics)
