@@ -258,10 +258,13 @@ $(S)/top-parasitics: $(S)/top-gds
 $(S)/top-eco: $(S)/top-parasitics
 	$(call signoff_step,top-eco,$(MAKE) -f flow/top/top.mk top-eco ECO_SPEF_FROM=$(CURDIR)/$(ECO_PARASITICS)/parasitics)
 
-# By then the tile's chain is ending at nice 10 (record rebuild_2: its sign-off ended
-# 19 min after the top's ECO stage began), and the project checks beside it take one
-# job each, so sign-off takes 12 jobs, not the 8 of run signoff_top_7 (76 min)
-$(S)/signoff-top: $(S)/top-eco $(S)/views
+# It waits for the tile's sign-off, since the top's levels check needs that run's
+# verdict on the same GDS, and its power counts each tile with that run's power. In
+# record rebuild_3 the two ran side by side: the top's sign-off failed levels ("no run
+# of its own has judged this GDS") and read 50.8 mW for the array, the tiles left out.
+# The project checks beside it take one job each, so sign-off takes 12 jobs, not the
+# 8 of run signoff_top_7 (76 min).
+$(S)/signoff-top: $(S)/top-eco $(S)/views $(S)/signoff-tile
 	$(call signoff_step,signoff-top,signoff run signoff/cgra_top.toml -D variant=eco -j 12)
 
 $(S)/project-checks: $(S)/top-eco $(S)/tile-eco $(S)/views
