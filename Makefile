@@ -250,8 +250,8 @@ ECO_PARASITICS := build/signoff_base/cgra_top
 
 # Sign-off's extraction loads the tile's Liberty. It reads the committed views, as the
 # top's flow and its ECO stage do (views-check compares the rebuilt ones with them),
-# since the rebuilt views may still be running: in record rebuild_3 the top's chain
-# ended before the tile's ECO stage, and the step failed on the missing SS Liberty.
+# since the rebuilt views may still be running: in record release_1_0 the step began
+# beside the views, not after them, and failed on the missing SS Liberty.
 $(S)/top-parasitics: $(S)/top-gds
 	$(call signoff_step,top-parasitics,signoff run signoff/cgra_top.toml --only parasitics -D views=views -j 4 --out $(ECO_PARASITICS))
 
@@ -260,7 +260,7 @@ $(S)/top-eco: $(S)/top-parasitics
 
 # It waits for the tile's sign-off, since the top's levels check needs that run's
 # verdict on the same GDS, and its power counts each tile with that run's power. In
-# record rebuild_3 the two ran side by side: the top's sign-off failed levels ("no run
+# record release_1_0 the two ran side by side: the top's sign-off failed levels ("no run
 # of its own has judged this GDS") and read 50.8 mW for the array, the tiles left out.
 # The project checks beside it take one job each, so sign-off takes 12 jobs, not the
 # 8 of run signoff_top_7 (76 min).
@@ -304,10 +304,13 @@ TILE_REPORTS := build/flow_tile/reports/asap7/cgra_tile/eco
 tile-picture:
 	convert $(TILE_REPORTS)/final_routing.webp.png -resize 640x -colors 64 PNG8:doc/images/cgra_tile_route.png
 
-TOP_REPORTS := build/flow_top/reports/asap7/cgra_top/eco
+# An ECO stage of threshold swaps alone draws no routing image, and keeps the flow's
+# wires, so the flow's own image stands in for it.
+TOP_REPORTS := build/flow_top/reports/asap7/cgra_top
+TOP_PICTURE = $(firstword $(wildcard $(TOP_REPORTS)/eco/final_routing.webp.png) $(TOP_REPORTS)/base/final_routing.webp.png)
 
 top-route-picture:
-	convert $(TOP_REPORTS)/final_routing.webp.png -resize 900x -colors 64 PNG8:doc/images/cgra_top_route.png
+	convert $(TOP_PICTURE) -resize 900x -colors 64 PNG8:doc/images/cgra_top_route.png
 
 # Hand-off views from the last sign-off runs
 # HANDOFF_BUILD may name another build folder, which is only read.

@@ -96,9 +96,9 @@ check that covers it passed.
        flops.
      - sign-off slack in ``func`` and ``shift`` at both levels, and the shift
        through every chain of the array (``make scan-sim-top``)
-     - closed: on the fifth pass after its ECO stage setup and hold are met at SS,
-       TT and FF in both modes (run signoff_top_7: setup +10.6 ps at SS in func,
-       +5.58 ns in shift; hold +8.4 ps at FF). The tile's slack passes in
+     - closed: on the released seventh pass setup and hold are met at SS, TT and FF
+       in both modes (run signoff_top_8: setup +22.7 ps at SS in func, +5.59 ns in
+       shift; hold +2.4 ps at FF; earlier in run signoff_top_7). The tile's slack passes in
        both modes (run signoff_tile_5). The shift through all four chains passes on
        the routed databases of both levels (runs top_route_4 and top_route_5). The ``reg_clk`` flops are not
        scan flops, so no chain leaves ``clk`` and the array has no lockup latch.
@@ -110,10 +110,10 @@ check that covers it passed.
      - The band moves to the middle third, with M5 straps over the whole height and
        M6 straps in the outer thirds.
      - tile sign-off ir (1%), top sign-off ir (2%)
-     - closed: the top's ir passes at 1.88% on VDD and 1.79% on VSS fed at the bumps,
-       with each tile's current at its pins, in run signoff_top_7, which gives SIGNOFF
+     - closed: the top's ir passes at 1.88% on VDD and 1.78% on VSS fed at the bumps,
+       with each tile's current at its pins, in run signoff_top_8, which gives SIGNOFF
        PASS (first in run ir_bumps_1, power and ir only). The tile's drop is 0.50% and
-       0.52% (run signoff_tile_7), so the two levels together reach 2.40% of the 3%.
+       0.52% (run signoff_tile_9), so the two levels together reach 2.39% of the 3%.
    * - R9
      - A depth-16 kernel with the spine context also in the image. The 32 x 16 unit
        words fill all 256 rows, so the spine context does not fit.
@@ -144,15 +144,14 @@ check that covers it passed.
        channel, about 140 ps to the farthest tile pin.
      - the tile's clock script (``make -C flow tile-clock``) and the array's clock in
        ``make flat-timing``
-     - open: the routed array reaches every flop within 595 ps (395.3 to 515.9 ps at
-       SS), but its skew is 120.6 ps against 100 ps (run top_route_5; 144.8 ps in
-       top_route_4). With the trunk routed alone ahead of the signal nets and a clock
-       buffer for each SRAM, the sixth pass gives 397.8 to 492.2 ps, skew 94.3 ps at
-       SS and 78.5 ps at FF, on sign-off's extraction before its ECO stage (run
-       flat_timing_4); no signed-off top has been measured with them. The tile pins
-       sit at 194.6 to 197.0 ps on placement parasitics (run top_cts_6), inside the
-       245 ps of the case. The tile's tree is within 350 ps and 80 ps (235.4 to
-       295.1 ps, skew 59.8 ps, run signoff_tile_4).
+     - closed: on the released seventh pass the array reaches every flop within
+       595 ps with skew under 100 ps: 395.1 to 493.9 ps, skew 98.9 ps at SS and
+       243.3 to 321.4 ps, skew 78.1 ps at FF, on sign-off's extraction of the
+       signed-off top (run flat_timing_5, record release_1_0, run signoff_top_8 SIGNOFF
+       PASS). The trunk is routed alone ahead of the signal nets and each SRAM has a
+       clock buffer of its own. The fifth pass had 120.6 ps (run top_route_5) and the
+       fourth 144.8 ps. The tile's tree is within 350 ps and 80 ps (237.7 to 295.2 ps,
+       skew 57.5 ps at SS, release_1_0's project checks).
    * - R12
      - A power density of 4 W/mm2 with feed points every 40 um gives a top drop of
        about 4.3% against 2%. The realistic estimate is about 1.4 W/mm2.
@@ -160,9 +159,9 @@ check that covers it passed.
      - Power is estimated at about 100 mW, the feed pitch is derived from it, and the
        pitch is corrected from the first measured run.
      - top sign-off power and ir figures in the run record
-     - closed: power is 100.07 mW with every tile at the busiest tile's 6.158 mW, and
-       the drop fed at the 50 um bump lattice is 1.88% against 2% (run signoff_top_7,
-       SIGNOFF PASS). The array draws about 75 mW with each tile at its own activity
+     - closed: power is 100.14 mW with every tile at the busiest tile's 6.170 mW, and
+       the drop fed at the 50 um bump lattice is 1.88% against 2% (run signoff_top_8,
+       SIGNOFF PASS; 100.07 mW and 1.88% in run signoff_top_7). The array draws about 75 mW with each tile at its own activity
        (estimate, run power_workload_1).
    * - S1
      - A kernel started before the previous kernel's output drained. Both buffers are
@@ -214,9 +213,9 @@ check that covers it passed.
        earliest clock-to-output against clock slew and load without them (the top
        derates those once), and the clock pin's insertion delay.
      - flat-timing comparison (``make flat-timing``)
-     - closed: with the views of the port-buffered tile (run signoff_tile_7), none
-       of the 7,808 checks differs by more than 10 ps at SS (worst 9.86 ps) or FF
-       (worst 5.45 ps) on the signed-off top's netlist and extraction (run
-       flat_timing_3). The earlier views missed on the ``scan_out[0]`` and
+     - closed: with the views of the port-buffered tile (runs signoff_tile_7 and
+       signoff_tile_9), none of the 7,808 checks differs by more than 10 ps at SS
+       (worst 9.70 ps) or FF (worst 5.26 ps) on the released top's netlist and
+       extraction (run flat_timing_5; 9.86 and 5.45 ps in run flat_timing_3). The earlier views missed on the ``scan_out[0]`` and
        ``scan_out[2]`` hops (60 at SS, 30 at FF, worst -31.6 ps, runs top_route_4 and
        top_route_5), whose pins hung on the chain's last wire inside the tile.

@@ -2,20 +2,17 @@ Integration notes
 =================
 
 ``cgra_top`` is one gaspeite-cgra array. It is a hardened block of 562.032 x 190.080 um
-on ASAP7 (run signoff_top_4) that serves one 100 MHz carrier. It holds eight hardened
-tiles (``cgra_tile``, 117.504 x 58.320 um, run signoff_tile_5) in two rows facing a
+on ASAP7 (run signoff_top_8) that serves one 100 MHz carrier. It holds eight hardened
+tiles (``cgra_tile``, 117.504 x 58.320 um, run signoff_tile_9) in two rows facing a
 central spine, and seven 256 x 64 SRAMs. The SoC places four copies, one per carrier,
 and each copy is independent. Its ports, registers and behaviour are given in the
 interface specification, and its floorplan, clocking and budgets in the specification.
 
-Both levels pass sign-off. The tile with a port buffer at each ``scan_out`` pin
-passes as run signoff_tile_7 (record tile_eco_3), and its views are the committed
-ones. The top's fifth pass after its ECO stage passes as run signoff_top_7 (record
-top_eco_4), with setup +10.6 ps at SS, hold +8.4 ps at FF, routing, drc and LVS
-clean; it was built on the earlier tile's views and holds that tile (run
-signoff_tile_5). The open items
-are listed at the end
-of this note. Every figure below names the run that made it. Runs are rows of the run
+Both levels pass sign-off in release 1.0, from one ``make signoff`` on a clean
+checkout (record release_1_0). The tile passes as run signoff_tile_9, and its views
+are the committed ones. The top's seventh pass passes as run signoff_top_8, holding
+that tile, with setup +22.7 ps at SS, hold +2.4 ps at FF, and routing, drc and LVS
+clean. The open items are listed at the end of this note. Every figure below names the run that made it. Runs are rows of the run
 table in ``runs/``, with a record of each.
 
 Instantiation
@@ -225,7 +222,7 @@ The block builds its own tree from each pin, and its clocks are propagated from 
 pins. Every port budget counts from the mean clock arrival at the registers on that
 port's paths. The SoC's tree must therefore clock the registers on its side of each
 port at that mean arrival, which means matching the block's insertion delay. The
-figures for the fifth pass are:
+figures for the seventh pass, the released one, are:
 
 .. list-table::
    :header-rows: 1
@@ -235,29 +232,29 @@ figures for the fifth pass are:
      - Limit
      - Run
    * - registers on port paths, spread about their mean (SS)
-     - 21.6 ps
+     - 17.4 ps
      - 50.9 ps (5% of the period)
-     - signoff_top_7
+     - signoff_top_8
    * - clock slew at the registers' clock pins (TT)
-     - 39.6 ps
+     - 28.8 ps
      - 60 ps
-     - signoff_top_7
+     - signoff_top_8
    * - array latency from ``clk``, every flop (SS)
-     - 395.3 to 515.9 ps, skew 120.6 ps
+     - 395.1 to 493.9 ps, skew 98.9 ps
      - 595 ps, skew 100 ps
-     - top_route_5
+     - flat_timing_5
    * - array latency from ``clk``, every flop (FF)
-     - 246.2 to 336.3 ps, skew 90.1 ps
+     - 243.3 to 321.4 ps, skew 78.1 ps
      - 595 ps, skew 100 ps
-     - top_route_5
+     - flat_timing_5
    * - top's own sinks from ``clk`` (SS)
-     - 418.8 to 515.9 ps
+     - 409.3 to 493.9 ps
      -
-     - top_route_5
+     - flat_timing_5
 
-Sign-off read the mean arrival at the port registers of the fifth pass after its
-ECO stage as 443.4 ps for ``clk`` and 79.8 ps for ``reg_clk`` at SS, and 277.0 ps and
-46.7 ps at FF (run signoff_top_7). Run
+Sign-off read the mean arrival at the port registers of the seventh pass as 441.7 ps
+for ``clk`` and 77.1 ps for ``reg_clk`` at SS, and 276.2 ps and 45.3 ps at FF (run
+signoff_top_8). Run
 handoff_1 read it on the third pass's views (early and late, with the 5% OCV) as
 551.7 to 639.5 ps for ``clk`` and 71.9 to 86.5 ps for ``reg_clk`` at SS, and 346.3
 to 398.3 ps and 41.8 to 49.2 ps at FF. The later passes' trees are faster, so these
@@ -406,9 +403,9 @@ the clock's mean arrival at the block's port registers, and an output may change
 that arrival on. In func ``scan_en`` and ``test_mode`` are held at 0 and sign-off
 times them as constants.
 
-Hold from ``in_data`` to the input writer is met inside the block on the fifth pass
-after its ECO stage (run signoff_top_7), where the block's worst hold slack is
-+25.4 ps at SS and +8.4 ps at FF. It missed by up to 11.5 ps on the fourth pass (run signoff_top_4).
+Hold from ``in_data`` to the input writer is met inside the block on the seventh
+pass (run signoff_top_8), where the block's worst hold slack is +23.6 ps at SS and
++2.4 ps at FF. It missed by up to 11.5 ps on the fourth pass (run signoff_top_4).
 
 The tile's ports are internal to the block. They are listed for a timer that reads
 the tile models (``constraints/cgra_tile.sdc``). Every tile port is registered inside
@@ -457,27 +454,28 @@ plus the specification's 3 mW.
      - Limit
      - Run
    * - tile power, ``u_tile2``
-     - 6.158 mW
+     - 6.170 mW
      -
-     - signoff_tile_5
-   * - array power as sign-off analyses it, every tile at 6.158 mW (an upper bound)
-     - 100.04 mW
+     - signoff_tile_9
+   * - array power as sign-off analyses it, every tile at 6.170 mW (an upper bound)
+     - 100.14 mW
      -
-     - signoff_top_4
+     - signoff_top_8
    * - array power with each tile at its own activity (estimate)
      - about 75 mW
      -
      - power_workload_1
    * - tile drop, ``VDD`` / ``VSS``
-     - 0.49% / 0.52%
+     - 0.50% / 0.52%
      - 1%
-     - signoff_tile_5
+     - signoff_tile_9
    * - top drop fed at the bumps, ``VDD`` / ``VSS``
-     - 1.88% / 1.79%
+     - 1.88% / 1.78%
      - 2%
-     - ir_bumps_1
+     - signoff_top_8
 
-The two levels add to at most 2.37% on ``VDD`` and 2.31% on ``VSS`` against 3%. The
+The two levels add to at most 2.39% against 3% (``make ir-total`` in the release
+run). The
 estimate of about 75 mW measured two tiles on their netlists (``u_tile2`` and
 ``u_tile5``), interpolated the other six over the RTL's toggle rates and took the top's
 own cells from the third pass. The plan's figure is 100 mW. Activity comes from
@@ -510,11 +508,10 @@ all three corners to the 0.1 ps (run handoff_1). In shift the two differ. The
 handed-off SDC holds ``scan_en`` at 1, which in OpenSTA turns off the D-pin checks of
 every scan flop, while sign-off's shift hold equals its func hold at each corner.
 
-The committed models, of the port-buffered tile (run signoff_tile_7), agree with flat
-timing within the specification's 10 ps at every tile-boundary endpoint. ``make
-flat-timing`` compares the two on sign-off's netlist and extraction (run
-flat_timing_3, the signed-off top with this tile's netlist and extraction in each
-tile's place):
+The committed models, of the port-buffered tile (runs signoff_tile_7 and
+signoff_tile_9), agree with flat timing within the specification's 10 ps at every
+tile-boundary endpoint. ``make flat-timing`` compares the two on sign-off's netlist
+and extraction (run flat_timing_5, the released top and tile):
 
 .. list-table::
    :header-rows: 1
@@ -525,12 +522,12 @@ tile's place):
      - Run
    * - SS
      - 0 of 7,808
-     - +9.86 ps, ``u_tile2/west_in[0]`` hold
-     - flat_timing_3
+     - +9.70 ps, ``u_tile4/east_out[0]`` hold
+     - flat_timing_5
    * - FF
      - 0 of 7,808
-     - +5.45 ps, ``u_tile2/west_in[0]`` hold
-     - flat_timing_3
+     - +5.26 ps, ``u_tile2/west_in[0]`` hold
+     - flat_timing_5
 
 The earlier tile's models missed on every hop from ``scan_out[0]`` or
 ``scan_out[2]`` (60 of 7,808 checks at SS, worst -31.6 ps, run flat_timing_3): those
@@ -593,13 +590,12 @@ Open items
 
 The rows of ``signoff/pending`` give each figure with its cause.
 
-* ``make signoff`` has not reproduced the signed-off top from a clean checkout; the
-  final steps after its ECO route were run by hand (record top_eco_4).
-* The array's clock skew is 118.1 ps at SS against 100 ps with the port-buffered
-  tile (run flat_timing_3).
-* The signed-off top holds the earlier tile. A top built on the committed views of
-  the port-buffered tile, with which the models agree with flat timing within 10 ps
-  at every check (run flat_timing_3), has not been run.
+* The release run stopped twice on the ordering of ``make signoff``'s own steps, and
+  the steps after each fault ran again once the Makefile was mended (record
+  release_1_0). An uninterrupted run at one commit has not been made.
+* Margins are thin in three places on the released top: hold at FF +2.4 ps (run
+  signoff_top_8), the array's skew at SS 98.9 ps against 100 ps (run flat_timing_5)
+  and the worst slew at SS 194.7 ps against 200 ps (run signoff_top_8).
 * The array's power as sign-off analyses it is an upper bound, and the figure with
   each tile at its own activity is an estimate (see Power).
 * The 81 flops on ``reg_clk`` and the four reset-synchronizer flops are not on any scan

@@ -72,3 +72,8 @@ signoff_tile_8,cgra_tile,dfc5c9c,signoff,5.13,0.0,5.63,,0,6853,"SIGNOFF PASS on 
 flat_timing_4,both,dfc5c9c,flat,,,,,,,"flat timing of the sixth pass before its ECO stage on sign-off's extraction (record rebuild_2): array 397.8 to 492.2 ps, skew 94.3 ps at SS, 245.7 to 324.2 ps, skew 78.5 ps at FF; 0 of 7808 checks over 10 ps at SS (worst +9.70) and FF (worst +5.26)"
 ci_time_5,both,4eaf320,ci,,,,,,,"make test through .ci/run on a clean clone with an empty HOME: pass in 13 min 15 s at nice 10 beside the seventh pass's global route and a detailed-route trial (a first try with an emptied environment stopped at the four-state check, FLOW_HOME unset)"
 top_grt_5,cgra_top,50266fb,grt,10.05,0.0,15.0,0,,,"seventh pass to global route (record top_grt_5): no clock-gate enable or clock pin over 200 ps (sixth pass: 526.6, 255.2, 245.4 ps), two repeater inputs at 204.8 ps, 351 hold buffers; derates of 0.50 on M2 and 0.35 on M3 on the sixth pass: no overflow, about 40% fewer violations through 80% of the detailed router's first iteration, setup before repair 24 ps worse; not adopted"
+top_route_7,cgra_top,1249ae8,final,22.71,0.0,,0,0,106831,"seventh pass routed in the release run (record release_1_0): global route 29 min (the same figures as top_grt_5), detailed route 1 h 59 min (21127, 4787, 3715, 125, 0 violations); final report +22.71 ps, TNS 0, no slew, capacitance or hold violation; its ECO stage found nothing to repair"
+signoff_tile_9,cgra_tile,1249ae8,signoff,5.13,0.0,5.63,,0,6853,"SIGNOFF PASS in the release run (record release_1_0), 28 checks with the lock: the figures of runs signoff_tile_7 and signoff_tile_8 (hold +14.6 ps at SS, ir 0.516%, 6.170 mW)"
+signoff_top_8,cgra_top,52d5280,signoff,22.7,0.0,2.4,,0,106831,"SIGNOFF PASS in the release run (record release_1_0), 30 checks with the lock, on the seventh pass after its ECO stage (no change): hold +23.6 ps SS, +2.4 ps FF; shift setup +5.59 ns; worst slew 194.7 ps; routing, drc and LVS clean; ir 1.88% VDD, 1.78% VSS; power 100.14 mW; levels and record passed. A first run beside the tile's sign-off failed levels and record (power 50.78 mW without the tiles)"
+flat_timing_5,both,52d5280,flat,,,,,,,"flat timing of the signed-off seventh pass on sign-off's extraction (record release_1_0): array 395.1 to 493.9 ps, skew 98.9 ps at SS, 243.3 to 321.4 ps, skew 78.1 ps at FF; 0 of 7808 checks over 10 ps at SS (worst +9.70) and FF (worst +5.26)"
+release_1_0,both,52d5280,rebuild,22.7,0.0,2.4,0,0,,"make signoff from a clean checkout of 1249ae8 in 5 h 15 min, both levels SIGNOFF PASS (signoff_tile_9, signoff_top_8), every project step passed; stopped twice on the Makefile's step ordering (top-parasitics before the views, 4aaf236; the top's sign-off beside the tile's, 52d5280), each time resumed with the finished steps kept"

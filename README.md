@@ -10,68 +10,51 @@ a central file or two output buffers. At II = 8 and 983.04 MHz the array complet
 
 ![cgra_top after routing](doc/images/cgra_top_route.png)
 
-*The routed top of the fifth pass after its ECO stage (records top_route_5 and
-top_eco_4), 562.0 x 190.1 um. The eight tiles sit in two rows facing the spine, with
-the SRAMs at the ends and the top's own logic in the spine's west half.
-`make top-route-picture` draws it from the ECO stage's routing image, and
-`make tile-picture` draws the tile.*
+*The routed top of the seventh pass (record release_1_0), 562.0 x 190.1 um. The eight
+tiles sit in two rows facing the spine, with the SRAMs at the ends and the top's own
+logic in the spine's west half. Its ECO stage changed no cell, so `make
+top-route-picture` draws it from the flow's routing image; `make tile-picture` draws
+the tile.*
 
-Both levels pass sign-off (`SIGNOFF PASS`). The tile with a port buffer at each
-`scan_out` pin, after an ECO stage of threshold swaps, passes as run signoff_tile_7
-(record tile_eco_3), and again from a clean checkout with the same figures as run
-signoff_tile_8 (record rebuild_2), whose views equal the committed ones: with them the
-tile models agree with flat timing within 10 ps at all 7,808 tile-boundary checks at
-SS and FF (runs flat_timing_3 and flat_timing_4). The top's fifth pass passed after
-its ECO stage (record top_eco_4, run signoff_top_7): setup +10.6 ps at SS and hold
-+8.4 ps at FF, no slew over 200 ps, routing and drc clean, LVS clean, drop 1.88% fed
-at the bumps, 100.07 mW at the workload, and its figures recorded. That top was built
-on the earlier tile's views and holds the earlier tile. The top's sixth pass (trunk
-routed first, a clock buffer for each SRAM) routed clean in the clean rebuild and
-meets the array's clock budget before its ECO stage: skew 94.3 ps at SS and 78.5 ps
-at FF against 100 ps (run flat_timing_4). Not yet closed: `make signoff` to its end
-from a clean checkout, which stopped at the top's ECO stage (the top's chain alone
-takes about 4 h and its whole-die ECO route 1 h 40 min more); the sixth pass's five
-slew misses, mended in the flow and absent at global route in the seventh pass (record
-top_grt_5), which has not been routed; and a signed-off top within the array's skew.
-Figures in this file come from the commits that each record names, up to commit
-50266fb.
+Release 1.0 (tag v1.0). Both levels pass sign-off (`SIGNOFF PASS`) in one `make signoff` from a
+clean checkout (record release_1_0): the tile as run signoff_tile_9 and the top's
+seventh pass as run signoff_top_8, whose tiles are that same signed-off tile. The top
+meets setup at SS by +22.7 ps and hold at FF by +2.4 ps, with no slew over 200 ps,
+routing, drc and LVS clean, a static drop of 1.88% on VDD and 1.78% on VSS fed at the bumps (2.39% with the tile's), and 100.14 mW at the workload. The array's clock
+is within its budget: 395.1 to 493.9 ps with skew 98.9 ps at SS and 243.3 to 321.4 ps
+with skew 78.1 ps at FF, against 595 ps and 100 ps (run flat_timing_5), and the tile
+models agree with flat timing within 10 ps at all 7,808 tile-boundary checks. The run
+met two faults in the ordering of `make signoff` itself, mended before the steps after
+them ran again (record release_1_0); an uninterrupted run at one commit has not been
+made. Figures in this file come from that run, at commits 1249ae8 to 52d5280, whose
+flow and design files are equal, unless a row names another run.
 
 ## Targets and results
 
 Each figure comes from the run in the last column, a row of `runs/runs.csv` with its
-record in `runs/`. The tile's figures come from its third pass, built from commit
-a2a9796 (record tile_route_3), after its ECO stage at commit 3adba9d (record
-tile_eco_3), which sign-off judged in full (run signoff_tile_7). The earlier tile, which
-the signed-off top holds, was built on commits up to 5889593 (runs tile_route_2 and
-signoff_tile_4), judged again at commit 8c3924c (run signoff_tile_5), and rebuilt
-identically from commit 135b598 (record rebuild_1). The port-buffered tile was rebuilt
-from commit dfc5c9c with the same figures (record rebuild_2, run signoff_tile_8). The top's figures come from its fifth pass, built from commit 135b598 (record
-top_route_5), after its ECO stage with the route of commit 36dcc3d (record
-top_eco_4), which sign-off judged in full (run signoff_top_7). The array's clock and
-the flat-timing figures of the committed views come from the fifth pass before its
-ECO stage, and with the signed-off port-buffered tile in the tiles' place from run
-flat_timing_3. The sixth pass's array clock comes from the clean rebuild at commit
-dfc5c9c before its ECO stage (run flat_timing_4).
+record in `runs/`. Runs signoff_tile_9, signoff_top_8 and flat_timing_5 are steps of
+the release run (record release_1_0). Where a row names an older run, the figure is
+one that the release run does not make.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, tile | 983.04 MHz (1017.25 ps) at SS, 5% OCV | func setup +5.13 ps at SS and hold +5.63 ps at FF, shift setup +3.72 ns and hold as func (the same from the clean rebuild; earlier tile: +5.4 ps and +8.6 ps) | signoff_tile_7, signoff_tile_8, signoff_tile_5 |
-| core clock, top | as the tile | func setup met, +10.6 ps at SS, +147.5 ps at TT and +208.7 ps at FF (-18.0 ps at SS before the ECO stage). Hold met, +25.4 ps at SS, +15.4 ps at TT and +8.4 ps at FF. Shift setup +5.58 ns, hold the same | signoff_top_7 |
-| throughput | at most 8 cycles an iteration, 122.88 Msps | 8.000 cycles, 122.88 Msps (workload run) | signoff_top_4 |
-| tile size | about 25,000 cells (ceiling 50,000) | 23,996 at synthesis with scan | signoff_tile_5 |
-| top size | about 30,000 cells (ceiling 32,000) | 29,898 at synthesis, the tiles and SRAMs included | signoff_top_4 |
-| tile outline | 2:1 at 56% starting utilization, at most 6,853 um2 | 117.504 x 58.320 um (6,853 um2), with 4,329 um2 of cells | signoff_tile_7 |
-| top outline | two rows facing the spine, channels at most 10 um, at most 106,832 um2 | 562.032 x 190.080 um (106,831 um2), 6.48 um channels, 69.12 um spine | signoff_top_4 |
-| SLVT share | at most 28% at each level | tile 7.25% (7.77% before its threshold swaps), top 1.73% (own count, `make tile-vt`, `make top-vt`) | tile_eco_3, top_route_5 |
-| tile clock | pin to flop 350 ps, skew 80 ps | 235.4 to 295.1 ps at SS, skew 59.8 ps on the earlier tile (own script on the routed tile). Port-buffered tile: sign-off's clock skew 50.5 ps, port registers' mean arrival 261.8 ps at SS | signoff_tile_4, rebuild_1, signoff_tile_7 |
-| array clock | port to flop 595 ps, skew 100 ps | met on the sixth pass before its ECO stage, not yet on a signed-off top. Flat timing of the sixth pass on sign-off's extraction gives 397.8 to 492.2 ps with skew 94.3 ps at SS and 245.7 to 324.2 ps with skew 78.5 ps at FF. The signed-off fifth pass gives 398.4 to 516.5 ps with skew 118.1 ps at SS (88.9 ps at FF). In both the latest sink is the clock pin of gen_feed[2]'s SRAM. On the fifth pass sign-off's port skew is 21.6 ps (limit 50.9) and clock slew 39.6 ps (limit 60) | flat_timing_4, flat_timing_3, signoff_top_7 |
-| slew | 200 ps | met at both levels. Top worst 171.9 ps at SS (`in_ready`), 162.3 ps at TT and 166.5 ps at FF, after the ECO stage buffered long spine nets with BUFx6f (9 pins over, up to 258.7 ps, with its earlier BUFx2 buffers) | signoff_top_7, signoff_top_6 |
-| static IR drop | 1% tile, 2% top, 3% together | tile 0.50% VDD and 0.52% VSS. Top fed at its bumps 1.88% VDD and 1.79% VSS with each tile's current at its pins. Together 2.40% | signoff_top_7, ir_bumps_1, signoff_tile_7 |
-| power at the workload | about 100 mW (estimate in the plan) | 100.07 mW analysed with every tile at the busiest tile's 6.158 mW (an upper bound), about 75 mW with each tile at its own activity (estimate) | signoff_top_7, power_workload_1 |
-| coverage | 90% of lines and branches | pass at both levels | signoff_top_4, signoff_tile_5 |
-| mutants | 26 of 30, 14 of 20 in control | pass at both levels | signoff_top_4, signoff_tile_5 |
-| tile models against flat timing | within 10 ps at every tile-boundary endpoint | met with the committed views of the signed-off port-buffered tile: 0 of 7,808 checks over 10 ps at SS (worst 9.86 ps) and at FF (worst 5.45 ps). The earlier views missed on the `scan_out[0]` and `scan_out[2]` hops: 60 over at SS and 30 at FF (worst -31.6 ps) | flat_timing_3 |
-| sign-off | SIGNOFF PASS at both levels | tile **SIGNOFF PASS** (`--record`) on the port-buffered tile, and before on the earlier tile and its clean rebuild. Top **SIGNOFF PASS** (`--record`) on the ECO database, 29 checks: routing and drc clean, LVS clean; it holds the earlier tile | signoff_tile_7, signoff_tile_5, signoff_tile_6, signoff_top_7 |
+| core clock, tile | 983.04 MHz (1017.25 ps) at SS, 5% OCV | func setup +5.13 ps at SS, +203.7 ps at TT and +247.7 ps at FF. Hold +14.6 ps at SS, +11.1 ps at TT and +5.63 ps at FF. Shift setup +3.72 ns, hold as func | signoff_tile_9 |
+| core clock, top | as the tile | func setup +22.7 ps at SS, +169.0 ps at TT and +229.3 ps at FF. Hold +23.6 ps at SS, +12.4 ps at TT and +2.4 ps at FF. Shift setup +5.59 ns, hold as func. The ECO stage found nothing to repair on sign-off's extraction | signoff_top_8 |
+| throughput | at most 8 cycles an iteration, 122.88 Msps | 8.000 cycles, 122.88 Msps (workload run) | signoff_top_8 |
+| tile size | about 25,000 cells (ceiling 50,000) | 23,996 at synthesis with scan | signoff_tile_9 |
+| top size | about 30,000 cells (ceiling 32,000) | 29,898 at synthesis, the tiles and SRAMs included | signoff_top_8 |
+| tile outline | 2:1 at 56% starting utilization, at most 6,853 um2 | 117.504 x 58.320 um (6,853 um2), with 4,329 um2 of cells | signoff_tile_9 |
+| top outline | two rows facing the spine, channels at most 10 um, at most 106,832 um2 | 562.032 x 190.080 um (106,831 um2), 6.48 um channels, 69.14 um spine, 6,800 um2 of cells | signoff_top_8, release_1_0 |
+| SLVT share | at most 28% at each level | tile 7.25%, top 1.87% (own count, `make tile-vt`, `make top-vt`) | release_1_0 |
+| tile clock | pin to flop 350 ps, skew 80 ps | 237.7 to 295.2 ps at SS, skew 57.5 ps (own script on the routed tile); sign-off's clock skew 50.5 ps | release_1_0, signoff_tile_9 |
+| array clock | port to flop 595 ps, skew 100 ps | 395.1 to 493.9 ps, skew 98.9 ps at SS; 243.3 to 321.4 ps, skew 78.1 ps at FF (flat timing on sign-off's extraction). Sign-off's port skew 17.4 ps at SS (limit 50.9) and clock slew 28.8 ps at TT (limit 60) | flat_timing_5, signoff_top_8 |
+| slew | 200 ps | met at both levels. Top worst 194.7 ps at SS (`u_sequencer.context_a[40]`), 182.3 ps at TT, 178.0 ps at FF | signoff_top_8 |
+| static IR drop | 1% tile, 2% top, 3% together | tile 0.50% VDD and 0.52% VSS. Top fed at its bumps 1.88% VDD and 1.78% VSS, with each tile's current at its pins. Together 2.39% (`make ir-total`) | signoff_top_8, signoff_tile_9 |
+| power at the workload | about 100 mW (estimate in the plan) | 100.14 mW analysed with every tile at the busiest tile's 6.170 mW (an upper bound), about 75 mW with each tile at its own activity (estimate on an earlier pass) | signoff_top_8, power_workload_1 |
+| coverage | 90% of lines and branches | tile 100% and 100%, top 100% and 99.5% | signoff_tile_9, signoff_top_8 |
+| mutants | 26 of 30, 14 of 20 in control | tile 90% and 90%, top 96.7% and 95% | signoff_tile_9, signoff_top_8 |
+| tile models against flat timing | within 10 ps at every tile-boundary endpoint | 0 of 7,808 checks over 10 ps at SS (worst +9.70 ps) and at FF (worst +5.26 ps) | flat_timing_5 |
+| sign-off | SIGNOFF PASS at both levels | tile **SIGNOFF PASS**, 28 checks. Top **SIGNOFF PASS**, 30 checks, on the top after its ECO stage: routing and drc clean, LVS clean, levels (the tile's own run) and record (within 2% of `runs/signoff.csv`) passed | signoff_tile_9, signoff_top_8 |
 
 ## Closed and open
 
@@ -82,85 +65,53 @@ Closed:
 - The RTL of both levels at full size (`CTX_DEPTH` = 20), frozen at commit c246204
   (run record rtl_freeze). The bench passes bit-exactly against the reference model,
   the throughput goal is met, and coverage and mutants pass at both levels in CI.
-- The tile from RTL to GDS, signed off (runs tile_route_2, signoff_tile_4 and
-  signoff_tile_5), and again with a port buffer at each `scan_out` pin after an ECO
-  stage of threshold swaps that keeps every wire (record tile_eco_3, run
-  signoff_tile_7). Its views are committed in `views/`: the abstract and the Liberty
-  at SS, TT and FF written from the routed tile's own timing tables (run
-  flat_timing_2), which agree with flat timing within 10 ps at every tile-boundary
-  check (run flat_timing_3).
-- The top's clock as the specification's Clocking section now sets it. A scripted
-  H-trunk of BUFx12f runs from the north-centre pin to the eight tile pins. The top's
-  registers and clock gates sit on taps of each column's region, and the tree builder
-  works only below them (record top_cts_6). On the routed fourth pass the array's
-  latency is within 595 ps, port skew and clock slew pass sign-off, and the third
-  pass's hold misses at FF on scan inputs are gone.
-- The context image's SRAM is clocked by `clk` again, so crossings, equiv, rtl (every
-  register paired), the gate-level runs, power and ir pass (run signoff_top_4). The
-  198 registers that the rtl check could not pair on the third pass were analysed
-  (record rtl_partners_1).
-- Clock gates beside their registers, and one repeater per tile column on each
-  broadcast to the tiles. With them and the new tree, setup at SS went from -32.4 ps
-  (clock-gate enables) to +0.44 ps, and the worst slew from 443.9 ps to 243.7 ps.
-- The whole array's scan shift (four chains of 10,635 to 10,644 flops) and the
-  four-state reset check pass on the routed databases of both levels (runs
-  top_route_4 and top_route_5).
-- Hold at the top. The flow now repairs `in_data` against sign-off's minimum delay,
-  and hold is met at SS, TT and FF on the fifth pass (run signoff_top_5e).
-- A rebuild from a clean checkout. The tile came out identical to its signed-off
-  database, its views equal the committed ones, and both levels route in under three
-  hours side by side (record rebuild_1). `make signoff` now runs the two levels as
-  parallel chains. From commit dfc5c9c its tile chain ended in SIGNOFF PASS with the
-  figures of run signoff_tile_7 and views equal to the committed ones (record
-  rebuild_2, run signoff_tile_8).
-- The top's ECO stage, like the tile's, tries threshold swaps first and applies them
-  to the routed database without a route when they are its only change; slew repair
-  runs only on a pin that misses its limit on sign-off's extraction, and hold repair
-  only within 1 ps of a miss, where its timing and sign-off's read 0.19 ps apart
-  (commit dfc5c9c, then at 2 ps: 9 min on run signoff_top_7's database, which needed
-  no change).
-- `make handoff` and `make handoff-retime` (run handoff_1), the thread counts of every
-  flow stage fixed per level, and CI through global placement of the tile (records
-  ci_time_1 and ci_time_2).
-- The top, signed off (run signoff_top_7). Its ECO stage repairs slew, setup and
-  hold on sign-off's extraction of the routed top and routes the result over the
-  whole die (`flow/common/eco_route_whole.tcl`, record top_eco_4): setup went from
-  -18.0 ps to +10.6 ps at SS and the worst slew from 208.5 ps to 171.9 ps, with
-  routing and drc clean. The bounded route of records top_eco_2 and top_eco_3, which
-  routed only the changed nets against the others held as fixed wires, was left: its
-  router judges no corner spacing against the held wires (28 faults on the top, 70 on
-  the tile), and the router's own rule check of the merged top did not fit in memory.
+- Both levels signed off from one `make signoff` on a clean checkout (record
+  release_1_0): the tile (run signoff_tile_9) with the figures of runs signoff_tile_7
+  and signoff_tile_8, and the top's seventh pass (run signoff_top_8) holding that
+  tile. The rebuilt tile views equal the committed ones, and the project checks pass
+  on the finished layouts (floorplans, Vt share, the tile's clock tree, the scan
+  shift through the whole array's four chains and the four-state reset check).
+- The array's clock within 595 ps and 100 ps at SS and FF on the signed-off top (run
+  flat_timing_5). The top's scripted H-trunk of BUFx12f is routed alone ahead of the
+  signal nets and held through the detailed route; each SRAM has a clock buffer of
+  its own beside its leaf's buffer, and setup repair keeps its buffers (records
+  top_cts_6, rebuild_2 and top_grt_5). The fifth pass had 118.1 ps at SS (run
+  flat_timing_3).
+- The tile's views: the abstract and the Liberty at SS, TT and FF, one corner a
+  session and without the clock pin's driving cell, agree with flat timing within
+  10 ps at every tile-boundary check (run flat_timing_5).
+- The ECO stages of both levels try threshold swaps first and apply them to the
+  routed database without a route when they are the only change; the top's repairs
+  slew only on a pin that misses its limit on sign-off's extraction, and hold only
+  within 1 ps of a miss, where its timing and sign-off's read 0.19 ps apart (record
+  top_eco_4). In the release run neither level needed more than swaps.
+- `make handoff` and `make handoff-retime` (run handoff_1, and the release run), the
+  thread counts of every flow stage fixed per level, and CI (record ci_time_5:
+  13 min 15 s).
 
 Open:
 
-- `make signoff` has not run to its end from a clean checkout. From commit dfc5c9c
-  (record rebuild_2) it rebuilt the tile to SIGNOFF PASS with views equal to the
-  committed ones, and routed the top's sixth pass clean in 3 h 47 min (its detailed
-  route 2 h 15 min). The top's ECO stage then had 5 slew misses and a hold slack of
-  1.87 ps to mend on sign-off's extraction, so it began a route over the whole die,
-  and the run was stopped there: that route (1 h 38 min in record top_eco_4) and the
-  top's sign-off (76 min) would not end within a session. The whole rebuild takes
-  about 5 h 35 min when the top's ECO stage is threshold swaps alone and about 7 h
-  when it routes.
-- The sixth pass's slew misses: the enable of gen_feed[3]'s head clock gate
-  (557.4 ps at SS), whose six repeaters setup repair removed at global route, and
-  column 3's clock leaves (up to 203.4 ps), whose parent net the SRAMs' own clock
-  buffers stretched to 263.6 um. Both are mended in the flow, and at global route
-  the seventh pass has neither (record top_grt_5), but it has not been routed; two
-  repeater inputs read 204.8 ps there.
-- The array's clock skew on a signed-off top: 118.1 ps at SS on the signed-off fifth
-  pass (run flat_timing_3), 94.3 ps on the sixth pass before its ECO stage (run
-  flat_timing_4), against 100 ps.
-- The signed-off top holds the earlier tile and was built on its views. The sixth
-  pass is built on the committed views of the port-buffered tile but is not signed
-  off.
+- An uninterrupted `make signoff` at one commit. The release run stopped twice on the
+  ordering of its own steps, and the steps after each fault ran again once the
+  Makefile was mended (record release_1_0). With the ordering mended, the rebuild
+  should take about 5 h on this machine when neither ECO stage routes.
+- Hold at FF on the top is +2.4 ps (run signoff_top_8), on the path from
+  `gen_feed[1].u_feeder.pending[1]` to a FIFO flop's scan input, a path of the top's
+  own cells. At the tiles' edges the models read up to 5.26 ps more hold slack than
+  flat timing at FF; the twelve largest differences lie on paths with 17 ps or more
+  of hold in flat timing (run flat_timing_5).
+- The array's skew at SS is 98.9 ps against 100 ps (run flat_timing_5): 1.1 ps of
+  margin. The latest sink is `u_sequencer.context_a[17]`, a top register.
+- The worst slew at SS is 194.7 ps against 200 ps (run signoff_top_8).
 - The tile's ECO routes over the whole tile stopped on a pin without access point
   (DRT-1231 on `spine_q[76]`'s SI) whenever the router had to reroute that net; the
   cause was not found. The stage meets setup with threshold swaps alone, which need
   no route (record tile_eco_3). An ECO that must size or buffer the tile would meet
   it again.
-- The top's drop fed at its bumps leaves 0.12 percentage points of its 2% share on
-  VDD. Sign-off's ir check passes with the bumps as its sources (run signoff_top_7).
+- The top's detailed route takes 2 h (release_1_0), most of the rebuild's top chain;
+  its first iteration leaves about 21,000 violations, most on M2 in the dense west
+  half of the spine (record rebuild_2). Derates on M2 and M3 cut them but cost setup
+  (record top_grt_5) and are not in the flow.
 - Sign-off's power figure counts every tile at the busiest tile's power. The array's
   power with each tile at its own activity (about 75 mW) is an estimate.
 - The 81 flops on `reg_clk` and the four reset-synchronizer flops are not on any scan
@@ -219,7 +170,7 @@ It runs the following, four jobs at a time:
 | `make views-update-lib` | renews the Liberty in `views/` alone and leaves the abstract as committed |
 | `make flat-timing` | compares flat timing of the array with the top's model-based timing, and gives the array's clock latency and skew |
 | `make scan-sim-top`, `make fourstate-netlist` | run the shift through the whole array's chains and the four-state check on the databases of a chosen stage |
-| `make -f flow/top/top.mk top-eco` | runs the top's ECO stage on its routed database: slew, setup and hold repair against the committed SDC and a sign-off run's extraction (`ECO_SPEF_FROM`), then a detailed route of the whole die from that hand-over (record top_eco_4). `top-eco-route` starts again from the hand-over |
+| `make -f flow/top/top.mk top-eco` | runs the top's ECO stage on its routed database: slew, setup and hold repair against the committed SDC and a sign-off run's extraction (`ECO_SPEF_FROM`). Threshold swaps alone go onto the routed database; any other change is routed over the whole die from that hand-over (record top_eco_4). `top-eco-route` starts again from the hand-over |
 | `make -C flow tile-eco` | runs the tile's ECO stage: setup repair by threshold swaps first, then sizing and buffering only if swaps leave setup short of its margin, and slew repair. Swaps alone are applied to the routed database outside any router, keeping every wire; any other change is routed over the whole tile (record tile_eco_3). `TILE_ECO_ROUTE=bounded` keeps the earlier bounded route with its rule check. `tile-eco-route` starts again from the hand-over |
 | `make self-tests` | shows the project's own checks failing on a planted fault |
 
