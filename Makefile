@@ -11,7 +11,7 @@ TILE_RESULTS := build/flow_tile/results/asap7/cgra_tile/base
 TILE_FINAL   := build/flow_tile/results/asap7/cgra_tile/eco
 TOP_RESULTS  := build/flow_top/results/asap7/cgra_top/base
 
-.PHONY: all test ci cases cases-check model-test bench bench-tile bench-top \
+.PHONY: all test ci cases cases-check model-test bench bench-tile bench-top bench-scan \
         tile-place tile-check top-synth top-place top-check early early-tile early-top \
         fourstate fourstate-rtl scan-sim self-tests ci-checks clean \
         views-update signoff project-checks handoff tile-picture top-route-picture
@@ -39,6 +39,11 @@ bench: bench-top bench-tile
 
 bench-top:
 	signoff run signoff/cgra_top.toml --only lock,design,bench,coverage,mutants -D views=views -j $(CORES) --out build/signoff_ci/cgra_top
+
+# The scan ECO's configuration, on its patched constraints
+bench-scan:
+	$(MAKE) -f eco/scan.mk scan-tree
+	signoff run signoff/cgra_top_scan.toml --only lock,design -D views=views -j $(CORES) --out build/signoff_ci/cgra_top-scan
 
 bench-tile:
 	signoff run signoff/cgra_tile.toml --only lock,design,bench,coverage,mutants -j $(CORES) --out build/signoff_ci/cgra_tile
@@ -219,7 +224,8 @@ signoff:
 		printf '%-16s %6d s\n' $$n $$(( $$(cat $(S)/$$n) - $$(cat $$f) )); done
 	@if [ -s $(SIGNOFF_LOG) ]; then echo "failed steps:"; cat $(SIGNOFF_LOG); exit 1; fi
 
-signoff-steps: $(S)/handoff-retime $(S)/views-check $(S)/project-checks $(S)/flat-timing $(S)/ir-total
+signoff-steps: $(S)/handoff-retime $(S)/views-check $(S)/project-checks $(S)/flat-timing $(S)/ir-total \
+               $(S)/scan-checks $(S)/flat-timing-scan $(S)/ir-total-scan
 
 $(S)/tile-final:
 	$(call signoff_step,tile-final,$(TILE_NICE) $(MAKE) -C flow tile-final)
@@ -277,16 +283,42 @@ $(S)/flat-timing: $(S)/signoff-top
 $(S)/ir-total: $(S)/signoff-top $(S)/signoff-tile
 	$(call signoff_step,ir-total,$(MAKE) ir-total)
 
-$(S)/handoff: $(S)/signoff-top $(S)/signoff-tile
+# Scan ECO on the released top (eco/scan.mk). Its route runs beside the top's sign-off,
+# and its own sign-off waits for that one, so that two runs of 12 jobs never share
+# the machine.
+SCAN_ECO     := build/flow_top/results/asap7/cgra_top/scan
+SCAN_SIGNOFF := build/signoff/cgra_top-scan
+
+$(S)/scan-eco: $(S)/top-eco $(S)/tile-eco
+	$(call signoff_step,scan-eco,$(MAKE) -f eco/scan.mk scan-eco)
+
+$(S)/signoff-scan: $(S)/scan-eco $(S)/views $(S)/signoff-tile $(S)/signoff-top
+	$(call signoff_step,signoff-scan,signoff run signoff/cgra_top_scan.toml -j 12)
+
+$(S)/scan-checks: $(S)/scan-eco $(S)/tile-eco
+	$(call signoff_step,scan-checks,$(MAKE) scan-checks)
+
+$(S)/flat-timing-scan: $(S)/signoff-scan $(S)/flat-timing
+	$(call signoff_step,flat-timing-scan,$(MAKE) -j 2 flat-timing VIEWS_STAGE=6_final FLAT_WORK=build/views/flat_scan \
+		FLAT_TOP_NETLIST=$(SCAN_SIGNOFF)/layout/final.v FLAT_TOP_SPEF_ss=$(SCAN_SIGNOFF)/parasitics/SS.spef \
+		FLAT_TOP_SPEF_ff=$(SCAN_SIGNOFF)/parasitics/FF.spef)
+
+$(S)/ir-total-scan: $(S)/signoff-scan $(S)/signoff-tile
+	$(call signoff_step,ir-total-scan,$(MAKE) ir-total-scan)
+
+$(S)/handoff: $(S)/signoff-scan $(S)/signoff-tile
 	$(call signoff_step,handoff,$(MAKE) handoff)
 
 $(S)/handoff-retime: $(S)/handoff
 	$(call signoff_step,handoff-retime,$(MAKE) handoff-retime)
 
 # The two levels' worst drops add, and together must stay within 3% of the supply
-.PHONY: ir-total
+.PHONY: ir-total ir-total-scan
 ir-total:
 	$(PYTHON) scripts/check_ir_total.py build/signoff/cgra_tile/report.json build/signoff/cgra_top/report.json
+
+ir-total-scan:
+	$(PYTHON) scripts/check_ir_total.py build/signoff/cgra_tile/report.json $(SCAN_SIGNOFF)/report.json
 
 # Checks on final layouts (the top after its ECO stage)
 project-checks:
@@ -312,13 +344,27 @@ TOP_PICTURE = $(firstword $(wildcard $(TOP_REPORTS)/eco/final_routing.webp.png) 
 top-route-picture:
 	convert $(TOP_PICTURE) -resize 900x -colors 64 PNG8:doc/images/cgra_top_route.png
 
-# Hand-off views from the last sign-off runs
-# HANDOFF_BUILD may name another build folder, which is only read.
+# Hand-off views from the last sign-off runs, the top's from the scan ECO's
+# (scripts/handoff.tcl as patched by eco/handoff.patch). handoff-base takes release
+# 1.0's top run instead. HANDOFF_BUILD may name another build folder, which is only read.
 HANDOFF_BUILD ?= build
 HANDOFF       ?= build/handoff
 
+.PHONY: handoff-base scan-checks
+
 handoff:
+	$(MAKE) -f eco/scan.mk scan-tree
+	HANDOFF_BUILD=$(HANDOFF_BUILD) HANDOFF_OUT=$(HANDOFF) PROJECT_ROOT=$(CURDIR) tclsh build/eco_scan/tree/scripts/handoff.tcl
+
+handoff-base:
 	HANDOFF_BUILD=$(HANDOFF_BUILD) HANDOFF_OUT=$(HANDOFF) PROJECT_ROOT=$(CURDIR) tclsh scripts/handoff.tcl
+
+# Project checks on the scan ECO's top: floorplan, Vt share, the shift through every
+# chain with its self-test on a cut scan input, and the four-state check
+scan-checks:
+	$(MAKE) -f flow/top/top.mk top-check ODB=$(CURDIR)/$(SCAN_ECO)/6_final.odb
+	$(MAKE) -f flow/top/top.mk top-vt ODB=$(CURDIR)/$(SCAN_ECO)/6_final.odb
+	$(MAKE) -f eco/scan.mk scan-sim-eco scan-self-test-eco fourstate-eco
 
 # Re-timing on the hand-off views
 RETIME_CORNERS ?= ss tt ff
@@ -346,7 +392,7 @@ test ci:
 	$(MAKE) -j 4 --output-sync=target ci-checks
 
 ci-checks: ci-tile-check ci-scan-sim ci-early-tile bench-top bench-tile early-top \
-           model-test cases-check fourstate-rtl wires-test
+           model-test cases-check fourstate-rtl wires-test bench-scan
 
 .PHONY: tile-global-place top-netlist ci-tile-check ci-scan-sim ci-early-tile
 
