@@ -336,10 +336,11 @@ TILE_REPORTS := build/flow_tile/reports/asap7/cgra_tile/eco
 tile-picture:
 	convert $(TILE_REPORTS)/final_routing.webp.png -resize 640x -colors 64 PNG8:doc/images/cgra_tile_route.png
 
-# An ECO stage of threshold swaps alone draws no routing image, and keeps the flow's
-# wires, so the flow's own image stands in for it.
+# The scan ECO's routed top. An ECO stage of threshold swaps alone draws no routing
+# image, and keeps the flow's wires, so the flow's own image stands in for it.
 TOP_REPORTS := build/flow_top/reports/asap7/cgra_top
-TOP_PICTURE = $(firstword $(wildcard $(TOP_REPORTS)/eco/final_routing.webp.png) $(TOP_REPORTS)/base/final_routing.webp.png)
+TOP_PICTURE = $(firstword $(wildcard $(TOP_REPORTS)/scan/final_routing.webp.png $(TOP_REPORTS)/eco/final_routing.webp.png) \
+	$(TOP_REPORTS)/base/final_routing.webp.png)
 
 top-route-picture:
 	convert $(TOP_PICTURE) -resize 900x -colors 64 PNG8:doc/images/cgra_top_route.png

@@ -77,7 +77,6 @@ if {[llength $reg_flops] != $expected} {
 }
 
 # Scan twins in place
-set scan_en_port [$block findBTerm scan_en]
 set swapped {}
 foreach inst $reg_flops {
     regexp {^DFF([HL])QN(x\d)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> edge drive vt
@@ -291,7 +290,7 @@ foreach tail $tails flops $bands {
     if {$source eq ""} {
         utl::error FLW 1009 "no scan-enable net found among the top's scan flops"
     }
-    set buffer [odb::dbInst_create $block $buffer_master "scan_en_regport_$k"]
+    set buffer [odb::dbInst_create $block $buffer_master "scan_en_buffer_$k"]
     $buffer setLocation {*}$middle
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $source
@@ -332,7 +331,9 @@ check_placement -verbose
 # The sign-off constraints in func, with the test inputs held, on wire estimates from
 # placement. Only the nets into the new scan inputs and latches may take hold buffers:
 # the rest of the released top keeps sign-off's own figures, which these estimates
-# would only blur.
+# would only blur. The margin of 15 ps covers the difference between the estimates
+# and sign-off's extraction of the routed hops. The hop from clk into the first
+# reg_clk flop is false in func and holds by the trees' difference in shift.
 set ::env(CGRA_FLOW) 0
 set ::env(CGRA_MODE) func
 set ::clock_tree_built 1
