@@ -15,7 +15,7 @@ PYTHON      ?= python3
 
 .PHONY: scan-tree scan-eco scan-eco-place scan-eco-route scan-sim-eco scan-self-test-eco fourstate-eco scan-picture
 
-# Patched copy of the constraints, tests and scripts, made again when a patch or a
+# Patched copy of the design list, constraints, tests and scripts, made again when a patch or a
 # source is newer
 SCAN_STAMP   = $(SCAN_TREE)/patched
 SCAN_SOURCES = $(wildcard $(PROJECT_ROOT)/eco/*.patch) \
@@ -26,7 +26,7 @@ scan-tree: $(SCAN_STAMP)
 $(SCAN_STAMP): $(SCAN_SOURCES)
 	rm -rf $(SCAN_TREE)
 	mkdir -p $(SCAN_TREE)
-	cp -r $(PROJECT_ROOT)/constraints $(PROJECT_ROOT)/tests $(PROJECT_ROOT)/rtl $(PROJECT_ROOT)/scripts $(SCAN_TREE)/
+	cp -r $(PROJECT_ROOT)/design.json $(PROJECT_ROOT)/constraints $(PROJECT_ROOT)/tests $(PROJECT_ROOT)/rtl $(PROJECT_ROOT)/scripts $(SCAN_TREE)/
 	for patch in $(PROJECT_ROOT)/eco/*.patch; do \
 		patch -p1 --no-backup-if-mismatch -d $(SCAN_TREE) < $$patch || exit 1; \
 	done
