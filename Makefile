@@ -283,13 +283,13 @@ $(S)/flat-timing: $(S)/signoff-top
 $(S)/ir-total: $(S)/signoff-top $(S)/signoff-tile
 	$(call signoff_step,ir-total,$(MAKE) ir-total)
 
-# Scan ECO on the released top (eco/scan.mk). Its route runs beside the top's sign-off,
-# and its own sign-off waits for that one, so that two runs of 12 jobs never share
-# the machine.
+# Scan ECO on the released top (eco/scan.mk). Its whole-die route waits for the top's
+# sign-off: in record scan_eco_1 the kernel stopped the route at 24 GB when it ran
+# beside that sign-off and two shift simulations.
 SCAN_ECO     := build/flow_top/results/asap7/cgra_top/scan
 SCAN_SIGNOFF := build/signoff/cgra_top-scan
 
-$(S)/scan-eco: $(S)/top-eco $(S)/tile-eco
+$(S)/scan-eco: $(S)/top-eco $(S)/tile-eco $(S)/signoff-top
 	$(call signoff_step,scan-eco,$(MAKE) -f eco/scan.mk scan-eco)
 
 $(S)/signoff-scan: $(S)/scan-eco $(S)/views $(S)/signoff-tile $(S)/signoff-top

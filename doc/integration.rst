@@ -539,11 +539,20 @@ Scan
 ----
 
 The block has four chains. Chain k runs from ``scan_in[k]`` through chain k of
-``u_tile0`` to ``u_tile7``, then the top's own segment k, to ``scan_out[k]``. There
-are no lockup latches. In shift both clocks run in phase at 100 MHz with
-``scan_en`` = 1 and ``test_mode`` = 1. ``scan_en`` holds every clock gate open, and
-``test_mode`` bypasses the reset synchronizers so that the tester drives the resets.
-In func both must be held at 0.
+``u_tile0`` to ``u_tile7``, then the top's own segment k on ``clk``, then a share of
+the register port's flops on ``reg_clk``, and leaves through a lockup latch on
+``reg_clk`` to ``scan_out[k]``. In shift both clocks must come from the tester in
+phase at 100 MHz, with ``scan_en`` = 1 and ``test_mode`` = 1. ``scan_en`` holds every
+clock gate open, and ``test_mode`` bypasses the reset synchronizers so that the tester
+drives the resets. In func both must be held at 0. Inputs change and outputs are
+strobed within the tester's 40% of the period on each side of the clock edge, and
+``scan_out`` changes when ``reg_clk`` falls.
+
+Capture must be clocked one domain at a time: with ``scan_en`` at 0, a capture cycle
+pulses ``clk`` or ``reg_clk``, never both. ``reg_clk``'s registers are clocked about
+200 ps or more ahead of ``clk``'s (record scan_eco_1), so a capture on both at once
+would race on every path between the two domains. A pattern that tests both domains needs a capture cycle
+for each.
 
 .. list-table::
    :header-rows: 1
@@ -554,23 +563,23 @@ In func both must be held at 0.
    * - flops in a tile's chains 0 to 3
      - 1,124, 1,124, 1,124, 1,125
      - signoff_tile_4
-   * - flops in the array's chains
-     - 10,635 to 10,644
-     - top_route_4
-   * - longest chain
-     - chain 3, 10,644 flops, 1,644 of them in the top's segment
-     - top_cts_3
-   * - shift through every chain of the routed fourth pass
-     - 96 bits a chain, none wrong
-     - top_route_4
+   * - flops in the top's segments, ``reg_clk`` flops included
+     - 1,664 each, of which 21, 20, 20 and 20 on ``reg_clk``
+     - scan_eco_1
+   * - flops in the array's chains 0 to 3
+     - 10,656, 10,656, 10,656, 10,664 (0.08% apart)
+     - scan_eco_1
+   * - shift through every chain of the scan ECO's top, both clocks running
+     - 96 bits a chain, none wrong; each of the 81 ``reg_clk`` flops changed at
+       least 34 times
+     - scan_eco_1
 
-The top's scan flops are split into four segments of equal count
-(``flow/top/scan_stitch.tcl``). Chain 0 inverts, as the tile's chain 0 does (run
-top_cts_3). A full load takes 10,644 shift cycles, 106.4 us at 100 MHz
-(``make scan-sim-top`` runs the shift).
-
-The 81 flops on ``reg_clk`` (the register port and its acknowledge synchronizer) and
-the four reset-synchronizer flops are on no chain.
+The top's own flops are split into four segments of equal count
+(``flow/top/scan_stitch.tcl``), and the scan ECO (``eco/scan_eco.tcl``) adds the 81
+flops on ``reg_clk`` to their ends, 21, 20, 20 and 20, so that the segments end equal.
+The four reset-synchronizer flops are on no chain (see the specification, section
+Scan). No chain of the ECO's top inverts. A full load takes 10,664 shift cycles,
+106.6 us at 100 MHz (``make -f eco/scan.mk scan-sim-eco`` runs the shift).
 
 Known limits
 ------------
@@ -590,13 +599,11 @@ Open items
 
 The rows of ``signoff/pending`` give each figure with its cause.
 
-* The release run stopped twice on the ordering of ``make signoff``'s own steps, and
-  the steps after each fault ran again once the Makefile was mended (record
-  release_1_0). An uninterrupted run at one commit has not been made.
 * Margins are thin in three places on the released top: hold at FF +2.4 ps (run
   signoff_top_8), the array's skew at SS 98.9 ps against 100 ps (run flat_timing_5)
   and the worst slew at SS 194.7 ps against 200 ps (run signoff_top_8).
 * The array's power as sign-off analyses it is an upper bound, and the figure with
   each tile at its own activity is an estimate (see Power).
-* The 81 flops on ``reg_clk`` and the four reset-synchronizer flops are not on any scan
-  chain.
+* The four reset-synchronizer flops are on no scan chain, so about 55 stuck-at faults
+  at their pins and at the bypass multiplexers' synchronizer inputs are not tested
+  through scan (see the specification, section Scan).

@@ -908,13 +908,54 @@ cycles of 10 ns.
 
 The hops between tiles stay on ``clk`` with no lockup latch. They are timed like any
 other same-clock path in ``func``, so the tile's scan ports take the same budgets as its
-other ports (below), and hold is repaired on the top's wire. The 81 flops on
-``reg_clk`` and the four reset-synchronizer flops are not scan flops, so every chain
-stays on ``clk`` and has no lockup latch at all (runs top_cts_1 and top_route_3). No
-chain ends on the first stage of a synchronizer. ``test_mode`` bypasses the reset
-synchronizers. A scan shift simulation through every chain and a short four-state
-simulation, in which no control output is unknown after reset, are the project's own
-checks.
+other ports (below), and hold is repaired on the top's wire. No chain ends on the first
+stage of a synchronizer. A scan shift simulation through every chain and a short
+four-state simulation, in which no control output is unknown after reset, are the
+project's own checks.
+
+Register port on the chains
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 left the 81 flops on ``reg_clk`` (the register port and its acknowledge
+synchronizer) off the chains. Release 1.1 adds them by an ECO on the released routed
+top (``eco/scan_eco.tcl``), and the RTL and flow stay those of release 1.0. Each of
+them becomes an SDFH scan flop where it stands. The end of each top segment takes a
+share of them, 21, 20, 20 and 20 flops, so that the four top segments come out at
+1,664 flops each. A share is walked by nearest neighbour from the segment's last
+``clk`` flop, and the acknowledge synchronizer's first stage comes directly ahead of
+its second. Each chain then leaves through a lockup latch (DLLx1, transparent while
+``reg_clk`` is low) to ``scan_out[k]``. The chains stay four, and a full shift takes
+as many cycles as the longest chain has flops.
+
+In ``shift`` both clocks come from the tester in phase at 10 ns, and the shift
+constraints time the two as one clock, for setup and hold. The order of the chain makes
+the hop between the domains safe. The last ``clk`` flop launches into the first
+``reg_clk`` flop. ``reg_clk``'s tree reaches its flops 39 to 90 ps after the pin, and
+``clk``'s tree reaches the top's flops 239 ps or more after it (the released top at SS
+and FF on sign-off's extraction, record scan_eco_1), so the ``reg_clk`` flop has
+captured well before the new bit arrives. The opposite order would
+need a lockup latch at the hop. The latch at the end passes each bit when ``reg_clk``
+falls, half a period after the edge that shifted it, so the hold of the tester's strobe
+at ``scan_out`` does not depend on how far the two trees differ. While shifting,
+``scan_en`` selects SI at every scan flop and opens every clock gate, so hold from
+``reg_clk`` is not checked at the D pins of ``clk``'s flops and at its clock-gate
+enables. Every other path between the two clocks is timed in ``shift``.
+
+Capture is clocked one domain at a time. With ``scan_en`` at 0 the tester gives a
+capture pulse on ``clk`` or on ``reg_clk``, never on both in one cycle. A path from one
+domain to the other is then captured while its launching flops hold their shifted
+values, so the difference between the trees makes no race at capture, and each
+synchronizer's first stage takes a settled value. A pattern that tests both domains
+takes one capture cycle for each. In ``func`` the crossings keep their constraints of
+release 1.0.
+
+The four reset-synchronizer flops stay off the chains. They have an asynchronous reset
+and no scan twin, and ``test_mode`` bypasses them so that the tester drives both resets
+from the pins. Their faults can therefore not be seen through scan: the two flops of
+each synchronizer, the constant at the first stage, and the synchronizer's input of
+each bypass multiplexer. That is about 55 stuck-at faults at the pins of these cells,
+0.004% of the 1.55 million at the pins of the array's synthesized netlists. They are
+tested only when a reset is released in functional operation.
 
 Timing
 ------

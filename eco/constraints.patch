@@ -1,6 +1,6 @@
 --- a/constraints/cgra_top.sdc
 +++ b/constraints/cgra_top.sdc
-@@ -73,29 +73,38 @@
+@@ -73,29 +73,39 @@
  # synchronized request or acknowledge has arrived, two or more destination edges
  # after it was launched. Bounding every crossing to one destination period keeps
  # the held words settled a full period before they are used. Hold has no meaning
@@ -51,11 +51,12 @@
 +} else {
 +    # In shift the tester drives both clocks in phase at 10 ns, so every path between
 +    # them is timed as within one clock, for setup and hold. Each chain passes from its
-+    # last clk flop to the register port's flops on reg_clk, whose tree runs some 500 ps
-+    # ahead of clk's, so that hop holds by about that much. The chain then leaves
-+    # through a lockup latch on reg_clk. Hold from reg_clk is not checked at the D pins
-+    # of clk's flops and the enables of its clock gates: while scan_en is 1 every scan
-+    # flop takes SI and every clock gate is open, so neither pin is read in this mode.
++    # last clk flop to the register port's flops on reg_clk, whose tree reaches them
++    # 200 ps or more ahead of clk's at the top's flops, so that hop holds by about that
++    # much. The chain then leaves through a lockup latch on reg_clk. Hold from reg_clk
++    # is not checked at the D pins of clk's flops and the enables of its clock gates:
++    # while scan_en is 1 every scan flop takes SI and every clock gate is open, so
++    # neither pin is read in this mode.
 +    set_false_path -hold -from [get_clocks reg_clk] -through [get_pins {*/D */ENA}] -to [get_clocks clk]
 +}
  

@@ -39,7 +39,7 @@ scan-eco: scan-eco-place scan-eco-route
 scan-eco-place: scan-tree
 	mkdir -p $(SCAN_RESULTS)
 	rm -f $(SCAN_RESULTS)/*
-	cp $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.sdc $(SCAN_RESULTS)/
+	cp $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/5_route.sdc $(SCAN_RESULTS)/
 	$(SCAN_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/eco/scan_eco.tcl RUN_LOG_NAME_STEM=6_scan_eco
 
 scan-eco-route:

@@ -10,24 +10,38 @@ a central file or two output buffers. At II = 8 and 983.04 MHz the array complet
 
 ![cgra_top after routing](doc/images/cgra_top_route.png)
 
-*The routed top of the seventh pass (record release_1_0), 562.0 x 190.1 um. The eight
+*The routed top after the scan ECO (record scan_eco_1), 562.0 x 190.1 um. The eight
 tiles sit in two rows facing the spine, with the SRAMs at the ends and the top's own
-logic in the spine's west half. Its ECO stage changed no cell, so `make
-top-route-picture` draws it from the flow's routing image; `make tile-picture` draws
-the tile.*
+logic in the spine's west half, where the register port and the scan pins are. `make
+top-route-picture` draws it from the flow's routing image, and `make tile-picture`
+draws the tile.*
 
-Release 1.0 (tag v1.0). Both levels pass sign-off (`SIGNOFF PASS`) in one `make signoff` from a
-clean checkout (record release_1_0): the tile as run signoff_tile_9 and the top's
-seventh pass as run signoff_top_8, whose tiles are that same signed-off tile. The top
-meets setup at SS by +22.7 ps and hold at FF by +2.4 ps, with no slew over 200 ps,
-routing, drc and LVS clean, a static drop of 1.88% on VDD and 1.78% on VSS fed at the bumps (2.39% with the tile's), and 100.14 mW at the workload. The array's clock
-is within its budget: 395.1 to 493.9 ps with skew 98.9 ps at SS and 243.3 to 321.4 ps
-with skew 78.1 ps at FF, against 595 ps and 100 ps (run flat_timing_5), and the tile
-models agree with flat timing within 10 ps at all 7,808 tile-boundary checks. The run
-met two faults in the ordering of `make signoff` itself, mended before the steps after
-them ran again (record release_1_0); an uninterrupted run at one commit has not been
-made. Figures in this file come from that run, at commits 1249ae8 to 52d5280, whose
-flow and design files are equal, unless a row names another run.
+Release 1.0 is commit 06e4520. Both levels pass sign-off (`SIGNOFF PASS`) in one
+`make signoff` from a clean checkout (record release_1_0): the tile as run
+signoff_tile_9 and the top's seventh pass as run signoff_top_8, whose tiles are that
+same signed-off tile. The top meets setup at SS by +22.7 ps and hold at FF by
++2.4 ps, with no slew over 200 ps, routing, drc and LVS clean, a static drop of 1.88%
+on VDD and 1.78% on VSS fed at the bumps (2.39% with the tile's), and 100.14 mW at the
+workload. The array's clock is within its budget: 395.1 to 493.9 ps with skew 98.9 ps
+at SS and 243.3 to 321.4 ps with skew 78.1 ps at FF, against 595 ps and 100 ps (run
+flat_timing_5), and the tile models agree with flat timing within 10 ps at all 7,808
+tile-boundary checks. The release run met two faults in the ordering of `make signoff`
+itself, mended before the steps after them ran again (record release_1_0). A clean
+checkout of the release commit then ran `make signoff` uninterrupted to the end with
+the same figures, in about 2 h on 15 cores (row release_1_0_clean of
+`runs/runs.csv`). The figures in the table below come from the release run, at
+commits 1249ae8 to 52d5280, whose flow and design files are equal, unless a row names
+another run.
+
+Release 1.1, not yet declared, puts the register port's 81 flops on `reg_clk` on the
+four scan chains by an ECO on the released routed top (`eco/`, record scan_eco_1),
+with its own sign-off configuration `cgra_top-scan`. In the scan ECO's run on a clean rebuild of the release commit, the shift
+through all four chains with both clocks, its self-test on a cut scan input and the
+four-state check pass on the ECO's netlist, and the chains are 10,656 to 10,664 flops
+long. The ECO's top routed clean over the whole die, and the flow's final report reads
+setup +22.39 ps (release 1.0: +22.71 ps) with no slew or capacitance miss. It has not
+yet been signed off, and `make signoff` with the ECO has not yet run from a clean
+checkout, so release 1.0 stays the signed-off design.
 
 ## Targets and results
 
@@ -53,6 +67,7 @@ one that the release run does not make.
 | power at the workload | about 100 mW (estimate in the plan) | 100.14 mW analysed with every tile at the busiest tile's 6.170 mW (an upper bound), about 75 mW with each tile at its own activity (estimate on an earlier pass) | signoff_top_8, power_workload_1 |
 | coverage | 90% of lines and branches | tile 100% and 100%, top 100% and 99.5% | signoff_tile_9, signoff_top_8 |
 | mutants | 26 of 30, 14 of 20 in control | tile 90% and 90%, top 96.7% and 95% | signoff_tile_9, signoff_top_8 |
+| scan | full scan, four chains a tile and four at the top | release 1.0: every flop on `clk` on the chains, the 81 on `reg_clk` and the four reset-synchronizer flops off. Scan ECO: the 81 `reg_clk` flops on the four chains behind lockup latches, chains of 10,656 to 10,664 flops (0.08% apart), shift through every chain with both clocks and the four-state check pass on its netlist; the reset synchronizers stay off, bypassed by `test_mode` | release_1_0, scan_eco_1 |
 | tile models against flat timing | within 10 ps at every tile-boundary endpoint | 0 of 7,808 checks over 10 ps at SS (worst +9.70 ps) and at FF (worst +5.26 ps) | flat_timing_5 |
 | sign-off | SIGNOFF PASS at both levels | tile **SIGNOFF PASS**, 28 checks. Top **SIGNOFF PASS**, 30 checks, on the top after its ECO stage: routing and drc clean, LVS clean, levels (the tile's own run) and record (within 2% of `runs/signoff.csv`) passed | signoff_tile_9, signoff_top_8 |
 
@@ -89,12 +104,15 @@ Closed:
   thread counts of every flow stage fixed per level, and CI (record ci_time_5:
   13 min 15 s).
 
+- The scan ECO (`eco/`, record scan_eco_1): the register port's 81 flops become scan
+  flops on the four chains, 21, 20, 20 and 20 at the ends of the top's segments,
+  each chain leaving through a lockup latch on `reg_clk`. Shift timing between the two
+  clocks is timed as one clock in the ECO's constraints, capture is clocked one domain
+  at a time (specification, section Scan), and the shift, its self-test and the
+  four-state check pass on the ECO's netlist.
+
 Open:
 
-- An uninterrupted `make signoff` at one commit. The release run stopped twice on the
-  ordering of its own steps, and the steps after each fault ran again once the
-  Makefile was mended (record release_1_0). With the ordering mended, the rebuild
-  should take about 5 h on this machine when neither ECO stage routes.
 - Hold at FF on the top is +2.4 ps (run signoff_top_8), on the path from
   `gen_feed[1].u_feeder.pending[1]` to a FIFO flop's scan input, a path of the top's
   own cells. At the tiles' edges the models read up to 5.26 ps more hold slack than
@@ -114,8 +132,15 @@ Open:
   (record top_grt_5) and are not in the flow.
 - Sign-off's power figure counts every tile at the busiest tile's power. The array's
   power with each tile at its own activity (about 75 mW) is an estimate.
-- The 81 flops on `reg_clk` and the four reset-synchronizer flops are not on any scan
-  chain.
+- Release 1.1: the scan ECO's routed top has no sign-off run yet (`cgra_top-scan`),
+  and no `make signoff` with the ECO has run from a clean checkout (record
+  scan_eco_1). Its flat timing, IR total and hand-off are not yet measured.
+- The four reset-synchronizer flops stay off the chains, bypassed by `test_mode`, so
+  about 55 stuck-at faults at their cells' pins are not tested through scan
+  (specification, section Scan).
+- The tile holds 5,063 hold buffers after its ECO stage: 4,009 serve scan-chain hops,
+  1,048 port paths and 6 other logic (row tile_holds_1, `scripts/hold_buffers.tcl`).
+  Recovering their area and power is the next job; this release leaves them.
 - The top holds about 29,900 cells at synthesis, under its 32,000 ceiling. Most of
   them are in the spine context, the central file's ports and the feeders' FIFOs that
   the specification asks for.
@@ -157,8 +182,8 @@ It runs the following, four jobs at a time:
 
 | target | what it does |
 |---|---|
-| `make signoff` | rebuilds both levels to GDS and signs them off. Two chains run side by side, the tile's (flow, ECO stage, sign-off and views) and the top's (flow on the committed views in `views/`, sign-off's extraction of it, then its ECO stage). `views-check` then requires the rebuilt tile's views to equal the committed ones, and the top's GDS merge waits for the tile's GDS. The top's sign-off of its ECO database, the project checks, flat timing, `ir-total` and the hand-off views follow. The failed steps are listed at the end, and each step's log and time is kept in `build/signoff_steps/` |
-| `make handoff` | collects the tile's LEF, GDS and Liberty at SS, TT and FF, and both levels' GDS, netlist, SPEF per corner and SDC per mode and corner, from the databases that the last sign-off runs judged. They go into `build/handoff/` with a manifest of each file's source, sha256 and sign-off verdict. `HANDOFF_BUILD` may name another build folder |
+| `make signoff` | rebuilds both levels to GDS and signs them off, the scan ECO included. Two chains run side by side, the tile's (flow, ECO stage, sign-off and views) and the top's (flow on the committed views in `views/`, sign-off's extraction of it, then its ECO stage). `views-check` then requires the rebuilt tile's views to equal the committed ones, and the top's GDS merge waits for the tile's GDS. The top's sign-off of release 1.0's database, the project checks, flat timing and `ir-total` follow, and beside them the scan ECO on that database with its own sign-off (`cgra_top-scan`), checks, flat timing and `ir-total-scan`. The hand-off views come from the ECO's top. The failed steps are listed at the end, and each step's log and time is kept in `build/signoff_steps/` |
+| `make handoff` | collects the tile's LEF, GDS and Liberty at SS, TT and FF, and both levels' GDS, netlist, SPEF per corner and SDC per mode and corner, from the databases that the last sign-off runs judged, the top's from the scan ECO's run. They go into `build/handoff/` with a manifest of each file's source, sha256 and sign-off verdict. `HANDOFF_BUILD` may name another build folder, and `make handoff-base` takes release 1.0's top instead |
 | `make handoff-retime` | times the top from those views alone in OpenSTA (func and shift at SS, TT and FF) and prints worst slack and TNS of setup and hold, to compare with the table above (run handoff_1) |
 | `make project-checks` | floorplan, Vt share, clock tree, scan shift of the whole array and the four-state check on the finished layouts |
 | `make ir-total` | the worst drops of the tile's and the top's sign-off runs added, against the 3% of the requirements |
@@ -172,6 +197,7 @@ It runs the following, four jobs at a time:
 | `make scan-sim-top`, `make fourstate-netlist` | run the shift through the whole array's chains and the four-state check on the databases of a chosen stage |
 | `make -f flow/top/top.mk top-eco` | runs the top's ECO stage on its routed database: slew, setup and hold repair against the committed SDC and a sign-off run's extraction (`ECO_SPEF_FROM`). Threshold swaps alone go onto the routed database; any other change is routed over the whole die from that hand-over (record top_eco_4). `top-eco-route` starts again from the hand-over |
 | `make -C flow tile-eco` | runs the tile's ECO stage: setup repair by threshold swaps first, then sizing and buffering only if swaps leave setup short of its margin, and slew repair. Swaps alone are applied to the routed database outside any router, keeping every wire; any other change is routed over the whole tile (record tile_eco_3). `TILE_ECO_ROUTE=bounded` keeps the earlier bounded route with its rule check. `tile-eco-route` starts again from the hand-over |
+| `make -f eco/scan.mk scan-eco` | runs the scan ECO on the released routed top (`build/flow_top/results/asap7/cgra_top/eco`): the register port's flops become scan flops on the four chains behind lockup latches, hold is repaired on the new hops, and the top is routed over the whole die into the `scan` variant. `scan-tree` applies the patches in `eco/` to a copy of the constraints, tests and scripts, and `scan-sim-eco`, `scan-self-test-eco` and `fourstate-eco` run the shift, its self-test on a cut scan input and the four-state check on the ECO's top |
 | `make self-tests` | shows the project's own checks failing on a planted fault |
 
 `build/` holds every result and is never committed. `views/` holds the tile's
