@@ -213,12 +213,22 @@ signoff_step = @echo "[$$(date +%T)] start $(1)"; date +%s > $(S)/$(1).start; \
 	{ $(2); } > $(S)/$(1).log 2>&1 || echo $(1) >> $(SIGNOFF_LOG); \
 	date +%s > $@; echo "[$$(date +%T)] end $(1) ($$(( $$(cat $@) - $$(cat $(S)/$(1).start) )) s)"
 
-.PHONY: signoff-steps
+.PHONY: signoff-steps signoff-resume
 
 signoff:
 	mkdir -p build
 	rm -rf $(S) $(SIGNOFF_LOG)
 	mkdir -p $(S)
+	$(MAKE) -j 6 signoff-steps
+	@for f in $(S)/*.start; do n=$$(basename $$f .start); \
+		printf '%-16s %6d s\n' $$n $$(( $$(cat $(S)/$$n) - $$(cat $$f) )); done
+	@if [ -s $(SIGNOFF_LOG) ]; then echo "failed steps:"; cat $(SIGNOFF_LOG); exit 1; fi
+
+# A run stopped part-way (a session's end stops every process) goes on from its stamps:
+# a step that had started and left no stamp runs again from its beginning, and the
+# steps that ended keep their stamps, logs and verdicts.
+signoff-resume:
+	test -d $(S)
 	$(MAKE) -j 6 signoff-steps
 	@for f in $(S)/*.start; do n=$$(basename $$f .start); \
 		printf '%-16s %6d s\n' $$n $$(( $$(cat $(S)/$$n) - $$(cat $$f) )); done

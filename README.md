@@ -182,7 +182,8 @@ It runs the following, four jobs at a time:
 
 | target | what it does |
 |---|---|
-| `make signoff` | rebuilds both levels to GDS and signs them off, the scan ECO included. Two chains run side by side, the tile's (flow, ECO stage, sign-off and views) and the top's (flow on the committed views in `views/`, sign-off's extraction of it, then its ECO stage). `views-check` then requires the rebuilt tile's views to equal the committed ones, and the top's GDS merge waits for the tile's GDS. The top's sign-off of release 1.0's database, the project checks, flat timing and `ir-total` follow, and beside them the scan ECO on that database with its own sign-off (`cgra_top-scan`), checks, flat timing and `ir-total-scan`. The hand-off views come from the ECO's top. The failed steps are listed at the end, and each step's log and time is kept in `build/signoff_steps/` |
+| `make signoff` | rebuilds both levels to GDS and signs them off, the scan ECO included. Two chains run side by side, the tile's (flow, ECO stage, sign-off and views) and the top's (flow on the committed views in `views/`, sign-off's extraction of it, then its ECO stage). `views-check` then requires the rebuilt tile's views to equal the committed ones, and the top's GDS merge waits for the tile's GDS. The top's sign-off of release 1.0's database, the project checks, flat timing and `ir-total` follow, and beside them the scan ECO on that database with its own sign-off (`cgra_top-scan`), checks, flat timing and `ir-total-scan`. The hand-off views come from the ECO's top. The failed steps are listed at the end, and each step's log and time is kept in `build/signoff_steps/`. About 7 h on this machine |
+| `make signoff-resume` | goes on with a `make signoff` that was stopped part-way, from its stamps in `build/signoff_steps/`: a step that had started and left no stamp runs again, the ended ones stand |
 | `make handoff` | collects the tile's LEF, GDS and Liberty at SS, TT and FF, and both levels' GDS, netlist, SPEF per corner and SDC per mode and corner, from the databases that the last sign-off runs judged, the top's from the scan ECO's run. They go into `build/handoff/` with a manifest of each file's source, sha256 and sign-off verdict. `HANDOFF_BUILD` may name another build folder, and `make handoff-base` takes release 1.0's top instead |
 | `make handoff-retime` | times the top from those views alone in OpenSTA (func and shift at SS, TT and FF) and prints worst slack and TNS of setup and hold, to compare with the table above (run handoff_1) |
 | `make project-checks` | floorplan, Vt share, clock tree, scan shift of the whole array and the four-state check on the finished layouts |
