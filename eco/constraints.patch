@@ -1,6 +1,6 @@
 --- a/constraints/cgra_top.sdc
 +++ b/constraints/cgra_top.sdc
-@@ -73,29 +73,39 @@
+@@ -73,29 +73,46 @@
  # synchronized request or acknowledge has arrived, two or more destination edges
  # after it was launched. Bounding every crossing to one destination period keeps
  # the held words settled a full period before they are used. Hold has no meaning
@@ -53,11 +53,18 @@
 +    # them is timed as within one clock, for setup and hold. Each chain passes from its
 +    # last clk flop to the register port's flops on reg_clk, whose tree reaches them
 +    # 200 ps or more ahead of clk's at the top's flops, so that hop holds by about that
-+    # much. The chain then leaves through a lockup latch on reg_clk. Hold from reg_clk
-+    # is not checked at the D pins of clk's flops and the enables of its clock gates:
-+    # while scan_en is 1 every scan flop takes SI and every clock gate is open, so
-+    # neither pin is read in this mode.
-+    set_false_path -hold -from [get_clocks reg_clk] -through [get_pins {*/D */ENA}] -to [get_clocks clk]
++    # much. The chain then leaves through a lockup latch on reg_clk, and that hop to
++    # scan_out is timed too. Hold from reg_clk is not checked at the D pins of clk's
++    # flops and the enables of its clock gates: scan_en, held at 1 here, drives every
++    # scan flop's SE and every clock gate's SE, so each flop takes SI and each gate is
++    # open, and neither pin is read in this mode. Those are the only reg_clk to clk
++    # paths besides the chains' exits; without this exception they miss hold by up to
++    # 208 ps at FF (u_regport.request to the first stage of its synchronizer).
++    set clk_flops [all_registers -clock clk -cells]
++    set clock_gates [get_cells -filter "ref_name =~ ICG*"]
++    set_false_path -hold -from [get_clocks reg_clk] \
++        -to [concat [get_pins -of_objects $clk_flops -filter "name == D"] \
++                    [get_pins -of_objects $clock_gates -filter "name == ENA"]]
 +}
  
  # Port budgets against the mean clock arrival
