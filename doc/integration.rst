@@ -546,7 +546,12 @@ phase at 100 MHz, with ``scan_en`` = 1 and ``test_mode`` = 1. ``scan_en`` holds 
 clock gate open, and ``test_mode`` bypasses the reset synchronizers so that the tester
 drives the resets. In func both must be held at 0. Inputs change and outputs are
 strobed within the tester's 40% of the period on each side of the clock edge, and
-``scan_out`` changes when ``reg_clk`` falls.
+``scan_out`` changes when ``reg_clk`` falls. The shift SDC times the two clocks as one
+and sets a single exception between them: hold from ``reg_clk`` is false at the D pins
+of ``clk``'s flops and at the enables of the clock gates, which the mode never reads
+(specification, section Scan). A SoC that times the block in shift keeps that
+exception, or it sees up to 208 ps of false hold misses at FF there (record
+scan_signoff_1).
 
 Capture must be clocked one domain at a time: with ``scan_en`` at 0, a capture cycle
 pulses ``clk`` or ``reg_clk``, never both. ``reg_clk``'s registers are clocked about
@@ -571,8 +576,12 @@ for each.
      - scan_eco_1
    * - shift through every chain of the scan ECO's top, both clocks running
      - 96 bits a chain, none wrong; each of the 81 ``reg_clk`` flops changed at
-       least 34 times
-     - scan_eco_1
+       least 34 times, on the hand-over and on the routed database
+     - scan_eco_1, scan_signoff_1
+   * - shift timing of the scan ECO's top at SS
+     - setup +1.13 ns (lockup latch to ``scan_out[1]``), hold +23.6 ps; at FF hold
+       +2.44 ps
+     - signoff_scan_2
 
 The top's own flops are split into four segments of equal count
 (``flow/top/scan_stitch.tcl``), and the scan ECO (``eco/scan_eco.tcl``) adds the 81

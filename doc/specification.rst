@@ -937,9 +937,13 @@ captured well before the new bit arrives. The opposite order would
 need a lockup latch at the hop. The latch at the end passes each bit when ``reg_clk``
 falls, half a period after the edge that shifted it, so the hold of the tester's strobe
 at ``scan_out`` does not depend on how far the two trees differ. While shifting,
-``scan_en`` selects SI at every scan flop and opens every clock gate, so hold from
-``reg_clk`` is not checked at the D pins of ``clk``'s flops and at its clock-gate
-enables. Every other path between the two clocks is timed in ``shift``.
+``scan_en`` selects SI at every scan flop and opens every clock gate, so no D pin of
+a ``clk`` flop and no clock-gate enable is read. The shift constraints therefore set
+hold from ``reg_clk`` false at exactly those pins, named as endpoints. Without that
+exception, 2,747 such paths miss hold by up to 208 ps at FF, since ``reg_clk``'s tree
+is the earlier (record scan_signoff_1). Every other path between the two clocks is
+timed in ``shift``, the chains' exits from the lockup latches to ``scan_out`` among
+them.
 
 Capture is clocked one domain at a time. With ``scan_en`` at 0 the tester gives a
 capture pulse on ``clk`` or on ``reg_clk``, never on both in one cycle. A path from one
@@ -1035,7 +1039,9 @@ qualifying signal arrives at least one full period of the capturing clock later.
 held address into the register-read group registers of the control has one and a
 half ``clk`` periods, with the handshake's proof in the top's constraints. The reset inputs take the same kind of bound, one period of
 their own clock, so that assertion reaches the synchronizer within one cycle. There is
-no false path or multicycle path inside one clock.
+no false path or multicycle path inside one clock. In ``shift``, where the two clocks
+are timed as one, the one exception is the hold false path of section Scan, whose
+proof is given there.
 
 Central-file round trip
 ~~~~~~~~~~~~~~~~~~~~~~~

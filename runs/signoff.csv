@@ -31,3 +31,20 @@ cgra_top,synth_cells,29898
 cgra_top,throughput_msps,122.88
 cgra_top,timed_endpoints,34180
 cgra_top,wire_length_um,740720
+cgra_top-scan,bench_cycles_per_iteration,8
+cgra_top-scan,bench_steady_end_ns,18202.8
+cgra_top-scan,bench_steady_start_ns,14037.1
+cgra_top-scan,cell_area_um2,6809.08
+cgra_top-scan,core_area_um2,103601
+cgra_top-scan,die_area_um2,106831
+cgra_top-scan,excepted_endpoints,10825
+cgra_top-scan,exceptions,11
+cgra_top-scan,hold_slack_ns,0.002442
+cgra_top-scan,max_delays_ns,16.6121
+cgra_top-scan,period_ns,1.01725
+cgra_top-scan,power_mw,100.14
+cgra_top-scan,setup_slack_ns,0.022387
+cgra_top-scan,synth_cells,29898
+cgra_top-scan,throughput_msps,122.88
+cgra_top-scan,timed_endpoints,34350
+cgra_top-scan,wire_length_um,732109

@@ -35,13 +35,18 @@ another run.
 
 Release 1.1, not yet declared, puts the register port's 81 flops on `reg_clk` on the
 four scan chains by an ECO on the released routed top (`eco/`, record scan_eco_1),
-with its own sign-off configuration `cgra_top-scan`. In the scan ECO's run on a clean rebuild of the release commit, the shift
-through all four chains with both clocks, its self-test on a cut scan input and the
-four-state check pass on the ECO's netlist, and the chains are 10,656 to 10,664 flops
-long. The ECO's top routed clean over the whole die, and the flow's final report reads
-setup +22.39 ps (release 1.0: +22.71 ps) with no slew or capacitance miss. It has not
-yet been signed off, and `make signoff` with the ECO has not yet run from a clean
-checkout, so release 1.0 stays the signed-off design.
+with its own sign-off configuration `cgra_top-scan`. On the ECO's routed top, built in
+a clean rebuild of the release commit, `cgra_top-scan` gives **SIGNOFF PASS** (run
+signoff_scan_2 at commit 3550dd5, record scan_signoff_1) with release 1.0's margins
+kept: hold at FF +2.44 ps, the array's skew 98.9 ps at SS, worst slew 194.7 ps, the two
+levels' drops 2.392% together, and the tile models within 10 ps of flat timing
+(run flat_timing_scan_1). Setup at SS is +22.39 ps (release 1.0: +22.7 ps). The shift
+through all four chains (10,656 to 10,664 flops) with both clocks, its self-test on a
+cut scan input and the four-state check pass on the routed netlist. What keeps the
+release open is the one `make signoff` from a clean checkout that runs the ECO too:
+one started at commit fa1228f, moved to 3550dd5 before any step that reads `eco/`, and
+had not ended when these figures were committed (about 7 h; `make signoff-resume` goes
+on with it after a stop). Release 1.0 stays the released design until then.
 
 ## Targets and results
 
@@ -53,7 +58,7 @@ one that the release run does not make.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, tile | 983.04 MHz (1017.25 ps) at SS, 5% OCV | func setup +5.13 ps at SS, +203.7 ps at TT and +247.7 ps at FF. Hold +14.6 ps at SS, +11.1 ps at TT and +5.63 ps at FF. Shift setup +3.72 ns, hold as func | signoff_tile_9 |
-| core clock, top | as the tile | func setup +22.7 ps at SS, +169.0 ps at TT and +229.3 ps at FF. Hold +23.6 ps at SS, +12.4 ps at TT and +2.4 ps at FF. Shift setup +5.59 ns, hold as func. The ECO stage found nothing to repair on sign-off's extraction | signoff_top_8 |
+| core clock, top | as the tile | func setup +22.7 ps at SS, +169.0 ps at TT and +229.3 ps at FF. Hold +23.6 ps at SS, +12.4 ps at TT and +2.4 ps at FF. Shift setup +5.59 ns, hold as func. The ECO stage found nothing to repair on sign-off's extraction. Scan ECO's top: func setup +22.39 ps at SS, +169.0 ps at TT, +228.9 ps at FF, hold as release 1.0 (+2.44 ps at FF) | signoff_top_8, signoff_scan_2 |
 | throughput | at most 8 cycles an iteration, 122.88 Msps | 8.000 cycles, 122.88 Msps (workload run) | signoff_top_8 |
 | tile size | about 25,000 cells (ceiling 50,000) | 23,996 at synthesis with scan | signoff_tile_9 |
 | top size | about 30,000 cells (ceiling 32,000) | 29,898 at synthesis, the tiles and SRAMs included | signoff_top_8 |
@@ -61,15 +66,15 @@ one that the release run does not make.
 | top outline | two rows facing the spine, channels at most 10 um, at most 106,832 um2 | 562.032 x 190.080 um (106,831 um2), 6.48 um channels, 69.14 um spine, 6,800 um2 of cells | signoff_top_8, release_1_0 |
 | SLVT share | at most 28% at each level | tile 7.25%, top 1.87% (own count, `make tile-vt`, `make top-vt`) | release_1_0 |
 | tile clock | pin to flop 350 ps, skew 80 ps | 237.7 to 295.2 ps at SS, skew 57.5 ps (own script on the routed tile); sign-off's clock skew 50.5 ps | release_1_0, signoff_tile_9 |
-| array clock | port to flop 595 ps, skew 100 ps | 395.1 to 493.9 ps, skew 98.9 ps at SS; 243.3 to 321.4 ps, skew 78.1 ps at FF (flat timing on sign-off's extraction). Sign-off's port skew 17.4 ps at SS (limit 50.9) and clock slew 28.8 ps at TT (limit 60) | flat_timing_5, signoff_top_8 |
+| array clock | port to flop 595 ps, skew 100 ps | 395.1 to 493.9 ps, skew 98.9 ps at SS; 243.3 to 321.4 ps, skew 78.1 ps at FF (flat timing on sign-off's extraction). Sign-off's port skew 17.4 ps at SS (limit 50.9) and clock slew 28.8 ps at TT (limit 60). The scan ECO's top gives the same figures | flat_timing_5, signoff_top_8, flat_timing_scan_1 |
 | slew | 200 ps | met at both levels. Top worst 194.7 ps at SS (`u_sequencer.context_a[40]`), 182.3 ps at TT, 178.0 ps at FF | signoff_top_8 |
-| static IR drop | 1% tile, 2% top, 3% together | tile 0.50% VDD and 0.52% VSS. Top fed at its bumps 1.88% VDD and 1.78% VSS, with each tile's current at its pins. Together 2.39% (`make ir-total`) | signoff_top_8, signoff_tile_9 |
+| static IR drop | 1% tile, 2% top, 3% together | tile 0.50% VDD and 0.52% VSS. Top fed at its bumps 1.88% VDD and 1.78% VSS, with each tile's current at its pins. Together 2.39% (`make ir-total`). Scan ECO's top 1.876% and 1.785%, together 2.392% (`make ir-total-scan`) | signoff_top_8, signoff_tile_9, signoff_scan_2 |
 | power at the workload | about 100 mW (estimate in the plan) | 100.14 mW analysed with every tile at the busiest tile's 6.170 mW (an upper bound), about 75 mW with each tile at its own activity (estimate on an earlier pass) | signoff_top_8, power_workload_1 |
 | coverage | 90% of lines and branches | tile 100% and 100%, top 100% and 99.5% | signoff_tile_9, signoff_top_8 |
 | mutants | 26 of 30, 14 of 20 in control | tile 90% and 90%, top 96.7% and 95% | signoff_tile_9, signoff_top_8 |
-| scan | full scan, four chains a tile and four at the top | release 1.0: every flop on `clk` on the chains, the 81 on `reg_clk` and the four reset-synchronizer flops off. Scan ECO: the 81 `reg_clk` flops on the four chains behind lockup latches, chains of 10,656 to 10,664 flops (0.08% apart), shift through every chain with both clocks and the four-state check pass on its netlist; the reset synchronizers stay off, bypassed by `test_mode` | release_1_0, scan_eco_1 |
+| scan | full scan, four chains a tile and four at the top | release 1.0: every flop on `clk` on the chains, the 81 on `reg_clk` and the four reset-synchronizer flops off. Scan ECO: the 81 `reg_clk` flops on the four chains behind lockup latches, chains of 10,656 to 10,664 flops (0.08% apart), shift through every chain with both clocks and the four-state check pass on its routed netlist; shift setup +1.13 ns at SS (lockup latch to `scan_out`), hold as func; the reset synchronizers stay off, bypassed by `test_mode` | release_1_0, scan_eco_1, signoff_scan_2 |
 | tile models against flat timing | within 10 ps at every tile-boundary endpoint | 0 of 7,808 checks over 10 ps at SS (worst +9.70 ps) and at FF (worst +5.26 ps) | flat_timing_5 |
-| sign-off | SIGNOFF PASS at both levels | tile **SIGNOFF PASS**, 28 checks. Top **SIGNOFF PASS**, 30 checks, on the top after its ECO stage: routing and drc clean, LVS clean, levels (the tile's own run) and record (within 2% of `runs/signoff.csv`) passed | signoff_tile_9, signoff_top_8 |
+| sign-off | SIGNOFF PASS at both levels | tile **SIGNOFF PASS**, 28 checks. Top **SIGNOFF PASS**, 30 checks, on the top after its ECO stage: routing and drc clean, LVS clean, levels (the tile's own run) and record (within 2% of `runs/signoff.csv`) passed. Scan ECO's top (`cgra_top-scan`) **SIGNOFF PASS**, 30 checks, frozen table and the ECO's goals included; its first run failed exceptions alone (signoff_scan_1) | signoff_tile_9, signoff_top_8, signoff_scan_2 |
 
 ## Closed and open
 
@@ -109,7 +114,13 @@ Closed:
   each chain leaving through a lockup latch on `reg_clk`. Shift timing between the two
   clocks is timed as one clock in the ECO's constraints, capture is clocked one domain
   at a time (specification, section Scan), and the shift, its self-test and the
-  four-state check pass on the ECO's netlist.
+  four-state check pass on the ECO's routed netlist. The ECO's top is signed off
+  (`cgra_top-scan`, run signoff_scan_2) with release 1.0's margins, flat timing
+  (flat_timing_scan_1), the IR total and the hand-off (handoff_2), all on one rebuild
+  of the release commit (record scan_signoff_1). The shift mode's hold exception from
+  `reg_clk` names its endpoints (D pins of `clk`'s flops, clock-gate enables), since
+  sign-off's exception audit found no path for the same exception written with
+  `-through`.
 
 Open:
 
@@ -132,9 +143,19 @@ Open:
   (record top_grt_5) and are not in the flow.
 - Sign-off's power figure counts every tile at the busiest tile's power. The array's
   power with each tile at its own activity (about 75 mW) is an estimate.
-- Release 1.1: the scan ECO's routed top has no sign-off run yet (`cgra_top-scan`),
-  and no `make signoff` with the ECO has run from a clean checkout (record
-  scan_eco_1). Its flat timing, IR total and hand-off are not yet measured.
+- Release 1.1: no `make signoff` with the ECO has yet ended from a clean checkout.
+  The one started at commit fa1228f (then 3550dd5) takes about 7 h, longer than the
+  working session it started in; the ECO's sign-off figures above come from a rebuild
+  whose ECO route was run again by hand after it was killed for memory (records
+  scan_eco_1 and scan_signoff_1).
+- The scan ECO costs 0.3 ps of setup at SS (+22.39 ps against +22.7 ps) on a path
+  that it did not edit (`u_input_writer.write_data[38]` into an input SRAM), since the
+  whole-die route reroutes wires in its way (267 nets). Shift setup falls from
+  +5.59 ns to +1.13 ns at SS, because each chain now leaves through a latch that opens
+  half a period after the shifting edge.
+- `make handoff-retime` on the ECO's views times ten endpoints fewer in shift at FF than
+  at SS and TT and shows no `scan_out` exit there (run handoff_2); the cause was not
+  looked into. Shift is judged by sign-off, which times those exits at every corner.
 - The four reset-synchronizer flops stay off the chains, bypassed by `test_mode`, so
   about 55 stuck-at faults at their cells' pins are not tested through scan
   (specification, section Scan).
