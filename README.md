@@ -46,7 +46,7 @@ cut scan input and the four-state check pass on the routed netlist. What keeps t
 release open is the one `make signoff` from a clean checkout that runs the ECO too:
 one started at commit fa1228f, moved to 3550dd5 before any step that reads `eco/`, and
 had not ended when these figures were committed (about 7 h; `make signoff-resume` goes
-on with it after a stop). Release 1.0 stays the released design until then.
+on with it after a stop; record release_1_1). Release 1.0 stays the released design until then.
 
 ## Targets and results
 
@@ -145,7 +145,9 @@ Open:
   power with each tile at its own activity (about 75 mW) is an estimate.
 - Release 1.1: no `make signoff` with the ECO has yet ended from a clean checkout.
   The one started at commit fa1228f (then 3550dd5) takes about 7 h, longer than the
-  working session it started in; the ECO's sign-off figures above come from a rebuild
+  working session it started in. Its top's detailed route was killed for memory while
+  the ECO's sign-off ran beside it, and the run goes on from its stamps with that step
+  again (record release_1_1). The ECO's sign-off figures above come from a rebuild
   whose ECO route was run again by hand after it was killed for memory (records
   scan_eco_1 and scan_signoff_1).
 - The scan ECO costs 0.3 ps of setup at SS (+22.39 ps against +22.7 ps) on a path
