@@ -940,8 +940,8 @@ at ``scan_out`` does not depend on how far the two trees differ. While shifting,
 ``scan_en`` selects SI at every scan flop and opens every clock gate, so no D pin of
 a ``clk`` flop and no clock-gate enable is read. The shift constraints therefore set
 hold from ``reg_clk`` false at exactly those pins, named as endpoints. Without that
-exception, 2,747 such paths miss hold by up to 208 ps at FF, since ``reg_clk``'s tree
-is the earlier (record scan_signoff_1). Every other path between the two clocks is
+exception, 2,747 such paths are timed for hold and the worst misses by 208 ps at FF,
+since ``reg_clk``'s tree is the earlier (record scan_signoff_1). Every other path between the two clocks is
 timed in ``shift``, the chains' exits from the lockup latches to ``scan_out`` among
 them.
 
