@@ -25,10 +25,28 @@ Steps so far
    * - tile-eco
      - 14 min
      - ended
-   * - top-final
+   * - top-final, first
      - 2 h 12 min
      - failed: the kernel killed its detailed route at 26.3 GB (01:15), in its
        first optimization iteration
+   * - top-final, again after the resume
+     - 1 h 34 min
+     - ended; detailed route clean after its 4th optimization iteration (118, then 0
+       violations)
+   * - views, views-check
+     - 58 min
+     - the four rebuilt views equal the committed ones
+   * - signoff-tile
+     - 1 h 41 min at nice 10, beside the top's route
+     - SIGNOFF PASS, 28 checks: setup +5.13 ps, hold +5.63 ps, 6.170 mW, the figures
+       of signoff_tile_9
+   * - top-gds, top-parasitics
+     - 1 min, 6 min
+     - ended
+   * - top-eco
+     - 8 min
+     - no change (0 swaps, 0 nets): setup +22.71 ps, hold +2.44 ps on sign-off's
+       extraction, as in release 1.0
 
 The top's route was killed for memory because another run shared the machine: the
 scan ECO's second sign-off (run signoff_scan_2, started at 00:53, 13.6 GB at peak in
@@ -41,7 +59,8 @@ stamps of tile-final and tile-eco, running top-final again, and the tile's sign-
 views, which the stop had cut short, from their beginnings. From then on nothing else
 runs beside it but short checks.
 
-Still to run: top-final, views, views-check, signoff-tile, top-gds, top-parasitics,
-top-eco, signoff-top, project-checks, flat-timing, ir-total, scan-eco (the ECO and its
-whole-die route), signoff-scan, scan-checks, flat-timing-scan, ir-total-scan, handoff
-and handoff-retime.
+signoff-top and project-checks started at 04:37. Still to run: those two,
+flat-timing, ir-total, scan-eco (the ECO and its whole-die route, about 1 h 30 min),
+signoff-scan, scan-checks, flat-timing-scan, ir-total-scan, handoff and
+handoff-retime, about 3 h in all. A stop at the end of the working session will cut
+short the steps that are running then, and ``make signoff-resume`` runs them again.
