@@ -382,17 +382,34 @@ RETIME_CORNERS ?= ss tt ff
 RETIME_MODES   ?= func shift
 RETIME_OUT     ?= build/handoff_retime
 
-.PHONY: handoff-retime
+.PHONY: handoff-retime handoff-retime-self-test
 
+# The clock gates' timing arc is read without the kit's condition on it (see the
+# script); the self-test reads the kit's Liberty as it is, in shift at SS, where the
+# script must stop on the registers that then see no rising clock edge.
 handoff-retime:
 	mkdir -p $(RETIME_OUT)
 	status=0; \
 	for mode in $(RETIME_MODES); do for corner in $(RETIME_CORNERS); do \
 		RETIME_DIR=$(HANDOFF) RETIME_MODE=$$mode RETIME_CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) \
+			RETIME_LIBERTY=$(RETIME_OUT)/liberty \
 			sta -no_splash -exit scripts/handoff_retime.tcl > $(RETIME_OUT)/$${mode}_$$corner.log 2>&1 \
 			|| { echo "handoff-retime: $$mode $$corner failed"; tail -n 5 $(RETIME_OUT)/$${mode}_$$corner.log; status=1; }; \
 		grep '^retime' $(RETIME_OUT)/$${mode}_$$corner.log || true; \
-	done; done; exit $$status
+	done; done; \
+	$(MAKE) --no-print-directory handoff-retime-self-test || status=1; \
+	exit $$status
+
+handoff-retime-self-test:
+	mkdir -p $(RETIME_OUT)
+	@if RETIME_DIR=$(HANDOFF) RETIME_MODE=shift RETIME_CORNER=ss PLATFORM_DIR=$(PLATFORM_DIR) RETIME_STOCK_ICG=1 \
+		sta -no_splash -exit scripts/handoff_retime.tcl > $(RETIME_OUT)/self_test.log 2>&1; then \
+		echo "handoff-retime self-test: the clock check passed with the kit's conditioned clock gates"; exit 1; \
+	elif ! grep -q 'register clock pins see no rising or no falling clock edge' $(RETIME_OUT)/self_test.log; then \
+		echo "handoff-retime self-test: the run failed, but not on the clock check"; tail -n 5 $(RETIME_OUT)/self_test.log; exit 1; \
+	else \
+		echo "handoff-retime self-test: caught, $$(grep -o '[0-9]* of [0-9]* register clock pins' $(RETIME_OUT)/self_test.log) without a clock edge in shift at SS with the kit's clock-gate arcs"; \
+	fi
 
 # Continuous integration
 

@@ -18,12 +18,60 @@ foreach path $views {
 }
 
 # Cells of the corner, the SRAM's typical view and the tile model
+#
+# The kit's clock gates (ICG*) put the condition "(ENA) + (!ENA * SE)" on their
+# CLK to GCLK timing arc. With scan_en held at 1 in shift, OpenSTA then passes no
+# rising edge through a gate, and every register behind one has no clock: 3,983 of
+# the top's 6,675 register clock pins at SS on the scan ECO's views, which left half
+# the shift endpoints untimed. The arc is the gate's delay whenever it passes the
+# clock, so the SEQ libraries are read from run-time copies (RETIME_LIBERTY, by
+# default build/handoff_retime/liberty) without that condition on the timing arc;
+# their power groups keep it. RETIME_STOCK_ICG=1 reads the kit's files unchanged,
+# which the clock check below must then fail in shift (make handoff-retime-self-test).
+proc icg_unconditioned {source folder} {
+    set copy [file join $folder [regsub {\.gz$} [file tail $source] {}]]
+    set in [open $source rb]
+    if {[string match *.gz $source]} { zlib push gunzip $in }
+    fconfigure $in -translation auto
+    set text [read $in]
+    close $in
+    set cells [regexp -all -line {^\s*cell \(ICG} $text]
+    set lines {}
+    set dropped 0
+    set previous ""
+    foreach line [split $text \n] {
+        if {[regexp {^\s*when : "\(ENA\) \+ \(!ENA \* SE\)";\s*$} $line]
+            && [regexp {^\s*timing_type : combinational} $previous]} {
+            incr dropped
+            set previous $line
+            continue
+        }
+        lappend lines $line
+        set previous $line
+    }
+    if {$cells == 0 || $dropped != $cells} {
+        error "handoff_retime.tcl: [file tail $source] has $cells clock-gate cells and $dropped conditioned clock arcs; expected one arc a cell"
+    }
+    file mkdir $folder
+    set out [open $copy.part w]
+    puts -nonewline $out [join $lines \n]
+    close $out
+    file rename -force $copy.part $copy
+    return $copy
+}
+set liberty_copies [expr {[info exists ::env(RETIME_LIBERTY)] && $::env(RETIME_LIBERTY) ne "" ? $::env(RETIME_LIBERTY) : "build/handoff_retime/liberty"}]
+set stock_icg [expr {[info exists ::env(RETIME_STOCK_ICG)] && $::env(RETIME_STOCK_ICG) eq "1"}]
 set process [string toupper $corner]
 foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
     foreach vt {LVT RVT SLVT} {
-        read_liberty [glob $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_${release}.lib*]
+        set library [glob $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_${release}.lib*]
+        if {$group eq "SEQ" && !$stock_icg} {
+            set library [icg_unconditioned $library $liberty_copies]
+        }
+        read_liberty $library
     }
 }
+if {$stock_icg} { puts "retime: clock gates as the kit's Liberty conditions them (RETIME_STOCK_ICG=1)" }
 read_liberty $::env(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 read_liberty $tile/cgra_tile_$corner.lib
 
@@ -63,6 +111,29 @@ read_sdc $top/cgra_top_${mode}_$corner.sdc
 sta::set_analysis_type_cmd on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
+
+# Clocks
+# Every edge-triggered register, the tiles and SRAMs included, must see both edges
+# of its clock at its clock pin; one without is left untimed, which no slack shows.
+set clock_pins 0
+set unclocked {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    incr clock_pins
+    foreach property {arrival_max_rise arrival_max_fall} {
+        set arrival [get_property $pin $property]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+            lappend unclocked [get_full_name $pin]
+            break
+        }
+    }
+}
+if {$clock_pins == 0} {
+    error "handoff_retime.tcl: no register clock pin found"
+}
+if {[llength $unclocked]} {
+    error "handoff_retime.tcl: [llength $unclocked] of $clock_pins register clock pins see no rising or no falling clock edge in $mode at $process, first [lrange $unclocked 0 2]"
+}
+puts "retime: all $clock_pins register clock pins see both clock edges"
 
 # Results
 set endpoints [llength [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1]]
