@@ -489,8 +489,22 @@ tile's Liberty at the same corner, the kit's cells and the SRAM's typical view, 
 the top's SDC for the mode and corner. ``make handoff-retime`` does exactly this in
 OpenSTA (``scripts/handoff_retime.tcl``) and prints the worst slack and TNS of setup
 and hold for func and shift at SS, TT and FF. It fails when a view is missing, the
-netlist does not link, or a driven net has no parasitics. It prints slack without
-judging it, since sign-off does that.
+netlist does not link, a driven net has no parasitics, or a register's clock pin sees
+no rising or no falling edge of its clock. It prints slack without judging it, since
+sign-off does that.
+
+The kit's clock gates (``ICG*``) put the condition ``(ENA) + (!ENA * SE)`` on their
+``CLK`` to ``GCLK`` timing arc. With ``scan_en`` held at 1, as the shift SDC holds it,
+OpenSTA then passes no rising edge through a gate, and every register behind one has
+no clock and is not timed: 3,983 of the top's 6,675 register clock pins, behind its
+135 gates. On the kit's files the shift re-timing timed 9,205 endpoints instead of
+18,360, and at FF none of the chains' exits to ``scan_out`` (run handoff_2). The script
+therefore reads the SEQ libraries from run-time copies in which each clock gate's
+timing arc has no condition (its power groups keep theirs), and ``make
+handoff-retime-self-test``, run by ``make handoff-retime``, reads the kit's files as
+they are in shift at SS and requires the clock check to stop on those registers. An
+SoC that times the block in OpenSTA in shift needs the same change, or the clock gates'
+registers are left out of its shift timing without a warning.
 
 The tile's Liberty (``views/cgra_tile_ss.lib``, ``_tt``, ``_ff``) is written from the
 routed tile's own timing tables (``scripts/liberty_tables.py``, run flat_timing_2).
@@ -503,10 +517,13 @@ insertion delay is a table of clock slew. The tables reach clock slews of 5 to
 160 ps, data slews of 5 to 480 ps and loads of 1 to 96 fF. OpenSTA, Yosys and ABC
 read them.
 
-On the third pass's views, ``make handoff-retime`` reproduced sign-off's func slack at
-all three corners to the 0.1 ps (run handoff_1). In shift the two differ. The
-handed-off SDC holds ``scan_en`` at 1, which in OpenSTA turns off the D-pin checks of
-every scan flop, while sign-off's shift hold equals its func hold at each corner.
+On the scan ECO's views (run signoff_scan_2), ``make handoff-retime`` reproduces
+sign-off's worst setup and hold slack in func and in shift at SS, TT and FF, all twelve
+figures to the 0.1 ps (run handoff_3): shift setup +1128.2, +1104.7 and +1091.1 ps, and
+shift hold +23.6, +12.4 and +2.4 ps, equal to func hold as in sign-off. On the third
+pass's views it had reproduced func alone (run handoff_1); the shift figures differed
+because of the clock gates' arc above, not, as this section had said, because
+``scan_en`` at 1 turns off the scan flops' D-pin checks.
 
 The committed models, of the port-buffered tile (runs signoff_tile_7 and
 signoff_tile_9), agree with flat timing within the specification's 10 ps at every

@@ -84,3 +84,4 @@ signoff_scan_1,cgra_top,5cf6f24,signoff,22.39,0.0,2.44,,0,106831,"first full sig
 signoff_scan_2,cgra_top,3550dd5,signoff,22.39,0.0,2.44,,0,106831,"SIGNOFF PASS cgra_top-scan, 30 checks with the lock, on the routed scan ECO of record scan_eco_1 with the shift hold exception naming its endpoints (record scan_signoff_1): hold +23.6 ps SS, +12.4 ps TT, +2.44 ps FF; shift setup +1.13 ns at SS (lockup latch to scan_out); worst slew 194.7 ps; routing, drc and LVS clean; ir 1.876% VDD, 1.785% VSS; power 100.14 mW; frozen and the ECO's goals passed (81 resized, 67 moved, 30 added, 0 removed); ir total with the tile 2.392%"
 flat_timing_scan_1,both,3550dd5,flat,,,,,,,"flat timing of the scan ECO's top on sign-off's extraction (record scan_signoff_1): array 395.1 to 493.9 ps, skew 98.9 ps at SS, 243.3 to 321.4 ps, skew 78.1 ps at FF; 0 of 7808 checks over 10 ps at SS (worst +9.70) and FF (worst +5.26), as flat_timing_5"
 handoff_2,cgra_top,3550dd5,handoff,22.4,0.0,2.4,,,,"make handoff with the scan ECO's top (run signoff_scan_2) and make handoff-retime (record scan_signoff_1): func equals sign-off at SS TT and FF to 0.1 ps; shift setup at FF times ten endpoints fewer than SS and TT and leaves out the scan_out exits"
+handoff_3,cgra_top,ecc400b,handoff,22.4,0.0,2.4,,,,"make handoff-retime on handoff_2's views with the clock gates' CLK-to-GCLK arc read without its (ENA)+(!ENA*SE) condition: all six re-timings equal sign-off (signoff_scan_2) to 0.1 ps, shift 18,360 endpoints (9,205 before; 3,983 of 6,675 register clock pins had no rising edge); self-test on the kit's files caught (record handoff_3)"

@@ -121,6 +121,13 @@ Closed:
   `reg_clk` names its endpoints (D pins of `clk`'s flops, clock-gate enables), since
   sign-off's exception audit found no path for the same exception written with
   `-through`.
+- `make handoff-retime` on the ECO's views gives sign-off's twelve worst slacks (func
+  and shift, setup and hold, SS, TT and FF) to 0.1 ps (run handoff_3). The kit's clock
+  gates condition their clock arc on `(ENA) + (!ENA * SE)`, so with `scan_en` at 1
+  OpenSTA left the 3,983 registers behind them unclocked and timed half the shift
+  endpoints (run handoff_2); the re-timing reads the gates' arc without that
+  condition and stops on any register clock pin without both clock edges, which its
+  self-test shows on the kit's files (integration notes, section Timing models).
 
 Open:
 
@@ -155,9 +162,6 @@ Open:
   whole-die route reroutes wires in its way (267 nets). Shift setup falls from
   +5.59 ns to +1.13 ns at SS, because each chain now leaves through a latch that opens
   half a period after the shifting edge.
-- `make handoff-retime` on the ECO's views times ten endpoints fewer in shift at FF than
-  at SS and TT and shows no `scan_out` exit there (run handoff_2); the cause was not
-  looked into. Shift is judged by sign-off, which times those exits at every corner.
 - The four reset-synchronizer flops stay off the chains, bypassed by `test_mode`, so
   about 55 stuck-at faults at their cells' pins are not tested through scan
   (specification, section Scan).
@@ -208,7 +212,7 @@ It runs the following, four jobs at a time:
 | `make signoff` | rebuilds both levels to GDS and signs them off, the scan ECO included. Two chains run side by side, the tile's (flow, ECO stage, sign-off and views) and the top's (flow on the committed views in `views/`, sign-off's extraction of it, then its ECO stage). `views-check` then requires the rebuilt tile's views to equal the committed ones, and the top's GDS merge waits for the tile's GDS. The top's sign-off of release 1.0's database, the project checks, flat timing and `ir-total` follow, and beside them the scan ECO on that database with its own sign-off (`cgra_top-scan`), checks, flat timing and `ir-total-scan`. The hand-off views come from the ECO's top. The failed steps are listed at the end, and each step's log and time is kept in `build/signoff_steps/`. About 7 h on this machine |
 | `make signoff-resume` | goes on with a `make signoff` that was stopped part-way, from its stamps in `build/signoff_steps/`: a step that had started and left no stamp runs again, the ended ones stand |
 | `make handoff` | collects the tile's LEF, GDS and Liberty at SS, TT and FF, and both levels' GDS, netlist, SPEF per corner and SDC per mode and corner, from the databases that the last sign-off runs judged, the top's from the scan ECO's run. They go into `build/handoff/` with a manifest of each file's source, sha256 and sign-off verdict. `HANDOFF_BUILD` may name another build folder, and `make handoff-base` takes release 1.0's top instead |
-| `make handoff-retime` | times the top from those views alone in OpenSTA (func and shift at SS, TT and FF) and prints worst slack and TNS of setup and hold, to compare with the table above (run handoff_1) |
+| `make handoff-retime` | times the top from those views alone in OpenSTA (func and shift at SS, TT and FF) and prints worst slack and TNS of setup and hold, to compare with the table above (run handoff_3). The clock gates' arc is read without the kit's condition on it, every register clock pin must see both clock edges, and `make handoff-retime-self-test` (run at the end) requires that check to stop on the kit's files in shift |
 | `make project-checks` | floorplan, Vt share, clock tree, scan shift of the whole array and the four-state check on the finished layouts |
 | `make ir-total` | the worst drops of the tile's and the top's sign-off runs added, against the 3% of the requirements |
 | `make cases` | regenerates the bench cases in `tests/cases/` from the reference model |
