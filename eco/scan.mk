@@ -33,8 +33,13 @@ $(SCAN_STAMP): $(SCAN_SOURCES)
 	touch $@
 
 # The ECO's edits and its hand-over to the route, then the whole-die route and the
-# flow's final steps, as in the top's own ECO stage
-scan-eco: scan-eco-place scan-eco-route
+# flow's final steps, as in the top's own ECO stage. The two run one after the other
+# even under make -j: as prerequisites of one target, a parallel make (make signoff
+# runs this at -j 6) started the route beside the edits, and it stopped at once on the
+# edits' database, not yet written (record release_1_1).
+scan-eco:
+	$(MAKE) -f $(PROJECT_ROOT)/eco/scan.mk scan-eco-place
+	$(MAKE) -f $(PROJECT_ROOT)/eco/scan.mk scan-eco-route
 
 scan-eco-place: scan-tree
 	mkdir -p $(SCAN_RESULTS)
