@@ -59,8 +59,38 @@ stamps of tile-final and tile-eco, running top-final again, and the tile's sign-
 views, which the stop had cut short, from their beginnings. From then on nothing else
 runs beside it but short checks.
 
-signoff-top and project-checks started at 04:37. Still to run: those two,
-flat-timing, ir-total, scan-eco (the ECO and its whole-die route, about 1 h 30 min),
-signoff-scan, scan-checks, flat-timing-scan, ir-total-scan, handoff and
-handoff-retime, about 3 h in all. A stop at the end of the working session will cut
-short the steps that are running then, and ``make signoff-resume`` runs them again.
+signoff-top and project-checks started at 04:37 and were cut short by the end of that
+working session at 04:41, before either left a stamp. ``make signoff-resume`` went on
+at 04:58 and ran both again from their beginnings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Result
+   * - signoff-top
+     - 50 min (12 jobs)
+     - SIGNOFF PASS, 30 checks: setup +22.71 ps at SS, hold +2.44 ps at FF, 100.14 mW,
+       record 19 of 19 figures within 2% of ``runs/signoff.csv``
+   * - project-checks
+     - 57 min
+     - passed
+   * - flat-timing, ir-total
+     - 5 min, 0 s
+     - passed
+   * - scan-eco, first
+     - 1.5 min
+     - failed: the ECO's route stopped at once (ORD-0007, no ``eco_placed.odb``)
+
+The scan ECO's make file named its edits and its route as two prerequisites of one
+target, and ``make signoff`` calls it inside a make at ``-j 6``, so the two started
+side by side. By hand, without ``-j``, they had always run in turn. The step left a
+failed stamp, and ``make`` started the ECO's sign-off and its scan checks on a top that
+was not there. At 06:00 the run was stopped, and commit 5485e76 makes ``scan-eco`` call
+the two in turn. The clone moved to that commit (the only build input that changed
+since 3550dd5 is ``eco/scan.mk``; commit ecc400b, in between, changed
+``make handoff-retime`` and its script, record handoff_3), the failed stamp was taken
+out (its log is kept as ``scan-eco.parallel.log``), and ``make signoff-resume`` went on
+at 06:01 with scan-eco from its beginning: the ECO's edits start again from a fresh
+copy of the top's ECO database.
