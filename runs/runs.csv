@@ -85,3 +85,4 @@ signoff_scan_2,cgra_top,3550dd5,signoff,22.39,0.0,2.44,,0,106831,"SIGNOFF PASS c
 flat_timing_scan_1,both,3550dd5,flat,,,,,,,"flat timing of the scan ECO's top on sign-off's extraction (record scan_signoff_1): array 395.1 to 493.9 ps, skew 98.9 ps at SS, 243.3 to 321.4 ps, skew 78.1 ps at FF; 0 of 7808 checks over 10 ps at SS (worst +9.70) and FF (worst +5.26), as flat_timing_5"
 handoff_2,cgra_top,3550dd5,handoff,22.4,0.0,2.4,,,,"make handoff with the scan ECO's top (run signoff_scan_2) and make handoff-retime (record scan_signoff_1): func equals sign-off at SS TT and FF to 0.1 ps; shift setup at FF times ten endpoints fewer than SS and TT and leaves out the scan_out exits"
 handoff_3,cgra_top,ecc400b,handoff,22.4,0.0,2.4,,,,"make handoff-retime on handoff_2's views with the clock gates' CLK-to-GCLK arc read without its (ENA)+(!ENA*SE) condition: all six re-timings equal sign-off (signoff_scan_2) to 0.1 ps, shift 18,360 endpoints (9,205 before; 3,983 of 6,675 register clock pins had no rising edge); self-test on the kit's files caught (record handoff_3)"
+release_1_1,cgra_top,5485e76,signoff,22.4,0.0,2.4,,0,,"make signoff from a clean checkout with the scan ECO, resumed from its stamps after a memory kill, a session's end and the ECO make file's -j fault (record release_1_1): every step passed; tile, top and cgra_top-scan SIGNOFF PASS (ECO 31 checks, record 19 of 19) with signoff_tile_9, signoff_top_8 and signoff_scan_2's figures; ECO database byte-equal to scan_signoff_1's; flat timing 0 of 7,808 over 10 ps, skew 98.9 ps; IR 2.392%; re-timing equals sign-off; longest chain of steps about 8 h 10 min"

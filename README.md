@@ -33,20 +33,29 @@ the same figures, in about 2 h on 15 cores (row release_1_0_clean of
 commits 1249ae8 to 52d5280, whose flow and design files are equal, unless a row names
 another run.
 
-Release 1.1, not yet declared, puts the register port's 81 flops on `reg_clk` on the
-four scan chains by an ECO on the released routed top (`eco/`, record scan_eco_1),
-with its own sign-off configuration `cgra_top-scan`. On the ECO's routed top, built in
-a clean rebuild of the release commit, `cgra_top-scan` gives **SIGNOFF PASS** (run
-signoff_scan_2 at commit 3550dd5, record scan_signoff_1) with release 1.0's margins
-kept: hold at FF +2.44 ps, the array's skew 98.9 ps at SS, worst slew 194.7 ps, the two
-levels' drops 2.392% together, and the tile models within 10 ps of flat timing
-(run flat_timing_scan_1). Setup at SS is +22.39 ps (release 1.0: +22.7 ps). The shift
-through all four chains (10,656 to 10,664 flops) with both clocks, its self-test on a
-cut scan input and the four-state check pass on the routed netlist. What keeps the
-release open is the one `make signoff` from a clean checkout that runs the ECO too:
-one started at commit fa1228f, moved to 3550dd5 before any step that reads `eco/`, and
-had not ended when these figures were committed (about 7 h; `make signoff-resume` goes
-on with it after a stop; record release_1_1). Release 1.0 stays the released design until then.
+Release 1.1 puts the register port's 81 flops on `reg_clk` on the four scan chains by
+an ECO on release 1.0's routed top (`eco/`, record scan_eco_1), with its own sign-off
+configuration `cgra_top-scan`. Its release run is one `make signoff` from a clean
+checkout with the ECO (record release_1_1, commits fa1228f to 5485e76, whose build
+inputs differ only in the ECO's shift exception, read before any ECO step ran, the
+hand-off re-timing's reading of the clock gates (record handoff_3) and the order of
+the ECO's two make calls). Every step passed: the tile **SIGNOFF PASS** with
+signoff_tile_9's figures, the released top **SIGNOFF PASS** again with release 1.0's
+figures, and the ECO's top **SIGNOFF PASS**, 31 checks with the frozen table, the ECO's
+goals and the record against `runs/signoff.csv`. The ECO keeps release 1.0's margins:
+hold at FF +2.44 ps, the array's skew 98.9 ps at SS, worst slew 194.7 ps, the two
+levels' drops 2.392% together, and the tile models within 10 ps of flat timing at all
+7,808 checks. Setup at SS is +22.39 ps (release 1.0: +22.7 ps). The shift through all
+four chains (10,656 to 10,664 flops) with both clocks, its self-test on a cut scan
+input and the four-state check pass on the routed netlist, and the hand-off re-timing
+gives sign-off's twelve worst slacks to 0.1 ps. The run met two faults, the top's
+detailed route killed for memory while another sign-off shared the machine and the
+ECO's edits and route started side by side under `-j`, and the end of one working
+session. Each time it went on with `make signoff-resume` from its stamps, the cut or
+failed step from its beginning. Its steps take about 8 h 10 min end to end on this
+machine, longer than one working session. The ECO's routed
+database came out byte for byte equal to that of the earlier rebuild (run
+signoff_scan_2, record scan_signoff_1), whose figures the table cites.
 
 ## Targets and results
 
@@ -74,7 +83,7 @@ one that the release run does not make.
 | mutants | 26 of 30, 14 of 20 in control | tile 90% and 90%, top 96.7% and 95% | signoff_tile_9, signoff_top_8 |
 | scan | full scan, four chains a tile and four at the top | release 1.0: every flop on `clk` on the chains, the 81 on `reg_clk` and the four reset-synchronizer flops off. Scan ECO: the 81 `reg_clk` flops on the four chains behind lockup latches, chains of 10,656 to 10,664 flops (0.08% apart), shift through every chain with both clocks and the four-state check pass on its routed netlist; shift setup +1.13 ns at SS (lockup latch to `scan_out`), hold as func; the reset synchronizers stay off, bypassed by `test_mode` | release_1_0, scan_eco_1, signoff_scan_2 |
 | tile models against flat timing | within 10 ps at every tile-boundary endpoint | 0 of 7,808 checks over 10 ps at SS (worst +9.70 ps) and at FF (worst +5.26 ps) | flat_timing_5 |
-| sign-off | SIGNOFF PASS at both levels | tile **SIGNOFF PASS**, 28 checks. Top **SIGNOFF PASS**, 30 checks, on the top after its ECO stage: routing and drc clean, LVS clean, levels (the tile's own run) and record (within 2% of `runs/signoff.csv`) passed. Scan ECO's top (`cgra_top-scan`) **SIGNOFF PASS**, 30 checks, frozen table and the ECO's goals included; its first run failed exceptions alone (signoff_scan_1) | signoff_tile_9, signoff_top_8, signoff_scan_2 |
+| sign-off | SIGNOFF PASS at both levels | tile **SIGNOFF PASS**, 28 checks. Top **SIGNOFF PASS**, 30 checks, on the top after its ECO stage: routing and drc clean, LVS clean, levels (the tile's own run) and record (within 2% of `runs/signoff.csv`) passed. Scan ECO's top (`cgra_top-scan`) **SIGNOFF PASS**, 30 checks, frozen table and the ECO's goals included; its first run failed exceptions alone (signoff_scan_1). In the release run of 1.1 all three **SIGNOFF PASS** again with the same figures, the ECO's top with 31 checks (record against `runs/signoff.csv`, 19 of 19) | signoff_tile_9, signoff_top_8, signoff_scan_2, release_1_1 |
 
 ## Closed and open
 
@@ -121,6 +130,9 @@ Closed:
   `reg_clk` names its endpoints (D pins of `clk`'s flops, clock-gate enables), since
   sign-off's exception audit found no path for the same exception written with
   `-through`.
+- Release 1.1 (record release_1_1): one `make signoff` from a clean checkout with the
+  ECO, every step passed, both levels and the ECO's top `SIGNOFF PASS`, the ECO's
+  routed database byte for byte that of the earlier rebuild.
 - `make handoff-retime` on the ECO's views gives sign-off's twelve worst slacks (func
   and shift, setup and hold, SS, TT and FF) to 0.1 ps (run handoff_3). The kit's clock
   gates condition their clock arc on `(ENA) + (!ENA * SE)`, so with `scan_en` at 1
@@ -150,13 +162,12 @@ Open:
   (record top_grt_5) and are not in the flow.
 - Sign-off's power figure counts every tile at the busiest tile's power. The array's
   power with each tile at its own activity (about 75 mW) is an estimate.
-- Release 1.1: no `make signoff` with the ECO has yet ended from a clean checkout.
-  The one started at commit fa1228f (then 3550dd5) takes about 7 h, longer than the
-  working session it started in. Its top's detailed route was killed for memory while
-  the ECO's sign-off ran beside it, and the run goes on from its stamps with that step
-  again (record release_1_1). The ECO's sign-off figures above come from a rebuild
-  whose ECO route was run again by hand after it was killed for memory (records
-  scan_eco_1 and scan_signoff_1).
+- `make signoff` with the ECO takes about 8 h 10 min of steps end to end (record
+  release_1_1), longer than a working session here, so a release run must go on with
+  `make signoff-resume` after a stop. No run of it has gone from start to end without
+  a stop. Its longest steps are the tile's route chain (3 h 05 min at nice 10), the
+  tile's sign-off (1 h 41 min beside the top's route), the ECO's whole-die route
+  (1 h 24 min, peak about 29 GB) and the two top sign-offs (50 min each).
 - The scan ECO costs 0.3 ps of setup at SS (+22.39 ps against +22.7 ps) on a path
   that it did not edit (`u_input_writer.write_data[38]` into an input SRAM), since the
   whole-die route reroutes wires in its way (267 nets). Shift setup falls from
