@@ -33,29 +33,30 @@ the same figures, in about 2 h on 15 cores (row release_1_0_clean of
 commits 1249ae8 to 52d5280, whose flow and design files are equal, unless a row names
 another run.
 
-Release 1.1 puts the register port's 81 flops on `reg_clk` on the four scan chains by
-an ECO on release 1.0's routed top (`eco/`, record scan_eco_1), with its own sign-off
-configuration `cgra_top-scan`. Its release run is one `make signoff` from a clean
-checkout with the ECO (record release_1_1, commits fa1228f to 5485e76, whose build
-inputs differ only in the ECO's shift exception, read before any ECO step ran, the
-hand-off re-timing's reading of the clock gates (record handoff_3) and the order of
-the ECO's two make calls). Every step passed: the tile **SIGNOFF PASS** with
-signoff_tile_9's figures, the released top **SIGNOFF PASS** again with release 1.0's
-figures, and the ECO's top **SIGNOFF PASS**, 31 checks with the frozen table, the ECO's
-goals and the record against `runs/signoff.csv`. The ECO keeps release 1.0's margins:
-hold at FF +2.44 ps, the array's skew 98.9 ps at SS, worst slew 194.7 ps, the two
-levels' drops 2.392% together, and the tile models within 10 ps of flat timing at all
-7,808 checks. Setup at SS is +22.39 ps (release 1.0: +22.7 ps). The shift through all
-four chains (10,656 to 10,664 flops) with both clocks, its self-test on a cut scan
-input and the four-state check pass on the routed netlist, and the hand-off re-timing
-gives sign-off's twelve worst slacks to 0.1 ps. The run met two faults, the top's
-detailed route killed for memory while another sign-off shared the machine and the
-ECO's edits and route started side by side under `-j`, and the end of one working
-session. Each time it went on with `make signoff-resume` from its stamps, the cut or
-failed step from its beginning. Its steps take about 8 h 10 min end to end on this
-machine, longer than one working session. The ECO's routed
-database came out byte for byte equal to that of the earlier rebuild (run
-signoff_scan_2, record scan_signoff_1), whose figures the table cites.
+Release 1.1 is commit d7c0a95; the commits after it change documents only. It puts the
+register port's 81 flops on `reg_clk` on the four scan chains by an ECO on release
+1.0's routed top (`eco/`, record scan_eco_1), with its own sign-off configuration
+`cgra_top-scan`. Its release run is one `make signoff` from a clean checkout with the
+ECO (record release_1_1, commits fa1228f to 5485e76, whose build inputs differ only in
+the ECO's shift exception, read before any ECO step ran, the hand-off re-timing's
+reading of the clock gates (record handoff_3) and the order of the ECO's two make
+calls). Every step passed: the tile **SIGNOFF PASS** with signoff_tile_9's figures,
+the released top **SIGNOFF PASS** again with release 1.0's figures, and the ECO's top
+**SIGNOFF PASS**, 31 checks with the frozen table, the ECO's goals and the record
+against `runs/signoff.csv`. The ECO keeps release 1.0's margins: hold at FF +2.44 ps,
+the array's skew 98.9 ps at SS, worst slew 194.7 ps, the two levels' drops 2.392%
+together, and the tile models within 10 ps of flat timing at all 7,808 checks. Setup
+at SS is +22.39 ps (release 1.0: +22.7 ps). The shift through all four chains (10,656
+to 10,664 flops) with both clocks, its self-test on a cut scan input and the
+four-state check pass on the routed netlist, and the hand-off re-timing gives
+sign-off's twelve worst slacks to 0.1 ps. The run met two faults, the top's detailed
+route killed for memory while another sign-off shared the machine and the ECO's edits
+and route started side by side under `-j`, and the end of one working session. Each
+time it went on with `make signoff-resume` from its stamps, the cut or failed step
+from its beginning. Its steps take about 8 h 10 min end to end on this machine, longer
+than one working session. The ECO's routed database came out byte for byte equal to
+that of the earlier rebuild (run signoff_scan_2, record scan_signoff_1), whose figures
+the table cites.
 
 ## Targets and results
 
