@@ -156,7 +156,8 @@ Open:
   (DRT-1231 on `spine_q[76]`'s SI) whenever the router had to reroute that net; the
   cause was not found. The stage meets setup with threshold swaps alone, which need
   no route (record tile_eco_3). An ECO that must size or buffer the tile would meet
-  it again.
+  it again. Taking that pin's net's wires off did not help; a route from the global
+  route's guides with every wire of the tile taken off was not tried.
 - The top's detailed route takes 2 h (release_1_0), most of the rebuild's top chain;
   its first iteration leaves about 21,000 violations, most on M2 in the dense west
   half of the spine (record rebuild_2). Derates on M2 and M3 cut them but cost setup
@@ -221,7 +222,7 @@ It runs the following, four jobs at a time:
 
 | target | what it does |
 |---|---|
-| `make signoff` | rebuilds both levels to GDS and signs them off, the scan ECO included. Two chains run side by side, the tile's (flow, ECO stage, sign-off and views) and the top's (flow on the committed views in `views/`, sign-off's extraction of it, then its ECO stage). `views-check` then requires the rebuilt tile's views to equal the committed ones, and the top's GDS merge waits for the tile's GDS. The top's sign-off of release 1.0's database, the project checks, flat timing and `ir-total` follow, and beside them the scan ECO on that database with its own sign-off (`cgra_top-scan`), checks, flat timing and `ir-total-scan`. The hand-off views come from the ECO's top. The failed steps are listed at the end, and each step's log and time is kept in `build/signoff_steps/`. About 7 h on this machine |
+| `make signoff` | rebuilds both levels to GDS and signs them off, the scan ECO included. Two chains run side by side, the tile's (flow, ECO stage, sign-off and views) and the top's (flow on the committed views in `views/`, sign-off's extraction of it, then its ECO stage). `views-check` then requires the rebuilt tile's views to equal the committed ones, and the top's GDS merge waits for the tile's GDS. The top's sign-off of release 1.0's database, the project checks, flat timing and `ir-total` follow, and beside them the scan ECO on that database with its own sign-off (`cgra_top-scan`), checks, flat timing and `ir-total-scan`. The hand-off views come from the ECO's top. The failed steps are listed at the end, and each step's log and time is kept in `build/signoff_steps/`. About 8 h 10 min of steps end to end on this machine (record release_1_1), so it usually goes on with `make signoff-resume` |
 | `make signoff-resume` | goes on with a `make signoff` that was stopped part-way, from its stamps in `build/signoff_steps/`: a step that had started and left no stamp runs again, the ended ones stand |
 | `make handoff` | collects the tile's LEF, GDS and Liberty at SS, TT and FF, and both levels' GDS, netlist, SPEF per corner and SDC per mode and corner, from the databases that the last sign-off runs judged, the top's from the scan ECO's run. They go into `build/handoff/` with a manifest of each file's source, sha256 and sign-off verdict. `HANDOFF_BUILD` may name another build folder, and `make handoff-base` takes release 1.0's top instead |
 | `make handoff-retime` | times the top from those views alone in OpenSTA (func and shift at SS, TT and FF) and prints worst slack and TNS of setup and hold, to compare with the table above (run handoff_3). The clock gates' arc is read without the kit's condition on it, every register clock pin must see both clock edges, and `make handoff-retime-self-test` (run at the end) requires that check to stop on the kit's files in shift |
@@ -237,7 +238,7 @@ It runs the following, four jobs at a time:
 | `make scan-sim-top`, `make fourstate-netlist` | run the shift through the whole array's chains and the four-state check on the databases of a chosen stage |
 | `make -f flow/top/top.mk top-eco` | runs the top's ECO stage on its routed database: slew, setup and hold repair against the committed SDC and a sign-off run's extraction (`ECO_SPEF_FROM`). Threshold swaps alone go onto the routed database; any other change is routed over the whole die from that hand-over (record top_eco_4). `top-eco-route` starts again from the hand-over |
 | `make -C flow tile-eco` | runs the tile's ECO stage: setup repair by threshold swaps first, then sizing and buffering only if swaps leave setup short of its margin, and slew repair. Swaps alone are applied to the routed database outside any router, keeping every wire; any other change is routed over the whole tile (record tile_eco_3). `TILE_ECO_ROUTE=bounded` keeps the earlier bounded route with its rule check. `tile-eco-route` starts again from the hand-over |
-| `make -f eco/scan.mk scan-eco` | runs the scan ECO on the released routed top (`build/flow_top/results/asap7/cgra_top/eco`): the register port's flops become scan flops on the four chains behind lockup latches, hold is repaired on the new hops, and the top is routed over the whole die into the `scan` variant. `scan-tree` applies the patches in `eco/` to a copy of the constraints, tests and scripts, and `scan-sim-eco`, `scan-self-test-eco` and `fourstate-eco` run the shift, its self-test on a cut scan input and the four-state check on the ECO's top |
+| `make -f eco/scan.mk scan-eco` | runs the scan ECO on the released routed top (`build/flow_top/results/asap7/cgra_top/eco`): the register port's flops become scan flops on the four chains behind lockup latches, hold is repaired on the new hops, and the top is routed over the whole die into the `scan` variant (the edits and the route run in turn, also under `make -j`). `scan-tree` applies the patches in `eco/` to a copy of the constraints, tests and scripts, and `scan-sim-eco`, `scan-self-test-eco` and `fourstate-eco` run the shift, its self-test on a cut scan input and the four-state check on the ECO's top |
 | `make self-tests` | shows the project's own checks failing on a planted fault |
 
 `build/` holds every result and is never committed. `views/` holds the tile's
