@@ -504,7 +504,11 @@ timing arc has no condition (its power groups keep theirs), and ``make
 handoff-retime-self-test``, run by ``make handoff-retime``, reads the kit's files as
 they are in shift at SS and requires the clock check to stop on those registers. An
 SoC that times the block in OpenSTA in shift needs the same change, or the clock gates'
-registers are left out of its shift timing without a warning.
+registers are left out of its shift timing without a warning. So are the ports whose
+delays the handed-off SDC refers to such a register's clock pin: the SDC names one
+reference pin for each corner, and at FF in shift it is a gated flop of the central
+file (``u_central_file.gen_entry[5].word[6]``), which left ``in_ready``, ``out_valid``
+and the four ``scan_out`` ports unconstrained there (record handoff_3).
 
 The tile's Liberty (``views/cgra_tile_ss.lib``, ``_tt``, ``_ff``) is written from the
 routed tile's own timing tables (``scripts/liberty_tables.py``, run flat_timing_2).
