@@ -317,9 +317,9 @@ Register port and map
 
 The host uses a four-phase handshake on ``reg_clk``. It raises ``reg_req`` with
 ``reg_we``, ``reg_addr`` and ``reg_wdata`` and holds them until ``reg_ack`` rises,
-then lowers ``reg_req`` and waits for ``reg_ack`` to fall. A write takes about four
-``reg_clk`` cycles plus three ``clk`` cycles, about 19 ns, and a read two ``clk``
-cycles more. Addresses are 12-bit word addresses. Unmapped addresses read 0 and
+then lowers ``reg_req`` and waits for ``reg_ack`` to fall. The round trip of a write
+and of a read is given in the interface specification, section Register port.
+Addresses are 12-bit word addresses. Unmapped addresses read 0 and
 ignore writes. The fields are given in the interface specification, section Register
 map.
 

@@ -51,10 +51,14 @@ The two domains are reset independently.
   context, every counter, the stream FIFOs and the input and output buffer state (the
   SRAM contents are kept). A running kernel is abandoned and DONE is not set. While
   the core is in reset, ``in_ready`` and ``out_valid`` are 0 and no register request
-  is acknowledged.
+  is acknowledged. The units' contexts, register files and result registers, the
+  tiles' lane output and spine-out registers, and the image holding register are not
+  reset.
 * A register-port reset clears only the register port's own handshake state. A
   request whose write had already been carried out by the core stays carried out;
   its acknowledge is dropped. ``reg_ack`` is 0 while the register port is in reset.
+  A request that the core has not yet carried out is either carried out once or
+  dropped. A ``reg_req`` still high when the reset ends starts a new request.
 * The held address, write data and read data of the register port have no reset.
   They load only at the start of a request, so a reset of either domain never changes
   a word that the other domain may be sampling.
@@ -101,9 +105,8 @@ The port uses a four-phase handshake on ``reg_clk``. The host raises ``reg_req``
 address, write flag and data, and holds them until it sees ``reg_ack`` = 1. It then
 lowers ``reg_req`` and waits for ``reg_ack`` = 0 before the next request. Each
 request is carried out once in the core domain, between the rise of
-``reg_req`` and the rise of ``reg_ack``. A write round trip takes about four
-``reg_clk`` cycles plus three ``clk`` cycles, and a read takes two ``clk`` cycles
-more. A request that is outstanding when the core is
+``reg_req`` and the rise of ``reg_ack``. At the rated clocks a write round trip takes
+five ``reg_clk`` cycles and a read six. A request that is outstanding when the core is
 reset is carried out after the core reset ends, because it has not been acknowledged.
 If the core had already carried it out, it is carried out a second time. Every
 register write is idempotent except a write of CTRL, so a host must not reset the
@@ -178,7 +181,8 @@ registers reset to 0. Bits outside the fields below read 0 and are not stored.
    * - 0x400 + 4s + w
      - SPINE s.w
      - RW
-     - spine-context slot s (0 to ``CTX_DEPTH`` - 1), word w (0 to 3)
+     - spine-context slot s (0 to ``CTX_DEPTH`` - 1), word w (0 to 3); the fields of
+       section Spine context
    * - 0x800 + 2r + h
      - IMAGE r.h
      - RW
@@ -214,8 +218,8 @@ STATUS flags:
 A START is refused while RUNNING or LOADING, or when II, COUNT or STAGES is out of
 range. A LOAD is refused while RUNNING or LOADING, or when LOAD_WORDS is out of range.
 A refused command sets BAD_COMMAND and changes nothing else. If START and LOAD are
-written together, START is taken and LOAD refused. CLEAR acts before START in the
-same write.
+written together, LOAD is refused, and START is taken unless it is refused itself.
+CLEAR acts before START in the same write.
 
 Access while busy
 ~~~~~~~~~~~~~~~~~
@@ -244,7 +248,9 @@ half of row LOAD_ROW, into slots LOAD_SLOT, LOAD_SLOT + 1, ... of every unit who
 LOAD_MASK bit is set. Word j of the copy is half j mod 2 of row LOAD_ROW + j / 2 (row
 numbers wrap at 256). A full depth-16 kernel of 32 different units fills the whole
 image once (512 words) and takes 32 loads. The loader writes one word a cycle after
-the SRAM read latency. The spine context is not in the image.
+the SRAM read latency. The spine context is not in the image. The loader takes the
+LOAD registers when LOAD is accepted, so writing them during a load changes only the
+next load.
 
 Streams
 -------
@@ -328,7 +334,9 @@ first in [31:0]. A buffer closes when it holds 256 words, and at a kernel's end 
 its word count, when it holds any; an odd last result leaves [63:32] of the last word
 0. A filling buffer that holds no result at a kernel's end stays the filling buffer.
 Closed buffers drain onto ``out_data`` in the order in which they closed. The
-buffer that fills next is the one that was not filled last, once it has drained.
+buffer that fills next is the one that was not filled last, once it has drained. A
+closed buffer has drained once its last word has been read into the output queue, which
+holds three words.
 
 Array timing and the kernel
 ---------------------------
@@ -554,7 +562,8 @@ holds otherwise. ``spine_out_valid`` is 1 for exactly the cycle after a load of
 ``spine_out``. A MUL drives its lanes when its result comes out, two cycles after
 issue.
 
-The lane input registers load ``west_in`` and ``east_in`` every cycle. A result made
+The lane input registers load ``west_in`` and ``east_in`` in every cycle without a
+stall, whether or not a kernel runs. A result made
 in cycle c in one tile and driven onto a lane is therefore in the lane register of
 the tile that the lane feeds at the end of cycle c + 1, and usable there in cycle
 c + 2.
@@ -641,7 +650,8 @@ rule prevents it while a feeder is fetching) and delivers an undefined value.
 Central-file read. When slot t reads entry e on port p, units see the value of
 entry e on central-file read port p (``spine_cf``, SPINE_SEL 4 + p) in E(k, t). The read takes the
 entry's value at the end of cycle E(k, t) - 2, before any write that lands at that
-edge. Without a read, the port keeps showing its last value.
+edge. Without a read, the port keeps showing its last value. A core reset sets every
+read port to 0.
 
 Central-file write and output write. When slot t writes entry e from source tile q
 on port p, the value that tile q loaded into ``spine_out`` at the end of E(k, t) is
@@ -734,13 +744,13 @@ step. A MUL in flight when ``run`` falls still completes.
 
 While ``run`` is 0 the tile issues nothing, the modulo counter, kernel iteration,
 base and predicates are held at 0 (a stall does not keep them from clearing), and
-the register files, result registers and lanes keep their values. Once the
+the register files, result registers and lane output registers keep their values. Once the
 stage-valid bits have run out after kernel iteration N + S - 2, the tile issues
 nothing more, so ``run`` may stay high for a few cycles while the top drains the
 spine pipeline. A context word that names a stage of S or more is a fault of the
 kernel.
 
-``rst_n`` has its own pin register in the tile, so the tile's registers reset one
+``rst_n`` has its own pin register in the tile, so the tile's control registers reset one
 edge after ``rst_n`` falls at the tile's pin. The top drives that pin from a register
 of its own, so the tiles reset two edges after the top's flops. A reset opens every clock gate, so a stall can't hold off the clearing.
 A word on ``ctx_*`` at the pins in cycle c is in the context memory from the end of

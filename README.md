@@ -19,7 +19,9 @@ draws the tile.*
 Release 1.0 is commit 06e4520. Both levels pass sign-off (`SIGNOFF PASS`) in one
 `make signoff` from a clean checkout (record release_1_0): the tile as run
 signoff_tile_9 and the top's seventh pass as run signoff_top_8, whose tiles are that
-same signed-off tile. The top meets setup at SS by +22.7 ps and hold at FF by
+same signed-off tile. The top meets setup at SS by +22.7 ps (an estimate, since the
+worst path ends at an input buffer SRAM's ``wd_in`` pin, checked against the kit's
+typical-only SRAM view) and hold at FF by
 +2.4 ps, with no slew over 200 ps, routing, drc and LVS clean, a static drop of 1.88%
 on VDD and 1.78% on VSS fed at the bumps (2.39% with the tile's), and 100.14 mW at the
 workload. The array's clock is within its budget: 395.1 to 493.9 ps with skew 98.9 ps
@@ -46,7 +48,7 @@ the released top **SIGNOFF PASS** again with release 1.0's figures, and the ECO'
 against `runs/signoff.csv`. The ECO keeps release 1.0's margins: hold at FF +2.44 ps,
 the array's skew 98.9 ps at SS, worst slew 194.7 ps, the two levels' drops 2.392%
 together, and the tile models within 10 ps of flat timing at all 7,808 checks. Setup
-at SS is +22.39 ps (release 1.0: +22.7 ps). The shift through all four chains (10,656
+at SS is +22.39 ps, an estimate on the same SRAM pin (release 1.0: +22.7 ps). The shift through all four chains (10,656
 to 10,664 flops) with both clocks, its self-test on a cut scan input and the
 four-state check pass on the routed netlist, and the hand-off re-timing gives
 sign-off's twelve worst slacks to 0.1 ps. The run met two faults, the top's detailed
@@ -68,7 +70,7 @@ one that the release run does not make.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, tile | 983.04 MHz (1017.25 ps) at SS, 5% OCV | func setup +5.13 ps at SS, +203.7 ps at TT and +247.7 ps at FF. Hold +14.6 ps at SS, +11.1 ps at TT and +5.63 ps at FF. Shift setup +3.72 ns, hold as func | signoff_tile_9 |
-| core clock, top | as the tile | func setup +22.7 ps at SS, +169.0 ps at TT and +229.3 ps at FF. Hold +23.6 ps at SS, +12.4 ps at TT and +2.4 ps at FF. Shift setup +5.59 ns, hold as func. The ECO stage found nothing to repair on sign-off's extraction. Scan ECO's top: func setup +22.39 ps at SS, +169.0 ps at TT, +228.9 ps at FF, hold as release 1.0 (+2.44 ps at FF) | signoff_top_8, signoff_scan_2 |
+| core clock, top | as the tile | func setup +22.7 ps at SS (estimate: the worst path ends at an input buffer SRAM's write-data pin `wd_in`, whose setup comes from the kit's typical-only view, since the SRAMs' 10% derate applies to cell delays only), +169.0 ps at TT and +229.3 ps at FF. Hold +23.6 ps at SS, +12.4 ps at TT and +2.4 ps at FF. Shift setup +5.59 ns, hold as func. The ECO stage found nothing to repair on sign-off's extraction. Scan ECO's top: func setup +22.39 ps at SS (estimate, on the same SRAM pin, record scan_signoff_1), +169.0 ps at TT, +228.9 ps at FF, hold as release 1.0 (+2.44 ps at FF). The records do not name the endpoints of the TT and FF worst setup paths, so whether those figures also rest on the SRAM's view is not known | signoff_top_8, signoff_scan_2 |
 | throughput | at most 8 cycles an iteration, 122.88 Msps | 8.000 cycles, 122.88 Msps (workload run) | signoff_top_8 |
 | tile size | about 25,000 cells (ceiling 50,000) | 23,996 at synthesis with scan | signoff_tile_9 |
 | top size | about 30,000 cells (ceiling 32,000) | 29,898 at synthesis, the tiles and SRAMs included | signoff_top_8 |
@@ -108,8 +110,10 @@ Closed:
   top_cts_6, rebuild_2 and top_grt_5). The fifth pass had 118.1 ps at SS (run
   flat_timing_3).
 - The tile's views: the abstract and the Liberty at SS, TT and FF, one corner a
-  session and without the clock pin's driving cell, agree with flat timing within
-  10 ps at every tile-boundary check (run flat_timing_5).
+  session and without the clock pin's driving cell. At SS and FF they agree with flat
+  timing within 10 ps at every tile-boundary check (run flat_timing_5). TT was not
+  compared in that run; the one TT comparison (run flat_timing_2) had 36 of 7,808
+  checks over 10 ps, the worst at -29.6 ps on the scan hops.
 - The ECO stages of both levels try threshold swaps first and apply them to the
   routed database without a route when they are the only change; the top's repairs
   slew only on a pin that misses its limit on sign-off's extraction, and hold only
@@ -170,7 +174,8 @@ Open:
   a stop. Its longest steps are the tile's route chain (3 h 05 min at nice 10), the
   tile's sign-off (1 h 41 min beside the top's route), the ECO's whole-die route
   (1 h 24 min, peak about 29 GB) and the two top sign-offs (50 min each).
-- The scan ECO costs 0.3 ps of setup at SS (+22.39 ps against +22.7 ps) on a path
+- The scan ECO costs 0.3 ps of setup at SS (+22.39 ps against +22.7 ps, both
+  estimates on an SRAM's typical-only view) on a path
   that it did not edit (`u_input_writer.write_data[38]` into an input SRAM), since the
   whole-die route reroutes wires in its way (267 nets). Shift setup falls from
   +5.59 ns to +1.13 ns at SS, because each chain now leaves through a latch that opens
