@@ -33,7 +33,7 @@ TILE_RESULTS = $(TILE_WORK)/results/asap7/cgra_tile/$(TILE_VARIANT)
 
 include $(PROJECT_ROOT)/flow/common/eco.mk
 
-.PHONY: tile-synth tile-floorplan tile-place tile-global-place tile-cts tile-grt tile-route tile-final tile-eco tile-eco-route tile-check tile-vt tile-timing tile-clock tile-clean
+.PHONY: tile-synth tile-floorplan tile-place tile-global-place tile-cts tile-grt tile-route tile-final tile-eco tile-eco-route tile-check tile-vt tile-timing tile-clock tile-clock-self-test tile-clean
 
 tile-synth:
 	$(TILE_ORFS) synth
@@ -102,9 +102,21 @@ tile-timing:
 		CHECK_ODB=$(or $(ODB),$(TILE_RESULTS)/3_place.odb) $(if $(MODE),MODE=$(MODE)) \
 		$(if $(TREE),TREE=$(TREE)) $(if $(ROUTED),ROUTED=$(ROUTED))
 
+# ROUTED=1 reads sign-off's SS and FF extraction of the routed tile
+CLOCK_SPEF_DIR ?= $(PROJECT_ROOT)/build/signoff/cgra_tile/parasitics
+
 tile-clock:
 	$(TILE_ORFS_CHECK) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/clock_report.tcl \
-		CHECK_ODB=$(or $(ODB),$(TILE_RESULTS)/4_cts.odb) $(if $(ROUTED),ROUTED=$(ROUTED))
+		CHECK_ODB=$(or $(ODB),$(TILE_RESULTS)/4_cts.odb) $(if $(ROUTED),ROUTED=$(ROUTED)) \
+		CLOCK_SPEF_DIR=$(CLOCK_SPEF_DIR) RUN_LOG_NAME_STEM=$(or $(CLOCK_LOG),clock_report)
+
+# The check must fail on the placed tile, which has no clock tree, and on a routed
+# tile without its extraction
+tile-clock-self-test:
+	! $(MAKE) tile-clock ODB=$(TILE_RESULTS)/3_place.odb
+	! $(MAKE) tile-clock ODB=$(or $(ODB),$(TILE_ECO_RESULTS)/6_final.odb) ROUTED=1 \
+		CLOCK_SPEF_DIR=$(TILE_WORK)/no_extraction
+	@echo "tile-clock-self-test: both bad inputs failed the check"
 
 # STAGE=synth, floorplan, place, cts or route cleans that stage and the later ones
 tile-clean:
