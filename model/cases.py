@@ -1530,10 +1530,35 @@ def case_lanes_spine():
     return script
 
 
+def case_reset_request():
+    script = Script('reset_request', 'A core reset held six cycles while a register request is outstanding,\n'
+                    'in 0.5 ns steps after the request rises: 4.0 to 16.0 ns after a COUNT write,\n'
+                    'which the core carries out at about 7 ns and acknowledges at 16.3 ns, and\n'
+                    '8.0 to 20.0 ns after a COUNT read, acknowledged at 20.3 ns. The write is\n'
+                    'carried out again after the reset, and the read returns the value after it.', 118)
+    dev = script.dev
+    for step in range(25):
+        script.write_async(COUNT, 0x1012)
+        script.emit(0x14, 6, 0, 4000 + 500 * step)
+        dev.core_reset()
+        dev.write(COUNT, 0x1012)
+        script.reg_wait()
+        script.idle(8)
+        script.read(COUNT)
+
+    for step in range(25):
+        script.write(COUNT, 0x2000 + step)
+        dev.core_reset()
+        script.read_async(COUNT, *dev.read(COUNT))
+        script.emit(0x14, 6, 0, 8000 + 500 * step)
+        script.reg_wait()
+    return script
+
+
 REGISTER_OPS = ('01', '02', '03', '0C', '0D', '13')
 
 CASES = (case_workload, case_cmul, case_stages, case_short, case_backpressure, case_accumulate,
-         case_resets, case_fulldepth, case_conflicts, case_streams, case_lanes_spine)
+         case_resets, case_fulldepth, case_conflicts, case_streams, case_lanes_spine, case_reset_request)
 
 
 def main(argv):

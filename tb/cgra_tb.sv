@@ -434,6 +434,31 @@ module cgra_tb;
     host_state = HOST_IDLE;
   endtask
 
+  // Core reset at a set time after a register request rises. The command comes
+  // right after a REG_WRITE_ASYNC or REG_READ_ASYNC, whose request the host raises
+  // at its next reg_clk edge, and the offset counts from that rise. The request
+  // must still be unacknowledged when rst_n falls, or the case would test nothing.
+  localparam logic [7:0] OP_CORE_RESET_AFTER_REQUEST = 8'h14;
+
+  task automatic assert_core_reset_after_request(int offset_ps, int hold);
+    if (!job_pending || core_reset_on)
+      fail($sformatf("command %0d CORE_RESET_AFTER_REQUEST: no request waiting to rise, or a core reset in progress",
+                     command));
+    wait (!job_pending);
+    #(real'(offset_ps) / 1000.0);
+    if (reg_ack || !reg_req)
+      fail($sformatf("command %0d CORE_RESET_AFTER_REQUEST: the request was acknowledged before rst_n fell",
+                     command));
+    rst_n = 1'b0;
+    core_hold = (hold < 1) ? 1 : hold;
+    core_hold_edges = 0;
+    core_reset_on = 1'b1;
+    in_queue.delete();
+    expect_queue.delete();
+    in_valid = 1'b0;
+    out_count = 0;
+  endtask
+
   // script
   initial begin : run
     logic [127:0] line;
@@ -662,6 +687,11 @@ module cgra_tb;
             fail($sformatf("command %0d REG_WRITE_FIRST: no register-port reset is in progress", command));
           reg_start(1'b1, arg[11:0], data[31:0], 1'b0, 32'd0, 32'd0, 1'b1);
           reg_finish();
+        end
+
+        OP_CORE_RESET_AFTER_REQUEST: begin
+          note_progress(longint'(arg) + progress_cycles);
+          assert_core_reset_after_request(int'(mask[15:0]), int'(arg));
         end
 
         default:

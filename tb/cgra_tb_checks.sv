@@ -169,4 +169,33 @@ module cgra_tb_checks (
       core_reset_recent = core_reset_recent - 1;
   end
 
+  // No register request is acknowledged while the core is in reset. The first
+  // reg_clk edge after rst_n falls may still raise reg_ack; from the second edge
+  // until the core reset ends, two clk edges after rst_n rises, none may.
+  logic core_resetting;
+  int core_reset_reg_edges;
+  logic ack_barred;
+  logic ack_last;
+
+  initial begin
+    core_reset_reg_edges = 0;
+    ack_barred = 1'b0;
+    ack_last = 1'b0;
+  end
+
+  always @(posedge reg_clk) begin
+    if (enable && ack_barred) begin
+      no_ack_in_core_reset: assert (!reg_ack || ack_last)
+        else stop("reg_ack rose while the core was in reset");
+    end
+
+    core_resetting = !rst_n || core_edges_out < 2;
+    if (core_resetting)
+      core_reset_reg_edges = core_reset_reg_edges + 1;
+    else
+      core_reset_reg_edges = 0;
+    ack_barred = core_resetting && core_reset_reg_edges >= 2;
+    ack_last = reg_ack;
+  end
+
 endmodule
