@@ -1531,11 +1531,12 @@ def case_lanes_spine():
 
 
 def case_reset_request():
-    script = Script('reset_request', 'A core reset held six cycles while a register request is outstanding,\n'
-                    'in 0.5 ns steps after the request rises: 4.0 to 16.0 ns after a COUNT write,\n'
+    script = Script('reset_request', 'A core reset while a register request is outstanding, in 0.5 ns steps\n'
+                    'after the request rises. Held six cycles, 4.0 to 16.0 ns after a COUNT write,\n'
                     'which the core carries out at about 7 ns and acknowledges at 16.3 ns, and\n'
-                    '8.0 to 20.0 ns after a COUNT read, acknowledged at 20.3 ns. The write is\n'
-                    'carried out again after the reset, and the read returns the value after it.', 118)
+                    '8.0 to 20.0 ns after a COUNT read, acknowledged at 20.3 ns; then the reads\n'
+                    'again with the reset held the minimum four cycles. The write is carried out\n'
+                    'again after the reset, and the read returns the value after it.', 118)
     dev = script.dev
     for step in range(25):
         script.write_async(COUNT, 0x1012)
@@ -1546,12 +1547,13 @@ def case_reset_request():
         script.idle(8)
         script.read(COUNT)
 
-    for step in range(25):
-        script.write(COUNT, 0x2000 + step)
-        dev.core_reset()
-        script.read_async(COUNT, *dev.read(COUNT))
-        script.emit(0x14, 6, 0, 8000 + 500 * step)
-        script.reg_wait()
+    for hold in (6, 4):
+        for step in range(25):
+            script.write(COUNT, 0x2000 + step)
+            dev.core_reset()
+            script.read_async(COUNT, *dev.read(COUNT))
+            script.emit(0x14, hold, 0, 8000 + 500 * step)
+            script.reg_wait()
     return script
 
 

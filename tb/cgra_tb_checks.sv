@@ -172,21 +172,34 @@ module cgra_tb_checks (
   // No register request is acknowledged while the core is in reset. The first
   // reg_clk edge after rst_n falls may still raise reg_ack; from the second edge
   // until the core reset ends, two clk edges after rst_n rises, none may.
+  // Read data is held until the next read completes, so it changes only at the
+  // edge at which a read's acknowledge rises. The edge at which a register-port
+  // reset drops a request is left out.
   logic core_resetting;
   int core_reset_reg_edges;
   logic ack_barred;
   logic ack_last;
+  logic [31:0] rdata_last;
+  logic port_reset_edge;
 
   initial begin
     core_reset_reg_edges = 0;
     ack_barred = 1'b0;
     ack_last = 1'b0;
+    rdata_last = 32'd0;
+    port_reset_edge = 1'b1;
   end
 
   always @(posedge reg_clk) begin
     if (enable && ack_barred) begin
       no_ack_in_core_reset: assert (!reg_ack || ack_last)
         else stop("reg_ack rose while the core was in reset");
+    end
+
+    if (enable && !port_reset_edge) begin
+      rdata_with_ack: assert (reg_rdata === rdata_last || (reg_ack && !ack_last))
+        else stop($sformatf("reg_rdata changed from 0x%08h to 0x%08h without a rising reg_ack",
+                            rdata_last, reg_rdata));
     end
 
     core_resetting = !rst_n || core_edges_out < 2;
@@ -196,6 +209,8 @@ module cgra_tb_checks (
       core_reset_reg_edges = 0;
     ack_barred = core_resetting && core_reset_reg_edges >= 2;
     ack_last = reg_ack;
+    rdata_last = reg_rdata;
+    port_reset_edge = !reg_rst_n;
   end
 
 endmodule
