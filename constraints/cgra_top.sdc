@@ -47,7 +47,7 @@ set test_level [dict get {func 0 shift 1} $mode]
 if {[info exists ::env(CGRA_FLOW)] && $::env(CGRA_FLOW) eq "1"} {
     # Flow only: scan_en and test_mode stay live nets so that repair buffers their
     # fan-out, scan_en to every scan flop and clock gate, test_mode across the die
-    # to the eight tiles and both reset synchronizers (held as a constant, test_mode
+    # to the eight tiles and the reset synchronizers (held as a constant, test_mode
     # reached the tiles unbuffered at a 1.8 ns slew). Both are static in each mode,
     # so their paths are false here; sign-off holds them by case analysis instead.
     set_false_path -from [get_ports {scan_en test_mode}]
@@ -60,8 +60,9 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # Resets
-# rst_n and reg_rst_n are asserted asynchronously and released through their
-# domain's synchronizer, so only a bound of one period of their domain applies.
+# rst_n and reg_rst_n are asserted asynchronously and released through reset
+# synchronizers, so only a bound of one period applies. rst_n also feeds the
+# register port's synchronizer on reg_clk, and takes clk's period, the shorter.
 set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency $reg_clk_period -from [get_ports reg_rst_n]

@@ -39,7 +39,7 @@ Clocks and resets
        two-stage synchronizer on ``reg_clk``
    * - ``scan_en``, ``test_mode``
      - in
-     - held at 0 in functional operation; ``test_mode`` = 1 bypasses both reset
+     - held at 0 in functional operation; ``test_mode`` = 1 bypasses the reset
        synchronizers, ``scan_en`` = 1 shifts the scan chains
    * - ``scan_in[3:0]``, ``scan_out[3:0]``
      - in, out
@@ -55,14 +55,16 @@ The two domains are reset independently.
 * A register-port reset clears only the register port's own handshake state. A
   request whose write had already been carried out by the core stays carried out;
   its acknowledge is dropped. ``reg_ack`` is 0 while the register port is in reset.
-* The held address, write data and read data of the register port have no reset.
-  They load only at the start of a request, so a reset of either domain never changes
-  a word that the other domain may be sampling.
+* The held address, write data and read data of the register port have no reset,
+  so a reset of either domain never clears a word that the other domain may be
+  sampling.
 
 A reset must be held for at least four cycles of its own clock with the clock
 running. Because assertion is asynchronous at the synchronizer, ``in_ready``,
 ``out_valid`` and ``reg_ack`` fall at the first edge of their clock after the reset
-pin falls.
+pin falls. For the same reason ``reg_ack`` may still rise at the first ``reg_clk``
+edge after ``rst_n`` falls, but not from the second edge until the core reset has
+ended.
 
 The first cycle after a reset ends behaves as any other: an ``in_valid`` word offered
 in the first cycle in which ``in_ready`` is 1 again is accepted, and a register

@@ -190,7 +190,9 @@ are asynchronous in ``func``. In ``shift`` both come from the tester in phase at
 
 There are two resets, ``rst_n`` for the core domain and ``reg_rst_n`` for the register
 port, both active low. Each is asserted asynchronously at its pin and released through
-a two-stage synchronizer in its own domain. Every other flop has a synchronous reset,
+a two-stage synchronizer in its own domain. The register port also takes ``rst_n``
+through a synchronizer of its own on ``reg_clk``, so that it acknowledges no request
+while the core is in reset. Every other flop has a synchronous reset,
 because no ASAP7 scan flop has an asynchronous one. The clocks must therefore run
 while a reset is asserted. The top's flops reset at the first ``clk`` edge after the
 synchronizer output falls, and the tiles two edges later, because the reset is
@@ -953,13 +955,15 @@ synchronizer's first stage takes a settled value. A pattern that tests both doma
 takes one capture cycle for each. In ``func`` the crossings keep their constraints of
 release 1.0.
 
-The four reset-synchronizer flops stay off the chains. They have an asynchronous reset
-and no scan twin, and ``test_mode`` bypasses them so that the tester drives both resets
-from the pins. Their faults can therefore not be seen through scan: the two flops of
-each synchronizer, the constant at the first stage, and the synchronizer's input of
-each bypass multiplexer. That is about 55 stuck-at faults at the pins of these cells,
-0.004% of the 1.55 million at the pins of the array's synthesized netlists. They are
-tested only when a reset is released in functional operation.
+The six reset-synchronizer flops stay off the chains, two on ``clk`` for ``rst_n``, two
+on ``reg_clk`` for ``reg_rst_n`` and the register port's two on ``reg_clk`` for
+``rst_n``. They have an asynchronous reset and no scan twin, and ``test_mode`` bypasses
+them so that the tester drives both resets from the pins. Their faults can therefore
+not be seen through scan: the two flops of each synchronizer, the constant at the
+first stage, and the synchronizer's input of each bypass multiplexer. That is about 80
+stuck-at faults at the pins of these cells, about 27 for each synchronizer, or 0.005%
+of the 1.55 million at the pins of the array's synthesized netlists. They are tested
+only when a reset is released in functional operation.
 
 Timing
 ------
@@ -1152,3 +1156,6 @@ bit-exact against the reference model and ends by DONE, not by a watchdog.
        stride and wrap
    * - ``lanes_spine``
      - every lane of the ring and every spine source, at their stated latencies
+   * - ``reset_request``
+     - a core reset while a register write or read is outstanding, in 0.5 ns steps
+       from before the core carries it out to just before its acknowledge

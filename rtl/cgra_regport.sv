@@ -5,12 +5,15 @@
 // The core carries the request out once, loads its read data and raises an
 // acknowledge level, which comes back through a second synchronizer. Both
 // levels return to zero before the next request, a four-phase handshake inside
-// as well as at the pins. The held words have no reset and change only when a
-// new request starts, so a reset of either side never disturbs the other.
+// as well as at the pins. The held words have no reset, so a reset of either side
+// never clears a word under the other. The reg_clk side also sees the core reset,
+// through a synchronizer of its own, and takes no acknowledge while the core is in
+// reset.
 module cgra_regport (
   // register clock side
   input  logic        reg_clk,
   input  logic        reg_rst_n,
+  input  logic        reg_core_rst_n,
   input  logic        reg_req,
   input  logic        reg_we,
   input  logic [11:0] reg_addr,
@@ -33,7 +36,15 @@ module cgra_regport (
   logic        request_sync;
   logic        acknowledge;
   logic        acknowledge_sync;
+  logic        acknowledged;
   logic [31:0] read_hold;
+
+  // A core reset clears acknowledge, but a level or a pulse that the reset cut
+  // short may already be in the synchronizer. We take no acknowledge while the
+  // core is in reset, so the request stays up and the core carries it out again
+  // once its reset ends. reg_core_rst_n rises two reg_clk edges after rst_n, when
+  // the synchronizer holds only what it took after the reset cleared acknowledge.
+  assign acknowledged = acknowledge_sync && reg_core_rst_n;
 
   // request on reg_clk
   always_ff @(posedge reg_clk) begin
@@ -44,7 +55,7 @@ module cgra_regport (
       if (reg_req && !acknowledge_sync)
         request <= 1'b1;
     end else if (request) begin
-      if (acknowledge_sync) begin
+      if (acknowledged) begin
         request <= 1'b0;
         reg_ack <= 1'b1;
       end
@@ -53,10 +64,14 @@ module cgra_regport (
     end
   end
 
-  // Held request words, loaded only as a request starts. After a register-port
-  // reset the core may still be carrying out the dropped request for a few clk
-  // cycles; the reset's minimum length and its two release stages on reg_clk
-  // keep these words stable for far longer than that.
+  // Held request words, loaded whenever the port is idle and reg_req is high. That
+  // includes every cycle of a register-port reset, where they take the words that
+  // the host holds stable with reg_req. A new request's words can load no earlier
+  // than one reg_clk period after the reset dropped the request. The core makes a
+  // write with the old words within two clk cycles of the drop. A read that it
+  // starts then uses the address for up to four clk cycles after the drop, as long
+  // as the reg_clk period, but nothing takes its data, because the dropped request
+  // is never acknowledged.
   always_ff @(posedge reg_clk) begin
     if (!request && !reg_ack && reg_req && !acknowledge_sync) begin
       access_we <= reg_we;
@@ -67,7 +82,7 @@ module cgra_regport (
 
   // read data, taken under the synchronized acknowledge
   always_ff @(posedge reg_clk) begin
-    if (request && acknowledge_sync && !access_we)
+    if (request && acknowledged && !access_we)
       reg_rdata <= read_hold;
   end
 

@@ -33,6 +33,7 @@ module cgra_top
   // resets
   logic core_rst_n;
   logic port_rst_n;
+  logic port_core_rst_n;
   logic tile_rst_n;
 
   cgra_reset_sync u_core_reset (
@@ -47,6 +48,14 @@ module cgra_top
     .rst_in_n  (reg_rst_n),
     .test_mode (test_mode),
     .rst_out_n (port_rst_n)
+  );
+
+  // the core reset as the register port sees it
+  cgra_reset_sync u_port_core_reset (
+    .clk       (reg_clk),
+    .rst_in_n  (rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (port_core_rst_n)
   );
 
   // The tiles, the loader, the spine context and the feeders each take the reset
@@ -82,6 +91,7 @@ module cgra_top
   cgra_regport u_regport (
     .reg_clk      (reg_clk),
     .reg_rst_n    (port_rst_n),
+    .reg_core_rst_n (port_core_rst_n),
     .reg_req      (reg_req),
     .reg_we       (reg_we),
     .reg_addr     (reg_addr),
