@@ -1,15 +1,16 @@
 # Scan segments reordered by clock leaf
 
-# Each segment keeps its flops and its first and last flop, and the flops between are
-# grouped by the net at their clock pin, in the order of their mean position along
-# the old walk. The walk by location (scan_stitch.tcl) hopped between leaves and clock
-# gates, each hop timed against the skew and the derated clock paths below the common
-# point. The first routed top needed a hold buffer for nearly every scan flop, and with
-# a margin of 20 ps repair ran out of buffers (RSZ-0060).
+# Each segment keeps its flops on clk and their first and last flop, and the flops
+# between are grouped by the net at their clock pin, in the order of their mean
+# position along the old walk. The walk by location (scan_stitch.tcl) hopped between
+# leaves and clock gates, each hop timed against the skew and the derated clock paths
+# below the common point. The first routed top needed a hold buffer for nearly every
+# scan flop, and with a margin of 20 ps repair ran out of buffers (RSZ-0060). The
+# register port's flops on reg_clk after them and the lockup latch stay as stitched.
 set block [ord::get_db_block]
 set chains 4
 
-# SI loads of a net, through buffers
+# SI and lockup-latch D loads of a net, through buffers
 proc scan_loads {net} {
     set found {}
     set ports {}
@@ -27,7 +28,8 @@ proc scan_loads {net} {
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
             set pin [[$iterm getMTerm] getName]
-            if {[string match SDF* $master] && $pin eq "SI"} {
+            if {([string match SDF* $master] && $pin eq "SI") ||
+                ([string match scan_lockup_* [$inst getName]] && $pin eq "D")} {
                 lappend found $inst
             } elseif {[string match BUF* $master]} {
                 set out [[$inst findITerm Y] getNet]
@@ -59,6 +61,8 @@ for {set k 0} {$k < $chains} {incr k} {
     }
     # Walk the segment as stitched
     set order {}
+    set register_count 0
+    set latches 0
     while {1} {
         lassign [scan_loads $net] found ports
         if {[llength $found] == 0} {
@@ -71,8 +75,22 @@ for {set k 0} {$k < $chains} {incr k} {
             utl::error FLW 983 "segment $k forks after [llength $order] flops"
         }
         set inst [lindex $found 0]
-        lappend order $inst
-        if {[llength $order] > 100000} {
+        if {[string match scan_lockup_* [$inst getName]]} {
+            incr latches
+            set net [[$inst findITerm Q] getNet]
+            continue
+        }
+        if {$latches} {
+            utl::error FLW 988 "segment $k goes on after its lockup latch to [$inst getName]"
+        }
+        if {[odb::dbStringProperty_find $inst cgra_scan_clock] ne "NULL"} {
+            incr register_count
+        } elseif {$register_count} {
+            utl::error FLW 989 "segment $k returns to clk at [$inst getName] after its flops on reg_clk"
+        } else {
+            lappend order $inst
+        }
+        if {[llength $order] + $register_count > 100000} {
             utl::error FLW 984 "segment $k does not end"
         }
         set net [[$inst findITerm QN] getNet]
@@ -80,9 +98,12 @@ for {set k 0} {$k < $chains} {incr k} {
             utl::error FLW 985 "[$inst getName] has no QN net"
         }
     }
+    if {$latches != 1 || $register_count == 0} {
+        utl::error FLW 967 "segment $k leaves through $latches lockup latches after $register_count flops on reg_clk"
+    }
     set count [llength $order]
     if {$count < 3} {
-        lappend summary "$k: $count flops, kept"
+        lappend summary "$k: $count flops on clk, kept"
         continue
     }
 
@@ -129,7 +150,7 @@ for {set k 0} {$k < $chains} {incr k} {
             incr total_moved
         }
     }
-    lappend summary "$k: $count flops, hops between clock nets $before -> $after"
+    lappend summary "$k: $count flops on clk, hops between clock nets $before -> $after, $register_count on reg_clk"
 }
 
 # Unloaded buffers removed

@@ -1,10 +1,11 @@
 # The top's scan segments, stitched by location
 
 # Chain k runs through chain k of u_tile0 to u_tile7, then through one of four bands
-# of the top's flops (equal counts, split by y) to the scan_out[k] port. u_tile7 and
-# the scan ports both sit at the west end, so each band is walked out along one half
-# and back along the other, in 2.16 um columns. Strips by x, as first built, sent the
-# far strip's first hop 532 um across the die and its last 571 um back.
+# of the top's flops on clk (equal counts, split by y), then a share of the register
+# port's flops on reg_clk, and leaves through a lockup latch to the scan_out[k] port.
+# u_tile7 and the scan ports both sit at the west end, so each band is walked out
+# along one half and back along the other, in 2.16 um columns. Strips by x, as first
+# built, sent the far strip's first hop 532 um across the die and its last 571 um back.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set chains 4
@@ -54,9 +55,16 @@ if {$tile7 eq "NULL"} {
     utl::error FLW 970 "no u_tile7"
 }
 
+# Flops on clk, and the register port's on reg_clk (marked by scan_swap.tcl)
 set flops {}
+set register_flops {}
 foreach inst [$block getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} { lappend flops $inst }
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    if {[odb::dbStringProperty_find $inst cgra_scan_clock] ne "NULL"} {
+        lappend register_flops $inst
+    } else {
+        lappend flops $inst
+    }
 }
 set count [llength $flops]
 if {$count < $chains} {
@@ -83,6 +91,7 @@ foreach item [lsort -integer -index 0 $pins] {
 
 set lengths {}
 set hops {}
+set ends {}
 for {set k 0} {$k < $chains} {incr k} {
     # Chain head and tail
     set tile_pin [$tile7 findITerm "scan_out\[$k\]"]
@@ -140,7 +149,7 @@ for {set k 0} {$k < $chains} {incr k} {
         [expr {[distance [list $px $py] [centre [lindex $order 0]]] / double($dbu)}] \
         [expr {[distance [centre [lindex $order end]] $port_xy] / double($dbu)}]]
 
-    # No synchronizer at the chain end
+    # No synchronizer at the end of the clk flops
     set j [expr {[llength $order] - 1}]
     while {$j >= 0 && [string match -nocase *sync* [[lindex $order $j] getName]]} {
         incr j -1
@@ -157,8 +166,144 @@ for {set k 0} {$k < $chains} {incr k} {
         $si connect $previous
         set previous [output_net $block $inst QN]
     }
-    $tail connect $previous
     lappend lengths [llength $order]
+    if {$tail eq $port} {
+        set tail_xy $port_xy
+    } else {
+        set tail_xy [centre [$tail getInst]]
+    }
+    lappend ends [list $k $tail $previous [centre [lindex $order end]] $tail_xy]
 }
-utl::info FLW 975 "top scan segments of [join $lengths {, }] flops stitched after u_tile7; first and last hops [join $hops {, }] um"
+utl::info FLW 975 "top scan segments of [join $lengths {, }] flops on clk stitched after u_tile7; first and last hops [join $hops {, }] um"
+
+# Register port's flops
+# The acknowledge synchronizer's two stages stay together, first stage ahead, so that
+# no chain ends on a first stage. The flops are split by y into four bands whose sizes
+# even out the segments' lengths, taken by the chains in the y order of their scan_out
+# ports, and each band is walked from the flop nearest the segment's last clk flop to
+# its nearest neighbour in turn.
+set first_stages {}
+foreach inst $register_flops {
+    if {[regexp {^(.*sync)\.stage1} [$inst getName] -> sync]} {
+        dict set first_stages $sync $inst
+    }
+}
+set units {}
+set partner {}
+set second_stages {}
+foreach inst $register_flops {
+    set name [$inst getName]
+    if {[regexp {^(.*sync)\.stage1} $name]} continue
+    if {[regexp {^(.*sync)\.q} $name -> sync] && [dict exists $first_stages $sync]} {
+        set stage1 [dict get $first_stages $sync]
+        lappend units [list [lindex [centre $stage1] 1] [list $stage1 $inst]]
+        dict set partner [$stage1 getName] $inst
+        dict set second_stages $name 1
+        dict unset first_stages $sync
+        continue
+    }
+    lappend units [list [lindex [centre $inst] 1] [list $inst]]
+}
+if {[dict size $first_stages]} {
+    utl::error FLW 915 "synchronizer first stages on reg_clk without their second: [dict keys $first_stages]"
+}
+set units [lsort -integer -index 0 $units]
+set ends [lsort -integer -index 1 [lmap end $ends { list $end [lindex $end 4 1] }]]
+set ends [lmap item $ends { lindex $item 0 }]
+
+set total [llength $register_flops]
+set target [expr {([tcl::mathop::+ {*}$lengths] + $total) / double($chains)}]
+set sizes {}
+set given 0
+foreach end $ends {
+    set size [expr {max(0, round($target - [lindex $lengths [lindex $end 0]]))}]
+    lappend sizes $size
+    incr given $size
+}
+lset sizes end [expr {[lindex $sizes end] + $total - $given}]
+
+set bands {}
+set band {}
+set taken 0
+set boundary [lindex $sizes 0]
+foreach unit $units {
+    set members [lindex $unit 1]
+    lappend band {*}$members
+    incr taken [llength $members]
+    if {$taken >= $boundary && [llength $bands] < $chains - 1} {
+        lappend bands $band
+        set band {}
+        incr boundary [lindex $sizes [llength $bands]]
+    }
+}
+lappend bands $band
+
+set latch_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]
+if {$latch_master eq "NULL"} {
+    utl::error FLW 916 "DLLx1_ASAP7_75t_L is not in the libraries"
+}
+
+foreach end $ends share $bands {
+    lassign $end k tail previous here tail_xy
+    if {[llength $share] == 0} {
+        utl::error FLW 917 "chain $k gets no flop on reg_clk"
+    }
+
+    # Nearest-neighbour walk from the last clk flop
+    set start $here
+    set order {}
+    set left $share
+    while {[llength $left]} {
+        set best -1
+        set best_distance 0
+        for {set i 0} {$i < [llength $left]} {incr i} {
+            set candidate [lindex $left $i]
+            if {[dict exists $second_stages [$candidate getName]]} continue
+            set d [distance $here [centre $candidate]]
+            if {$best < 0 || $d < $best_distance} {
+                set best $i
+                set best_distance $d
+            }
+        }
+        set inst [lindex $left $best]
+        set left [lreplace $left $best $best]
+        lappend order $inst
+        set here [centre $inst]
+        if {[dict exists $partner [$inst getName]]} {
+            set second [dict get $partner [$inst getName]]
+            set i [lsearch -exact $left $second]
+            set left [lreplace $left $i $i]
+            lappend order $second
+            set here [centre $second]
+        }
+    }
+
+    foreach inst $order {
+        set si [$inst findITerm SI]
+        $si disconnect
+        $si connect $previous
+        set previous [output_net $block $inst QN]
+    }
+    set last [lindex $order end]
+
+    # Lockup latch on reg_clk, transparent while it is low, beside the last flop. The
+    # chain leaves it half a shift period after reg_clk rises, so the scan_out port's
+    # hold does not depend on how far reg_clk's tree runs ahead of clk's.
+    set latch [odb::dbInst_create $block $latch_master "scan_lockup_$k"]
+    lassign [$last getLocation] x y
+    $latch setLocation $x $y
+    $latch setPlacementStatus PLACED
+    [$latch findITerm D] connect $previous
+    [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
+    set latch_net [odb::dbNet_create $block "scan_lockup_${k}_q"]
+    [$latch findITerm Q] connect $latch_net
+    $tail connect $latch_net
+
+    lset lengths $k [expr {[lindex $lengths $k] + [llength $order]}]
+    utl::info FLW 968 [format "chain %d: %d flops on reg_clk from %s to %s, then scan_lockup_%d; hops %.0f um in, %.0f um out" \
+        $k [llength $order] [[lindex $order 0] getName] [$last getName] $k \
+        [expr {[distance $start [centre [lindex $order 0]]] / double($dbu)}] \
+        [expr {[distance [centre $last] $tail_xy] / double($dbu)}]]
+}
+utl::info FLW 969 "top scan segments now [join $lengths {, }] flops"
 odb::dbStringProperty_create $block cgra_scan_chains [join $lengths " "]

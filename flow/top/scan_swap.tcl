@@ -1,9 +1,12 @@
-# Scan flop swap on clk
+# Scan flop swap
 
 # SI stays open until scan_stitch.tcl links the top's segments into the tiles' chains
-# after global placement. Flops on reg_clk stay out, because the register port's tree
-# is balanced apart from clk's. So do the reset synchronizers' flops, which have an
-# asynchronous reset and no scan twin.
+# after global placement. The register port's flops on reg_clk are swapped too, and a
+# property marks them for the ends of the segments. The reset synchronizers' flops
+# stay out: they have an asynchronous reset and no scan twin, and test_mode bypasses
+# them. We leave out every flop with an asynchronous reset rather than a list of
+# names, because cgra_reset_sync is the only module with one, so every instance of
+# it is caught wherever it sits.
 set db [ord::get_db]
 set block [ord::get_db_block]
 
@@ -36,16 +39,16 @@ proc clock_source {net} {
     return ""
 }
 
-set swapped 0
-set kept(reg_clk) 0
-set kept(async) 0
+set swapped(clk) 0
+set swapped(reg_clk) 0
+set async {}
 set plain {}
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
     if {[[$inst getMaster] isBlock]} continue
     if {![[$inst getMaster] isSequential] || [string match ICG* $name]} continue
     if {[string match DFFASR* $name]} {
-        incr kept(async)
+        lappend async [$inst getName]
         continue
     }
     if {![regexp {^DFF([HL])QN(x\d)_ASAP7_75t_(\w+)$} $name -> edge drive vt]} {
@@ -53,11 +56,7 @@ foreach inst [$block getInsts] {
         continue
     }
     set source [clock_source [[$inst findITerm CLK] getNet]]
-    if {$source eq "reg_clk"} {
-        incr kept(reg_clk)
-        continue
-    }
-    if {$source ne "clk"} {
+    if {$source ni {clk reg_clk}} {
         utl::error FLW 914 "[$inst getName]: clock traced to '$source', not a clock port"
     }
     set twin [$db findMaster SDF${edge}${drive}_ASAP7_75t_${vt}]
@@ -77,11 +76,13 @@ foreach inst [$block getInsts] {
         if {$net ne "NULL"} { [$inst findITerm $pin] connect $net }
     }
     [$inst findITerm SE] connect $scan_en
-    incr swapped
+    if {$source eq "reg_clk"} {
+        odb::dbStringProperty_create $inst cgra_scan_clock reg_clk
+    }
+    incr swapped($source)
 }
 
 if {[llength $plain]} {
     utl::error FLW 912 "flops without a scan twin: [join [lrange $plain 0 9] {, }]"
 }
-utl::info FLW 913 "$swapped flops swapped to scan flops; $kept(reg_clk) on reg_clk and $kept(async) with an asynchronous reset left out"
-odb::dbStringProperty_create $block cgra_unscanned "reg_clk $kept(reg_clk) async $kept(async)"
+utl::info FLW 913 "$swapped(clk) flops on clk and $swapped(reg_clk) on reg_clk swapped to scan flops; [llength $async] with an asynchronous reset left out ([join [lsort $async] {, }])"
