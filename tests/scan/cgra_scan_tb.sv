@@ -6,8 +6,11 @@ module cgra_scan_tb;
   localparam int PATTERN = 96;
   localparam int MAX_LENGTH = 65536;
 
+  localparam realtime HALF_PERIOD = 0.5086;
+  localparam realtime STROBE = 0.4;
+
   logic clk = 1'b0;
-  always #0.5086 clk = ~clk;
+  always #HALF_PERIOD clk = ~clk;
 
   logic       scan_en = 1'b1;
   logic       test_mode = 1'b1;
@@ -37,6 +40,14 @@ module cgra_scan_tb;
   );
 `endif
 
+  // Outputs of the top's scan flops on reg_clk
+`ifdef SCAN_WATCH
+  `include "reg_clk_flops.svh"
+
+  logic [WATCHED-1:0] watched_last;
+  int changes [WATCHED];
+`endif
+
   // Alternating bits, a walking one, a walking zero and an LFSR, with a
   // different phase in each chain so that crossed chains show
   function automatic bit pattern(int chain, int index);
@@ -62,6 +73,7 @@ module cgra_scan_tb;
   initial begin
     int cycles;
     int failed;
+    int quiet;
 
     cycles = 0;
     for (int k = 0; k < CHAINS; k++) begin
@@ -86,10 +98,25 @@ module cgra_scan_tb;
       checked[k] = 0;
     end
 
-    // Inputs change at falling edges. At falling edge n, scan_out[k] shows
-    // the bit sent at falling edge n - length[k].
+    // Strobe and drive a fixed time after each falling edge, as a tester does
+    // late in the cycle. A chain's lockup latch opens at the falling edge and
+    // its output follows 10 ps later, so a strobe at the edge would see the
+    // previous bit. At strobe n, scan_out[k] shows the bit sent at strobe
+    // n - length[k].
+`ifdef SCAN_WATCH
+    foreach (changes[i])
+      changes[i] = 0;
+`endif
     for (int n = 0; n < cycles; n++) begin
       @(negedge clk);
+      #STROBE;
+`ifdef SCAN_WATCH
+      // Known on both strobes and different
+      for (int i = 0; i < WATCHED; i++)
+        if ((watched[i] ^ watched_last[i]) === 1'b1)
+          changes[i]++;
+      watched_last = watched;
+`endif
       if (n > 0) begin
         for (int k = 0; k < CHAINS; k++) begin
           int index;
@@ -111,6 +138,7 @@ module cgra_scan_tb;
       end
     end
     @(negedge clk);
+    #STROBE;
 
     failed = 0;
     for (int k = 0; k < CHAINS; k++) begin
@@ -119,10 +147,43 @@ module cgra_scan_tb;
       if (mismatches[k] != 0 || checked[k] != PATTERN)
         failed++;
     end
-    if (failed == 0)
+
+    quiet = 0;
+`ifdef SCAN_WATCH
+    for (int k = 0; k <= CHAINS; k++) begin
+      int flops;
+      int never;
+      int fewest;
+      flops = 0;
+      never = 0;
+      fewest = 0;
+      for (int i = 0; i < WATCHED; i++) begin
+        if (watched_chain(i) != k)
+          continue;
+        if (changes[i] == 0) begin
+          never++;
+          if (never <= 5)
+            $display("SCAN ERROR reg_clk flop %s never changed", watched_name(i));
+        end
+        if (flops == 0 || changes[i] < fewest)
+          fewest = changes[i];
+        flops++;
+      end
+      if (k < CHAINS)
+        $display("SCAN chain %0d reg_clk flops: %0d watched, fewest changes %0d, %0d never changed",
+                 k, flops, fewest, never);
+      else if (flops > 0)
+        $display("SCAN reg_clk flops on no chain: %0d watched, %0d never changed", flops, never);
+      quiet += never;
+    end
+    $display("SCAN reg_clk flops: %0d watched, %0d never changed", WATCHED, quiet);
+`endif
+    if (failed == 0 && quiet == 0)
       $display("SCAN PASS");
-    else
+    else if (quiet == 0)
       $display("SCAN FAIL (%0d chains)", failed);
+    else
+      $display("SCAN FAIL (%0d chains, %0d reg_clk flops never changed)", failed, quiet);
     $finish;
   end
 
