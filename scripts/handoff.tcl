@@ -76,7 +76,7 @@ foreach mode $modes {
     }
 }
 lappend files [list cgra_top cgra_top.gds [judged $top_report build/flow_top/*/6_final.gds] cgra_top \
-    "top layout with the eight tiles and the SRAMs as empty cells" layout]
+    "top layout after its ECO stage, with the eight tiles and the SRAMs as empty cells" layout]
 lappend files [list cgra_top cgra_top.v build/signoff/cgra_top/layout/final.v none \
     "top netlist as sign-off exported it, scan stitched, tiles and SRAMs as cells" measured]
 foreach corner $corners {
