@@ -11,7 +11,7 @@ TILE_RESULTS := build/flow_tile/results/asap7/cgra_tile/base
 TILE_FINAL   := build/flow_tile/results/asap7/cgra_tile/eco
 TOP_RESULTS  := build/flow_top/results/asap7/cgra_top/base
 
-.PHONY: all test ci cases cases-check model-test bench bench-tile bench-top bench-scan \
+.PHONY: all test ci cases cases-check model-test bench bench-tile bench-top \
         tile-place tile-check top-synth top-place top-check early early-tile early-top \
         fourstate fourstate-rtl scan-sim self-tests ci-checks clean \
         views-update signoff project-checks handoff tile-picture top-route-picture
@@ -39,11 +39,6 @@ bench: bench-top bench-tile
 
 bench-top:
 	signoff run signoff/cgra_top.toml --only lock,design,bench,coverage,mutants -D views=views -j $(CORES) --out build/signoff_ci/cgra_top
-
-# The scan ECO's configuration, on its patched constraints
-bench-scan:
-	$(MAKE) -f eco/scan.mk scan-tree
-	signoff run signoff/cgra_top_scan.toml --only lock,design -D views=views -j $(CORES) --out build/signoff_ci/cgra_top-scan
 
 bench-tile:
 	signoff run signoff/cgra_tile.toml --only lock,design,bench,coverage,mutants -j $(CORES) --out build/signoff_ci/cgra_tile
@@ -119,6 +114,7 @@ wires-test:
 self-tests: wires-test
 	tests/fourstate/run.sh --self-test
 	$(PYTHON) tests/scan/run.py --self-test
+	$(PYTHON) tests/scan/run.py --self-test top-new --build build/checks_sim/scan_self_test
 	tests/check_floorplan.sh
 	tests/check_top_floorplan.sh
 	$(PYTHON) scripts/check_views_equal.py --self-test views
@@ -171,8 +167,9 @@ $(addprefix tile-lib-,$(VIEWS_CORNERS)): tile-lib-%: $(VIEWS_ODB)
 
 FLAT_TOP_NETLIST ?= build/signoff/cgra_top/layout/final.v
 FLAT_TOP_SPEF_ss ?= build/signoff/cgra_top/parasitics/SS.spef
+FLAT_TOP_SPEF_tt ?= build/signoff/cgra_top/parasitics/TT.spef
 FLAT_TOP_SPEF_ff ?= build/signoff/cgra_top/parasitics/FF.spef
-FLAT_CORNERS     ?= ss ff
+FLAT_CORNERS     ?= ss tt ff
 FLAT_WORK        ?= build/views/flat
 
 .PHONY: $(addprefix flat-timing-,$(FLAT_CORNERS))
@@ -197,16 +194,22 @@ views-update-lib: tile-lib
 	$(foreach corner,$(VIEWS_CORNERS),cp $(VIEWS_WORK)/cgra_tile_$(corner).lib views/cgra_tile_$(corner).lib;)
 
 # Full build and sign-off
-# The tile's chain and the top's run side by side so the rebuild fits a working day,
-# and the top's flow reads the committed tile views. views-check then requires the
-# rebuilt tile's views to equal them, so the top was built on this tile. Each step
-# leaves a stamp when it ends, failed or not, so every step runs and the target fails
-# at the end with the list. The tile's chain runs at a lower priority, which changes
-# times only, because thread counts are pinned per stage.
+# The tile's chain and the top's run side by side, and the top's flow reads the
+# committed tile views. views-check then requires the rebuilt tile's views to equal
+# them, so the top was built on this tile. Each step leaves a stamp when it ends,
+# failed or not, so every step runs and the target fails at the end with the list.
+# The longest chain of steps is tile-final, tile-eco, signoff-tile, signoff-top,
+# handoff and handoff-retime, since the top's sign-off waits for the tile's. The
+# tile's steps therefore run at normal priority and its sign-off on 8 jobs, and the
+# top's flow (top-final to top-eco) runs at nice 10 beside them. Priorities and job
+# counts change times only, because thread counts are pinned per stage and sign-off's
+# figures do not depend on its job count. In the release run of 1.1 the chain's steps
+# took 5 h 55 min together, with the tile's steps at nice 10 and its sign-off on 4
+# jobs (record release_1_1). The chain has not been timed as it is set here.
 SIGNOFF_VIEWS := $(CURDIR)/build/views/6_final
 SIGNOFF_LOG   := build/signoff_steps.txt
 S             := build/signoff_steps
-TILE_NICE     := nice -n 10
+TOP_NICE      := nice -n 10
 
 # $(call signoff_step,NAME,COMMAND)
 signoff_step = @echo "[$$(date +%T)] start $(1)"; date +%s > $(S)/$(1).start; \
@@ -234,31 +237,30 @@ signoff-resume:
 		printf '%-16s %6d s\n' $$n $$(( $$(cat $(S)/$$n) - $$(cat $$f) )); done
 	@if [ -s $(SIGNOFF_LOG) ]; then echo "failed steps:"; cat $(SIGNOFF_LOG); exit 1; fi
 
-signoff-steps: $(S)/handoff-retime $(S)/views-check $(S)/project-checks $(S)/flat-timing $(S)/ir-total \
-               $(S)/scan-checks $(S)/flat-timing-scan $(S)/ir-total-scan
+signoff-steps: $(S)/handoff-retime $(S)/views-check $(S)/project-checks $(S)/flat-timing $(S)/ir-total
 
 $(S)/tile-final:
-	$(call signoff_step,tile-final,$(TILE_NICE) $(MAKE) -C flow tile-final)
+	$(call signoff_step,tile-final,$(MAKE) -C flow tile-final)
 
 $(S)/tile-eco: $(S)/tile-final
-	$(call signoff_step,tile-eco,$(TILE_NICE) $(MAKE) -C flow tile-eco)
+	$(call signoff_step,tile-eco,$(MAKE) -C flow tile-eco)
 
 $(S)/signoff-tile: $(S)/tile-eco
-	$(call signoff_step,signoff-tile,$(TILE_NICE) signoff run signoff/cgra_tile.toml -j 4)
+	$(call signoff_step,signoff-tile,signoff run signoff/cgra_tile.toml -j 8)
 
 $(S)/views: $(S)/tile-eco
-	$(call signoff_step,views,$(TILE_NICE) $(MAKE) -j 3 views VIEWS_STAGE=6_final)
+	$(call signoff_step,views,$(MAKE) -j 3 views VIEWS_STAGE=6_final)
 
 # Rebuilt views against committed ones
 $(S)/views-check: $(S)/views
 	$(call signoff_step,views-check,$(PYTHON) scripts/check_views_equal.py views $(SIGNOFF_VIEWS))
 
 $(S)/top-final:
-	$(call signoff_step,top-final,$(MAKE) -f flow/top/top.mk top-report)
+	$(call signoff_step,top-final,$(TOP_NICE) $(MAKE) -f flow/top/top.mk top-report)
 
 # The top's GDS holds the tile's, so its merge waits for the tile's ECO stage
 $(S)/top-gds: $(S)/top-final $(S)/tile-eco
-	$(call signoff_step,top-gds,$(MAKE) -f flow/top/top.mk top-gds)
+	$(call signoff_step,top-gds,$(TOP_NICE) $(MAKE) -f flow/top/top.mk top-gds)
 
 # The ECO stage repairs on sign-off's own extraction of the routed top
 TOP_ECO := build/flow_top/results/asap7/cgra_top/eco
@@ -269,10 +271,10 @@ ECO_PARASITICS := build/signoff_base/cgra_top
 # since the rebuilt views may still be running: in record release_1_0 the step began
 # beside the views, not after them, and failed on the missing SS Liberty.
 $(S)/top-parasitics: $(S)/top-gds
-	$(call signoff_step,top-parasitics,signoff run signoff/cgra_top.toml --only parasitics -D views=views -j 4 --out $(ECO_PARASITICS))
+	$(call signoff_step,top-parasitics,$(TOP_NICE) signoff run signoff/cgra_top.toml --only parasitics -D views=views -j 4 --out $(ECO_PARASITICS))
 
 $(S)/top-eco: $(S)/top-parasitics
-	$(call signoff_step,top-eco,$(MAKE) -f flow/top/top.mk top-eco ECO_SPEF_FROM=$(CURDIR)/$(ECO_PARASITICS)/parasitics)
+	$(call signoff_step,top-eco,$(TOP_NICE) $(MAKE) -f flow/top/top.mk top-eco ECO_SPEF_FROM=$(CURDIR)/$(ECO_PARASITICS)/parasitics)
 
 # It waits for the tile's sign-off, since the top's levels check needs that run's
 # verdict on the same GDS, and its power counts each tile with that run's power. In
@@ -293,44 +295,20 @@ $(S)/flat-timing: $(S)/signoff-top
 $(S)/ir-total: $(S)/signoff-top $(S)/signoff-tile
 	$(call signoff_step,ir-total,$(MAKE) ir-total)
 
-# Scan ECO on the released top (eco/scan.mk). Its whole-die route waits for the top's
-# sign-off: in record scan_eco_1 the kernel stopped the route at 24 GB when it ran
-# beside that sign-off and two shift simulations.
-SCAN_ECO     := build/flow_top/results/asap7/cgra_top/scan
-SCAN_SIGNOFF := build/signoff/cgra_top-scan
-
-$(S)/scan-eco: $(S)/top-eco $(S)/tile-eco $(S)/signoff-top
-	$(call signoff_step,scan-eco,$(MAKE) -f eco/scan.mk scan-eco)
-
-$(S)/signoff-scan: $(S)/scan-eco $(S)/views $(S)/signoff-tile $(S)/signoff-top
-	$(call signoff_step,signoff-scan,signoff run signoff/cgra_top_scan.toml -j 12)
-
-$(S)/scan-checks: $(S)/scan-eco $(S)/tile-eco
-	$(call signoff_step,scan-checks,$(MAKE) scan-checks)
-
-$(S)/flat-timing-scan: $(S)/signoff-scan $(S)/flat-timing
-	$(call signoff_step,flat-timing-scan,$(MAKE) -j 2 flat-timing VIEWS_STAGE=6_final FLAT_WORK=build/views/flat_scan \
-		FLAT_TOP_NETLIST=$(SCAN_SIGNOFF)/layout/final.v FLAT_TOP_SPEF_ss=$(SCAN_SIGNOFF)/parasitics/SS.spef \
-		FLAT_TOP_SPEF_ff=$(SCAN_SIGNOFF)/parasitics/FF.spef)
-
-$(S)/ir-total-scan: $(S)/signoff-scan $(S)/signoff-tile
-	$(call signoff_step,ir-total-scan,$(MAKE) ir-total-scan)
-
-$(S)/handoff: $(S)/signoff-scan $(S)/signoff-tile
+$(S)/handoff: $(S)/signoff-top $(S)/signoff-tile
 	$(call signoff_step,handoff,$(MAKE) handoff)
 
 $(S)/handoff-retime: $(S)/handoff
 	$(call signoff_step,handoff-retime,$(MAKE) handoff-retime)
 
 # The two levels' worst drops add, and together must stay within 3% of the supply
-.PHONY: ir-total ir-total-scan
+.PHONY: ir-total
 ir-total:
 	$(PYTHON) scripts/check_ir_total.py build/signoff/cgra_tile/report.json build/signoff/cgra_top/report.json
 
-ir-total-scan:
-	$(PYTHON) scripts/check_ir_total.py build/signoff/cgra_tile/report.json $(SCAN_SIGNOFF)/report.json
-
-# Checks on final layouts (the top after its ECO stage)
+# Checks on final layouts (the top after its ECO stage): floorplan, Vt share, the
+# tile's clock tree, the shift through every chain with both clocks and its self-test
+# on a cut scan input of a reg_clk flop, and the four-state check
 project-checks:
 	$(MAKE) -C flow tile-check ODB=$(CURDIR)/$(TILE_FINAL)/6_final.odb
 	$(MAKE) -C flow tile-vt ODB=$(CURDIR)/$(TILE_FINAL)/6_final.odb
@@ -338,6 +316,8 @@ project-checks:
 	$(MAKE) -f flow/top/top.mk top-check ODB=$(CURDIR)/$(TOP_ECO)/6_final.odb
 	$(MAKE) -f flow/top/top.mk top-vt ODB=$(CURDIR)/$(TOP_ECO)/6_final.odb
 	$(MAKE) scan-sim-top FLOW_STAGE=6_final TILE_ODB=$(CURDIR)/$(TILE_FINAL)/6_final.odb TOP_ODB=$(CURDIR)/$(TOP_ECO)/6_final.odb
+	$(PYTHON) tests/scan/run.py --self-test top-new --tile-odb $(CURDIR)/$(TILE_FINAL)/6_final.odb \
+		--top-odb $(CURDIR)/$(TOP_ECO)/6_final.odb --build build/checks_sim/scan_self_test
 	$(MAKE) fourstate-netlist FLOW_STAGE=6_final TILE_ODB=$(CURDIR)/$(TILE_FINAL)/6_final.odb TOP_ODB=$(CURDIR)/$(TOP_ECO)/6_final.odb
 
 # Layout pictures for the README
@@ -346,36 +326,22 @@ TILE_REPORTS := build/flow_tile/reports/asap7/cgra_tile/eco
 tile-picture:
 	convert $(TILE_REPORTS)/final_routing.webp.png -resize 640x -colors 64 PNG8:doc/images/cgra_tile_route.png
 
-# The scan ECO's routed top. An ECO stage of threshold swaps alone draws no routing
-# image, and keeps the flow's wires, so the flow's own image stands in for it.
+# The routed top after its ECO stage. An ECO stage of threshold swaps alone draws no
+# routing image, and keeps the flow's wires, so the flow's own image stands in for it.
 TOP_REPORTS := build/flow_top/reports/asap7/cgra_top
-TOP_PICTURE = $(firstword $(wildcard $(TOP_REPORTS)/scan/final_routing.webp.png $(TOP_REPORTS)/eco/final_routing.webp.png) \
+TOP_PICTURE = $(firstword $(wildcard $(TOP_REPORTS)/eco/final_routing.webp.png) \
 	$(TOP_REPORTS)/base/final_routing.webp.png)
 
 top-route-picture:
 	convert $(TOP_PICTURE) -resize 900x -colors 64 PNG8:doc/images/cgra_top_route.png
 
-# Hand-off views from the last sign-off runs, the top's from the scan ECO's
-# (scripts/handoff.tcl as patched by eco/handoff.patch). handoff-base takes release
-# 1.0's top run instead. HANDOFF_BUILD may name another build folder, which is only read.
+# Hand-off views from the last sign-off runs. HANDOFF_BUILD may name another build
+# folder, which is only read.
 HANDOFF_BUILD ?= build
 HANDOFF       ?= build/handoff
 
-.PHONY: handoff-base scan-checks
-
 handoff:
-	$(MAKE) -f eco/scan.mk scan-tree
-	HANDOFF_BUILD=$(HANDOFF_BUILD) HANDOFF_OUT=$(HANDOFF) PROJECT_ROOT=$(CURDIR) tclsh build/eco_scan/tree/scripts/handoff.tcl
-
-handoff-base:
 	HANDOFF_BUILD=$(HANDOFF_BUILD) HANDOFF_OUT=$(HANDOFF) PROJECT_ROOT=$(CURDIR) tclsh scripts/handoff.tcl
-
-# Project checks on the scan ECO's top: floorplan, Vt share, the shift through every
-# chain with its self-test on a cut scan input, and the four-state check
-scan-checks:
-	$(MAKE) -f flow/top/top.mk top-check ODB=$(CURDIR)/$(SCAN_ECO)/6_final.odb
-	$(MAKE) -f flow/top/top.mk top-vt ODB=$(CURDIR)/$(SCAN_ECO)/6_final.odb
-	$(MAKE) -f eco/scan.mk scan-sim-eco scan-self-test-eco fourstate-eco
 
 # Re-timing on the hand-off views
 RETIME_CORNERS ?= ss tt ff
@@ -420,7 +386,7 @@ test ci:
 	$(MAKE) -j 4 --output-sync=target ci-checks
 
 ci-checks: ci-tile-check ci-scan-sim ci-early-tile bench-top bench-tile early-top \
-           model-test cases-check fourstate-rtl wires-test bench-scan
+           model-test cases-check fourstate-rtl wires-test
 
 .PHONY: tile-global-place top-netlist ci-tile-check ci-scan-sim ci-early-tile
 
