@@ -604,12 +604,12 @@ for each.
        +2.44 ps
      - signoff_scan_2
 
-The top's own flops are split into four segments of equal count
-(``flow/top/scan_stitch.tcl``), and the scan ECO (``eco/scan_eco.tcl``) adds the 81
-flops on ``reg_clk`` to their ends, 21, 20, 20 and 20, so that the segments end equal.
-The four reset-synchronizer flops are on no chain (see the specification, section
-Scan). No chain of the ECO's top inverts. A full load takes 10,664 shift cycles,
-106.6 us at 100 MHz (``make -f eco/scan.mk scan-sim-eco`` runs the shift).
+The top's own flops on ``clk`` are split into four segments of equal count, and the
+81 flops on ``reg_clk`` go to their ends, 21, 20, 20 and 20, so that the segments end
+equal (``flow/top/scan_stitch.tcl``). The four reset-synchronizer flops are on no
+chain (see the specification, section Scan). No chain of the ECO's top inverts. A
+full load takes 10,664 shift cycles, 106.6 us at 100 MHz (``make scan-sim-top`` runs
+the shift).
 
 Known limits
 ------------

@@ -916,16 +916,18 @@ project's own checks.
 Register port on the chains
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.0 left the 81 flops on ``reg_clk`` (the register port and its acknowledge
-synchronizer) off the chains. Release 1.1 adds them by an ECO on the released routed
-top (``eco/scan_eco.tcl``), and the RTL and flow stay those of release 1.0. Each of
-them becomes an SDFH scan flop where it stands. The end of each top segment takes a
-share of them, 21, 20, 20 and 20 flops, so that the four top segments come out at
-1,664 flops each. A share is walked by nearest neighbour from the segment's last
-``clk`` flop, and the acknowledge synchronizer's first stage comes directly ahead of
-its second. Each chain then leaves through a lockup latch (DLLx1, transparent while
-``reg_clk`` is low) to ``scan_out[k]``. The chains stay four, and a full shift takes
-as many cycles as the longest chain has flops.
+The 81 flops on ``reg_clk`` (the register port and its acknowledge synchronizer)
+become SDFH scan flops with the others after floorplan. At stitching, the end of each
+top segment takes a share of them, sized so that the four segments come out equal:
+21, 20, 20 and 20 flops, for 1,664 flops a segment, on release 1.0's netlist (record
+scan_eco_1). A share is walked by nearest neighbour from the segment's last ``clk``
+flop, and the acknowledge synchronizer's first stage comes directly ahead of its
+second. Each chain then leaves through a lockup latch (DLLx1, ``scan_lockup_k``,
+transparent while ``reg_clk`` is low) to ``scan_out[k]``. The reordering after the
+tree moves only the ``clk`` flops and leaves each share and its latch as stitched.
+The flow's hold repair covers the hops within ``reg_clk``, since ``scan_en`` is free
+in the flow's constraints. The chains stay four, and a full shift takes as many
+cycles as the longest chain has flops.
 
 In ``shift`` both clocks come from the tester in phase at 10 ns, and the shift
 constraints time the two as one clock, for setup and hold. The order of the chain makes
