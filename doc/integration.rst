@@ -283,7 +283,8 @@ Resets
      - ``reg_ack`` is 0
 
 Each reset is asserted asynchronously and released through a two-stage synchronizer
-in its own domain (``rtl/cgra_reset_sync.sv``), so the SoC may drive it from any
+in its own domain (``rtl/cgra_reset_sync.sv``), and the register port takes ``rst_n``
+through a third one on ``reg_clk``, so the SoC may drive either reset from any
 clock. Every other flop has a synchronous reset, so the clocks must run while a reset
 is low. Hold ``rst_n`` low for at least four ``clk`` cycles and ``reg_rst_n`` for at
 least four ``reg_clk`` cycles. The top's flops leave reset at the first ``clk`` edge
@@ -307,9 +308,8 @@ A reset of one domain alone leaves the other domain running:
   that the core has already carried out stays done, and the core's registers keep
   their values.
 
-The held address, write data and read data of the register port have no reset and
-load only at the start of a request, so a reset of one domain never changes a word
-that the other may be sampling. The interface specification, section Clocks and
+The held address, write data and read data of the register port have no reset, so a
+reset of one domain never clears a word that the other may be sampling. The interface specification, section Clocks and
 resets, gives the outcome of each case.
 
 Register port and map
@@ -606,7 +606,7 @@ for each.
 
 The top's own flops on ``clk`` are split into four segments of equal count, and the
 81 flops on ``reg_clk`` go to their ends, 21, 20, 20 and 20, so that the segments end
-equal (``flow/top/scan_stitch.tcl``). The four reset-synchronizer flops are on no
+equal (``flow/top/scan_stitch.tcl``). The six reset-synchronizer flops are on no
 chain (see the specification, section Scan). No chain of the ECO's top inverts. A
 full load takes 10,664 shift cycles, 106.6 us at 100 MHz (``make scan-sim-top`` runs
 the shift).
@@ -634,6 +634,6 @@ The rows of ``signoff/pending`` give each figure with its cause.
   and the worst slew at SS 194.7 ps against 200 ps (run signoff_top_8).
 * The array's power as sign-off analyses it is an upper bound, and the figure with
   each tile at its own activity is an estimate (see Power).
-* The four reset-synchronizer flops are on no scan chain, so about 55 stuck-at faults
-  at their pins and at the bypass multiplexers' synchronizer inputs are not tested
+* The six reset-synchronizer flops are on no scan chain, so about 80 stuck-at faults
+  (an estimate) at their pins and at the bypass multiplexers' synchronizer inputs are not tested
   through scan (see the specification, section Scan).

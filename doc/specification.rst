@@ -136,8 +136,7 @@ units below.
    * - register port
      - four-phase ``reg_req``/``reg_ack`` handshake on ``reg_clk``. The request is
        synchronized into ``clk``, and address and data are held stable while
-       ``reg_req`` is high. The held address, write data and read data have no reset
-       and load only at the start of a request.
+       ``reg_req`` is high. The held address, write data and read data have no reset.
    * - control and status
      - II, iteration count, stage count, START, LOAD, CLEAR, RUNNING, DONE and the
        sticky error flags
