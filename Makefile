@@ -285,7 +285,8 @@ $(S)/top-eco: $(S)/top-parasitics
 $(S)/signoff-top: $(S)/top-eco $(S)/views $(S)/signoff-tile
 	$(call signoff_step,signoff-top,signoff run signoff/cgra_top.toml -D variant=eco -j 12)
 
-$(S)/project-checks: $(S)/top-eco $(S)/tile-eco $(S)/views
+# The tile's clock check reads the tile's sign-off extraction
+$(S)/project-checks: $(S)/top-eco $(S)/tile-eco $(S)/views $(S)/signoff-tile
 	$(call signoff_step,project-checks,$(MAKE) project-checks TILE_VIEWS=$(SIGNOFF_VIEWS))
 
 # Needs the top's sign-off SPEF
@@ -308,11 +309,13 @@ ir-total:
 
 # Checks on final layouts (the top after its ECO stage): floorplan, Vt share, the
 # tile's clock tree, the shift through every chain with both clocks and its self-test
-# on a cut scan input of a reg_clk flop, and the four-state check
+# on a cut scan input of a reg_clk flop, and the four-state check. The tile's clock
+# tree is judged on sign-off's extraction, and its self-test fails the placed tile.
 project-checks:
 	$(MAKE) -C flow tile-check ODB=$(CURDIR)/$(TILE_FINAL)/6_final.odb
 	$(MAKE) -C flow tile-vt ODB=$(CURDIR)/$(TILE_FINAL)/6_final.odb
 	$(MAKE) -C flow tile-clock ODB=$(CURDIR)/$(TILE_FINAL)/6_final.odb ROUTED=1
+	$(MAKE) -C flow tile-clock-self-test
 	$(MAKE) -f flow/top/top.mk top-check ODB=$(CURDIR)/$(TOP_ECO)/6_final.odb
 	$(MAKE) -f flow/top/top.mk top-vt ODB=$(CURDIR)/$(TOP_ECO)/6_final.odb
 	$(MAKE) scan-sim-top FLOW_STAGE=6_final TILE_ODB=$(CURDIR)/$(TILE_FINAL)/6_final.odb TOP_ODB=$(CURDIR)/$(TOP_ECO)/6_final.odb
