@@ -77,7 +77,8 @@
    "+test=fulldepth",
    "+test=conflicts",
    "+test=streams",
-   "+test=lanes_spine"
+   "+test=lanes_spine",
+   "+test=block_order"
   ]
  },
  "spec": "doc/interface.rst",

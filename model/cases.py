@@ -1445,6 +1445,61 @@ def case_streams():
     return script
 
 
+
+def proportion_kernel():
+    """II = 2 in one stage: both feeds are popped in slot 0 and y = x0 + x1 leaves in
+    slot 1, so feeds with blocks of 1 and 128 words are drawn at one rate."""
+    kernel = Kernel(2, 1, 'proportion')
+    kernel.op(0, 1, 0, 'MOV', a='F1')
+    kernel.op(0, 2, 0, 'MOV', a='F0')
+    kernel.pop(0, 0)
+    kernel.pop(1, 0)
+    kernel.op(0, 0, 1, 'ADD', a='U2', b='U1', out=True)
+    kernel.output(0, 1)
+    return kernel
+
+
+def lag_kernel():
+    """II = 4 in eight stages: slots 0 and 2 pop feed 0 in stage 0 and feed 1 in
+    stage 7, so feed 1 is drawn seven kernel iterations after feed 0."""
+    kernel = Kernel(4, 8, 'lag')
+    for slot in (0, 2):
+        kernel.pop(0, slot)
+        kernel.pop(1, slot + 28)
+    kernel.op(0, 0, 28, 'MOV', a='F1', out=True)
+    kernel.output(0, 28)
+    kernel.op(1, 0, 1, 'MOV', a='F0', out=True)
+    kernel.output(1, 1)
+    return kernel
+
+
+def case_block_order():
+    script = Script('block_order', 'Two stream feeders whose blocks are out of proportion to their pop\n'
+                    'rates (BLOCK 1 and 128, one pop each an iteration), then two feeders of\n'
+                    'one-word blocks popped seven stages apart; both must run to DONE.', 118)
+    rng = script.rng
+    script.in_mode(100)
+    script.out_mode(100)
+
+    count = 600
+    x0, x1 = samples(rng, count), samples(rng, count)
+    outputs, _ = script.run(proportion_kernel(), count, {0: stream(count, 1), 1: stream(count, 128)},
+                            {0: to_words(x0, rng), 1: to_words(x1, rng)})
+    expect_equal('proportion', outputs, [ref_add(a, b) for a, b in zip(x0, x1)])
+
+    count = 100
+    x0, x1 = samples(rng, 2 * count), samples(rng, 2 * count)
+    outputs, _ = script.run(lag_kernel(), count, {0: stream(2 * count, 1), 1: stream(2 * count, 1)},
+                            {0: to_words(x0, rng), 1: to_words(x1, rng)})
+    wanted = []
+    for k in range(count + 7):
+        if k >= 7:
+            wanted.append(x1[2 * (k - 7)])
+        if k < count:
+            wanted.append(x0[2 * k + 1])
+    expect_equal('lag', outputs, wanted)
+    return script
+
 # Random kernels of fulldepth and lanes_spine count toward one coverage goal, so
 # lanes_spine only adds kernels for what fulldepth left out.
 SUITE_COVERAGE = {}
@@ -1533,7 +1588,8 @@ def case_lanes_spine():
 REGISTER_OPS = ('01', '02', '03', '0C', '0D', '13')
 
 CASES = (case_workload, case_cmul, case_stages, case_short, case_backpressure, case_accumulate,
-         case_resets, case_fulldepth, case_conflicts, case_streams, case_lanes_spine)
+         case_resets, case_fulldepth, case_conflicts, case_streams, case_lanes_spine,
+         case_block_order)
 
 
 def main(argv):

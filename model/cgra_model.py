@@ -597,54 +597,6 @@ def input_stream(configs, words):
     return stream
 
 
-def check_input_progress(configs, pop_cycles, cycles):
-    """Conservative check that the input writer never blocks the kernel for good.
-
-    A half counts as free only once every sample in it has been popped (the real
-    feeder frees it earlier), and the kernel needs three samples beyond its pops in
-    every feeder that still has samples to fetch, which is when the stall drops."""
-    blocks = writer_blocks(configs)
-    half_end = [[None, None] for _ in range(FEEDS)]
-    next_half = [0] * FEEDS
-    written = [0] * FEEDS
-    position = 0
-    pop_index = [0] * FEEDS
-    events = sorted(set(c for feed in pop_cycles for c in feed) | {0, cycles})
-
-    def popped(feed):
-        return pop_index[feed]
-
-    for cycle in events:
-        for feed in range(FEEDS):
-            while pop_index[feed] < len(pop_cycles[feed]) and pop_cycles[feed][pop_index[feed]] < cycle:
-                pop_index[feed] += 1
-        while position < len(blocks):
-            feed, _, size = blocks[position]
-            config = configs[feed]
-            if config.table:
-                written[feed] = 2 * size
-                position += 1
-                continue
-            half = next_half[feed]
-            end = half_end[feed][half]
-            if end is not None and popped(feed) < min(end, config.count):
-                break
-            written[feed] += 2 * size
-            half_end[feed][half] = written[feed]
-            next_half[feed] ^= 1
-            position += 1
-        for feed, config in enumerate(configs):
-            if not config.enable or config.table:
-                continue
-            total = 2 * config.input_words()
-            needed = min(total, popped(feed) + 3)
-            if written[feed] < needed:
-                raise ModelError('input writer blocks feeder %d at cycle %d (pops %d, written %d)'
-                                 % (feed, cycle, popped(feed), written[feed]))
-    if position < len(blocks):
-        raise ModelError('input words left unsent at the kernel end')
-
-
 def pack_outputs(results):
     words = []
     for index in range(0, len(results), 2):
@@ -879,7 +831,6 @@ class Device:
             if config.enable and not config.table and result.pops[f] != config.count:
                 raise ModelError('feeder %d delivers %d samples but the kernel pops %d'
                                  % (f, config.count, result.pops[f]))
-        check_input_progress(configs, result.pop_cycles, result.cycles)
         self.pending = result
         self.pending_stream = input_stream(configs, self.input_words)
         self.pending_words = pack_outputs(result.outputs)

@@ -8,7 +8,7 @@ import pytest
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', 'model'))
 
 from cgra_model import (ArrayState, Device, FeedConfig, Kernel, ModelError, SpineSlot,  # noqa: E402
-                        EAST_IN_FROM, WEST_IN_FROM, alu, check_input_progress, join, mul,
+                        EAST_IN_FROM, WEST_IN_FROM, alu, join, mul,
                         pack_outputs, run_kernel, writer_blocks, CF, CTRL, START, STATUS, II,
                         COUNT, STAGES, BAD_COMMAND)
 
@@ -148,15 +148,6 @@ def test_output_packing_and_writer_order():
                FeedConfig()]
     assert writer_blocks(configs) == [(1, 0, 4), (0, 0, 128), (2, 0, 100), (0, 128, 128),
                                       (2, 100, 25), (0, 256, 44)]
-
-
-def test_input_progress_rejects_a_starved_feeder():
-    configs = [FeedConfig(1, 128, 1024), FeedConfig(1, 8, 1024), FeedConfig(), FeedConfig()]
-    pops = [list(range(0, 2048, 2)), list(range(1, 2048, 2)), [], []]
-    with pytest.raises(ModelError):
-        check_input_progress(configs, pops, 2048)
-    configs[1] = FeedConfig(1, 128, 1024)
-    check_input_progress(configs, pops, 2048)
 
 
 def test_stale_state_is_rejected():
