@@ -4,6 +4,7 @@
   "rtl/cgra_pkg.sv",
   "rtl/cgra_alu_half.sv",
   "rtl/cgra_alu_unit.sv",
+  "rtl/cgra_block_order.sv",
   "rtl/cgra_central_file.sv",
   "rtl/cgra_clock_gate.sv",
   "rtl/cgra_context_mem.sv",

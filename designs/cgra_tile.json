@@ -33,6 +33,7 @@
   "top": "cgra_tb",
   "files": [
    "rtl/cgra_pkg.sv",
+   "rtl/cgra_block_order.sv",
    "rtl/cgra_central_file.sv",
    "rtl/cgra_control.sv",
    "rtl/cgra_feeder.sv",

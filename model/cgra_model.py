@@ -567,32 +567,53 @@ def feeder_samples(config, words):
     return table[:config.count]
 
 
-def writer_blocks(configs):
-    """Blocks of the input stream in the input writer's order: (feeder, first word, words)."""
+def pop_positions(spine_slots, ii, count, stages):
+    """The feeds popped at each kernel position (k, t), in order."""
+    positions = []
+    for k in range(count + stages - 1):
+        for t in range(ii):
+            positions.append([stage is not None and 0 <= k - stage < count
+                              for stage in spine_slots[t].pops])
+    return positions
+
+
+def writer_blocks(configs, positions):
+    """Blocks of the input stream in the input writer's order: (feeder, first word, words).
+
+    Table-mode blocks come first, in feeder order. A stream block that starts at sample
+    m is due at the first position before which its FIFO has had m - 2 pops or more.
+    Past the last position the count goes on as if every FIFO were popped once at each
+    further position. Stream blocks go in order of due position, then feeder, then
+    their own order."""
     blocks = []
     for feed, config in enumerate(configs):
         if config.enable and config.table:
             blocks.append((feed, 0, config.block))
-    sent = [0] * FEEDS
-    while True:
-        progress = False
-        for feed, config in enumerate(configs):
-            if not config.enable or config.table:
-                continue
-            total = config.input_words()
-            if sent[feed] < total:
-                size = min(config.block, total - sent[feed])
-                blocks.append((feed, sent[feed], size))
-                sent[feed] += size
-                progress = True
-        if not progress:
-            return blocks
+    pending = []
+    for feed, config in enumerate(configs):
+        if not config.enable or config.table:
+            continue
+        total = config.input_words()
+        pending.append([(feed, first, min(config.block, total - first))
+                        for first in range(0, total, config.block)])
+    due = []
+    popped = [0] * FEEDS
+    index = 0
+    while any(pending):
+        for queue in pending:
+            while queue and 2 * queue[0][1] - 2 <= popped[queue[0][0]]:
+                due.append((index, queue[0][0], queue[0][1], queue.pop(0)))
+        pops = positions[index] if index < len(positions) else [True] * FEEDS
+        for feed, popped_here in enumerate(pops):
+            popped[feed] += popped_here
+        index += 1
+    return blocks + [block for *_, block in sorted(due)]
 
 
-def input_stream(configs, words):
+def input_stream(configs, words, positions):
     """The host's input words in writer order; words[f] are feeder f's words."""
     stream = []
-    for feed, first, size in writer_blocks(configs):
+    for feed, first, size in writer_blocks(configs, positions):
         stream.extend(words[feed][first:first + size])
     return stream
 
@@ -832,7 +853,8 @@ class Device:
                 raise ModelError('feeder %d delivers %d samples but the kernel pops %d'
                                  % (f, config.count, result.pops[f]))
         self.pending = result
-        self.pending_stream = input_stream(configs, self.input_words)
+        self.pending_stream = input_stream(configs, self.input_words,
+                                           pop_positions(spine_slots, ii, count, stages))
         self.pending_words = pack_outputs(result.outputs)
         self.kernels += 1
 

@@ -1,11 +1,11 @@
 // Input writer: lays the input stream out in blocks over the input buffers
 //
 // Words from in_data wait in a small holding FIFO. After START we first send
-// one block to half 0 of every enabled table-mode feeder, then stream-mode
-// blocks round the enabled feeders that still expect words, each into that
-// feeder's next half once the feeder has freed it. A word is written in a
-// cycle in which its feeder leaves the buffer port alone, and the half closes
-// with the block's last word.
+// one block to half 0 of every enabled table-mode feeder, then the stream-mode
+// blocks in the order that the block-order queue gives, each into that feeder's
+// next half once the feeder has freed it. A word is written in a cycle in which
+// its feeder leaves the buffer port alone, and the half closes with the block's
+// last word.
 module cgra_input_writer (
   input  logic        clk,
   input  logic        rst_n,
@@ -18,6 +18,12 @@ module cgra_input_writer (
   input  logic [3:0]  table_mode,
   input  logic [7:0]  block      [4],
   input  logic [15:0] sample_count [4],
+
+  // stream blocks in order
+  input  logic        order_valid,
+  input  logic [1:0]  order_feeder,
+  input  logic [7:0]  order_length,
+  output logic        order_take,
 
   // input stream
   input  logic        in_valid,
@@ -122,7 +128,6 @@ module cgra_input_writer (
   // block schedule
   logic        in_block;
   logic        stream_phase;
-  logic        all_sent;
   logic [1:0]  scan;
   logic [1:0]  current;
   logic        half;
@@ -130,29 +135,31 @@ module cgra_input_writer (
   logic [7:0]  length;
   logic [3:0]  next_half;
   logic [3:0]  table_candidates;
-  logic [3:0]  stream_candidates;
+  logic        table_found;
+  logic [1:0]  table_chosen;
   logic        found;
   logic [1:0]  chosen;
-  logic [15:0] stream_words_left [4];
 
   always_comb begin
-    for (int f = 0; f < 4; f++) begin
+    for (int f = 0; f < 4; f++)
       table_candidates[f] = enable[f] && table_mode[f] && (2'(f) >= scan);
-      stream_candidates[f] = enable[f] && !table_mode[f] && (stream_words_left[f] != 16'd0);
-    end
   end
 
-  // first candidate at or after scan, round the four feeders in stream mode
+  // first table-mode feeder at or after scan
   always_comb begin
-    found = 1'b0;
-    chosen = scan;
-    for (int i = 3; i >= 0; i--) begin
-      if (stream_phase ? stream_candidates[scan + 2'(i)] : table_candidates[scan + 2'(i)]) begin
-        found = 1'b1;
-        chosen = scan + 2'(i);
+    table_found = 1'b0;
+    table_chosen = scan;
+    for (int f = 3; f >= 0; f--) begin
+      if (table_candidates[f]) begin
+        table_found = 1'b1;
+        table_chosen = 2'(f);
       end
     end
   end
+
+  assign found = stream_phase ? order_valid : table_found;
+  assign chosen = stream_phase ? order_feeder : table_chosen;
+  assign order_take = active && !in_block && stream_phase;
 
   logic        half_free;
   logic        last_word;
@@ -165,35 +172,28 @@ module cgra_input_writer (
     if (!rst_n) begin
       in_block <= 1'b0;
       stream_phase <= 1'b0;
-      all_sent <= 1'b0;
       scan <= '0;
       next_half <= '0;
     end else if (start) begin
       in_block <= 1'b0;
       stream_phase <= 1'b0;
-      all_sent <= 1'b0;
       scan <= '0;
       next_half <= '0;
     end else if (!in_block) begin
-      if (active && !all_sent) begin
+      if (active) begin
         if (found) begin
           in_block <= 1'b1;
           scan <= chosen + 2'd1;
         end else if (!stream_phase) begin
           stream_phase <= 1'b1;
-          scan <= '0;
-        end else begin
-          all_sent <= 1'b1;
         end
       end
     end else if (take && last_word) begin
       in_block <= 1'b0;
       if (stream_phase)
         next_half[current] <= !half;
-      if (!stream_phase && (current == 2'd3)) begin
+      if (!stream_phase && (current == 2'd3))
         stream_phase <= 1'b1;
-        scan <= '0;
-      end
     end
   end
 
@@ -202,21 +202,9 @@ module cgra_input_writer (
       current <= chosen;
       half <= stream_phase && next_half[chosen];
       word <= '0;
-      if (stream_phase && ({8'd0, block[chosen]} > stream_words_left[chosen]))
-        length <= stream_words_left[chosen][7:0];
-      else
-        length <= block[chosen];
+      length <= stream_phase ? order_length : block[chosen];
     end else if (take) begin
       word <= word + 7'd1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int f = 0; f < 4; f++) begin
-      if (start)
-        stream_words_left[f] <= stream_words[f];
-      else if (take && stream_phase && (current == 2'(f)))
-        stream_words_left[f] <= stream_words_left[f] - 16'd1;
     end
   end
 

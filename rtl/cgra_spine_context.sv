@@ -3,8 +3,9 @@
 // Only the defined fields are stored and the undefined bits read 0. Word 0
 // holds the four central-file reads, words 1 and 2 two central-file writes
 // each, and word 3 the pops and the output write. Each word has its own clock
-// gate, which also opens during reset so that the words clear, and both read
-// ports are one-hot AND-OR selects.
+// gate, which also opens during reset so that the words clear, and every read
+// port is a one-hot AND-OR select. Two more ports give the block order the pop
+// fields of two slots.
 module cgra_spine_context
   import cgra_pkg::*;
 #(
@@ -23,7 +24,11 @@ module cgra_spine_context
 
   // sequencer
   input  logic [CTX_DEPTH-1:0] slot_select,
-  output logic [127:0]  slot_words
+  output logic [127:0]  slot_words,
+
+  // block order
+  input  logic [CTX_DEPTH-1:0] order_select [2],
+  output logic [15:0]   order_pops   [2]
 );
 
   // stored fields of one slot: reads, two write words, pops
@@ -79,6 +84,15 @@ module cgra_spine_context
     for (int s = 0; s < CTX_DEPTH; s++) begin
       host_fields = host_fields | ({BITS{host_slot == SW'(s)}} & store[s]);
       slot_fields = slot_fields | ({BITS{slot_select[s]}} & store[s]);
+    end
+  end
+
+  // pop fields, word 3 bits [15:0]
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      order_pops[p] = '0;
+      for (int s = 0; s < CTX_DEPTH; s++)
+        order_pops[p] = order_pops[p] | ({16{order_select[p][s]}} & store[s][91:76]);
     end
   end
 

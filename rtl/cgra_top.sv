@@ -238,6 +238,8 @@ module cgra_top
   // spine context and sequencer
   logic [CTX_DEPTH-1:0] slot_select;
   logic [127:0]         slot_words;
+  logic [CTX_DEPTH-1:0] order_select [2];
+  logic [15:0]          order_pops   [2];
   logic                 flush;
   logic                 flush_done;
   logic                 stall_condition;
@@ -254,16 +256,18 @@ module cgra_top
   logic [2:0]           out_tile;
 
   cgra_spine_context u_spine_context (
-    .clk         (clk),
-    .rst_n       (spine_rst_n),
-    .scan_en     (scan_en),
-    .host_we     (spine_we),
-    .host_slot   (access_addr[2 +: SW]),
-    .host_word   (access_addr[1:0]),
-    .host_wdata  (access_wdata),
-    .host_rdata  (spine_rdata),
-    .slot_select (slot_select),
-    .slot_words  (slot_words)
+    .clk          (clk),
+    .rst_n        (spine_rst_n),
+    .scan_en      (scan_en),
+    .host_we      (spine_we),
+    .host_slot    (access_addr[2 +: SW]),
+    .host_word    (access_addr[1:0]),
+    .host_wdata   (access_wdata),
+    .host_rdata   (spine_rdata),
+    .slot_select  (slot_select),
+    .slot_words   (slot_words),
+    .order_select (order_select),
+    .order_pops   (order_pops)
   );
 
   cgra_sequencer u_sequencer (
@@ -413,6 +417,30 @@ module cgra_top
     writer_count <= feed_count;
   end
 
+  // stream blocks in the order in which the kernel's pops call for them
+  logic       order_valid;
+  logic [1:0] order_feeder;
+  logic [7:0] order_length;
+  logic       order_take;
+
+  cgra_block_order u_block_order (
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .start        (writer_start),
+    .stream       (writer_enable & ~writer_table),
+    .block        (writer_block),
+    .sample_count (writer_count),
+    .ii           (ii),
+    .count        (count),
+    .stages       (stages),
+    .slot_select  (order_select),
+    .slot_pops    (order_pops),
+    .head_valid   (order_valid),
+    .head_feeder  (order_feeder),
+    .head_length  (order_length),
+    .take         (order_take)
+  );
+
   cgra_input_writer u_input_writer (
     .clk          (clk),
     .rst_n        (core_rst_n),
@@ -423,6 +451,10 @@ module cgra_top
     .table_mode   (writer_table),
     .block        (writer_block),
     .sample_count (writer_count),
+    .order_valid  (order_valid),
+    .order_feeder (order_feeder),
+    .order_length (order_length),
+    .order_take   (order_take),
     .in_valid     (in_valid),
     .in_ready     (in_ready),
     .in_data      (in_data),

@@ -9,8 +9,8 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), '..'
 
 from cgra_model import (ArrayState, Device, FeedConfig, Kernel, ModelError, SpineSlot,  # noqa: E402
                         EAST_IN_FROM, WEST_IN_FROM, alu, join, mul,
-                        pack_outputs, run_kernel, writer_blocks, CF, CTRL, START, STATUS, II,
-                        COUNT, STAGES, BAD_COMMAND)
+                        pack_outputs, pop_positions, run_kernel, writer_blocks, CF, CTRL, START,
+                        STATUS, II, COUNT, STAGES, BAD_COMMAND)
 
 ADD, SUB, CMPLT, CMPEQ, SEL, SELFIRST, SHL, SHRA, PACK, MOV = range(1, 11)
 
@@ -142,12 +142,42 @@ def test_collision_takes_higher_port():
     assert result.cf[4] == 5 and result.collision
 
 
-def test_output_packing_and_writer_order():
+def test_output_packing():
     assert pack_outputs([1, 2, 3]) == [1 | 2 << 32, 3]
-    configs = [FeedConfig(1, 128, 600), FeedConfig(1, 4, 10, 0, 1, 8), FeedConfig(1, 100, 250),
+
+
+def test_writer_order_by_demand():
+    # II = 1, N = 3: feed 0 is popped at every position, feed 2 never
+    slot = SpineSlot()
+    slot.pops[0] = 0
+    positions = pop_positions([slot], 1, 3, 1)
+    assert positions == [[True, False, False, False]] * 3
+    configs = [FeedConfig(1, 1, 10), FeedConfig(1, 4, 10, 0, 1, 8), FeedConfig(1, 1, 8),
                FeedConfig()]
-    assert writer_blocks(configs) == [(1, 0, 4), (0, 0, 128), (2, 0, 100), (0, 128, 128),
-                                      (2, 100, 25), (0, 256, 44)]
+    # Table block first. Words 0 and 1 of feeds 0 and 2 at (0, 0), and word 2 of feed 0
+    # (sample 4) once two samples have been popped, at position 2. Past the last
+    # position every FIFO counts as popped once a position, so words 3 and 4 of feed 0
+    # are due at positions 4 and 6, and words 2 and 3 of feed 2 at 5 and 7.
+    assert writer_blocks(configs, positions) == [(1, 0, 4), (0, 0, 1), (0, 1, 1), (2, 0, 1),
+                                                 (2, 1, 1), (0, 2, 1), (0, 3, 1), (2, 2, 1),
+                                                 (0, 4, 1), (2, 3, 1)]
+
+
+def test_writer_order_of_disproportionate_blocks():
+    # II = 2, N = 600: slot 0 pops feeds 0 and 1, whose blocks are 1 and 128 words
+    slot = SpineSlot()
+    slot.pops[0] = 0
+    slot.pops[1] = 0
+    configs = [FeedConfig(1, 1, 600), FeedConfig(1, 128, 600), FeedConfig(), FeedConfig()]
+    blocks = writer_blocks(configs, pop_positions([slot, SpineSlot()], 2, 600, 1))
+    runs = []
+    for feed, first, size in blocks:
+        if runs and runs[-1][0] == feed and runs[-1][2] == first:
+            runs[-1][2] += size
+        else:
+            runs.append([feed, first, first + size])
+    assert runs == [[0, 0, 2], [1, 0, 128], [0, 2, 129], [1, 128, 256], [0, 129, 257],
+                    [1, 256, 300], [0, 257, 300]]
 
 
 def test_stale_state_is_rejected():
