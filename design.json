@@ -79,7 +79,7 @@
    "+test=conflicts",
    "+test=streams",
    "+test=lanes_spine",
-   "+test=block_order"
+   "+test=block_order,block_stress"
   ]
  },
  "spec": "doc/interface.rst",

@@ -1500,6 +1500,69 @@ def case_block_order():
     expect_equal('lag', outputs, wanted)
     return script
 
+
+IN_DROP = 0x14
+STRESS_BLOCKS = (1, 1, 2, 3, 7, 64, 127, 128, 128)
+
+
+def stress_kernel(rng, name):
+    """A short kernel of random II, stage count and N whose stream feeders have random
+    blocks, pop slots and stages, and FEED_COUNT equal to, above or below their pops.
+    Each feeder that delivers every sample it is popped for is watched by an output
+    write at one of its pops. Returns the kernel, N and the feed configurations."""
+    ii = rng.choice((1, 1, 2, 2, 3, 4, 5, 6, 8, rng.randint(1, CTX_DEPTH)))
+    kernel = Kernel(ii, rng.randint(1, 8), name)
+    count = rng.randint(1, 24) if rng.random() < 0.6 else rng.randint(40, 120)
+    feeds = {}
+    for feed in range(FEEDS):
+        mode = rng.random()
+        if mode < 0.1:
+            continue
+        slots = rng.sample(range(ii), rng.randint(0, min(ii, 3)))
+        cycles = [slot + ii * rng.randrange(kernel.stages) for slot in slots]
+        for cycle in cycles:
+            kernel.pop(feed, cycle)
+        pops = count * len(cycles)
+        block = rng.choice(STRESS_BLOCKS)
+        if mode < 0.2:
+            wrap = rng.randint(1, 2 * block)
+            feeds[feed] = table(pops, block, base=rng.randint(0, 2 * block - wrap),
+                                stride=rng.randint(0, 9), wrap=wrap)
+        else:
+            shape = rng.random()
+            if shape < 0.4:
+                due = pops
+            elif shape < 0.7:
+                due = pops + rng.randint(1, 300)
+            else:
+                due = rng.randint(0, pops) if pops else 0
+            feeds[feed] = stream(due, block)
+        if cycles and feeds[feed].count >= pops:
+            cycle = rng.choice(cycles)
+            if kernel.spine[cycle % ii].output is None:
+                kernel.op(feed, 0, cycle, 'MOV', a='F%d' % feed, out=True)
+                kernel.output(feed, cycle)
+    return kernel, count, feeds
+
+
+def case_block_stress():
+    script = Script('block_stress', 'Short random kernels, each of random II, stage count and N, whose\n'
+                    'stream feeders have blocks of 1 to 128 words, pops in random slots and\n'
+                    'stages, and FEED_COUNT equal to, above or below their pops; a table\n'
+                    'feeder now and then. Every kernel must end with DONE; words that it\n'
+                    'did not need are dropped.', 119)
+    rng = script.rng
+    script.dev.exact_feeds = False
+    for index in range(24):
+        kernel, count, feeds = stress_kernel(rng, 'stress%d' % index)
+        words = {}
+        for feed, config in feeds.items():
+            values = samples(rng, 2 * config.input_words())
+            words[feed] = to_words(values, rng)
+        script.run(kernel, count, feeds, words)
+        script.emit(IN_DROP)
+    return script
+
 # Random kernels of fulldepth and lanes_spine count toward one coverage goal, so
 # lanes_spine only adds kernels for what fulldepth left out.
 SUITE_COVERAGE = {}
@@ -1589,7 +1652,7 @@ REGISTER_OPS = ('01', '02', '03', '0C', '0D', '13')
 
 CASES = (case_workload, case_cmul, case_stages, case_short, case_backpressure, case_accumulate,
          case_resets, case_fulldepth, case_conflicts, case_streams, case_lanes_spine,
-         case_block_order)
+         case_block_order, case_block_stress)
 
 
 def main(argv):

@@ -330,13 +330,15 @@ class KernelResult:
         self.cycles = 0
 
 
-def run_kernel(contexts, spine_slots, ii, count, stages, feeds, cf, state, undefined=None):
+def run_kernel(contexts, spine_slots, ii, count, stages, feeds, cf, state, undefined=None,
+               empty_pops=False):
     """Run one kernel in unstalled cycles and return its outputs, central file and flags.
 
     contexts[tile][unit][slot] are context words, spine_slots[slot] SpineSlot objects,
     feeds[f] the list of samples that feeder f delivers (None when disabled), cf the
     central file at START. state is an ArrayState and is updated in place.
-    undefined(f, index) gives the value seen on a feed that has no sample."""
+    undefined(f, index) gives the value seen on a feed that has no sample, and a pop of
+    such a feed is an error unless empty_pops is set."""
     if undefined is None:
         undefined = lambda feed, index: 0xDEAD0000 | feed << 8 | index & 0xFF
     decoded = [[[decode_unit_word(contexts[t][u][s]) for s in range(ii)]
@@ -464,7 +466,7 @@ def run_kernel(contexts, spine_slots, ii, count, stages, feeds, cf, state, undef
         if issuing:
             for feed, stage in enumerate(spine_slot.pops):
                 if stage is not None and valid(stage, k):
-                    if feeds[feed] is None or pops[feed] >= len(feeds[feed]):
+                    if (feeds[feed] is None or pops[feed] >= len(feeds[feed])) and not empty_pops:
                         raise ModelError('pop of feed %d with no sample left (cycle %d)' % (feed, cycle))
                     result.pop_cycles[feed].append(cycle)
                     pops[feed] += 1
@@ -705,6 +707,10 @@ class Device:
         self.held = False
         self.load_settled = True
         self.kernels = 0
+        # False lets a kernel pop a stream more or fewer times than FEED_COUNT: pops past
+        # the samples read undefined values, and words that the kernel does not need
+        # may be left untaken at its end
+        self.exact_feeds = True
 
     # status helpers
     @property
@@ -836,20 +842,22 @@ class Device:
         spine_slots = [SpineSlot.from_words(self.spine[4 * s:4 * s + 4]) for s in range(CTX_DEPTH)]
         contexts = [[self.contexts[t][u] for u in range(UNITS)] for t in range(TILES)]
         args = (contexts, spine_slots, ii, count, stages)
-        result = run_kernel(*args, feeds, self.cf, self.array)
+        result = run_kernel(*args, feeds, self.cf, self.array, empty_pops=not self.exact_feeds)
 
         # the kernel must not see state that it did not make itself
         for _ in range(2):
             rng = random.Random(self.rng.getrandbits(32))
             noise = {}
             scrambled = run_kernel(*args, feeds, self.cf, ArrayState(rng),
-                                   lambda f, i: noise.setdefault((f, i), rng.getrandbits(32)))
+                                   lambda f, i: noise.setdefault((f, i), rng.getrandbits(32)),
+                                   not self.exact_feeds)
             if (scrambled.outputs, scrambled.cf, scrambled.collision) != \
                     (result.outputs, result.cf, result.collision):
                 raise ModelError('kernel %d depends on state from before its start' % self.kernels)
 
         for f, config in enumerate(configs):
-            if config.enable and not config.table and result.pops[f] != config.count:
+            exact = self.exact_feeds and config.enable and not config.table
+            if exact and result.pops[f] != config.count:
                 raise ModelError('feeder %d delivers %d samples but the kernel pops %d'
                                  % (f, config.count, result.pops[f]))
         self.pending = result

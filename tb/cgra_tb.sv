@@ -25,6 +25,7 @@ module cgra_tb;
   localparam logic [7:0] OP_FIGURE = 8'h11;
   localparam logic [7:0] OP_EXPECT_IN_READY = 8'h12;
   localparam logic [7:0] OP_REG_WRITE_FIRST = 8'h13;
+  localparam logic [7:0] OP_IN_DROP = 8'h14;
 
   // Bench outputs change this long after the clock edge, so that no zero-delay
   // model can see them race with its own flops at that edge. It is kept below
@@ -113,6 +114,7 @@ module cgra_tb;
   // run state
   logic [127:0] script [0:SCRIPT_MAX-1];
   string test_name;
+  string test_list;
   int command;
   logic failed;
   longint cycle;
@@ -178,6 +180,7 @@ module cgra_tb;
       OP_FIGURE: return "FIGURE";
       OP_EXPECT_IN_READY: return "EXPECT_IN_READY";
       OP_REG_WRITE_FIRST: return "REG_WRITE_FIRST";
+      OP_IN_DROP: return "IN_DROP";
       default: return $sformatf("op 0x%02h", op);
     endcase
   endfunction
@@ -434,6 +437,60 @@ module cgra_tb;
     host_state = HOST_IDLE;
   endtask
 
+  // The next case of test_list, from a power-on reset of both domains. A run may
+  // name several cases apart by commas, since each script starts from reset.
+  task automatic next_case();
+    string path;
+    int file;
+    int commands;
+    test_name = test_list;
+    test_list = "";
+    for (int i = 0; i < test_name.len(); i++) begin
+      if (test_name[i] == ",") begin
+        test_list = test_name.substr(i + 1, test_name.len() - 1);
+        test_name = test_name.substr(0, i - 1);
+        break;
+      end
+    end
+    foreach (script[i])
+      script[i] = '1;
+    path = $sformatf("tests/cases/%s.hex", test_name);
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot open %s", path));
+    end else begin
+      $fclose(file);
+      $readmemh(path, script);
+    end
+    commands = 0;
+    while (commands < SCRIPT_MAX && script[commands][127:120] != OP_END && script[commands] !== '1)
+      commands = commands + 1;
+    if (commands == SCRIPT_MAX || script[commands] === '1)
+      fail($sformatf("%s has no END command", path));
+    $display("bench: case %s, %0d commands, clk period %0d ps", test_name, commands + 1,
+             clk_high_ps + clk_low_ps);
+
+    // power-on reset of both domains, asserted after time 0 so that it is an edge
+    #0.2;
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    core_hold = START_CORE_HOLD;
+    core_hold_edges = 0;
+    core_reset_on = 1'b1;
+    reg_hold = START_REG_HOLD;
+    reg_hold_edges = 0;
+    reg_reset_on = 1'b1;
+    in_count = 0;
+    out_count = 0;
+    repeat (3)
+      @(posedge reg_clk);
+    checks_on = 1'b1;
+    while (core_reset_on || reg_reset_on)
+      @(posedge clk);
+    repeat (4)
+      @(posedge clk);
+  endtask
+
   // script
   initial begin : run
     logic [127:0] line;
@@ -442,9 +499,6 @@ module cgra_tb;
     logic [63:0] data;
     logic [31:0] mask;
     longint mark_cycle;
-    string path;
-    int file;
-    int commands;
     logic done;
 
     failed = 1'b0;
@@ -490,8 +544,6 @@ module cgra_tb;
     mark_cycle = 0;
     in_queue.delete();
     expect_queue.delete();
-    foreach (script[i])
-      script[i] = '1;
 
     // Watchdog bounds in clk cycles. The longest case runs about 26,000 cycles and
     // waits at most about 2,100 between commands or stream words, so a hung run
@@ -503,43 +555,9 @@ module cgra_tb;
     progress_deadline = progress_cycles;
     longest_wait = 0;
 
-    // case file
-    if (!$value$plusargs("test=%s", test_name)) begin
+    if (!$value$plusargs("test=%s", test_list))
       fail("no +test=NAME given");
-    end
-    path = $sformatf("tests/cases/%s.hex", test_name);
-    file = $fopen(path, "r");
-    if (file == 0) begin
-      fail($sformatf("cannot open %s", path));
-    end else begin
-      $fclose(file);
-      $readmemh(path, script);
-    end
-    commands = 0;
-    while (commands < SCRIPT_MAX && script[commands][127:120] != OP_END && script[commands] !== '1)
-      commands = commands + 1;
-    if (commands == SCRIPT_MAX || script[commands] === '1)
-      fail($sformatf("%s has no END command", path));
-    $display("bench: case %s, %0d commands, clk period %0d ps", test_name, commands + 1,
-             clk_high_ps + clk_low_ps);
-
-    // power-on reset of both domains, asserted after time 0 so that it is an edge
-    #0.2;
-    rst_n = 1'b0;
-    reg_rst_n = 1'b0;
-    core_hold = START_CORE_HOLD;
-    core_hold_edges = 0;
-    core_reset_on = 1'b1;
-    reg_hold = START_REG_HOLD;
-    reg_hold_edges = 0;
-    reg_reset_on = 1'b1;
-    repeat (3)
-      @(posedge reg_clk);
-    checks_on = 1'b1;
-    while (core_reset_on || reg_reset_on)
-      @(posedge clk);
-    repeat (4)
-      @(posedge clk);
+    next_case();
 
     done = 1'b0;
     while (!done) begin
@@ -562,7 +580,12 @@ module cgra_tb;
           // a spare word would show up here
           repeat (32)
             @(posedge clk);
-          done = 1'b1;
+          if (test_list.len() > 0) begin
+            next_case();
+            command = -1;
+          end else begin
+            done = 1'b1;
+          end
         end
 
         OP_REG_WRITE: begin
@@ -662,6 +685,12 @@ module cgra_tb;
             fail($sformatf("command %0d REG_WRITE_FIRST: no register-port reset is in progress", command));
           reg_start(1'b1, arg[11:0], data[31:0], 1'b0, 32'd0, 32'd0, 1'b1);
           reg_finish();
+        end
+
+        // The kernel has ended without taking them all
+        OP_IN_DROP: begin
+          in_queue.delete();
+          in_valid = 1'b0;
         end
 
         default:
