@@ -297,11 +297,34 @@ so a host must keep it within 1 to 128.
 
 Input writer. At START the input writer lays out the input stream as a sequence of
 blocks. First comes one block for each enabled table-mode feeder, in feeder order.
-Then come the stream-mode blocks, one block for each enabled stream-mode feeder in
-feeder order, round after round, skipping a feeder whose W words have all been sent.
+Then come the stream-mode blocks, in the order in which the kernel needs them.
+
+Block b of a stream-mode feeder f starts at word b x BLOCK, which holds sample
+m = 2 x b x BLOCK. The kernel's positions are (k, t) for k = 0 to N + S - 2 and t = 0
+to II - 1, taken in that order. FIFO f is popped at (k, t) when the pop field of
+spine slot t for FIFO f is enabled with stage s and 0 <= k - s < N. Let c_f be the
+number of pops of FIFO f at the positions before (k, t). A block is due at the first
+position at which c_f >= m - 2, which is where the stall would hold the array for its
+samples, so blocks with m <= 2 are due at (0, 0). Past the last position, c_f goes on
+as if every FIFO were popped once at each further position. The blocks go in order
+of due position, blocks due at the same position lowest feeder first, and each
+feeder's blocks in their own order. A block that waits for a free half is then
+always due after every block that the array can stall for, so every kernel runs to
+its end.
+
+For example, take II = 2, N = 600 and S = 1, with feeders 0 and 1 in stream mode,
+BLOCK 1 and 128 and FEED_COUNT 600 each, and spine slot 0 popping both FIFOs in stage
+0. Word j of feeder 0 (j >= 2) is due at (2j - 3, 1), and block 1 of feeder 1 at
+(253, 1). The stream is words 0 and 1 of feeder 0, words 0 to 127 of feeder 1, words
+2 to 128 of feeder 0, words 128 to 255 of feeder 1, words 129 to 256 of feeder 0,
+words 256 to 299 of feeder 1 and words 257 to 299 of feeder 0.
+
 The host must send exactly this sequence. ``in_ready`` is 0 when no kernel is
 running, while the block in turn has no free half, and in cycles in which the buffer
-port is taken by its feeder. A half held by a feeder is never written.
+port is taken by its feeder. A half held by a feeder is never written. A kernel that
+pops a stream fewer times than its FEED_COUNT can end before all of that stream's
+words are taken. The host then drops the words that were not taken before it writes
+the next START.
 
 Buffer port. Each input buffer has one SRAM port. A feeder read takes it first and a
 write of the input writer takes a free cycle, behind a small input holding FIFO.
