@@ -1502,7 +1502,7 @@ def case_block_order():
 
 
 IN_DROP = 0x14
-STRESS_BLOCKS = (1, 1, 2, 3, 7, 64, 127, 128, 128)
+STRESS_BLOCKS = (1, 1, 1, 2, 3, 7, 64, 127, 128, 128)
 
 
 def stress_kernel(rng, name):
@@ -1512,7 +1512,7 @@ def stress_kernel(rng, name):
     write at one of its pops. Returns the kernel, N and the feed configurations."""
     ii = rng.choice((1, 1, 2, 2, 3, 4, 5, 6, 8, rng.randint(1, CTX_DEPTH)))
     kernel = Kernel(ii, rng.randint(1, 8), name)
-    count = rng.randint(1, 24) if rng.random() < 0.6 else rng.randint(40, 120)
+    count = rng.randint(1, 24) if rng.random() < 0.5 else rng.randint(40, 120)
     feeds = {}
     for feed in range(FEEDS):
         mode = rng.random()
@@ -1523,6 +1523,13 @@ def stress_kernel(rng, name):
         for cycle in cycles:
             kernel.pop(feed, cycle)
         pops = count * len(cycles)
+
+        # now and then a pop in a stage of S or more, valid from kernel iteration s on
+        if rng.random() < 0.15 and len(slots) < ii:
+            slot = rng.choice([s for s in range(ii) if s not in slots])
+            stage = rng.randint(kernel.stages, 7) if kernel.stages < 8 else 7
+            kernel.spine[slot].pops[feed] = stage
+            pops += len([k for k in range(count + kernel.stages - 1) if 0 <= k - stage < count])
         block = rng.choice(STRESS_BLOCKS)
         if mode < 0.2:
             wrap = rng.randint(1, 2 * block)

@@ -130,7 +130,7 @@ module cgra_block_order
 
   assign issue = (|due) && (queued != 2'd2);
   assign advance = (|active) && !(|due);
-  assign double = !(in_kernel && end_b) && !(|(pop_a & close));
+  assign double = !(|(pop_a & close));
 
   // The last block of a feeder takes the words that are left, rounded up.
   logic [15:0] samples_picked;
