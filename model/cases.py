@@ -1445,6 +1445,132 @@ def case_streams():
     return script
 
 
+
+def proportion_kernel():
+    """II = 2 in one stage: both feeds are popped in slot 0 and y = x0 + x1 leaves in
+    slot 1, so feeds with blocks of 1 and 128 words are drawn at one rate."""
+    kernel = Kernel(2, 1, 'proportion')
+    kernel.op(0, 1, 0, 'MOV', a='F1')
+    kernel.op(0, 2, 0, 'MOV', a='F0')
+    kernel.pop(0, 0)
+    kernel.pop(1, 0)
+    kernel.op(0, 0, 1, 'ADD', a='U2', b='U1', out=True)
+    kernel.output(0, 1)
+    return kernel
+
+
+def lag_kernel():
+    """II = 4 in eight stages: slots 0 and 2 pop feed 0 in stage 0 and feed 1 in
+    stage 7, so feed 1 is drawn seven kernel iterations after feed 0."""
+    kernel = Kernel(4, 8, 'lag')
+    for slot in (0, 2):
+        kernel.pop(0, slot)
+        kernel.pop(1, slot + 28)
+    kernel.op(0, 0, 28, 'MOV', a='F1', out=True)
+    kernel.output(0, 28)
+    kernel.op(1, 0, 1, 'MOV', a='F0', out=True)
+    kernel.output(1, 1)
+    return kernel
+
+
+def case_block_order():
+    script = Script('block_order', 'Two stream feeders whose blocks are out of proportion to their pop\n'
+                    'rates (BLOCK 1 and 128, one pop each an iteration), then two feeders of\n'
+                    'one-word blocks popped seven stages apart; both must run to DONE.', 118)
+    rng = script.rng
+    script.in_mode(100)
+    script.out_mode(100)
+
+    count = 600
+    x0, x1 = samples(rng, count), samples(rng, count)
+    outputs, _ = script.run(proportion_kernel(), count, {0: stream(count, 1), 1: stream(count, 128)},
+                            {0: to_words(x0, rng), 1: to_words(x1, rng)})
+    expect_equal('proportion', outputs, [ref_add(a, b) for a, b in zip(x0, x1)])
+
+    count = 100
+    x0, x1 = samples(rng, 2 * count), samples(rng, 2 * count)
+    outputs, _ = script.run(lag_kernel(), count, {0: stream(2 * count, 1), 1: stream(2 * count, 1)},
+                            {0: to_words(x0, rng), 1: to_words(x1, rng)})
+    wanted = []
+    for k in range(count + 7):
+        if k >= 7:
+            wanted.append(x1[2 * (k - 7)])
+        if k < count:
+            wanted.append(x0[2 * k + 1])
+    expect_equal('lag', outputs, wanted)
+    return script
+
+
+IN_DROP = 0x14
+CORE_RESET_AFTER_REQUEST = 0x15
+STRESS_BLOCKS = (1, 1, 1, 2, 3, 7, 64, 127, 128, 128)
+
+
+def stress_kernel(rng, name):
+    """A short kernel of random II, stage count and N whose stream feeders have random
+    blocks, pop slots and stages, and FEED_COUNT equal to, above or below their pops.
+    Each feeder that delivers every sample it is popped for is watched by an output
+    write at one of its pops. Returns the kernel, N and the feed configurations."""
+    ii = rng.choice((1, 1, 2, 2, 3, 4, 5, 6, 8, rng.randint(1, CTX_DEPTH)))
+    kernel = Kernel(ii, rng.randint(1, 8), name)
+    count = rng.randint(1, 24) if rng.random() < 0.5 else rng.randint(40, 120)
+    feeds = {}
+    for feed in range(FEEDS):
+        mode = rng.random()
+        if mode < 0.1:
+            continue
+        slots = rng.sample(range(ii), rng.randint(0, min(ii, 3)))
+        cycles = [slot + ii * rng.randrange(kernel.stages) for slot in slots]
+        for cycle in cycles:
+            kernel.pop(feed, cycle)
+        pops = count * len(cycles)
+
+        # now and then a pop in a stage of S or more, valid from kernel iteration s on
+        if rng.random() < 0.15 and len(slots) < ii:
+            slot = rng.choice([s for s in range(ii) if s not in slots])
+            stage = rng.randint(kernel.stages, 7) if kernel.stages < 8 else 7
+            kernel.spine[slot].pops[feed] = stage
+            pops += len([k for k in range(count + kernel.stages - 1) if 0 <= k - stage < count])
+        block = rng.choice(STRESS_BLOCKS)
+        if mode < 0.2:
+            wrap = rng.randint(1, 2 * block)
+            feeds[feed] = table(pops, block, base=rng.randint(0, 2 * block - wrap),
+                                stride=rng.randint(0, 9), wrap=wrap)
+        else:
+            shape = rng.random()
+            if shape < 0.4:
+                due = pops
+            elif shape < 0.7:
+                due = pops + rng.randint(1, 300)
+            else:
+                due = rng.randint(0, pops) if pops else 0
+            feeds[feed] = stream(due, block)
+        if cycles and feeds[feed].count >= pops:
+            cycle = rng.choice(cycles)
+            if kernel.spine[cycle % ii].output is None:
+                kernel.op(feed, 0, cycle, 'MOV', a='F%d' % feed, out=True)
+                kernel.output(feed, cycle)
+    return kernel, count, feeds
+
+
+def case_block_stress():
+    script = Script('block_stress', 'Short random kernels, each of random II, stage count and N, whose\n'
+                    'stream feeders have blocks of 1 to 128 words, pops in random slots and\n'
+                    'stages, and FEED_COUNT equal to, above or below their pops; a table\n'
+                    'feeder now and then. Every kernel must end with DONE; words that it\n'
+                    'did not need are dropped.', 119)
+    rng = script.rng
+    script.dev.exact_feeds = False
+    for index in range(24):
+        kernel, count, feeds = stress_kernel(rng, 'stress%d' % index)
+        words = {}
+        for feed, config in feeds.items():
+            values = samples(rng, 2 * config.input_words())
+            words[feed] = to_words(values, rng)
+        script.run(kernel, count, feeds, words)
+        script.emit(IN_DROP)
+    return script
+
 # Random kernels of fulldepth and lanes_spine count toward one coverage goal, so
 # lanes_spine only adds kernels for what fulldepth left out.
 SUITE_COVERAGE = {}
@@ -1540,7 +1666,7 @@ def case_reset_request():
     dev = script.dev
     for step in range(25):
         script.write_async(COUNT, 0x1012)
-        script.emit(0x14, 6, 0, 4000 + 500 * step)
+        script.emit(CORE_RESET_AFTER_REQUEST, 6, 0, 4000 + 500 * step)
         dev.core_reset()
         dev.write(COUNT, 0x1012)
         script.reg_wait()
@@ -1552,7 +1678,7 @@ def case_reset_request():
             script.write(COUNT, 0x2000 + step)
             dev.core_reset()
             script.read_async(COUNT, *dev.read(COUNT))
-            script.emit(0x14, hold, 0, 8000 + 500 * step)
+            script.emit(CORE_RESET_AFTER_REQUEST, hold, 0, 8000 + 500 * step)
             script.reg_wait()
     return script
 
@@ -1560,7 +1686,8 @@ def case_reset_request():
 REGISTER_OPS = ('01', '02', '03', '0C', '0D', '13')
 
 CASES = (case_workload, case_cmul, case_stages, case_short, case_backpressure, case_accumulate,
-         case_resets, case_fulldepth, case_conflicts, case_streams, case_lanes_spine, case_reset_request)
+         case_resets, case_fulldepth, case_conflicts, case_streams, case_lanes_spine,
+         case_reset_request, case_block_order, case_block_stress)
 
 
 def main(argv):

@@ -330,13 +330,15 @@ class KernelResult:
         self.cycles = 0
 
 
-def run_kernel(contexts, spine_slots, ii, count, stages, feeds, cf, state, undefined=None):
+def run_kernel(contexts, spine_slots, ii, count, stages, feeds, cf, state, undefined=None,
+               empty_pops=False):
     """Run one kernel in unstalled cycles and return its outputs, central file and flags.
 
     contexts[tile][unit][slot] are context words, spine_slots[slot] SpineSlot objects,
     feeds[f] the list of samples that feeder f delivers (None when disabled), cf the
     central file at START. state is an ArrayState and is updated in place.
-    undefined(f, index) gives the value seen on a feed that has no sample."""
+    undefined(f, index) gives the value seen on a feed that has no sample, and a pop of
+    such a feed is an error unless empty_pops is set."""
     if undefined is None:
         undefined = lambda feed, index: 0xDEAD0000 | feed << 8 | index & 0xFF
     decoded = [[[decode_unit_word(contexts[t][u][s]) for s in range(ii)]
@@ -464,7 +466,7 @@ def run_kernel(contexts, spine_slots, ii, count, stages, feeds, cf, state, undef
         if issuing:
             for feed, stage in enumerate(spine_slot.pops):
                 if stage is not None and valid(stage, k):
-                    if feeds[feed] is None or pops[feed] >= len(feeds[feed]):
+                    if (feeds[feed] is None or pops[feed] >= len(feeds[feed])) and not empty_pops:
                         raise ModelError('pop of feed %d with no sample left (cycle %d)' % (feed, cycle))
                     result.pop_cycles[feed].append(cycle)
                     pops[feed] += 1
@@ -567,82 +569,55 @@ def feeder_samples(config, words):
     return table[:config.count]
 
 
-def writer_blocks(configs):
-    """Blocks of the input stream in the input writer's order: (feeder, first word, words)."""
+def pop_positions(spine_slots, ii, count, stages):
+    """The feeds popped at each kernel position (k, t), in order."""
+    positions = []
+    for k in range(count + stages - 1):
+        for t in range(ii):
+            positions.append([stage is not None and 0 <= k - stage < count
+                              for stage in spine_slots[t].pops])
+    return positions
+
+
+def writer_blocks(configs, positions):
+    """Blocks of the input stream in the input writer's order: (feeder, first word, words).
+
+    Table-mode blocks come first, in feeder order. A stream block that starts at sample
+    m is due at the first position before which its FIFO has had m - 2 pops or more.
+    Past the last position the count goes on as if every FIFO were popped once at each
+    further position. Stream blocks go in order of due position, then feeder, then
+    their own order."""
     blocks = []
     for feed, config in enumerate(configs):
         if config.enable and config.table:
             blocks.append((feed, 0, config.block))
-    sent = [0] * FEEDS
-    while True:
-        progress = False
-        for feed, config in enumerate(configs):
-            if not config.enable or config.table:
-                continue
-            total = config.input_words()
-            if sent[feed] < total:
-                size = min(config.block, total - sent[feed])
-                blocks.append((feed, sent[feed], size))
-                sent[feed] += size
-                progress = True
-        if not progress:
-            return blocks
+    pending = []
+    for feed, config in enumerate(configs):
+        if not config.enable or config.table:
+            continue
+        total = config.input_words()
+        pending.append([(feed, first, min(config.block, total - first))
+                        for first in range(0, total, config.block)])
+    due = []
+    popped = [0] * FEEDS
+    index = 0
+    while any(pending):
+        for queue in pending:
+            while queue and 2 * queue[0][1] - 2 <= popped[queue[0][0]]:
+                due.append((index, queue[0][0], queue[0][1], queue.pop(0)))
+        pops = positions[index] if index < len(positions) else [True] * FEEDS
+        for feed, popped_here in enumerate(pops):
+            popped[feed] += popped_here
+        index += 1
+    return blocks + [block for *_, block in sorted(due)]
 
 
-def input_stream(configs, words):
+def input_stream(configs, words, positions):
     """The host's input words in writer order; words[f] are feeder f's words."""
     stream = []
-    for feed, first, size in writer_blocks(configs):
+    for feed, first, size in writer_blocks(configs, positions):
         stream.extend(words[feed][first:first + size])
     return stream
-
-
-def check_input_progress(configs, pop_cycles, cycles):
-    """Conservative check that the input writer never blocks the kernel for good.
-
-    A half counts as free only once every sample in it has been popped (the real
-    feeder frees it earlier), and the kernel needs three samples beyond its pops in
-    every feeder that still has samples to fetch, which is when the stall drops."""
-    blocks = writer_blocks(configs)
-    half_end = [[None, None] for _ in range(FEEDS)]
-    next_half = [0] * FEEDS
-    written = [0] * FEEDS
-    position = 0
-    pop_index = [0] * FEEDS
-    events = sorted(set(c for feed in pop_cycles for c in feed) | {0, cycles})
-
-    def popped(feed):
-        return pop_index[feed]
-
-    for cycle in events:
-        for feed in range(FEEDS):
-            while pop_index[feed] < len(pop_cycles[feed]) and pop_cycles[feed][pop_index[feed]] < cycle:
-                pop_index[feed] += 1
-        while position < len(blocks):
-            feed, _, size = blocks[position]
-            config = configs[feed]
-            if config.table:
-                written[feed] = 2 * size
-                position += 1
-                continue
-            half = next_half[feed]
-            end = half_end[feed][half]
-            if end is not None and popped(feed) < min(end, config.count):
-                break
-            written[feed] += 2 * size
-            half_end[feed][half] = written[feed]
-            next_half[feed] ^= 1
-            position += 1
-        for feed, config in enumerate(configs):
-            if not config.enable or config.table:
-                continue
-            total = 2 * config.input_words()
-            needed = min(total, popped(feed) + 3)
-            if written[feed] < needed:
-                raise ModelError('input writer blocks feeder %d at cycle %d (pops %d, written %d)'
-                                 % (feed, cycle, popped(feed), written[feed]))
-    if position < len(blocks):
-        raise ModelError('input words left unsent at the kernel end')
 
 
 def pack_outputs(results):
@@ -732,6 +707,10 @@ class Device:
         self.held = False
         self.load_settled = True
         self.kernels = 0
+        # False lets a kernel pop a stream more or fewer times than FEED_COUNT: pops past
+        # the samples read undefined values, and words that the kernel does not need
+        # may be left untaken at its end
+        self.exact_feeds = True
 
     # status helpers
     @property
@@ -863,25 +842,27 @@ class Device:
         spine_slots = [SpineSlot.from_words(self.spine[4 * s:4 * s + 4]) for s in range(CTX_DEPTH)]
         contexts = [[self.contexts[t][u] for u in range(UNITS)] for t in range(TILES)]
         args = (contexts, spine_slots, ii, count, stages)
-        result = run_kernel(*args, feeds, self.cf, self.array)
+        result = run_kernel(*args, feeds, self.cf, self.array, empty_pops=not self.exact_feeds)
 
         # the kernel must not see state that it did not make itself
         for _ in range(2):
             rng = random.Random(self.rng.getrandbits(32))
             noise = {}
             scrambled = run_kernel(*args, feeds, self.cf, ArrayState(rng),
-                                   lambda f, i: noise.setdefault((f, i), rng.getrandbits(32)))
+                                   lambda f, i: noise.setdefault((f, i), rng.getrandbits(32)),
+                                   not self.exact_feeds)
             if (scrambled.outputs, scrambled.cf, scrambled.collision) != \
                     (result.outputs, result.cf, result.collision):
                 raise ModelError('kernel %d depends on state from before its start' % self.kernels)
 
         for f, config in enumerate(configs):
-            if config.enable and not config.table and result.pops[f] != config.count:
+            exact = self.exact_feeds and config.enable and not config.table
+            if exact and result.pops[f] != config.count:
                 raise ModelError('feeder %d delivers %d samples but the kernel pops %d'
                                  % (f, config.count, result.pops[f]))
-        check_input_progress(configs, result.pop_cycles, result.cycles)
         self.pending = result
-        self.pending_stream = input_stream(configs, self.input_words)
+        self.pending_stream = input_stream(configs, self.input_words,
+                                           pop_positions(spine_slots, ii, count, stages))
         self.pending_words = pack_outputs(result.outputs)
         self.kernels += 1
 
