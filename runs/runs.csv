@@ -86,7 +86,7 @@ flat_timing_scan_1,both,3550dd5,flat,,,,,,,"flat timing of the scan ECO's top on
 handoff_2,cgra_top,3550dd5,handoff,22.4,0.0,2.4,,,,"make handoff with the scan ECO's top (run signoff_scan_2) and make handoff-retime (record scan_signoff_1): func equals sign-off at SS TT and FF to 0.1 ps; shift setup at FF times ten endpoints fewer than SS and TT and leaves out the scan_out exits"
 handoff_3,cgra_top,ecc400b,handoff,22.4,0.0,2.4,,,,"make handoff-retime on handoff_2's views with the clock gates' CLK-to-GCLK arc read without its (ENA)+(!ENA*SE) condition: all six re-timings equal sign-off (signoff_scan_2) to 0.1 ps, shift 18,360 endpoints (9,205 before; 3,983 of 6,675 register clock pins had no rising edge); self-test on the kit's files caught (record handoff_3)"
 release_1_1,cgra_top,5485e76,signoff,22.4,0.0,2.4,,0,,"make signoff from a clean checkout with the scan ECO, resumed from its stamps after a memory kill, a session's end and the ECO make file's -j fault (record release_1_1): every step passed; tile, top and cgra_top-scan SIGNOFF PASS (ECO 31 checks, record 19 of 19) with signoff_tile_9, signoff_top_8 and signoff_scan_2's figures; ECO database byte-equal to scan_signoff_1's; flat timing 0 of 7,808 over 10 ps, skew 98.9 ps; IR 2.392%; re-timing equals sign-off; longest chain of steps about 8 h 10 min"
-signoff_tile_10,cgra_tile,a236366,signoff,5.13,0.0,5.63,,0,4329.3,"tile rebuilt on a new machine (make -C flow tile-final 3,108 s at 8 threads, tile-eco 352 s, views 861 s, signoff run -j 6 1,314 s): SIGNOFF PASS 28 checks, record 17 of 17, the figures of signoff_tile_9; the rebuilt views equal the committed ones"
+signoff_tile_10,cgra_tile,8c755cb,signoff,5.13,0.0,5.63,,0,4329.3,"tile rebuilt on a new machine (make -C flow tile-final 3,108 s at 8 threads, tile-eco 352 s, views 861 s, signoff run -j 6 1,314 s): SIGNOFF PASS 28 checks, record 17 of 17, the figures of signoff_tile_9; the rebuilt views equal the committed ones"
 tile_clock_2,cgra_tile,a236366,clock,,,,,,,"clock_report.tcl on sign-off's SS and FF extraction of signoff_tile_10's tile (record tile_clock_2): 230.9 to 281.3 ps, skew 50.5 ps at SS; 132.7 to 164.7 ps, skew 31.9 ps at FF; the check now exits 1 on a miss, and its self-test fails the placed tile (skew 1,379.7 ps) and a routed tile without extraction"
 reset_request_1,cgra_top,e3908c4,rtl,,,,,,,"bench case reset_request, core reset while a register request is outstanding (record reset_request_1): before the third reset synchronizer 16 of 25 writes and 18 of 25 reads failed in each sweep, after it none; coverage and mutants of the top unchanged"
 block_order_1,cgra_top,07b5189,rtl,,,,,,,"bench cases block_order (kernels A and B) and block_stress (24 random kernels) (record block_order_1): round-robin order hangs A, B and 7 of 24 stress kernels; demand order ends all with the model's results; workload 8.000 cycles an iteration; synthesis 31,363 cells against 29,913"

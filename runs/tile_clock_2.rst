@@ -14,8 +14,9 @@ if either is missing. ``make -C flow tile-clock-self-test`` requires it to fail 
 placed tile, which has no clock tree, and on the routed tile without extraction.
 ``make project-checks`` runs both after the tile's sign-off.
 
-On this session's rebuild of the tile (run signoff_tile_10, the figures of
-signoff_tile_9, commit a236366)::
+On a rebuild of the tile from commit 8c755cb, whose tile inputs are those of release
+1.1 (run signoff_tile_10, the figures of signoff_tile_9), with the script of commit
+a236366::
 
     parasitics: sign-off's extraction in build/signoff/cgra_tile/parasitics
     clk slow   4497 sinks  latency  230.9 to  281.3 ps (mean  261.8)  skew  50.5 ps  ok
