@@ -620,7 +620,9 @@ Known limits
   at most 65,535.
 * ``in_ready`` is low while no kernel runs, so input cannot be sent ahead of START. The
   host must send the blocks in exactly the order that the interface specification
-  gives.
+  gives, which follows the kernel's pop schedule. A kernel that pops a stream fewer
+  times than its FEED_COUNT can end before all of that stream's words are taken, and
+  the host drops the rest before the next START.
 * Register files are not cleared between kernels. A recurrence must take its first
   value through SELFIRST.
 

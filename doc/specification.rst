@@ -151,7 +151,8 @@ units below.
        an eight-entry stream FIFO
    * - input writer
      - writes ``in_data`` words into the filling half of each input buffer, block by
-       block
+       block, in the order that the block-order walk of the kernel's pop schedule
+       gives
    * - central file
      - 16 x 32 flops with four read and four write ports, memory-mapped on the
        register port
@@ -1161,3 +1162,9 @@ bit-exact against the reference model and ends by DONE, not by a watchdog.
    * - ``reset_request``
      - a core reset while a register write or read is outstanding, in 0.5 ns steps
        from before the core carries it out to just before its acknowledge
+   * - ``block_order``
+     - two kernels whose stream blocks are out of proportion to their pop rates, and
+       whose streams are popped seven stages apart
+   * - ``block_stress``
+     - 24 short random kernels with blocks of 1 to 128 words, random pop slots and
+       stages, and FEED_COUNT equal to, above and below the pops
