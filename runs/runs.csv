@@ -77,7 +77,7 @@ signoff_tile_9,cgra_tile,1249ae8,signoff,5.13,0.0,5.63,,0,6853,"SIGNOFF PASS in 
 signoff_top_8,cgra_top,52d5280,signoff,22.7,0.0,2.4,,0,106831,"SIGNOFF PASS in the release run (record release_1_0), 30 checks with the lock, on the seventh pass after its ECO stage (no change): hold +23.6 ps SS, +2.4 ps FF; shift setup +5.59 ns; worst slew 194.7 ps; routing, drc and LVS clean; ir 1.88% VDD, 1.78% VSS; power 100.14 mW; levels and record passed. A first run beside the tile's sign-off failed levels and record (power 50.78 mW without the tiles)"
 flat_timing_5,both,52d5280,flat,,,,,,,"flat timing of the signed-off seventh pass on sign-off's extraction (record release_1_0): array 395.1 to 493.9 ps, skew 98.9 ps at SS, 243.3 to 321.4 ps, skew 78.1 ps at FF; 0 of 7808 checks over 10 ps at SS (worst +9.70) and FF (worst +5.26)"
 release_1_0,both,52d5280,rebuild,22.7,0.0,2.4,0,0,,"make signoff from a clean checkout of 1249ae8 in 5 h 15 min, both levels SIGNOFF PASS (signoff_tile_9, signoff_top_8), every project step passed; stopped twice on the Makefile's step ordering (top-parasitics before the views, 4aaf236; the top's sign-off beside the tile's, 52d5280), each time resumed with the finished steps kept"
-release_1_0_clean,both,06e4520,rebuild,22.7,0.0,2.4,0,0,,"make signoff from a clean checkout of the release commit 06e4520 with the lock beside it, as a new user would run it: uninterrupted, exit 0, every step passed, both levels SIGNOFF PASS with the figures of release_1_0 (top setup +22.7 ps at SS, hold +2.4 ps at FF; flat timing 0 of 7808 checks over 10 ps); about 2 h 00 min on 15 cores"
+release_1_0_clean,both,06e4520,rebuild,22.7,0.0,2.4,0,0,,"make signoff from a clean checkout of the release commit 06e4520 with the lock beside it, as a new user would run it: uninterrupted, exit 0, every step passed, both levels SIGNOFF PASS with the figures of release_1_0 (top setup +22.7 ps at SS, hold +2.4 ps at FF; flat timing 0 of 7808 checks over 10 ps); about 2 h 00 min on 15 cores. No record, log or step times of this run are kept in the project, so it is not counted as an uninterrupted rebuild"
 tile_holds_1,cgra_tile,06e4520,count,,,,,,,"hold buffers of the rebuilt tile after its ECO stage by cause (scripts/hold_buffers.tcl on the clean rebuild of 06e4520): 5063 buffers, 4009 feeding scan inputs alone (chain hops), 1048 starting at an input port or ending at an output port, 6 other; 4928 of them were already there after the clock tree"
 scan_eco_1,cgra_top,b0272be,eco,22.39,0.0,,,0,106831,"scan ECO on the released top of a clean rebuild of 06e4520 (record scan_eco_1): 81 reg_clk flops swapped to SDFH and put on the four chains (21, 20, 20, 20) behind DLLx1 lockup latches, 22 hold buffers, 111 cells and 208 nets changed; whole-die route 404, 109, 124, 12, 0 violations in 1 h 06 min (a first try was killed for memory beside the rebuild's sign-off); flow final report setup +22.39 ps (release +22.71), no slew or capacitance miss; shift through all chains (10656 to 10664 flops), its cut-SI self-test and the four-state check pass on the hand-over netlist; not yet signed off"
 signoff_scan_1,cgra_top,5cf6f24,signoff,22.39,0.0,2.44,,0,106831,"first full sign-off of cgra_top-scan on the routed scan ECO (record scan_signoff_1): SIGNOFF FAIL on exceptions alone, 29 checks passed; the shift hold false path written with -through D and ENA pins matched no path in the audit, though a separate timing run shows 2747 hold paths it removes (worst -207.5 ps at FF)"

@@ -28,10 +28,10 @@ workload. The array's clock is within its budget: 395.1 to 493.9 ps with skew 98
 at SS and 243.3 to 321.4 ps with skew 78.1 ps at FF, against 595 ps and 100 ps (run
 flat_timing_5), and the tile models agree with flat timing within 10 ps at all 7,808
 tile-boundary checks. The release run met two faults in the ordering of `make signoff`
-itself, mended before the steps after them ran again (record release_1_0). A clean
-checkout of the release commit then ran `make signoff` uninterrupted to the end with
-the same figures, in about 2 h on 15 cores (row release_1_0_clean of
-`runs/runs.csv`). The figures in the table below come from the release run, at
+itself, mended before the steps after them ran again (record release_1_0). A later
+run from a clean checkout of the release commit (row release_1_0_clean of
+`runs/runs.csv`) left no record, log or step times in the project, so no release has
+a recorded uninterrupted rebuild. The figures in the table below come from the release run, at
 commits 1249ae8 to 52d5280, whose flow and design files are equal, unless a row names
 another run.
 
