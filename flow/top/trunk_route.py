@@ -141,6 +141,55 @@ elif step == "hold":
     odb.write_db(main_db, grt_path)
     log("5_1_grt.odb written with the trunk held")
 
+    # The trunk's pin stubs can reach into the next row. A cell there fails the
+    # placer's blocked-layer check at the fill step (two flops under stubs of
+    # clknet_trunk_center and clknet_trunk_pair_w in the top's third layout), so we
+    # move every placed cell that a trunk shape on M1 to M3 overlaps, while the
+    # trunk is held and before the detailed route. The moved cells keep their global
+    # routes, and the detailed router joins their pins to them.
+    tech = Tech()
+    design = Design(tech)
+    design.readDb(grt_path)
+    block = design.getBlock()
+    nets = trunk_nets(block)
+    names = {net.getName() for net in nets}
+    low = {"M1", "M2", "M3"}
+    boxes = []
+    for net in nets:
+        for special in net.getSWires():
+            for box in special.getWires():
+                if box.isVia():
+                    via = box.getTechVia() or box.getBlockVia()
+                    layer = via.getBottomLayer().getName()
+                else:
+                    layer = box.getTechLayer().getName()
+                if layer in low:
+                    boxes.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    offenders = {}
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or not master.isCore() or inst.getPlacementStatus() != "PLACED":
+            continue
+        if any(iterm.getNet() is not None and iterm.getNet().getName() in names
+               for iterm in inst.getITerms()):
+            continue
+        cell = inst.getBBox()
+        for x0, y0, x1, y1 in boxes:
+            if x1 > cell.xMin() and x0 < cell.xMax() and y1 > cell.yMin() and y0 < cell.yMax():
+                offenders.setdefault(inst.getName(), []).append((x0, y0, x1, y1))
+    if offenders:
+        for name in sorted(offenders):
+            log(f"{name} lies under the trunk's wires")
+        blockages = [odb.dbBlockage_create(block, *box) for name in offenders for box in offenders[name]]
+        design.evalTclString("detailed_placement")
+        for blockage in blockages:
+            odb.dbBlockage_destroy(blockage)
+        design.evalTclString("check_placement -verbose")
+        design.writeDb(grt_path)
+        log(f"{len(offenders)} cells moved off the trunk, 5_1_grt.odb written again")
+    else:
+        log("no cell under the trunk's wires")
+
 elif step == "restore":
     route_path = os.path.join(results, "5_route.odb")
     main_db, main = read(route_path)
