@@ -90,3 +90,4 @@ signoff_tile_10,cgra_tile,8c755cb,signoff,5.13,0.0,5.63,,0,4329.3,"tile rebuilt 
 tile_clock_2,cgra_tile,a236366,clock,,,,,,,"clock_report.tcl on sign-off's SS and FF extraction of signoff_tile_10's tile (record tile_clock_2): 230.9 to 281.3 ps, skew 50.5 ps at SS; 132.7 to 164.7 ps, skew 31.9 ps at FF; the check now exits 1 on a miss, and its self-test fails the placed tile (skew 1,379.7 ps) and a routed tile without extraction"
 reset_request_1,cgra_top,e3908c4,rtl,,,,,,,"bench case reset_request, core reset while a register request is outstanding (record reset_request_1): before the third reset synchronizer 16 of 25 writes and 18 of 25 reads failed in each sweep, after it none; coverage and mutants of the top unchanged"
 block_order_1,cgra_top,07b5189,rtl,,,,,,,"bench cases block_order (kernels A and B) and block_stress (24 random kernels) (record block_order_1): round-robin order hangs A, B and 7 of 24 stress kernels; demand order ends all with the model's results; workload 8.000 cycles an iteration; synthesis 31,363 cells against 29,913"
+rebuild_3,both,de3bccb,route,10.2,0.0,,0,0,,"make signoff from a clean clone of the mended top (record rebuild_3): tile chain and tile SIGNOFF PASS (signoff_tile_9's figures, views equal); top global route 0 overflow, +10.19 ps flow estimate; detailed route 1 h 04 min, 0 violations, 28.5 GB; fill stopped on DPL-0010 for two flops under the clk trunk's pin stubs, so no top sign-off; fixed in ea55b2f (10 cells moved, check_placement passes), not yet routed"
