@@ -10,11 +10,42 @@ a central file or two output buffers. At II = 8 and 983.04 MHz the array complet
 
 ![cgra_top after routing](doc/images/cgra_top_route.png)
 
-*The routed top after the scan ECO (record scan_eco_1), 562.0 x 190.1 um. The eight
+*The routed top of release 1.1, after the scan ECO (record scan_eco_1), 562.0 x 190.1 um. The eight
 tiles sit in two rows facing the spine, with the SRAMs at the ends and the top's own
 logic in the spine's west half, where the register port and the scan pins are. `make
 top-route-picture` draws it from the flow's routing image, and `make tile-picture`
 draws the tile.*
+
+## Current state
+
+The figures in this file come from commits up to ea55b2f, each with the run that made
+it. The design has changed since release 1.1, and its new layout is not yet signed
+off:
+
+- Two faults of the top's RTL are mended, each with a bench case that failed before
+  the mend. The register port no longer acknowledges a request while the core is in
+  reset (record reset_request_1), and the input writer takes stream blocks in the
+  order in which the kernel's pop schedule needs them, so that no configuration that
+  the interface specification allows can stop the array (record block_order_1). The
+  interface specification gives the new block order exactly.
+- The top's own flow now puts the register port's 81 flops on the four scan chains
+  behind lockup latches, as the scan ECO of release 1.1 did on the routed top. The
+  ECO (`eco/`, sign-off configuration `cgra_top-scan`) stays in the tree as it ran at
+  the release commit d7c0a95, outside the build and CI.
+- `make signoff` compares the tile models with flat timing at SS, TT and FF, and the
+  tile's clock check fails on a miss and reads sign-off's extraction (record
+  tile_clock_2).
+- The first `make signoff` of the mended design (record rebuild_3, commit de3bccb)
+  signed off the tile again with release 1.0's figures and routed the new top with
+  no violation, but stopped at the top's fill step on two flops under the clk
+  trunk's pin stubs. Commit ea55b2f moves such cells before the detailed route; the
+  top has not been routed, signed off or compared with flat timing since, so the top
+  rows of the table below still give the released tops' figures.
+- Release 1.2 needs one `make signoff` from a clean checkout at one commit, run to its
+  end without a stop, after the top's sign-off record (`runs/signoff.csv`) has been
+  renewed from a run of the new top. No release so far has such a record.
+
+## Releases
 
 Release 1.0 is commit 06e4520. Both levels pass sign-off (`SIGNOFF PASS`) in one
 `make signoff` from a clean checkout (record release_1_0): the tile as run
@@ -62,8 +93,10 @@ the table cites.
 
 ## Targets and results
 
-Each figure comes from the run in the last column, a row of `runs/runs.csv` with its
-record in `runs/`. Runs signoff_tile_9, signoff_top_8 and flat_timing_5 are steps of
+These are the figures of releases 1.0 and 1.1. The mended top has not yet reached
+sign-off (record rebuild_3), and the tile is unchanged (its rebuild, run
+signoff_tile_10, gave signoff_tile_9's figures). Each figure comes from the run in the
+last column, a row of `runs/runs.csv` with its record in `runs/`. Runs signoff_tile_9, signoff_top_8 and flat_timing_5 are steps of
 the release run (record release_1_0). Where a row names an older run, the figure is
 one that the release run does not make.
 
@@ -73,11 +106,11 @@ one that the release run does not make.
 | core clock, top | as the tile | func setup +22.7 ps at SS (estimate: the worst path ends at an input buffer SRAM's write-data pin `wd_in`, whose setup comes from the kit's typical-only view, since the SRAMs' 10% derate applies to cell delays only), +169.0 ps at TT and +229.3 ps at FF. Hold +23.6 ps at SS, +12.4 ps at TT and +2.4 ps at FF. Shift setup +5.59 ns, hold as func. The ECO stage found nothing to repair on sign-off's extraction. Scan ECO's top: func setup +22.39 ps at SS (estimate, on the same SRAM pin, record scan_signoff_1), +169.0 ps at TT, +228.9 ps at FF, hold as release 1.0 (+2.44 ps at FF). The records do not name the endpoints of the TT and FF worst setup paths, so whether those figures also rest on the SRAM's view is not known | signoff_top_8, signoff_scan_2 |
 | throughput | at most 8 cycles an iteration, 122.88 Msps | 8.000 cycles, 122.88 Msps (workload run) | signoff_top_8 |
 | tile size | about 25,000 cells (ceiling 50,000) | 23,996 at synthesis with scan | signoff_tile_9 |
-| top size | about 30,000 cells (ceiling 32,000) | 29,898 at synthesis, the tiles and SRAMs included | signoff_top_8 |
+| top size | about 30,000 cells (ceiling 32,000) | 29,898 at synthesis, the tiles and SRAMs included. With the input writer's mend alone 31,363, and with the register port's alone 30,133, by another synthesis command that gave 29,913 for the released RTL; both mends together not yet counted | signoff_top_8, block_order_1, reset_request_1 |
 | tile outline | 2:1 at 56% starting utilization, at most 6,853 um2 | 117.504 x 58.320 um (6,853 um2), with 4,329 um2 of cells | signoff_tile_9 |
 | top outline | two rows facing the spine, channels at most 10 um, at most 106,832 um2 | 562.032 x 190.080 um (106,831 um2), 6.48 um channels, 69.14 um spine, 6,800 um2 of cells | signoff_top_8, release_1_0 |
 | SLVT share | at most 28% at each level | tile 7.25%, top 1.87% (own count, `make tile-vt`, `make top-vt`) | release_1_0 |
-| tile clock | pin to flop 350 ps, skew 80 ps | 237.7 to 295.2 ps at SS, skew 57.5 ps (own script on the routed tile); sign-off's clock skew 50.5 ps | release_1_0, signoff_tile_9 |
+| tile clock | pin to flop 350 ps, skew 80 ps | 230.9 to 281.3 ps at SS, skew 50.5 ps; 132.7 to 164.7 ps at FF, skew 31.9 ps (own script on sign-off's extraction of the routed tile); sign-off's clock skew 50.5 ps | tile_clock_2, signoff_tile_9 |
 | array clock | port to flop 595 ps, skew 100 ps | 395.1 to 493.9 ps, skew 98.9 ps at SS; 243.3 to 321.4 ps, skew 78.1 ps at FF (flat timing on sign-off's extraction). Sign-off's port skew 17.4 ps at SS (limit 50.9) and clock slew 28.8 ps at TT (limit 60). The scan ECO's top gives the same figures | flat_timing_5, signoff_top_8, flat_timing_scan_1 |
 | slew | 200 ps | met at both levels. Top worst 194.7 ps at SS (`u_sequencer.context_a[40]`), 182.3 ps at TT, 178.0 ps at FF | signoff_top_8 |
 | static IR drop | 1% tile, 2% top, 3% together | tile 0.50% VDD and 0.52% VSS. Top fed at its bumps 1.88% VDD and 1.78% VSS, with each tile's current at its pins. Together 2.39% (`make ir-total`). Scan ECO's top 1.876% and 1.785%, together 2.392% (`make ir-total-scan`) | signoff_top_8, signoff_tile_9, signoff_scan_2 |
@@ -85,7 +118,7 @@ one that the release run does not make.
 | coverage | 90% of lines and branches | tile 100% and 100%, top 100% and 99.5% | signoff_tile_9, signoff_top_8 |
 | mutants | 26 of 30, 14 of 20 in control | tile 90% and 90%, top 96.7% and 95% | signoff_tile_9, signoff_top_8 |
 | scan | full scan, four chains a tile and four at the top | release 1.0: every flop on `clk` on the chains, the 81 on `reg_clk` and the four reset-synchronizer flops off. Scan ECO: the 81 `reg_clk` flops on the four chains behind lockup latches, chains of 10,656 to 10,664 flops (0.08% apart), shift through every chain with both clocks and the four-state check pass on its routed netlist; shift setup +1.13 ns at SS (lockup latch to `scan_out`), hold as func; the reset synchronizers stay off, bypassed by `test_mode` | release_1_0, scan_eco_1, signoff_scan_2 |
-| tile models against flat timing | within 10 ps at every tile-boundary endpoint | 0 of 7,808 checks over 10 ps at SS (worst +9.70 ps) and at FF (worst +5.26 ps) | flat_timing_5 |
+| tile models against flat timing | within 10 ps at every tile-boundary endpoint | 0 of 7,808 checks over 10 ps at SS (worst +9.70 ps) and at FF (worst +5.26 ps). TT not compared on the present tile; the one TT comparison, on an earlier tile, had 36 of 7,808 over (worst -29.6 ps) | flat_timing_5, flat_timing_2 |
 | sign-off | SIGNOFF PASS at both levels | tile **SIGNOFF PASS**, 28 checks. Top **SIGNOFF PASS**, 30 checks, on the top after its ECO stage: routing and drc clean, LVS clean, levels (the tile's own run) and record (within 2% of `runs/signoff.csv`) passed. Scan ECO's top (`cgra_top-scan`) **SIGNOFF PASS**, 30 checks, frozen table and the ECO's goals included; its first run failed exceptions alone (signoff_scan_1). In the release run of 1.1 all three **SIGNOFF PASS** again with the same figures, the ECO's top with 31 checks (record against `runs/signoff.csv`, 19 of 19) | signoff_tile_9, signoff_top_8, signoff_scan_2, release_1_1 |
 
 ## Closed and open
@@ -95,8 +128,18 @@ Closed:
 - The specification, the interface specification and the design review, which gives
   each fault of the plan its fix and its covering run.
 - The RTL of both levels at full size (`CTX_DEPTH` = 20), frozen at commit c246204
-  (run record rtl_freeze). The bench passes bit-exactly against the reference model,
-  the throughput goal is met, and coverage and mutants pass at both levels in CI.
+  (run record rtl_freeze) and changed since only by the two mends below. The bench
+  passes bit-exactly against the reference model, the throughput goal is met, and
+  coverage and mutants pass at both levels in CI.
+- The register port's acknowledge during a core reset (record reset_request_1) and
+  the input writer's hang on legal stream configurations (record block_order_1),
+  each mended at its cause with a bench case that failed before: 16 of 25 writes and
+  18 of 25 reads of the reset sweep, and kernels A, B and 7 of 24 random kernels,
+  failed before, none after. The workload still runs at 8.000 cycles an iteration,
+  and coverage (100% of lines, 99.5% of branches at the top) and mutants (29 of 30,
+  19 of 20) hold.
+- The tile's clock check fails on a miss, reads sign-off's extraction of the routed
+  tile and shows its failure on the placed tile (record tile_clock_2).
 - Both levels signed off from one `make signoff` on a clean checkout (record
   release_1_0): the tile (run signoff_tile_9) with the figures of runs signoff_tile_7
   and signoff_tile_8, and the top's seventh pass (run signoff_top_8) holding that
@@ -168,25 +211,38 @@ Open:
   (record top_grt_5) and are not in the flow.
 - Sign-off's power figure counts every tile at the busiest tile's power. The array's
   power with each tile at its own activity (about 75 mW) is an estimate.
-- `make signoff` with the ECO takes about 8 h 10 min of steps end to end (record
-  release_1_1), longer than a working session here, so a release run must go on with
-  `make signoff-resume` after a stop. No run of it has gone from start to end without
-  a stop. Its longest steps are the tile's route chain (3 h 05 min at nice 10), the
-  tile's sign-off (1 h 41 min beside the top's route), the ECO's whole-die route
-  (1 h 24 min, peak about 29 GB) and the two top sign-offs (50 min each).
+- The mended top is not signed off. Its first layout stopped at the fill step
+  (record rebuild_3); the fix of commit ea55b2f was run on that layout's global
+  route alone, and the detailed route, sign-off, project checks, flat timing (TT
+  included) and hand-off of the new top are still to run. The top's record in
+  `runs/signoff.csv` holds the released top's figures and must be renewed from such a
+  run before a release run can pass it.
+- No `make signoff` has gone from start to end without a stop and been recorded.
+  Release 1.1's took about 8 h 10 min of steps with the ECO and was resumed three
+  times (record release_1_1). Without the ECO, on the present machine, the tile's
+  chain took 1 h 13 min and the top's flow 1 h 53 min up to its fill step (record
+  rebuild_3); the whole run has not been timed.
+- The block order's freedom from deadlock rests on the argument in the interface
+  specification and on random kernels in the bench (record block_order_1); it was not
+  model-checked. Faults in the order walk's end-of-kernel logic that change only the
+  order of words that a kernel never takes survive the bench, and a walk stuck at one
+  position a cycle would cost only throughput, which only the workload case
+  measures.
 - The scan ECO costs 0.3 ps of setup at SS (+22.39 ps against +22.7 ps, both
   estimates on an SRAM's typical-only view) on a path
   that it did not edit (`u_input_writer.write_data[38]` into an input SRAM), since the
   whole-die route reroutes wires in its way (267 nets). Shift setup falls from
   +5.59 ns to +1.13 ns at SS, because each chain now leaves through a latch that opens
   half a period after the shifting edge.
-- The four reset-synchronizer flops stay off the chains, bypassed by `test_mode`, so
-  about 55 stuck-at faults at their cells' pins are not tested through scan
-  (specification, section Scan).
+- The six reset-synchronizer flops stay off the chains, bypassed by `test_mode`, so
+  about 80 stuck-at faults at their cells' pins are not tested through scan (an
+  estimate; specification, section Scan).
 - The tile holds 5,063 hold buffers after its ECO stage: 4,009 serve scan-chain hops,
   1,048 port paths and 6 other logic (row tile_holds_1, `scripts/hold_buffers.tcl`).
   Recovering their area and power is the next job; this release leaves them.
-- The top holds about 29,900 cells at synthesis, under its 32,000 ceiling. Most of
+- The top held about 29,900 cells at synthesis in the releases, under its 32,000
+  ceiling; each mend adds cells (about 1,450 for the block order), and the count of
+  both together is not yet taken. Most of
   them are in the spine context, the central file's ports and the feeders' FIFOs that
   the specification asks for.
 
@@ -227,11 +283,11 @@ It runs the following, four jobs at a time:
 
 | target | what it does |
 |---|---|
-| `make signoff` | rebuilds both levels to GDS and signs them off, the scan ECO included. Two chains run side by side, the tile's (flow, ECO stage, sign-off and views) and the top's (flow on the committed views in `views/`, sign-off's extraction of it, then its ECO stage). `views-check` then requires the rebuilt tile's views to equal the committed ones, and the top's GDS merge waits for the tile's GDS. The top's sign-off of release 1.0's database, the project checks, flat timing and `ir-total` follow, and beside them the scan ECO on that database with its own sign-off (`cgra_top-scan`), checks, flat timing and `ir-total-scan`. The hand-off views come from the ECO's top. The failed steps are listed at the end, and each step's log and time is kept in `build/signoff_steps/`. About 8 h 10 min of steps end to end on this machine (record release_1_1), so it usually goes on with `make signoff-resume` |
+| `make signoff` | rebuilds both levels to GDS and signs them off. Two chains run side by side, the tile's (flow, ECO stage, sign-off and views) at normal priority and the top's (flow on the committed views in `views/`, sign-off's extraction of it, then its ECO stage) at nice 10. `views-check` then requires the rebuilt tile's views to equal the committed ones, and the top's GDS merge waits for the tile's GDS. The top's sign-off, the project checks, flat timing at SS, TT and FF, `ir-total`, the hand-off and its re-timing follow. The failed steps are listed at the end, and each step's log and time is kept in `build/signoff_steps/`. In record rebuild_3 the tile's chain took 1 h 13 min and the top's flow 1 h 53 min up to its fill step |
 | `make signoff-resume` | goes on with a `make signoff` that was stopped part-way, from its stamps in `build/signoff_steps/`: a step that had started and left no stamp runs again, the ended ones stand |
-| `make handoff` | collects the tile's LEF, GDS and Liberty at SS, TT and FF, and both levels' GDS, netlist, SPEF per corner and SDC per mode and corner, from the databases that the last sign-off runs judged, the top's from the scan ECO's run. They go into `build/handoff/` with a manifest of each file's source, sha256 and sign-off verdict. `HANDOFF_BUILD` may name another build folder, and `make handoff-base` takes release 1.0's top instead |
+| `make handoff` | collects the tile's LEF, GDS and Liberty at SS, TT and FF, and both levels' GDS, netlist, SPEF per corner and SDC per mode and corner, from the databases that the last sign-off runs judged. They go into `build/handoff/` with a manifest of each file's source, sha256 and sign-off verdict. `HANDOFF_BUILD` may name another build folder |
 | `make handoff-retime` | times the top from those views alone in OpenSTA (func and shift at SS, TT and FF) and prints worst slack and TNS of setup and hold, to compare with the table above (run handoff_3). The clock gates' arc is read without the kit's condition on it, every register clock pin must see both clock edges, and `make handoff-retime-self-test` (run at the end) requires that check to stop on the kit's files in shift |
-| `make project-checks` | floorplan, Vt share, clock tree, scan shift of the whole array and the four-state check on the finished layouts |
+| `make project-checks` | floorplan, Vt share, the tile's clock tree on sign-off's extraction with its self-test, the scan shift of the whole array with both clocks and its self-test on a cut scan input, and the four-state check on the finished layouts |
 | `make ir-total` | the worst drops of the tile's and the top's sign-off runs added, against the 3% of the requirements |
 | `make cases` | regenerates the bench cases in `tests/cases/` from the reference model |
 | `make tile-place`, `make top-place` | runs the flow of a level through placement under `build/` |
@@ -243,7 +299,7 @@ It runs the following, four jobs at a time:
 | `make scan-sim-top`, `make fourstate-netlist` | run the shift through the whole array's chains and the four-state check on the databases of a chosen stage |
 | `make -f flow/top/top.mk top-eco` | runs the top's ECO stage on its routed database: slew, setup and hold repair against the committed SDC and a sign-off run's extraction (`ECO_SPEF_FROM`). Threshold swaps alone go onto the routed database; any other change is routed over the whole die from that hand-over (record top_eco_4). `top-eco-route` starts again from the hand-over |
 | `make -C flow tile-eco` | runs the tile's ECO stage: setup repair by threshold swaps first, then sizing and buffering only if swaps leave setup short of its margin, and slew repair. Swaps alone are applied to the routed database outside any router, keeping every wire; any other change is routed over the whole tile (record tile_eco_3). `TILE_ECO_ROUTE=bounded` keeps the earlier bounded route with its rule check. `tile-eco-route` starts again from the hand-over |
-| `make -f eco/scan.mk scan-eco` | runs the scan ECO on the released routed top (`build/flow_top/results/asap7/cgra_top/eco`): the register port's flops become scan flops on the four chains behind lockup latches, hold is repaired on the new hops, and the top is routed over the whole die into the `scan` variant (the edits and the route run in turn, also under `make -j`). `scan-tree` applies the patches in `eco/` to a copy of the constraints, tests and scripts, and `scan-sim-eco`, `scan-self-test-eco` and `fourstate-eco` run the shift, its self-test on a cut scan input and the four-state check on the ECO's top |
+| `eco/` | the scan ECO of release 1.1 on release 1.0's routed top, kept as it ran at the release commit d7c0a95. Nothing in the build, `make signoff` or CI calls it, since the top's flow now puts the register port's flops on the chains itself |
 | `make self-tests` | shows the project's own checks failing on a planted fault |
 
 `build/` holds every result and is never committed. `views/` holds the tile's
