@@ -12,7 +12,12 @@ Both levels pass sign-off in release 1.0, from one ``make signoff`` on a clean
 checkout (record release_1_0). The tile passes as run signoff_tile_9, and its views
 are the committed ones. The top's seventh pass passes as run signoff_top_8, holding
 that tile, with setup +22.7 ps at SS, hold +2.4 ps at FF, and routing, drc and LVS
-clean. The open items are listed at the end of this note. Every figure below names the run that made it. Runs are rows of the run
+clean. Release 1.1 added the register port's flops to the scan chains by an ECO on
+that top. The present design mends two faults of the top's RTL (the register port
+during a core reset, and the input block order) and lets the top's own flow put the
+register port's flops on the chains; its new layout is not yet signed off, so the
+layout figures below are the releases'. The open items are listed at the end of this
+note. Every figure below names the run that made it. Runs are rows of the run
 table in ``runs/``, with a record of each.
 
 Instantiation
