@@ -73,6 +73,7 @@ top-trunk:
 		TRUNK_STEP=prepare $(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/trunk_route.py RUN_LOG_NAME_STEM=5_1_trunk_prepare && \
 		$(TOP_TRUNK_SCRATCH) $(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/scratch_route.tcl RUN_LOG_NAME_STEM=5_1_trunk_route && \
 		TRUNK_STEP=hold $(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/trunk_route.py RUN_LOG_NAME_STEM=5_1_trunk_hold && \
+		TRUNK_STEP=clear $(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/trunk_route.py RUN_LOG_NAME_STEM=5_1_trunk_clear && \
 		touch $(TOP_TRUNK_STAMP); \
 	fi
 

@@ -12,10 +12,12 @@
 # TRUNK_STEP=prepare reads 5_1_grt.odb and writes trunk_scratch.def, in which every
 # other net is special and unrouted, so that flow/common/scratch_route.tcl routes the
 # trunk alone, globally and in detail, into trunk_routed.odb. TRUNK_STEP=hold copies
-# those wires into 5_1_grt.odb as special wires. TRUNK_STEP=restore reads 5_route.odb,
-# checks that the special wires still equal the trunk's route, and writes them back
-# as regular wires. hold and restore do nothing on a database that they have already
-# written.
+# those wires into 5_1_grt.odb as special wires. TRUNK_STEP=clear moves the cells that
+# lie under the held wires on M1 to M3, with the trunk's buffers held where they are.
+# TRUNK_STEP=restore reads 5_route.odb, checks that the special wires still equal the
+# trunk's route, and writes them back as regular wires. hold and restore do nothing on
+# a database that they have already written, and clear nothing where no cell lies
+# under the trunk.
 
 import os
 import re
@@ -141,19 +143,26 @@ elif step == "hold":
     odb.write_db(main_db, grt_path)
     log("5_1_grt.odb written with the trunk held")
 
+elif step == "clear":
     # The trunk's pin stubs can reach into the next row. A cell there fails the
     # placer's blocked-layer check at the fill step (two flops under stubs of
-    # clknet_trunk_center and clknet_trunk_pair_w in the top's third layout), so we
-    # move every placed cell that a trunk shape on M1 to M3 overlaps, while the
-    # trunk is held and before the detailed route. The moved cells keep their global
-    # routes, and the detailed router joins their pins to them.
+    # clknet_trunk_center and clknet_trunk_pair_w, record rebuild_3), so we move every
+    # placed cell that a trunk shape on M1 to M3 overlaps, while the trunk is held and
+    # before the detailed route. The moved cells keep their global routes, and the
+    # detailed router joins their pins to them. The trunk's own buffers are held FIRM
+    # while the placer runs: a blockage over a stub can cover the buffer that the stub
+    # serves, and when they were left PLACED the placer moved trunk_pair_w 0.378 um
+    # off its wires, which left clknet_trunk_half_w and clknet_trunk_pair_w open at
+    # sign-off (record rebuild_4).
+    grt_path = os.path.join(results, "5_1_grt.odb")
     tech = Tech()
     design = Design(tech)
     design.readDb(grt_path)
     block = design.getBlock()
     nets = trunk_nets(block)
+    if not all(net.isSpecial() for net in nets):
+        fail("5_1_grt.odb does not hold the trunk as special wires")
     names = {net.getName() for net in nets}
-    low = {"M1", "M2", "M3"}
     boxes = []
     for net in nets:
         for special in net.getSWires():
@@ -163,32 +172,52 @@ elif step == "hold":
                     layer = via.getBottomLayer().getName()
                 else:
                     layer = box.getTechLayer().getName()
-                if layer in low:
+                if layer in {"M1", "M2", "M3"}:
                     boxes.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
-    offenders = {}
+    trunk_cells = {}
     for inst in block.getInsts():
-        master = inst.getMaster()
-        if master.isBlock() or not master.isCore() or inst.getPlacementStatus() != "PLACED":
-            continue
         if any(iterm.getNet() is not None and iterm.getNet().getName() in names
                for iterm in inst.getITerms()):
-            continue
-        cell = inst.getBBox()
-        for x0, y0, x1, y1 in boxes:
-            if x1 > cell.xMin() and x0 < cell.xMax() and y1 > cell.yMin() and y0 < cell.yMax():
-                offenders.setdefault(inst.getName(), []).append((x0, y0, x1, y1))
-    if offenders:
-        for name in sorted(offenders):
-            log(f"{name} lies under the trunk's wires")
-        blockages = [odb.dbBlockage_create(block, *box) for name in offenders for box in offenders[name]]
-        design.evalTclString("detailed_placement")
-        for blockage in blockages:
-            odb.dbBlockage_destroy(blockage)
-        design.evalTclString("check_placement -verbose")
-        design.writeDb(grt_path)
-        log(f"{len(offenders)} cells moved off the trunk, 5_1_grt.odb written again")
-    else:
+            trunk_cells[inst.getName()] = (inst, inst.getLocation(), inst.getOrient(),
+                                           inst.getPlacementStatus())
+
+    def under_trunk():
+        found = {}
+        for inst in block.getInsts():
+            master = inst.getMaster()
+            if (inst.getName() in trunk_cells or master.isBlock() or not master.isCore()
+                    or inst.getPlacementStatus() != "PLACED"):
+                continue
+            cell = inst.getBBox()
+            for x0, y0, x1, y1 in boxes:
+                if x1 > cell.xMin() and x0 < cell.xMax() and y1 > cell.yMin() and y0 < cell.yMax():
+                    found.setdefault(inst.getName(), []).append((x0, y0, x1, y1))
+        return found
+
+    offenders = under_trunk()
+    if not offenders:
         log("no cell under the trunk's wires")
+        sys.exit(0)
+    for name in sorted(offenders):
+        log(f"{name} lies under the trunk's wires")
+    for inst, _, _, status in trunk_cells.values():
+        if status == "PLACED":
+            inst.setPlacementStatus("FIRM")
+    blockages = [odb.dbBlockage_create(block, *box) for name in offenders for box in offenders[name]]
+    design.evalTclString("detailed_placement")
+    for blockage in blockages:
+        odb.dbBlockage_destroy(blockage)
+    for name, (inst, location, orient, status) in sorted(trunk_cells.items()):
+        inst.setPlacementStatus(status)
+        if inst.getLocation() != location or inst.getOrient() != orient:
+            fail(f"{name} on the trunk moved from {location} to {inst.getLocation()}")
+    left = under_trunk()
+    if left:
+        fail(f"still under the trunk's wires: {' '.join(sorted(left))}")
+    design.evalTclString("check_placement -verbose")
+    design.writeDb(grt_path)
+    log(f"{len(offenders)} cells moved off the trunk, its {len(trunk_cells)} cells in place; "
+        "5_1_grt.odb written again")
 
 elif step == "restore":
     route_path = os.path.join(results, "5_route.odb")
