@@ -203,7 +203,10 @@ elif step == "clear":
     for inst, _, _, status in trunk_cells.values():
         if status == "PLACED":
             inst.setPlacementStatus("FIRM")
-    blockages = [odb.dbBlockage_create(block, *box) for name in offenders for box in offenders[name]]
+    # Every trunk shape on M1 to M3 is blocked, not only those over the cells to
+    # move: with the latter alone the placer put spine_rep_212_850 under another
+    # stub of the same trunk.
+    blockages = [odb.dbBlockage_create(block, *box) for box in sorted(set(boxes))]
     design.evalTclString("detailed_placement")
     for blockage in blockages:
         odb.dbBlockage_destroy(blockage)
