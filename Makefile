@@ -289,9 +289,10 @@ $(S)/signoff-top: $(S)/top-eco $(S)/views $(S)/signoff-tile
 $(S)/project-checks: $(S)/top-eco $(S)/tile-eco $(S)/views $(S)/signoff-tile
 	$(call signoff_step,project-checks,$(MAKE) project-checks TILE_VIEWS=$(SIGNOFF_VIEWS))
 
-# Needs the top's sign-off SPEF
+# Needs the top's sign-off SPEF. With -k every corner runs when another fails: without
+# it, record rebuild_4's SS miss kept the FF comparison from starting.
 $(S)/flat-timing: $(S)/signoff-top
-	$(call signoff_step,flat-timing,$(MAKE) -j 2 flat-timing VIEWS_STAGE=6_final)
+	$(call signoff_step,flat-timing,$(MAKE) -k -j 2 flat-timing VIEWS_STAGE=6_final)
 
 $(S)/ir-total: $(S)/signoff-top $(S)/signoff-tile
 	$(call signoff_step,ir-total,$(MAKE) ir-total)
