@@ -17,20 +17,20 @@ cgra_tile,wire_length_um,149436
 cgra_top,bench_cycles_per_iteration,8
 cgra_top,bench_steady_end_ns,18202.8
 cgra_top,bench_steady_start_ns,14037.1
-cgra_top,cell_area_um2,6844.32
+cgra_top,cell_area_um2,7012.4
 cgra_top,core_area_um2,103601
 cgra_top,die_area_um2,106831
-cgra_top,excepted_endpoints,13718
-cgra_top,exceptions,10
-cgra_top,hold_slack_ns,0.0084
-cgra_top,max_delays_ns,31.6121
+cgra_top,excepted_endpoints,10907
+cgra_top,exceptions,11
+cgra_top,hold_slack_ns,0.001304
+cgra_top,max_delays_ns,16.6121
 cgra_top,period_ns,1.01725
-cgra_top,power_mw,100.07
-cgra_top,setup_slack_ns,0.010614
-cgra_top,synth_cells,29898
+cgra_top,power_mw,100.227
+cgra_top,setup_slack_ns,0.008392
+cgra_top,synth_cells,31280
 cgra_top,throughput_msps,122.88
-cgra_top,timed_endpoints,34180
-cgra_top,wire_length_um,740720
+cgra_top,timed_endpoints,34744
+cgra_top,wire_length_um,756032
 cgra_top-scan,bench_cycles_per_iteration,8
 cgra_top-scan,bench_steady_end_ns,18202.8
 cgra_top-scan,bench_steady_start_ns,14037.1
