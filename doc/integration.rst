@@ -187,7 +187,10 @@ The middle third of the tile's height on M6 (y = 19.44 to 38.88 um) is free of t
 tile's shapes and carries the top's buses. Elsewhere the abstract leaves gaps between
 the tile's own wires on M2 to M6. The top's flow closes M1 to M5, and M6 outside the
 band, over every tile (``flow/top/tile_cover.tcl``), so that its wires never depend on
-where the tile's own router put its wires. The first routed top, built on an earlier
+where the tile's own router put its wires. The cover stops 0.5 um inside the tile's
+edges, where the pins are, except on the edge that faces away from the spine, which
+has no pin: there it runs on to the die's edge, since the top's router otherwise ran
+120 um nets on M2 along that strip. The first routed top, built on an earlier
 abstract, used such gaps, and sign-off's lvs found 28 shorts (run signoff_top_1). A
 tool that routes over the tiles must close them in the same way.
 

@@ -519,7 +519,8 @@ Top pins
 The pin script (``flow/top/pins.tcl``) spreads each side's pins evenly over the M4
 tracks from y = 62.48 to 127.60 um, the spine's height less 2 um at each row, and
 stops on a port that its plan does not list. The top routes signals on M2 to M7. Over
-each tile it closes M1 to M5, and M6 outside the band, 0.5 um inside the tile's edge
+each tile it closes M1 to M5, and M6 outside the band, 0.5 um inside the tile's edges
+and on to the die's edge on the side away from the spine, which has no pin
 (``flow/top/tile_cover.tcl``), so the top's wires reach the tile pins from the spine and
 cross a tile only in its band or on M7.
 

@@ -18,7 +18,7 @@ draws the tile.*
 
 ## Current state
 
-The figures in this file come from commits up to ea55b2f, each with the run that made
+The figures in this file come from commits up to 1a75e59, each with the run that made
 it. The design has changed since release 1.1, and its new layout is not yet signed
 off:
 
@@ -32,18 +32,25 @@ off:
   behind lockup latches, as the scan ECO of release 1.1 did on the routed top. The
   ECO (`eco/`, sign-off configuration `cgra_top-scan`) stays in the tree as it ran at
   the release commit d7c0a95, outside the build and CI.
-- `make signoff` compares the tile models with flat timing at SS, TT and FF, and the
-  tile's clock check fails on a miss and reads sign-off's extraction (record
-  tile_clock_2).
+- `make signoff` compares the tile models with flat timing at SS, TT and FF, each
+  corner even when another fails, and the tile's clock check fails on a miss and
+  reads sign-off's extraction (record tile_clock_2).
 - The first `make signoff` of the mended design (record rebuild_3, commit de3bccb)
-  signed off the tile again with release 1.0's figures and routed the new top with
-  no violation, but stopped at the top's fill step on two flops under the clk
-  trunk's pin stubs. Commit ea55b2f moves such cells before the detailed route; the
-  top has not been routed, signed off or compared with flat timing since, so the top
-  rows of the table below still give the released tops' figures.
+  signed off the tile again with release 1.0's figures and stopped at the top's fill
+  step on two flops under the clk trunk's pin stubs.
+- The new top's first sign-off (record rebuild_4, commit 62a3a4d) failed: the move of
+  those cells had also shifted a trunk buffer off its wires (mended in 668ae63 and
+  e6ffb9f), and six pins missed the 200 ps slew limit at SS. The second (record
+  rebuild_5, commit e6ffb9f) passed routing, lvs, drc and every other check but
+  electrical, with four pins over 200 ps at SS (worst 259.2 ps); run with
+  `--record`, it wrote the top's figures into `runs/signoff.csv`. The slew misses
+  lie at the far ends of 120 um nets that ran on M2 along an open strip at the north
+  tiles' outer edge. Commit 1a75e59 closes that strip, and on the same placement its
+  global route puts no wire there, with 0 overflow and +10.25 ps of setup by the
+  flow's estimate (run top_grt_6). The top of 1a75e59 has not been routed or signed
+  off, so the top rows of the table below still give the released tops' figures.
 - Release 1.2 needs one `make signoff` from a clean checkout at one commit, run to its
-  end without a stop, after the top's sign-off record (`runs/signoff.csv`) has been
-  renewed from a run of the new top. No release so far has such a record.
+  end without a stop. No release so far has such a record.
 
 ## Releases
 
@@ -211,17 +218,25 @@ Open:
   (record top_grt_5) and are not in the flow.
 - Sign-off's power figure counts every tile at the busiest tile's power. The array's
   power with each tile at its own activity (about 75 mW) is an estimate.
-- The mended top is not signed off. Its first layout stopped at the fill step
-  (record rebuild_3); the fix of commit ea55b2f was run on that layout's global
-  route alone, and the detailed route, sign-off, project checks, flat timing (TT
-  included) and hand-off of the new top are still to run. The top's record in
-  `runs/signoff.csv` holds the released top's figures and must be renewed from such a
-  run before a release run can pass it.
+- The mended top is not signed off. Its second layout (record rebuild_5, commit
+  e6ffb9f) failed sign-off on slew alone: four pins at SS over 200 ps, the worst
+  259.2 ps at `wire5389/A`, at the far ends of 120 um M2 runs in the open strip
+  along the north tiles' outer edge. Commit 1a75e59 closes that strip and the die's
+  margin beyond it; its global route puts no wire there (run top_grt_6), but its
+  detailed route, ECO stage and sign-off have not run. The top's record in
+  `runs/signoff.csv` holds rebuild_5's figures, written by that run's sign-off with
+  `--record`; a release run compares with them within 2%.
+- Hold at FF on the new top is +1.30 ps (record rebuild_5), thinner than release
+  1.0's +2.4 ps, because the top's ECO stage repairs hold only below 1 ps. The SS and
+  TT flat timing of that layout agrees with the models at all 7,808 checks (worst
+  +9.55 and +7.02 ps) and gives the array's clock 412.5 to 488.9 ps, skew 76.5 ps, at
+  SS; its FF comparison was still running when this file was written.
 - No `make signoff` has gone from start to end without a stop and been recorded.
   Release 1.1's took about 8 h 10 min of steps with the ECO and was resumed three
   times (record release_1_1). Without the ECO, on the present machine, the tile's
-  chain took 1 h 13 min and the top's flow 1 h 53 min up to its fill step (record
-  rebuild_3); the whole run has not been timed.
+  chain took 1 h 13 min (record rebuild_3), and the new top's flow 1 h 40 min to its
+  final report, its ECO stage 36 min and its sign-off 22 to 28 min (records rebuild_4
+  and rebuild_5); the whole run has not been timed.
 - The block order's freedom from deadlock rests on the argument in the interface
   specification and on random kernels in the bench (record block_order_1); it was not
   model-checked. Faults in the order walk's end-of-kernel logic that change only the
