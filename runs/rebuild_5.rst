@@ -39,8 +39,8 @@ Steps
      - passed (2.390% in all; the re-timing reads sign-off's slacks and its
        self-test catches the kit's clock-gate arcs)
    * - flat-timing
-     - see below
-     - SS and TT passed; FF see below
+     - 349 s
+     - passed at SS, TT and FF (below)
 
 The ECO stage read on sign-off's extraction setup -6.08 ps, hold +1.29 ps and 7 slew
 misses. It put in 32 slew buffers (BUFx6f and larger) and swapped 6 cells' Vt for
@@ -69,6 +69,7 @@ Flat timing on sign-off's extraction (make's flat-timing step):
 - SS: the array's clock 412.5 to 488.9 ps, skew 76.5 ps; the models within 10 ps
   of flat timing at all 7,808 checks (worst +9.55 ps).
 - TT: 313.3 to 372.9 ps, skew 59.6 ps; all 7,808 within 10 ps (worst +7.02 ps).
+- FF: 257.9 to 313.1 ps, skew 55.1 ps; all 7,808 within 10 ps (worst +5.20 ps).
 
 With the trunk whole, the skew at SS is 76.5 ps, where rebuild_4, whose west trunk
 nets had no parasitics, read 111.3 ps.

@@ -227,10 +227,10 @@ Open:
   `runs/signoff.csv` holds rebuild_5's figures, written by that run's sign-off with
   `--record`; a release run compares with them within 2%.
 - Hold at FF on the new top is +1.30 ps (record rebuild_5), thinner than release
-  1.0's +2.4 ps, because the top's ECO stage repairs hold only below 1 ps. The SS and
-  TT flat timing of that layout agrees with the models at all 7,808 checks (worst
-  +9.55 and +7.02 ps) and gives the array's clock 412.5 to 488.9 ps, skew 76.5 ps, at
-  SS; its FF comparison was still running when this file was written.
+  1.0's +2.4 ps, because the top's ECO stage repairs hold only below 1 ps. Flat timing
+  of that layout agrees with the models at all 7,808 checks at SS, TT and FF (worst
+  +9.55, +7.02 and +5.20 ps) and gives the array's clock 412.5 to 488.9 ps, skew
+  76.5 ps, at SS.
 - No `make signoff` has gone from start to end without a stop and been recorded.
   Release 1.1's took about 8 h 10 min of steps with the ECO and was resumed three
   times (record release_1_1). Without the ECO, on the present machine, the tile's
