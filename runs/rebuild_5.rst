@@ -31,9 +31,16 @@ Steps
      - 3,839 s
      - held about 7 min while its database was read for the slew analysis below,
        and routed beside another run's global route
-   * - signoff-top (12 jobs), project-checks beside it
+   * - signoff-top (12 jobs)
      - 1,690 s
      - SIGNOFF FAIL on electrical alone (below)
+   * - project-checks, beside the sign-off
+     - over 45 min
+     - the floorplan checks of both levels, the Vt shares (tile 7.25%, top 1.61%),
+       the tile's clock check and its self-test, and the shift through the top's
+       four chains (10,681, 10,680, 10,680 and 10,688 flops, 96 bits each, 0 wrong,
+       1,670 s) passed; the scan self-test and the four-state check were still
+       running when this record was written, and have no verdict here
    * - ir-total, handoff, handoff-retime
      - 0 s, 2 s, 197 s
      - passed (2.390% in all; the re-timing reads sign-off's slacks and its
