@@ -93,4 +93,4 @@ block_order_1,cgra_top,07b5189,rtl,,,,,,,"bench cases block_order (kernels A and
 rebuild_3,both,de3bccb,route,10.2,0.0,,0,0,,"make signoff from a clean clone of the mended top (record rebuild_3): tile chain and tile SIGNOFF PASS (signoff_tile_9's figures, views equal); top global route 0 overflow, +10.19 ps flow estimate; detailed route 1 h 04 min, 0 violations, 28.5 GB; fill stopped on DPL-0010 for two flops under the clk trunk's pin stubs, so no top sign-off; fixed in ea55b2f (10 cells moved, check_placement passes), not yet routed"
 rebuild_4,both,62a3a4d,signoff,5.22,0.0,8.16,0,0,106831,"make signoff-resume of the new top on rebuild_3's tile (record rebuild_4): top-final 5,971 s, ECO 2,148 s (29 slew buffers, 2 Vt swaps, 7 hold buffers); sign-off FAIL: routing, lvs and parasitics (trunk_pair_w moved 0.378 um off the held trunk by the cell move of ea55b2f), electrical (6 pins over 200 ps at SS, worst 261.1 ps) and record; flat timing at TT 0 of 7,808 over 10 ps, at SS array skew 111.3 ps on the open trunk"
 rebuild_5,both,e6ffb9f,signoff,8.39,0.0,1.30,0,0,106831,"make signoff-resume with the trunk's clear step (record rebuild_5): top-final 2,963 s, ECO 3,839 s (32 slew buffers, 6 Vt swaps), sign-off 1,690 s with --record: SIGNOFF FAIL on electrical alone (4 pins over 200 ps at SS, worst 259.2 ps, M2 runs in the north tiles' outer strip); routing, lvs, drc pass; flat timing: array skew 76.5 ps at SS, 59.6 ps at TT and 55.1 ps at FF, 0 of 7,808 over 10 ps at each; the top's figures in runs/signoff.csv come from this run"
-top_grt_6,cgra_top,1a75e59,grt,10.25,0.0,15.02,0,,,"tile cover closed to the die's edge on the tiles' outer side, global route and trunk steps on rebuild_5's 4_cts.odb (record rebuild_5): 0 overflow, no M1 to M5 guide in the outer strips (rebuild_5: 16 nets), 1,081 slew repairs, the same 10 cells moved off the trunk; detailed route not finished in the session"
+top_grt_6,cgra_top,1a75e59,grt,10.25,0.0,15.02,0,,,"tile cover closed to the die's edge on the tiles' outer side, global route and trunk steps on rebuild_5's 4_cts.odb (record rebuild_5): 0 overflow, no M1 to M5 guide in the outer strips (rebuild_5: 16 nets), 1,081 slew repairs, the same 10 cells moved off the trunk; detailed route not ended when this row was written"

@@ -146,9 +146,9 @@ elif step == "hold":
 elif step == "clear":
     # The trunk's pin stubs can reach into the next row. A cell there fails the
     # placer's blocked-layer check at the fill step (two flops under stubs of
-    # clknet_trunk_center and clknet_trunk_pair_w, record rebuild_3), so we move every
-    # placed cell that a trunk shape on M1 to M3 overlaps, while the trunk is held and
-    # before the detailed route. The moved cells keep their global routes, and the
+    # clknet_trunk_center and clknet_trunk_pair_w, record rebuild_3), so every placed
+    # cell that a trunk shape on M1 to M3 overlaps is moved, while the trunk is held
+    # and before the detailed route. The moved cells keep their global routes, and the
     # detailed router joins their pins to them. The trunk's own buffers are held FIRM
     # while the placer runs: a blockage over a stub can cover the buffer that the stub
     # serves, and when they were left PLACED the placer moved trunk_pair_w 0.378 um
