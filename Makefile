@@ -198,14 +198,13 @@ views-update-lib: tile-lib
 # committed tile views. views-check then requires the rebuilt tile's views to equal
 # them, so the top was built on this tile. Each step leaves a stamp when it ends,
 # failed or not, so every step runs and the target fails at the end with the list.
-# The longest chain of steps is tile-final, tile-eco, signoff-tile, signoff-top,
-# handoff and handoff-retime, since the top's sign-off waits for the tile's. The
-# tile's steps therefore run at normal priority and its sign-off on 8 jobs, and the
-# top's flow (top-final to top-eco) runs at nice 10 beside them. Priorities and job
-# counts change times only, because thread counts are pinned per stage and sign-off's
-# figures do not depend on its job count. In the release run of 1.1 the chain's steps
-# took 5 h 55 min together, with the tile's steps at nice 10 and its sign-off on 4
-# jobs (record release_1_1). The chain has not been timed as it is set here.
+# The top's sign-off waits for the tile's. The tile's steps run at normal priority
+# and its sign-off on 8 jobs, and the top's flow (top-final to top-eco) runs at nice 10
+# beside them. Priorities and job counts change times only, because thread counts are
+# pinned per stage and sign-off's figures do not depend on its job count. In record
+# release_1_2 the tile's chain took 1 h 08 min to the end of its sign-off and the
+# top's flow 2 h 32 min to the end of its ECO stage, so the top's chain is the longest;
+# the whole target took 3 h 21 min.
 SIGNOFF_VIEWS := $(CURDIR)/build/views/6_final
 SIGNOFF_LOG   := build/signoff_steps.txt
 S             := build/signoff_steps

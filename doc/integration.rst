@@ -2,22 +2,20 @@ Integration notes
 =================
 
 ``cgra_top`` is one gaspeite-cgra array. It is a hardened block of 562.032 x 190.080 um
-on ASAP7 (run signoff_top_8) that serves one 100 MHz carrier. It holds eight hardened
-tiles (``cgra_tile``, 117.504 x 58.320 um, run signoff_tile_9) in two rows facing a
+on ASAP7 (run signoff_top_9) that serves one 100 MHz carrier. It holds eight hardened
+tiles (``cgra_tile``, 117.504 x 58.320 um, run signoff_tile_11) in two rows facing a
 central spine, and seven 256 x 64 SRAMs. The SoC places four copies, one per carrier,
 and each copy is independent. Its ports, registers and behaviour are given in the
 interface specification, and its floorplan, clocking and budgets in the specification.
 
-Both levels pass sign-off in release 1.0, from one ``make signoff`` on a clean
-checkout (record release_1_0). The tile passes as run signoff_tile_9, and its views
-are the committed ones. The top's seventh pass passes as run signoff_top_8, holding
-that tile, with setup +22.7 ps at SS, hold +2.4 ps at FF, and routing, drc and LVS
-clean. Release 1.1 added the register port's flops to the scan chains by an ECO on
-that top. The present design mends two faults of the top's RTL (the register port
-during a core reset, and the input block order) and lets the top's own flow put the
-register port's flops on the chains; its new layout is not yet signed off, so the
-layout figures below are the releases'. The open items are listed at the end of this
-note. Every figure below names the run that made it. Runs are rows of the run
+Both levels pass sign-off in release 1.2, commit 23eb624, from one ``make signoff``
+on a clean checkout, run to its end without a stop (record release_1_2). The tile
+passes as run signoff_tile_11, and its rebuilt views equal the committed ones. The
+top passes as run signoff_top_9, holding that tile, with setup +5.47 ps at SS, hold
++8.09 ps at FF, and routing, drc and LVS clean. Release 1.2 mends two faults of the
+top's RTL (the register port during a core reset, and the input block order), and
+the top's own flow puts the register port's flops on the scan chains. The open items
+are listed at the end of this note. Every figure below names the run that made it. Runs are rows of the run
 table in ``runs/``, with a record of each.
 
 Instantiation
@@ -230,7 +228,7 @@ The block builds its own tree from each pin, and its clocks are propagated from 
 pins. Every port budget counts from the mean clock arrival at the registers on that
 port's paths. The SoC's tree must therefore clock the registers on its side of each
 port at that mean arrival, which means matching the block's insertion delay. The
-figures for the seventh pass, the released one, are:
+figures for release 1.2's top are:
 
 .. list-table::
    :header-rows: 1
@@ -240,33 +238,33 @@ figures for the seventh pass, the released one, are:
      - Limit
      - Run
    * - registers on port paths, spread about their mean (SS)
-     - 17.4 ps
+     - 26.2 ps
      - 50.9 ps (5% of the period)
-     - signoff_top_8
+     - signoff_top_9
    * - clock slew at the registers' clock pins (TT)
-     - 28.8 ps
+     - 33.1 ps
      - 60 ps
-     - signoff_top_8
+     - signoff_top_9
    * - array latency from ``clk``, every flop (SS)
-     - 395.1 to 493.9 ps, skew 98.9 ps
+     - 411.6 to 489.1 ps, skew 77.5 ps
      - 595 ps, skew 100 ps
-     - flat_timing_5
+     - flat_timing_6
+   * - array latency from ``clk``, every flop (TT)
+     - 312.5 to 373.2 ps, skew 60.7 ps
+     - 595 ps, skew 100 ps
+     - flat_timing_6
    * - array latency from ``clk``, every flop (FF)
-     - 243.3 to 321.4 ps, skew 78.1 ps
+     - 257.3 to 312.5 ps, skew 55.3 ps
      - 595 ps, skew 100 ps
-     - flat_timing_5
+     - flat_timing_6
    * - top's own sinks from ``clk`` (SS)
-     - 409.3 to 493.9 ps
+     - 416.8 to 489.1 ps
      -
-     - flat_timing_5
+     - flat_timing_6
 
-Sign-off read the mean arrival at the port registers of the seventh pass as 441.7 ps
-for ``clk`` and 77.1 ps for ``reg_clk`` at SS, and 276.2 ps and 45.3 ps at FF (run
-signoff_top_8). Run
-handoff_1 read it on the third pass's views (early and late, with the 5% OCV) as
-551.7 to 639.5 ps for ``clk`` and 71.9 to 86.5 ps for ``reg_clk`` at SS, and 346.3
-to 398.3 ps and 41.8 to 49.2 ps at FF. The later passes' trees are faster, so these
-figures do not apply to them. The SoC must take the figure from the views that are
+Sign-off read the mean arrival at the port registers as 450.8 ps for ``clk`` and
+85.1 ps for ``reg_clk`` at SS, 342.3 ps and 61.6 ps at TT, and 282.2 ps and 49.3 ps
+at FF (run signoff_top_9). The SoC must take the figure from the views that are
 finally handed off.
 
 Resets
@@ -411,9 +409,9 @@ the clock's mean arrival at the block's port registers, and an output may change
 that arrival on. In func ``scan_en`` and ``test_mode`` are held at 0 and sign-off
 times them as constants.
 
-Hold from ``in_data`` to the input writer is met inside the block on the seventh
-pass (run signoff_top_8), where the block's worst hold slack is +23.6 ps at SS and
-+2.4 ps at FF. It missed by up to 11.5 ps on the fourth pass (run signoff_top_4).
+Hold from ``in_data`` to the input writer is met inside the block (run
+signoff_top_9), where the block's worst hold slack is +17.6 ps at SS and +8.09 ps at
+FF.
 
 The tile's ports are internal to the block. They are listed for a timer that reads
 the tile models (``constraints/cgra_tile.sdc``). Every tile port is registered inside
@@ -464,11 +462,11 @@ plus the specification's 3 mW.
    * - tile power, ``u_tile2``
      - 6.170 mW
      -
-     - signoff_tile_9
+     - signoff_tile_11
    * - array power as sign-off analyses it, every tile at 6.170 mW (an upper bound)
-     - 100.14 mW
+     - 100.23 mW
      -
-     - signoff_top_8
+     - signoff_top_9
    * - array power with each tile at its own activity (estimate)
      - about 75 mW
      -
@@ -476,14 +474,14 @@ plus the specification's 3 mW.
    * - tile drop, ``VDD`` / ``VSS``
      - 0.50% / 0.52%
      - 1%
-     - signoff_tile_9
+     - signoff_tile_11
    * - top drop fed at the bumps, ``VDD`` / ``VSS``
-     - 1.88% / 1.78%
+     - 1.874% / 1.785%
      - 2%
-     - signoff_top_8
+     - signoff_top_9
 
-The two levels add to at most 2.39% against 3% (``make ir-total`` in the release
-run). The
+The two levels add to at most 2.390% against 3% (``make ir-total``, record
+release_1_2). The
 estimate of about 75 mW measured two tiles on their netlists (``u_tile2`` and
 ``u_tile5``), interpolated the other six over the RTL's toggle rates and took the top's
 own cells from the third pass. The plan's figure is 100 mW. Activity comes from
@@ -504,8 +502,8 @@ sign-off does that.
 The kit's clock gates (``ICG*``) put the condition ``(ENA) + (!ENA * SE)`` on their
 ``CLK`` to ``GCLK`` timing arc. With ``scan_en`` held at 1, as the shift SDC holds it,
 OpenSTA then passes no rising edge through a gate, and every register behind one has
-no clock and is not timed: 3,983 of the top's 6,675 register clock pins, behind its
-135 gates. On the kit's files the shift re-timing timed 9,205 endpoints instead of
+no clock and is not timed: 3,983 of the top's 6,774 register clock pins (run
+handoff_4). On the kit's files the shift re-timing timed 9,205 endpoints instead of
 18,360, and at FF none of the chains' exits to ``scan_out`` (run handoff_2). The script
 therefore reads the SEQ libraries from run-time copies in which each clock gate's
 timing arc has no condition (its power groups keep theirs), and ``make
@@ -529,18 +527,15 @@ insertion delay is a table of clock slew. The tables reach clock slews of 5 to
 160 ps, data slews of 5 to 480 ps and loads of 1 to 96 fF. OpenSTA, Yosys and ABC
 read them.
 
-On the scan ECO's views (run signoff_scan_2), ``make handoff-retime`` reproduces
-sign-off's worst setup and hold slack in func and in shift at SS, TT and FF, all twelve
-figures to the 0.1 ps (run handoff_3): shift setup +1128.2, +1104.7 and +1091.1 ps, and
-shift hold +23.6, +12.4 and +2.4 ps, equal to func hold as in sign-off. On the third
-pass's views it had reproduced func alone (run handoff_1); the shift figures differed
-because of the clock gates' arc above, not, as this section had said, because
-``scan_en`` at 1 turns off the scan flops' D-pin checks.
+On release 1.2's views (run handoff_4), ``make handoff-retime`` reproduces sign-off's
+worst setup and hold slack in func and in shift at SS, TT and FF, all twelve figures
+to the 0.1 ps: func setup +5.5, +158.7 and +226.5 ps, shift setup +1139.8, +1112.4
+and +1096.3 ps, and hold +17.6, +14.4 and +8.1 ps in both modes, as in sign-off.
 
 The committed models, of the port-buffered tile (runs signoff_tile_7 and
 signoff_tile_9), agree with flat timing within the specification's 10 ps at every
 tile-boundary endpoint. ``make flat-timing`` compares the two on sign-off's netlist
-and extraction (run flat_timing_5, the released top and tile):
+and extraction (run flat_timing_6, release 1.2's top and tile):
 
 .. list-table::
    :header-rows: 1
@@ -551,18 +546,22 @@ and extraction (run flat_timing_5, the released top and tile):
      - Run
    * - SS
      - 0 of 7,808
-     - +9.70 ps, ``u_tile4/east_out[0]`` hold
-     - flat_timing_5
+     - +9.61 ps, ``u_tile0/west_in[0]`` hold
+     - flat_timing_6
+   * - TT
+     - 0 of 7,808
+     - +7.06 ps, ``u_tile0/west_in[0]`` hold
+     - flat_timing_6
    * - FF
      - 0 of 7,808
-     - +5.26 ps, ``u_tile2/west_in[0]`` hold
-     - flat_timing_5
+     - +5.24 ps, ``u_tile0/west_in[0]`` hold
+     - flat_timing_6
 
 The earlier tile's models missed on every hop from ``scan_out[0]`` or
 ``scan_out[2]`` (60 of 7,808 checks at SS, worst -31.6 ps, run flat_timing_3): those
 two pins hung on 3.1 and 0.55 kOhm of the tile's own wire, which a table against a
 lumped load cannot split. A BUFx2 at each ``scan_out`` pin, placed at stitching,
-removed the cause. The TT models were not compared.
+removed the cause.
 
 Scan
 ----
@@ -584,7 +583,8 @@ scan_signoff_1).
 
 Capture must be clocked one domain at a time: with ``scan_en`` at 0, a capture cycle
 pulses ``clk`` or ``reg_clk``, never both. ``reg_clk``'s registers are clocked about
-200 ps or more ahead of ``clk``'s (record scan_eco_1), so a capture on both at once
+365 ps ahead of ``clk``'s at SS (mean arrivals 85.1 and 450.8 ps at the port
+registers, run signoff_top_9), so a capture on both at once
 would race on every path between the two domains. A pattern that tests both domains needs a capture cycle
 for each.
 
@@ -598,25 +598,26 @@ for each.
      - 1,124, 1,124, 1,124, 1,125
      - signoff_tile_4
    * - flops in the top's segments, ``reg_clk`` flops included
-     - 1,664 each, of which 21, 20, 20 and 20 on ``reg_clk``
-     - scan_eco_1
+     - 1,689, 1,688, 1,688 and 1,688, of which 21, 20, 20 and 20 on ``reg_clk``
+     - release_1_2
    * - flops in the array's chains 0 to 3
-     - 10,656, 10,656, 10,656, 10,664 (0.08% apart)
-     - scan_eco_1
-   * - shift through every chain of the scan ECO's top, both clocks running
+     - 10,681, 10,680, 10,680, 10,688 (0.07% apart)
+     - release_1_2
+   * - shift through every chain of the routed top, both clocks running
      - 96 bits a chain, none wrong; each of the 81 ``reg_clk`` flops changed at
-       least 34 times, on the hand-over and on the routed database
-     - scan_eco_1, scan_signoff_1
-   * - shift timing of the scan ECO's top at SS
-     - setup +1.13 ns (lockup latch to ``scan_out[1]``), hold +23.6 ps; at FF hold
-       +2.44 ps
-     - signoff_scan_2
+       least 34 times
+     - release_1_2
+   * - shift timing at SS
+     - setup +1.14 ns (lockup latch to ``scan_out[2]``), hold +17.6 ps; at FF hold
+       +8.09 ps
+     - signoff_top_9
 
 The top's own flops on ``clk`` are split into four segments of equal count, and the
 81 flops on ``reg_clk`` go to their ends, 21, 20, 20 and 20, so that the segments end
 equal (``flow/top/scan_stitch.tcl``). The six reset-synchronizer flops are on no
-chain (see the specification, section Scan). No chain of the ECO's top inverts. A
-full load takes 10,664 shift cycles, 106.6 us at 100 MHz (``make scan-sim-top`` runs
+chain (see the specification, section Scan). Chain 0 of release 1.2's top inverts
+from ``scan_in[0]`` to ``scan_out[0]``; chains 1 to 3 do not (record release_1_2). A
+full load takes 10,688 shift cycles, 106.9 us at 100 MHz (``make scan-sim-top`` runs
 the shift).
 
 Known limits
@@ -637,11 +638,11 @@ Known limits
 Open items
 ----------
 
-The rows of ``signoff/pending`` give each figure with its cause.
+``signoff/pending`` has no row, since every sign-off check of both levels passes in
+release 1.2. These items remain:
 
-* Margins are thin in three places on the released top: hold at FF +2.4 ps (run
-  signoff_top_8), the array's skew at SS 98.9 ps against 100 ps (run flat_timing_5)
-  and the worst slew at SS 194.7 ps against 200 ps (run signoff_top_8).
+* Margins are thin in two places on release 1.2's top: setup at SS +5.47 ps, inside
+  the block order's due counters, and hold at FF +8.09 ps (run signoff_top_9).
 * The array's power as sign-off analyses it is an upper bound, and the figure with
   each tile at its own activity is an estimate (see Power).
 * The six reset-synchronizer flops are on no scan chain, so about 80 stuck-at faults

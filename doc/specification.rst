@@ -922,8 +922,8 @@ Register port on the chains
 The 81 flops on ``reg_clk`` (the register port and its acknowledge synchronizer)
 become SDFH scan flops with the others after floorplan. At stitching, the end of each
 top segment takes a share of them, sized so that the four segments come out equal:
-21, 20, 20 and 20 flops, for 1,664 flops a segment, on release 1.0's netlist (record
-scan_eco_1). A share is walked by nearest neighbour from the segment's last ``clk``
+21, 20, 20 and 20 flops, for segments of 1,689, 1,688, 1,688 and 1,688 flops on
+release 1.2's netlist (record release_1_2). A share is walked by nearest neighbour from the segment's last ``clk``
 flop, and the acknowledge synchronizer's first stage comes directly ahead of its
 second. Each chain then leaves through a lockup latch (DLLx1, ``scan_lockup_k``,
 transparent while ``reg_clk`` is low) to ``scan_out[k]``. The reordering after the
@@ -935,10 +935,11 @@ cycles as the longest chain has flops.
 In ``shift`` both clocks come from the tester in phase at 10 ns, and the shift
 constraints time the two as one clock, for setup and hold. The order of the chain makes
 the hop between the domains safe. The last ``clk`` flop launches into the first
-``reg_clk`` flop. ``reg_clk``'s tree reaches its flops 39 to 90 ps after the pin, and
-``clk``'s tree reaches the top's flops 239 ps or more after it (the released top at SS
-and FF on sign-off's extraction, record scan_eco_1), so the ``reg_clk`` flop has
-captured well before the new bit arrives. The opposite order would
+``reg_clk`` flop. On release 1.2's top, ``reg_clk``'s tree reaches the port registers
+49.3 ps (FF) to 85.1 ps (SS) after the pin on the mean, and ``clk``'s tree reaches
+the top's own flops 261.0 ps (FF) or more after it (runs signoff_top_9 and
+flat_timing_6, on sign-off's extraction), so the ``reg_clk`` flop has captured well
+before the new bit arrives. The opposite order would
 need a lockup latch at the hop. The latch at the end passes each bit when ``reg_clk``
 falls, half a period after the edge that shifted it, so the hold of the tester's strobe
 at ``scan_out`` does not depend on how far the two trees differ. While shifting,

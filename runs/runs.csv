@@ -94,3 +94,8 @@ rebuild_3,both,de3bccb,route,10.2,0.0,,0,0,,"make signoff from a clean clone of 
 rebuild_4,both,62a3a4d,signoff,5.22,0.0,8.16,0,0,106831,"make signoff-resume of the new top on rebuild_3's tile (record rebuild_4): top-final 5,971 s, ECO 2,148 s (29 slew buffers, 2 Vt swaps, 7 hold buffers); sign-off FAIL: routing, lvs and parasitics (trunk_pair_w moved 0.378 um off the held trunk by the cell move of ea55b2f), electrical (6 pins over 200 ps at SS, worst 261.1 ps) and record; flat timing at TT 0 of 7,808 over 10 ps, at SS array skew 111.3 ps on the open trunk"
 rebuild_5,both,e6ffb9f,signoff,8.39,0.0,1.30,0,0,106831,"make signoff-resume with the trunk's clear step (record rebuild_5): top-final 2,963 s, ECO 3,839 s (32 slew buffers, 6 Vt swaps), sign-off 1,690 s with --record: SIGNOFF FAIL on electrical alone (4 pins over 200 ps at SS, worst 259.2 ps, M2 runs in the north tiles' outer strip); routing, lvs, drc pass; flat timing: array skew 76.5 ps at SS, 59.6 ps at TT and 55.1 ps at FF, 0 of 7,808 over 10 ps at each; the top's figures in runs/signoff.csv come from this run"
 top_grt_6,cgra_top,1a75e59,grt,10.25,0.0,15.02,0,,,"tile cover closed to the die's edge on the tiles' outer side, global route and trunk steps on rebuild_5's 4_cts.odb (record rebuild_5): 0 overflow, no M1 to M5 guide in the outer strips (rebuild_5: 16 nets), 1,081 slew repairs, the same 10 cells moved off the trunk; detailed route not ended when this row was written"
+signoff_tile_11,cgra_tile,23eb624,signoff,5.13,0.0,5.63,,0,4329.3,"SIGNOFF PASS in release 1.2's run (record release_1_2), 28 checks, record 17 of 17: setup +5.13 ps at SS, +216.4 ps at TT, +261.2 ps at FF; hold +14.6, +11.1 and +5.63 ps; worst slew 188.5 ps; drops 0.50% and 0.52%; 6.170 mW; the rebuilt views equal the committed ones"
+signoff_top_9,cgra_top,23eb624,signoff,5.47,0.0,8.09,0,0,106831,"SIGNOFF PASS in release 1.2's run (record release_1_2), 30 checks, record 19 of 19 against rebuild_5's figures: setup +5.47 ps at SS (u_block_order), +158.7 ps TT, +226.5 ps FF; hold +17.6, +14.4, +8.09 ps; shift setup +1.14 ns; worst slew 185.5 ps; port skew 26.2 ps; routing, drc and LVS clean; drops 1.874% VDD, 1.785% VSS; 100.23 mW; 31,280 cells at synthesis; ECO stage 22 slew and 7 hold buffers, 11 Vt swaps"
+flat_timing_6,both,23eb624,flat,,,,,,,"flat timing of release 1.2's top and tile on sign-off's extraction (record release_1_2): array 411.6 to 489.1 ps, skew 77.5 ps at SS; 312.5 to 373.2 ps, skew 60.7 ps at TT; 257.3 to 312.5 ps, skew 55.3 ps at FF; 0 of 7,808 checks over 10 ps at each (worst +9.61, +7.06 and +5.24 ps)"
+handoff_4,cgra_top,23eb624,handoff,5.5,0.0,8.1,,,,"make handoff and make handoff-retime in release 1.2's run (record release_1_2): all twelve worst slacks (func and shift, setup and hold, SS TT FF) equal sign-off's to 0.1 ps; 6,774 register clock pins see both edges; the self-test caught 3,983 unclocked on the kit's clock-gate arcs"
+release_1_2,both,23eb624,rebuild,5.47,0.0,8.09,0,0,,"make signoff from a clean checkout of 23eb624 with an empty build folder, uninterrupted, exit 0 in 3 h 21 min, step log and times in record release_1_2: tile and top SIGNOFF PASS (signoff_tile_11, signoff_top_9), views equal the committed ones, flat timing at SS TT FF 0 of 7,808 over 10 ps (flat_timing_6), IR total 2.390%, re-timing equals sign-off (handoff_4), project checks passed (floorplans, Vt 7.25% and 1.63%, tile clock and self-test, array shift and self-test, four-state)"
